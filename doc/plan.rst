@@ -1,0 +1,496 @@
+=======================
+fairway-cmc design plan
+=======================
+
+1 Design
+========
+
+fairway-cmc is built in ASAP7 at 800 MHz as two levels. The partition
+``cmc_slice`` is hardened once and placed four times with mirroring, one
+slice for each DDR5 subchannel of the expander's two channels. The top
+``fairway_cmc`` holds the spine logic, the APB registers, the MBIST
+controller and the ports.
+
+A request enters at the north edge of the spine, crosses the spine to the
+band of pins of its slice, and is queued there. The slice looks up the
+block's metadata in its own cache and issues the DRAM accesses from its
+outer edge. Responses return along the spine to slots at the north edge.
+What is seen at the ports and registers is given in the interface
+specification.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The units are listed below. Each is one or more modules, one module per
+file.
+
+=====  ======================  ===============================================
+Level  Unit                    Contents
+=====  ======================  ===============================================
+top    Host ingress            Two-entry request buffer at the north edge,
+                               registered ``host_req_ready``, queue and
+                               write-buffer credit counters per slice
+top    Slice interleave        Slice select from A[4:3], 256-bit request
+                               beats
+top    Response slots          Eight 256-bit slots at the north edge, grant
+                               by demand, host response selection
+top    APB block               Registers in the ``pclk`` domain, the
+                               configuration and chunk-push crossings, the
+                               ``cfg_`` bus of each slice
+top    MBIST controller        March C- sequencer, one ``bist_`` bus to all
+                               four slices, fail bit capture
+top    Wrappers                ``cmc_reset_sync``, ``cmc_sync_2ff``,
+                               ``cmc_clock_mux``
+slice  Slice ingress           Input registers. Every request gets its queue
+                               entry on arrival
+slice  Metadata cache          Four 256x64 data and four 256x32 tag macros,
+                               tag compare, way select, pseudo-LRU with way
+                               lock, fill, write-through entry update, tag
+                               sweep
+slice  Request queue           ``QUEUE_DEPTH`` entries with all-entry line,
+                               block and bank/row compares
+slice  Scheduler               Batching per bank over 32 banks, oldest first
+                               within a bank
+slice  Write buffer            32 lines in one 64x256 macro, two rows a line
+slice  Free-chunk buffer       One 64x28 macro used as a FIFO
+slice  Read path               Sector extraction from one or two bursts,
+                               response beats
+slice  DRAM port               Command, write-data and read-data registers
+slice  SRAM wrappers           ``cmc_sram``: BIST mux, collar compare and
+                               scan bypass at each macro
+=====  ======================  ===============================================
+
+The metadata macros have one port, which serves entry writes, replays and
+new lookups in that order of priority.
+
+2.2 Links across the spine
+--------------------------
+
+Every slice port is driven from a flip-flop or goes straight into one, so no
+combinational path crosses the partition boundary. The links carry 256-bit
+beats in both directions, which matches the write buffer and the DRAM port.
+Flow control uses credits, never a combinational ready. The longest link
+runs about 200 um, from the north edge to the band of a southern slice, and
+takes one cycle.
+
+2.3 Pipeline
+------------
+
+On a metadata hit without contention, the request reaches the DRAM command
+register six edges after it is taken at the host port (edge 0), as listed
+below.
+
+====  ====================================================  ==================
+Edge  Register loaded                                       Place
+====  ====================================================  ==================
+0     Host ingress                                          Top, north edge
+1     Slice ingress                                         Slice, spine band
+2     Queue entry written, metadata macros capture the set  Slice
+      index, line and block compares against every entry
+      and the two lookups in flight
+3     Hit, way and entry after tag compare and way select   Slice
+4     Sector address, bank, row and column written into     Slice
+      the entry, which becomes ready
+5     Scheduler grant                                       Slice
+6     DRAM command register, ``dram_cmd_valid`` = 1         Slice, outer edge
+====  ====================================================  ==================
+
+The specification's limit is ten edges. Of the four spare edges, one is
+kept for a pipeline station on the spine and the rest for the queue and the
+scheduler. Section 10 shows that a station on both links of the southern
+pair does not fit in the top's scan chains, so the links are planned to meet
+timing without one.
+
+3 Clocks and modes
+==================
+
+``clk`` runs at 1.25 ns and ``pclk`` at 10 ns, asynchronous to each other.
+The only crossings are in the APB block. Control crosses by two-flop
+synchronizers and a request and acknowledge handshake, and data is held
+stable and qualified by a synchronized signal. The slices see only ``clk``.
+
+Every flip-flop except those in the reset synchronizers has a synchronous
+reset or none, because no ASAP7 scan flip-flop has an asynchronous one.
+
+The modes are fixed by static inputs under case analysis, with one SDC for
+each mode and level, as listed below.
+
+=========  =============  ===========  ==============  =======================
+Mode       ``test_mode``  ``scan_en``  ``mbist_mode``  Clocks
+=========  =============  ===========  ==============  =======================
+``func``   0              0            0               ``clk`` 1.25 ns,
+                                                       ``pclk`` 10 ns
+``mbist``  0              0            1               ``clk`` 1.25 ns,
+                                                       ``pclk`` 10 ns
+``shift``  1              no case      0               ``clk`` 10 ns, also on
+                                                       the ``pclk`` flip-flops
+=========  =============  ===========  ==============  =======================
+
+In ``shift`` the constraints leave ``scan_en`` without case analysis, so the
+shift paths and the capture paths (``test_mode`` = 1, ``scan_en`` = 0) are
+both timed at 10 ns. In ``test_mode`` the ``cmc_clock_mux`` wrapper gives the
+``pclk`` flip-flops ``clk``, so the eight top chains run on one clock and
+need no lockup latches.
+
+4 Resets
+========
+
+``rst_n`` is synchronized in the top by ``cmc_reset_sync`` (asserted at once,
+released after two ``clk`` edges), resets the top's core logic directly, and
+reaches each slice through one top flip-flop and the slice's entry
+flip-flop. ``presetn`` is synchronized on ``pclk`` by its own
+``cmc_reset_sync`` and resets only the APB block.
+
+A reset must last until every clock, pipeline and handshake that it clears
+has seen it. For ``rst_n`` the binding term is the ``pclk`` side, which must
+see the core reset and withdraw any request it has outstanding to the core
+before the core leaves reset. The terms are listed below.
+
+==========================================================  ==================
+Term of the ``rst_n`` minimum                               Time
+==========================================================  ==================
+Core flip-flops: synchronizer, two registers, one edge      3 ``clk`` cycles
+``pclk`` side sees the core reset (edge wait, two stages)   3 ``pclk`` cycles
+``pclk`` side withdraws its request to the core             1 ``pclk`` cycle
+Minimum low time                                            4 ``pclk`` cycles,
+                                                            40 ns, 32 ``clk``
+                                                            cycles
+==========================================================  ==================
+
+The core term runs alongside the ``pclk`` terms, so the ``pclk`` side sets
+the minimum. The core's two release edges cover the two stages in which the
+core synchronizes the withdrawn request. The core side's edge detector also
+loads the synchronized request while in reset, so a request still high when
+the reset ends is never taken as a new one.
+
+For ``presetn`` the binding term is the configuration handshake, which must
+be idle when the APB block leaves reset. The terms are listed below.
+
+==========================================================  ==================
+Term of the ``presetn`` minimum                             Time
+==========================================================  ==================
+APB flip-flops reset, request to the core withdrawn         1 ``pclk`` cycle
+Core side drops its acknowledge (two stages, one register)  3 ``clk`` cycles
+``pclk`` side sees the acknowledge low (two stages)         2 ``pclk`` cycles
+Minimum low time, rounded up                                4 ``pclk`` cycles,
+                                                            40 ns
+==========================================================  ==================
+
+After a core reset each slice writes invalid tags into all 256 sets of its
+tag macros (256 cycles), because the macros keep their contents through a
+reset. The host port opens only after that sweep has ended in every slice.
+
+5 Test
+======
+
+5.1 MBIST
+---------
+
+March C- performs 10 operations at each address. The controller broadcasts
+one 8-bit address to all 40 collars and the 64-word macros stay idle above
+address 63, so a run takes 256 x 10 = 2,560 operation cycles. The pipeline
+and the crossings add to that, as estimated below.
+
+===========================================================  ===================
+Term                                                         ``clk`` cycles
+===========================================================  ===================
+Operations, 256 addresses x 10                               2,560
+Start through the ``pclk`` to ``clk`` synchronizer           3
+Controller to slice, macro read, collar, fail bit, capture   6
+Done through the ``clk`` to ``pclk`` synchronizer            up to 24 (3 ``pclk``)
+Total, estimate                                              about 2,593
+===========================================================  ===================
+
+This leaves about 1,400 cycles to the specification's 4,000. The estimate is
+replaced by the bench's figure ``mbist_cycles`` from the gate-level run.
+
+5.2 Scan
+--------
+
+Every flip-flop except the first stages of the synchronizers becomes a scan
+flip-flop. The swap is made by an OpenDB script, because the flow's own scan
+replacement fails on ASAP7, and the chains are stitched by location. The
+chain limits and the planning margin of 90% give the flip-flop ceilings
+listed below.
+
+=====  ======  =========  ========  ===========  ================
+Level  Chains  Per chain  Capacity  90% of it    Flip-flop budget
+=====  ======  =========  ========  ===========  ================
+Slice  16      600        9,600     8,640        8,600
+Top    8       600        4,800     4,320        4,300
+=====  ======  =========  ========  ===========  ================
+
+The slice's scan ports lie in its spine-side band, and the top's eight
+chains are balanced on ``clk``.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is W wide and H high with W = 1.4 H, notched at the south centre
+W/4 wide and H/3 deep for the management controller. Each slice takes a
+region 3W/8 wide and H/2 high, which holds the slice, a 6 um strip along the
+die edge for the DRAM port buffers and half of the 10 um channel between the
+north and the south slice of one side. The spine is W/4 wide and runs from
+the north edge down to the notch.
+
+The host port is on the north edge of the spine. Each slice's DRAM port is on
+the die's west edge (slices 0 and 1) or east edge (slices 2 and 3), beside the
+slice. ``clk``, ``rst_n``, APB and test pins are on the notch edge.
+
+6.2 Slice orientation
+---------------------
+
+The slices are placed as listed below. In the slice's own frame (that of
+slice 0) the DRAM port lies along the west edge and the spine-side band at
+the south end of the east edge.
+
+============  ==========  ===========  =========  ============================
+Instance      Place       Orientation  DRAM edge  Spine-side band
+============  ==========  ===========  =========  ============================
+``u_slice0``  north-west  R0           west       South end of the east edge
+``u_slice1``  south-west  MX           west       North end of the east edge
+``u_slice2``  north-east  MY           east       South end of the west edge
+``u_slice3``  south-east  R180         east       North end of the west edge
+============  ==========  ===========  =========  ============================
+
+All four bands therefore face the lower spine, between the notch and the
+middle of the north slices. The APB block, the MBIST controller and the clock
+root sit there (the hub). The host ingress buffer and the response slots sit
+at the north edge of the spine.
+
+6.3 Pin bands
+-------------
+
+For the southern slices the band is the part of the inner edge above the
+notch, H/2 - 5 um - H/3 = H/6 - 5 um, which is 42 um at H = 284 um. The band
+holds the pins listed below.
+
+==========================================  =====
+Pins in the spine-side band                 Count
+==========================================  =====
+Request link and credit returns             307
+Response link, demand and slot grant        278
+``scan_in`` and ``scan_out``                32
+``clk``, ``rst_n`` and three test inputs    5
+Total                                       622
+==========================================  =====
+
+The pins are placed on M4 and M6, on every second track. Over 42 um that is
+437 sites on M4 (48 nm pitch) and 328 on M6 (64 nm pitch). About 45 of them
+lie under the M6 power straps, which leaves about 720, so the band is about
+86% full.
+
+The 68 ``cfg_`` and ``bist_`` pins sit on the south edge, in the slice's own
+frame, within 25 um of the east corner. They are reached through the mouth
+of the channel. The 581 DRAM pins take the outer edge.
+
+6.4 Inside the slice
+--------------------
+
+The eight metadata macros lie in a row along the north edge, one pair for
+each way. In each pair the data macro (MY) and the tag macro (R0) face each
+other across a 6 um channel that holds the way's compare and collar logic.
+The write buffer sits in the south-west corner with its pins facing east,
+between the band and the DRAM port, and the free-chunk buffer sits above
+it. The request queue and the scheduler take the centre. Every macro is
+flush with a core edge or keeps a channel of at least 6 um for pin access
+and hold buffers, because all ASAP7 fakeram pins are on the left edge on
+M4.
+
+7 Sizes
+=======
+
+The sizes below are estimates from the planned cell counts and the macro
+LEF outlines. They are replaced by measured figures after the first
+synthesis.
+
+The macro area of one slice follows from the kit's LEF sizes, as listed
+below.
+
+=====================  =====  =============  ============
+Macro                  Count  Size (um)      Area (um2)
+=====================  =====  =============  ============
+``fakeram_256x64``     4      16.72 x 42.0   2,808.96
+``fakeram7_256x32``    4      8.36 x 42.0    1,404.48
+``fakeram7_64x256``    1      33.25 x 46.8   1,556.10
+``fakeram7_64x28``     1      14.63 x 6.0    87.78
+Total                  10                    5,857.32
+=====================  =====  =============  ============
+
+The slice and die sizes follow from that, as listed below.
+
+==============================================  ==============================
+Item                                            Estimate
+==============================================  ==============================
+Slice standard cells after scan, tree, repair   about 4,500 um2
+Slice macros                                    5,857 um2
+Slice core at 53% utilization                   10,357 / 0.53 = 19,542 um2
+Slice outline                                   143 x 137 um (19,591 um2,
+                                                52.9%)
+Die height H                                    2 x 137 + 10 = 284 um
+Die width W                                     1.4 x 284 = about 398 um
+Check across the die                            6 + 143 + 99.5 + 143 + 6
+                                                = 397.5 um
+Notch                                           about 99.5 x 94.7 um
+Spine-side band                                 42 um
+==============================================  ==============================
+
+8 Power grid
+============
+
+The slice grid has M1 and M2 rails along the rows, M5 straps over the
+macros (whose power pins are on M4) and M6 straps across the whole slice.
+The M6 straps are the slice's power pins. The slice routes signals on M1
+to M6.
+
+The top connects the slices' M6 straps with vertical M7 straps, which cross
+the horizontal M6 straps in all four orientations, and feeds M7 from a mesh
+on M8 and M9. The top routes signals up to M7 and crosses the slices only on
+M7. Note that the kit's LEF gives M8 and M9 no resistance, so the mesh's own
+drop is not seen by the analysis.
+
+The specification's 3% static IR drop is divided between the levels, since
+their drops add. The shares are listed below.
+
+=============================  =====  =================  =====================
+Level                          Share  At 0.70 V typical  Path
+=============================  =====  =================  =====================
+``cmc_slice``                  1.0%   7 mV               Slice M6 pins to cells
+``fairway_cmc``                2.0%   14 mV              Bumps to slice M6 pins
+=============================  =====  =================  =====================
+
+For the top's analysis each rail enters at bumps on a 50 um pitch with
+16 um pads. The SRAMs count the specification's figures at 800 MHz (3 mW for
+each 256x64 and 64x256, 2 mW for each 256x32, 1 mW for each 64x28), which
+are estimates, so 24 mW a slice. The logic's power is measured from the
+workload run.
+
+9 Partition budgets of cmc_slice
+================================
+
+The slice is timed alone against port budgets, counted from the mean clock
+arrival at its registers. The top's flip-flop and up to 200 um of spine wire
+take 0.85 ns of the 1.25 ns cycle, which leaves the slice 0.40 ns less the
+35 ps uncertainty for its port buffer and capture flip-flop. On the DRAM port
+the specification's 0.50 ns at the top's pins grows by 0.05 ns through the
+top's port buffer and the 6 um strip. The budgets in ``func`` and ``mbist``
+are listed below.
+
+==================  ==============  ==============  ===========================
+Group               Input max/min   Output max/min  Slice ports
+==================  ==============  ==============  ===========================
+Link inputs         0.85 / 0.00 ns                  ``req_*``, ``rsp_credit``,
+                                                    ``cfg_*`` and ``bist_*``
+                                                    inputs
+Link outputs                        0.85 / 0.00 ns  ``req_credit``,
+                                                    ``req_wcredit``, ``rsp_*``,
+                                                    ``cfg_ready``,
+                                                    ``cfg_chunk_*``,
+                                                    ``bist_fail``
+DRAM inputs         0.55 / 0.00 ns                  ``dram_*`` inputs
+DRAM outputs                        0.55 / 0.00 ns  ``dram_*`` outputs
+Reset               0.60 / 0.00 ns                  ``rst_n``
+Scan, ``shift``     5.0 / 0.0 ns    5.0 / 0.0 ns    ``scan_in``, ``scan_out``
+Test                Static                          ``test_mode``, ``scan_en``,
+                                                    ``mbist_mode``, case
+                                                    analysis in each mode
+==================  ==============  ==============  ===========================
+
+Seen from the top, a path from a top flip-flop to a slice pin, or from a
+slice pin to a top flip-flop, must fit in 1.25 - 0.40 = 0.85 ns less the
+35 ps uncertainty. Because every slice port path is flip-flop direct, the
+0.40 ns allowance is the budget that the slice must meet. Flat timing across
+both levels checks the two budgets together.
+
+10 Budgets
+==========
+
+The plan's budgets are listed below. The project's own scripts measure those
+that the sign-off command does not.
+
+=======================  =====================================================
+Item                     Budget
+=======================  =====================================================
+Cells                    Top about 16,000, slice about 25,000, about 116,000
+                         in all
+Flip-flops               Top 4,300 or fewer, slice 8,600 or fewer
+Hit latency              6 edges planned, 10 required
+Setup at SS              Met in every mode (0.63 V, 100 C, 5% OCV, 35 ps
+                         uncertainty)
+SRAM paths               40 ps of setup slack on every path into or out of
+                         an SRAM in ``func``
+Hold at SS and FF        Met with 8 ps uncertainty
+Hold buffers             Under 10% of cell area
+SLVT                     At most 28% of cells. LVT for flip-flops and clock
+                         buffers
+Utilization              53% in the slice (cells, taps and macros over the
+                         core)
+Channels                 12 um at most between partitions
+IR drop                  1.0% in the slice, 2.0% at the top
+Power                    SRAMs 24 mW a slice (estimate). Logic measured
+MBIST                    4,000 cycles or fewer in gate-level simulation
+Host throughput          The host port takes 95% of offered requests in the
+                         mixed workload: two thirds reads, sectors 1 to 4
+                         evenly, all slices, metadata hit rate 90% or more
+DRAM throughput          Each DRAM port moves a burst in 95% of two-cycle
+                         slots when backlogged with reads
+Write bandwidth          A write backlog moves one burst every two cycles for
+                         lines of one or two sectors and one every four
+                         cycles for three or four, because the write
+                         buffer's one 256-bit port carries each beat in and
+                         again out. The bench measures it, and a stream of
+                         same-block writes, under figures of their own
+=======================  =====================================================
+
+The top's flip-flops are estimated as listed below.
+
+==========================================  ===========
+Top flip-flops                              Estimate
+==========================================  ===========
+Host ingress, two entries of about 565      1,130
+Response slots, eight of about 276          2,210
+APB block, MBIST controller, crossings      400
+Total                                       3,740
+Room below the budget of 4,300              560
+==========================================  ===========
+
+A spine station on both links of the two southern slices would hold about
+2 x (307 + 278) = 1,170 flip-flops. That is more than the room left and
+would take the top past its 4,800-flip-flop chain capacity, so the spine
+links must meet the 0.85 ns budget without a station.
+
+The sign-off figures ``bench_host_accept_pct``, ``bench_dram_burst_pct`` and
+``bench_mbist_cycles`` come from the bench's lines ``FIGURE host_accept_pct``,
+``FIGURE dram_burst_pct`` and ``FIGURE mbist_cycles``. Figures that rest on the
+fakeram models, which have only a typical view, are estimates.
+
+11 Clock plan
+=============
+
+``clk`` enters on the notch edge at the hub, next to the clock pins of the
+four slices, so the top's tree reaches them with little skew. The top's tree
+is balanced against the slices' own insertion delay, taken from their timing
+views.
+
+Inside a slice the SRAMs are clocked 50 to 100 ps ahead of the register
+tree. Their clock pins are taken off before the tree is built and joined to
+an early point of it afterwards. The early clock gives the tag compare path
+time after the read, and gives the macros' 50 ps input hold time margin
+without many hold buffers. The paths into the macros lose the same amount
+and must still keep their 40 ps of slack.
+
+``pclk`` has a small tree of its own in the APB block at the hub. In
+``test_mode`` it is replaced by ``clk`` through ``cmc_clock_mux``.
+
+12 RTL freeze
+=============
+
+The RTL is not frozen yet. Until it is, the sizes in section 7 and the
+flip-flop estimates in section 10 remain estimates, and the outline is not
+yet part of the sign-off limits.

@@ -1,0 +1,2110 @@
+// ============================================================================
+// fairway_cmc_tb.sv
+// Self-checking top-level testbench of fairway_cmc
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module fairway_cmc_tb;
+
+  import cmc_ref_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam real     PCLK_PERIOD      = 10.0;
+  localparam real     PCLK_PHASE       = 0.37;
+  localparam int      RST_MIN_CYCLES   = 32;
+  localparam int      PRESET_MIN_PCLK  = 4;
+  localparam int      SWEEP_CYCLES     = 256;
+  localparam int      RESET_GRACE      = 1;
+  localparam int      CLOSE_GRACE      = 96;
+  localparam longint  CYCLE_LIMIT      = 400000;
+  localparam int      STALL_LIMIT      = 5000;
+  localparam int      ERROR_LIMIT      = 40;
+
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_CAPACITY    = 12'h00C;
+  localparam logic [11:0] REG_RELOC_BASE  = 12'h010;
+  localparam logic [11:0] REG_CHUNK_PUSH  = 12'h020;
+  localparam logic [11:0] REG_CHUNK_COUNT = 12'h030;
+  localparam logic [11:0] REG_MBIST_FAIL  = 12'h040;
+  localparam logic [31:0] ID_VALUE        = 32'h434D_4301;
+
+  localparam int STATUS_RESET_SEEN = 0;
+  localparam int STATUS_DELIVERED  = 1;
+  localparam int STATUS_HOST_OPEN  = 2;
+  localparam int STATUS_MBIST_DONE = 3;
+  localparam int STATUS_MBIST_FAIL = 4;
+  localparam int STATUS_EMPTY      = 8;
+  localparam int STATUS_WAIT       = 12;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         pclk;
+  logic         presetn;
+
+  logic         host_req_valid;
+  logic         host_req_ready;
+  logic [32:0]  host_req_addr;
+  logic [11:0]  host_req_tag;
+  logic [1:0]   host_req_op;
+  logic [1:0]   host_req_sectors;
+  logic [511:0] host_req_data;
+  logic         host_rsp_valid;
+  logic         host_rsp_ready;
+  logic [11:0]  host_rsp_tag;
+  logic [1:0]   host_rsp_status;
+  logic [1:0]   host_rsp_sectors;
+  logic [511:0] host_rsp_data;
+
+  logic         dram_cmd_valid [4];
+  logic         dram_cmd_ready [4];
+  logic         dram_cmd_write [4];
+  logic [4:0]   dram_cmd_bank  [4];
+  logic [19:0]  dram_cmd_row   [4];
+  logic [4:0]   dram_cmd_col   [4];
+  logic [255:0] dram_wdata     [4];
+  logic [31:0]  dram_wstrb     [4];
+  logic         dram_wvalid    [4];
+  logic         dram_wready    [4];
+  logic [255:0] dram_rdata     [4];
+  logic         dram_rvalid    [4];
+  logic         dram_rready    [4];
+  logic [7:0]   dram_stall     [4];
+  logic [7:0]   dram_latency   [4];
+  logic         dram_hold      [4];
+
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         test_mode;
+  logic         scan_en;
+  logic         mbist_mode;
+  logic [71:0]  scan_in;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0]  scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ==========================================================================
+  // Design and subchannel models
+  // ==========================================================================
+
+  fairway_cmc dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .pclk              (pclk),
+    .presetn           (presetn),
+    .host_req_valid    (host_req_valid),
+    .host_req_ready    (host_req_ready),
+    .host_req_addr     (host_req_addr),
+    .host_req_tag      (host_req_tag),
+    .host_req_op       (host_req_op),
+    .host_req_sectors  (host_req_sectors),
+    .host_req_data     (host_req_data),
+    .host_rsp_valid    (host_rsp_valid),
+    .host_rsp_ready    (host_rsp_ready),
+    .host_rsp_tag      (host_rsp_tag),
+    .host_rsp_status   (host_rsp_status),
+    .host_rsp_sectors  (host_rsp_sectors),
+    .host_rsp_data     (host_rsp_data),
+    .dram0_cmd_valid   (dram_cmd_valid[0]),
+    .dram0_cmd_ready   (dram_cmd_ready[0]),
+    .dram0_cmd_write   (dram_cmd_write[0]),
+    .dram0_cmd_bank    (dram_cmd_bank[0]),
+    .dram0_cmd_row     (dram_cmd_row[0]),
+    .dram0_cmd_col     (dram_cmd_col[0]),
+    .dram0_wdata       (dram_wdata[0]),
+    .dram0_wstrb       (dram_wstrb[0]),
+    .dram0_wvalid      (dram_wvalid[0]),
+    .dram0_wready      (dram_wready[0]),
+    .dram0_rdata       (dram_rdata[0]),
+    .dram0_rvalid      (dram_rvalid[0]),
+    .dram0_rready      (dram_rready[0]),
+    .dram1_cmd_valid   (dram_cmd_valid[1]),
+    .dram1_cmd_ready   (dram_cmd_ready[1]),
+    .dram1_cmd_write   (dram_cmd_write[1]),
+    .dram1_cmd_bank    (dram_cmd_bank[1]),
+    .dram1_cmd_row     (dram_cmd_row[1]),
+    .dram1_cmd_col     (dram_cmd_col[1]),
+    .dram1_wdata       (dram_wdata[1]),
+    .dram1_wstrb       (dram_wstrb[1]),
+    .dram1_wvalid      (dram_wvalid[1]),
+    .dram1_wready      (dram_wready[1]),
+    .dram1_rdata       (dram_rdata[1]),
+    .dram1_rvalid      (dram_rvalid[1]),
+    .dram1_rready      (dram_rready[1]),
+    .dram2_cmd_valid   (dram_cmd_valid[2]),
+    .dram2_cmd_ready   (dram_cmd_ready[2]),
+    .dram2_cmd_write   (dram_cmd_write[2]),
+    .dram2_cmd_bank    (dram_cmd_bank[2]),
+    .dram2_cmd_row     (dram_cmd_row[2]),
+    .dram2_cmd_col     (dram_cmd_col[2]),
+    .dram2_wdata       (dram_wdata[2]),
+    .dram2_wstrb       (dram_wstrb[2]),
+    .dram2_wvalid      (dram_wvalid[2]),
+    .dram2_wready      (dram_wready[2]),
+    .dram2_rdata       (dram_rdata[2]),
+    .dram2_rvalid      (dram_rvalid[2]),
+    .dram2_rready      (dram_rready[2]),
+    .dram3_cmd_valid   (dram_cmd_valid[3]),
+    .dram3_cmd_ready   (dram_cmd_ready[3]),
+    .dram3_cmd_write   (dram_cmd_write[3]),
+    .dram3_cmd_bank    (dram_cmd_bank[3]),
+    .dram3_cmd_row     (dram_cmd_row[3]),
+    .dram3_cmd_col     (dram_cmd_col[3]),
+    .dram3_wdata       (dram_wdata[3]),
+    .dram3_wstrb       (dram_wstrb[3]),
+    .dram3_wvalid      (dram_wvalid[3]),
+    .dram3_wready      (dram_wready[3]),
+    .dram3_rdata       (dram_rdata[3]),
+    .dram3_rvalid      (dram_rvalid[3]),
+    .dram3_rready      (dram_rready[3]),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en),
+    .mbist_mode        (mbist_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  cmc_dram_model u_dram0 (
+    .clk (clk), .rst_n (rst_n), .port (2'd0),
+    .stall_pct (dram_stall[0]), .latency_extra (dram_latency[0]), .hold_writes (dram_hold[0]),
+    .cmd_valid (dram_cmd_valid[0]), .cmd_ready (dram_cmd_ready[0]), .cmd_write (dram_cmd_write[0]),
+    .cmd_bank (dram_cmd_bank[0]), .cmd_row (dram_cmd_row[0]), .cmd_col (dram_cmd_col[0]),
+    .wdata (dram_wdata[0]), .wstrb (dram_wstrb[0]), .wvalid (dram_wvalid[0]), .wready (dram_wready[0]),
+    .rdata (dram_rdata[0]), .rvalid (dram_rvalid[0]), .rready (dram_rready[0])
+  );
+
+  cmc_dram_model u_dram1 (
+    .clk (clk), .rst_n (rst_n), .port (2'd1),
+    .stall_pct (dram_stall[1]), .latency_extra (dram_latency[1]), .hold_writes (dram_hold[1]),
+    .cmd_valid (dram_cmd_valid[1]), .cmd_ready (dram_cmd_ready[1]), .cmd_write (dram_cmd_write[1]),
+    .cmd_bank (dram_cmd_bank[1]), .cmd_row (dram_cmd_row[1]), .cmd_col (dram_cmd_col[1]),
+    .wdata (dram_wdata[1]), .wstrb (dram_wstrb[1]), .wvalid (dram_wvalid[1]), .wready (dram_wready[1]),
+    .rdata (dram_rdata[1]), .rvalid (dram_rvalid[1]), .rready (dram_rready[1])
+  );
+
+  cmc_dram_model u_dram2 (
+    .clk (clk), .rst_n (rst_n), .port (2'd2),
+    .stall_pct (dram_stall[2]), .latency_extra (dram_latency[2]), .hold_writes (dram_hold[2]),
+    .cmd_valid (dram_cmd_valid[2]), .cmd_ready (dram_cmd_ready[2]), .cmd_write (dram_cmd_write[2]),
+    .cmd_bank (dram_cmd_bank[2]), .cmd_row (dram_cmd_row[2]), .cmd_col (dram_cmd_col[2]),
+    .wdata (dram_wdata[2]), .wstrb (dram_wstrb[2]), .wvalid (dram_wvalid[2]), .wready (dram_wready[2]),
+    .rdata (dram_rdata[2]), .rvalid (dram_rvalid[2]), .rready (dram_rready[2])
+  );
+
+  cmc_dram_model u_dram3 (
+    .clk (clk), .rst_n (rst_n), .port (2'd3),
+    .stall_pct (dram_stall[3]), .latency_extra (dram_latency[3]), .hold_writes (dram_hold[3]),
+    .cmd_valid (dram_cmd_valid[3]), .cmd_ready (dram_cmd_ready[3]), .cmd_write (dram_cmd_write[3]),
+    .cmd_bank (dram_cmd_bank[3]), .cmd_row (dram_cmd_row[3]), .cmd_col (dram_cmd_col[3]),
+    .wdata (dram_wdata[3]), .wstrb (dram_wstrb[3]), .wvalid (dram_wvalid[3]), .wready (dram_wready[3]),
+    .rdata (dram_rdata[3]), .rvalid (dram_rvalid[3]), .rready (dram_rready[3])
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string        test_name;
+  string        phase;
+  int           seed;
+  bit           trace;
+  logic [32:0]  trace_line;
+  real          period_ns;
+  longint       core_cycle;
+  int           bench_errors;
+
+  cmc_ref_model ref_model;
+  cmc_traffic   traffic;
+
+  // Host request side
+  request_t     offer;
+  bit           offer_active;
+  logic [11:0]  offer_tag;
+  logic [11:0]  next_tag;
+  expected_t    outstanding [logic [11:0]];
+  bit           completed [int];
+  real          accept_time [int];
+  longint       offered_cycles;
+  longint       accepted_count;
+  longint       response_count;
+  longint       last_progress;
+
+  // Host response side
+  int           rsp_ready_pct;
+  bit           rsp_held;
+  logic [527:0] rsp_held_value;
+
+  // Core reset and mode control
+  int           reset_pulse_request;
+  int           reset_pulse_remaining;
+  int           reset_low_cycles;
+  longint       since_release;
+  bit           mbist_mode_request;
+  int           mbist_high_cycles;
+  bit           host_enable_shadow;
+  longint       host_enable_cycle;
+
+  // APB side
+  bit           apb_busy;
+  real          apb_complete_time;
+  int           apb_completions;
+  int           push_retries;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    bench_errors++;
+    if (bench_errors <= ERROR_LIMIT)
+      $display("ERROR t=%0t cycle=%0d%s: %s", $time, core_cycle, phase == "" ? "" : {" (", phase, ")"}, message);
+  endfunction
+
+  function automatic void figure(string name, real value);
+    $display("FIGURE %s %0.2f", name, value);
+  endfunction
+
+  function automatic int model_errors();
+    int sum;
+    sum = traffic.errors;
+    for (int port = 0; port < 4; port++)
+      sum += cmc_subchannel::of(port).errors;
+    return sum;
+  endfunction
+
+  task automatic finish_test();
+    int total;
+    total = bench_errors + model_errors();
+    $display("bench: test=%s seed=%0d cycles=%0d requests=%0d responses=%0d relocations=%0d errors=%0d",
+             test_name, seed, core_cycle, accepted_count, response_count, ref_model.relocations, total);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Subchannel counters
+  // ==========================================================================
+
+  function automatic cmc_subchannel subchannel(int port);
+    return cmc_subchannel::of(port);
+  endfunction
+
+  function automatic int queued_total();
+    int sum;
+    sum = 0;
+    for (int port = 0; port < 4; port++)
+      sum += subchannel(port).queued;
+    return sum;
+  endfunction
+
+  function automatic int commands_total();
+    int sum;
+    sum = 0;
+    for (int port = 0; port < 4; port++)
+      sum += subchannel(port).read_commands + subchannel(port).write_commands;
+    return sum;
+  endfunction
+
+  function automatic int meta_reads_total();
+    int sum;
+    sum = 0;
+    for (int port = 0; port < 4; port++)
+      sum += subchannel(port).meta_reads;
+    return sum;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  /* verilator lint_off ZERODLY */
+  initial begin
+    period_ns = 1.25;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+  /* verilator lint_on ZERODLY */
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_PHASE);
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Core side driver and checker
+  // ==========================================================================
+
+  function automatic void drop_outstanding();
+    for (int slice = 0; slice < 4; slice++)
+      traffic.reloc_budget[slice] = 0;
+    foreach (outstanding[tag])
+      if (outstanding[tag].is_write)
+        traffic.forget(outstanding[tag].request.addr);
+    outstanding.delete();
+  endfunction
+
+  function automatic logic [11:0] allocate_tag();
+    while (outstanding.exists(next_tag))
+      next_tag++;
+    next_tag++;
+    return next_tag - 12'd1;
+  endfunction
+
+  function automatic string describe(expected_t expected);
+    return $sformatf("op=%0d addr=%h sectors=%0d serial=%0d accepted at %0d",
+                     expected.request.op, expected.request.addr, expected.request.sectors + 1,
+                     expected.request.serial, expected.accept_cycle);
+  endfunction
+
+  function automatic void check_response();
+    expected_t expected;
+    logic [11:0] tag;
+    tag = host_rsp_tag;
+    if (!outstanding.exists(tag)) begin
+      fail($sformatf("response with tag %h that is not outstanding (status %0d)", tag, host_rsp_status));
+      return;
+    end
+    expected = outstanding[tag];
+    outstanding.delete(tag);
+    if (trace && expected.request.addr == trace_line)
+      $display("bench: line t=%0t answered tag %h status %0d sectors %0d", $realtime, tag, host_rsp_status,
+               host_rsp_sectors + 1);
+    completed[expected.request.serial] = 1'b1;
+    response_count++;
+    last_progress = core_cycle;
+
+    if (host_rsp_status != expected.status) begin
+      fail($sformatf("tag %h status %0d, expected %0d: %s", tag, host_rsp_status, expected.status,
+                     describe(expected)));
+      return;
+    end
+    if (!expected.check_data)
+      return;
+    if (host_rsp_sectors != expected.sectors)
+      fail($sformatf("tag %h sectors %0d, expected %0d: %s", tag, host_rsp_sectors + 1,
+                     expected.sectors + 1, describe(expected)));
+    else if (host_rsp_data != expected.data)
+      for (int j = 0; j < 4; j++)
+        if (host_rsp_data[128*j +: 128] != expected.data[128*j +: 128]) begin
+          fail($sformatf("tag %h sector %0d data %h, expected %h: %s", tag, j, host_rsp_data[128*j +: 128],
+                         expected.data[128*j +: 128], describe(expected)));
+          break;
+        end
+  endfunction
+
+  // All design outputs come from flip-flops, so they are sampled on the
+  // falling edge, and every input changes there, away from the active edge.
+  // Both processes below start after time zero, once the main sequence has
+  // set every variable that a random start of the gate-level runs fills.
+  initial begin : core_side
+    bit must_close;
+    #1;
+    forever begin
+      @(negedge clk);
+      core_cycle++;
+
+      // Core reset pulses
+      if (reset_pulse_request > 0) begin
+        reset_pulse_remaining = reset_pulse_request;
+        reset_pulse_request   = 0;
+      end
+      if (reset_pulse_remaining > 0) begin
+        if (rst_n) begin
+          rst_n = 1'b0;
+          drop_outstanding();
+        end
+        reset_pulse_remaining--;
+      end else if (!rst_n) begin
+        rst_n         = 1'b1;
+        since_release = 0;
+        for (int port = 0; port < 4; port++)
+          traffic.forget_dropped(port);
+      end
+      if (!rst_n) begin
+        reset_low_cycles++;
+      end else begin
+        reset_low_cycles = 0;
+        since_release++;
+      end
+
+      mbist_mode = mbist_mode_request;
+      mbist_high_cycles = mbist_mode ? mbist_high_cycles + 1 : 0;
+
+      // Responses
+      if (rsp_held && rst_n && !(host_rsp_valid &&
+          {host_rsp_tag, host_rsp_status, host_rsp_sectors, host_rsp_data} == rsp_held_value))
+        fail("host response changed or withdrawn before host_rsp_ready");
+      if (!rst_n)
+        host_rsp_ready = 1'b0;
+      else if (rsp_ready_pct >= 100)
+        host_rsp_ready = 1'b1;
+      else
+        host_rsp_ready = ($urandom_range(99) < rsp_ready_pct);
+      if (rst_n && reset_low_cycles == 0 && host_rsp_valid && host_rsp_ready)
+        check_response();
+      rsp_held       = rst_n && host_rsp_valid && !host_rsp_ready;
+      rsp_held_value = {host_rsp_tag, host_rsp_status, host_rsp_sectors, host_rsp_data};
+
+      // Requests
+      // A queue entry with a negative serial is one idle cycle
+      if (rst_n && !offer_active && traffic.queue.size() != 0) begin
+        offer        = traffic.queue.pop_front();
+        offer_tag    = allocate_tag();
+        offer_active = (offer.serial >= 0);
+      end
+      host_req_valid   = rst_n && offer_active;
+      host_req_addr    = offer.addr;
+      host_req_tag     = offer_tag;
+      host_req_op      = offer.op;
+      host_req_sectors = offer.sectors;
+      host_req_data    = offer.data;
+      if (host_req_valid) begin
+        offered_cycles++;
+        if (host_req_ready) begin
+          outstanding[offer_tag] = ref_model.accept(offer, core_cycle);
+          if (trace && offer.addr == trace_line)
+            $display("bench: line t=%0t accepted tag %h: %s", $realtime, offer_tag,
+                     describe(outstanding[offer_tag]));
+          accept_time[offer.serial] = $realtime;
+          offer_active = 1'b0;
+          accepted_count++;
+          last_progress = core_cycle;
+        end
+      end
+
+      // Closed host port
+      must_close = (!rst_n && reset_low_cycles > RESET_GRACE) ||
+                   (rst_n && since_release <= longint'(SWEEP_CYCLES)) ||
+                   (mbist_mode && mbist_high_cycles > CLOSE_GRACE) ||
+                   (!host_enable_shadow && core_cycle - host_enable_cycle > longint'(CLOSE_GRACE));
+      if (must_close && host_req_ready)
+        fail("host_req_ready high while the host port must be closed");
+      if (!rst_n && reset_low_cycles > RESET_GRACE && host_rsp_valid)
+        fail("host_rsp_valid high during core reset");
+
+      // Progress
+      if (outstanding.size() != 0 && core_cycle - last_progress > longint'(STALL_LIMIT)) begin
+        fail($sformatf("no progress for %0d cycles with %0d requests outstanding", STALL_LIMIT,
+                       outstanding.size()));
+        foreach (outstanding[tag]) begin
+          $display("  outstanding tag %h: %s", tag, describe(outstanding[tag]));
+        end
+        finish_test();
+      end
+      if (bench_errors + model_errors() > ERROR_LIMIT) begin
+        $display("bench: error limit reached");
+        finish_test();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #1;
+    wait (core_cycle >= CYCLE_LIMIT);
+    fail($sformatf("watchdog: run exceeded %0d cycles", CYCLE_LIMIT));
+    finish_test();
+  end
+
+  // ==========================================================================
+  // Sequencing tasks
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_until_idle(int limit = 8000);
+    int waited;
+    waited = 0;
+    while (traffic.queue.size() != 0 || offer_active || outstanding.size() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests still outstanding after %0d cycles (%0d queued, %0d outstanding)",
+                       limit, traffic.queue.size(), outstanding.size()));
+        foreach (outstanding[tag]) begin
+          $display("  outstanding tag %h: %s", tag, describe(outstanding[tag]));
+        end
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_offered(int limit = 20000);
+    int waited;
+    waited = 0;
+    while (traffic.queue.size() != 0 || offer_active) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("host queue did not empty");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_done(int serial, int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!completed.exists(serial)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("request %0d not answered within %0d cycles", serial, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(longint count, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (accepted_count < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("host did not accept the expected requests");
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_reset(int length);
+    reset_pulse_request = length;
+    @(negedge clk);
+    while (reset_pulse_request != 0 || reset_pulse_remaining != 0 || !rst_n)
+      @(negedge clk);
+  endtask
+
+  task automatic core_reset_start(int length);
+    reset_pulse_request = length;
+    @(negedge clk);
+  endtask
+
+  task automatic apb_reset(int length);
+    @(negedge pclk);
+    presetn            = 1'b0;
+    host_enable_shadow = 1'b0;
+    host_enable_cycle  = core_cycle;
+    repeat (length) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  // Firmware leaves the APB port idle for a few cycles after presetn. The
+  // access in the very first cycle is a case of its own in the APB reset run.
+  task automatic apb_settle();
+    repeat (PRESET_MIN_PCLK) @(negedge pclk);
+  endtask
+
+  task automatic set_mbist_mode(bit value);
+    mbist_mode_request = value;
+    cycles(2);
+  endtask
+
+  task automatic set_stalls(int stall, int latency);
+    for (int port = 0; port < 4; port++) begin
+      dram_stall[port]   = 8'(stall);
+      dram_latency[port] = 8'(latency);
+    end
+  endtask
+
+  // ==========================================================================
+  // APB driver
+  // ==========================================================================
+
+  // With at_once the setup phase starts on the current falling edge, which
+  // puts an access in the first cycle after an APB reset.
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, input bit at_once = 1'b0);
+    int waited;
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1'b1;
+
+    // Setup phase
+    if (!at_once)
+      @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+
+    // Access phase, sampled well before the rising edge
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    #(PCLK_PERIOD / 5.0);
+    while (!apb_pready) begin
+      @(negedge pclk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("APB access to %h never completed", addr));
+        break;
+      end
+      #(PCLK_PERIOD / 5.0);
+    end
+    rdata  = apb_prdata;
+    slverr = apb_pslverr;
+    if (trace)
+      $display("bench: apb t=%0t %s %h data %h pslverr %0d after %0d wait states", $realtime,
+               write ? "write" : "read", addr, write ? wdata : rdata, slverr, waited);
+    @(posedge pclk);
+    apb_complete_time = $realtime;
+    apb_completions++;
+
+    @(negedge pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy    = 1'b0;
+  endtask
+
+  // The port may open as soon as the write lands, so the bench counts it
+  // open from the start of the access, and closed only once it has ended.
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit          slverr;
+    if (addr == REG_CTRL && data[0])
+      host_enable_shadow = 1'b1;
+    apb_access(1'b1, addr, data, rdata, slverr);
+    if (slverr)
+      fail($sformatf("APB write to %h answered with pslverr", addr));
+    if (addr == REG_CTRL && !data[0]) begin
+      host_enable_shadow = 1'b0;
+      host_enable_cycle  = core_cycle;
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    bit slverr;
+    apb_access(1'b0, addr, '0, data, slverr);
+    if (slverr)
+      fail($sformatf("APB read of %h answered with pslverr", addr));
+  endtask
+
+  task automatic apb_expect(logic [11:0] addr, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, addr, data, value, mask));
+  endtask
+
+  task automatic wait_status(int bit_index, bit value, int limit, string what);
+    logic [31:0] data;
+    for (int n = 0; n < limit; n++) begin
+      apb_read(REG_STATUS, data);
+      if (data[bit_index] == value)
+        return;
+    end
+    fail($sformatf("STATUS bit %0d never became %0d (%s)", bit_index, value, what));
+  endtask
+
+  task automatic push_chunk(int slice, logic [27:0] chunk);
+    logic [31:0] rdata;
+    bit          slverr;
+    for (int tries = 0; tries < 100; tries++) begin
+      apb_access(1'b1, REG_CHUNK_PUSH + 12'(4 * slice), 32'(chunk), rdata, slverr);
+      if (!slverr) begin
+        traffic.chunk_known[{2'(slice), chunk}] = 1'b1;
+        subchannel(slice).writable[ref_model.reloc_base + 30'(chunk)] = 1'b1;
+        traffic.reloc_budget[slice]++;
+        return;
+      end
+      push_retries++;
+    end
+    fail($sformatf("chunk push to slice %0d refused 100 times", slice));
+  endtask
+
+  task automatic push_chunks(int slice, int count);
+    for (int n = 0; n < count; n++) begin
+      push_chunk(slice, traffic.next_chunk[slice]);
+      traffic.next_chunk[slice]++;
+    end
+  endtask
+
+  // A push reaches the core some cycles after its APB write
+  task automatic wait_chunk_count(int slice, int count);
+    logic [31:0] data;
+    for (int n = 0; n < 20; n++) begin
+      apb_read(REG_CHUNK_COUNT + 12'(4 * slice), data);
+      if (int'(data[6:0]) == count)
+        return;
+    end
+    fail($sformatf("CHUNK_COUNT of slice %0d stays at %0d, expected %0d", slice, data[6:0], count));
+  endtask
+
+  task automatic host_enable(bit value);
+    apb_write(REG_CTRL, {31'd0, value});
+    if (value)
+      wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port opens");
+  endtask
+
+  // Configuration changes only with the host port closed and idle
+  task automatic configure(logic [27:0] capacity, logic [29:0] reloc_base);
+    apb_write(REG_CAPACITY, 32'(capacity));
+    apb_write(REG_RELOC_BASE, 32'(reloc_base));
+    ref_model.capacity   = capacity;
+    ref_model.reloc_base = reloc_base;
+    wait_status(STATUS_DELIVERED, 1'b1, 200, "configuration delivered");
+  endtask
+
+  task automatic reconfigure(logic [27:0] capacity, logic [29:0] reloc_base);
+    wait_until_idle();
+    host_enable(1'b0);
+    cycles(CLOSE_GRACE);
+    configure(capacity, reloc_base);
+    host_enable(1'b1);
+  endtask
+
+  // Power-up with both resets at their minimum length
+  task automatic bring_up(logic [27:0] capacity, logic [29:0] reloc_base, int chunks);
+    repeat (PRESET_MIN_PCLK + 1) @(negedge pclk);
+    presetn = 1'b1;
+    while (!rst_n)
+      @(negedge clk);
+    apb_settle();
+    configure(capacity, reloc_base);
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, chunks);
+    host_enable(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Storage check
+  // ==========================================================================
+
+  // Let the last writes land before memory is compared
+  task automatic check_storage(string what);
+    for (int n = 0; n < 2000 && queued_total() != 0; n++)
+      @(negedge clk);
+    cycles(64);
+    traffic.lines_checked = 0;
+    traffic.mismatches    = 0;
+    traffic.check_storage(what);
+    $display("bench: storage check (%s): %0d lines, %0d mismatches", what, traffic.lines_checked,
+             traffic.mismatches);
+  endtask
+
+  // Read back every line, then compare memory
+  task automatic final_checks(ref logic [32:0] lines [$]);
+    wait_until_idle();
+    traffic.read_back(lines);
+    wait_until_idle();
+    check_storage(test_name);
+  endtask
+
+  // ==========================================================================
+  // Throughput windows
+  // ==========================================================================
+
+  // Share of two-cycle slots that carry a burst on each port, while the host
+  // keeps the given ports backlogged
+  task automatic backlog_window(input logic [32:0] lines [$], input int count, input bit write, input int sectors,
+                                input bit [3:0] ports, inout real lowest, input string name);
+    int          start_beats [4];
+    longint      start_cycle;
+    longint      first;
+    real         pct;
+    int          beats;
+    int          half;
+    int          index;
+
+    // The list holds the lines of one slice, then as many of the other.
+    // Requests alternate between the two, so that neither queue runs dry
+    // behind a request that waits at the host port for the other slice.
+    first = accepted_count;
+    half  = lines.size() / 2;
+    for (int n = 0; n < count; n++) begin
+      index = (n % 2) * half + $urandom_range(half - 1);
+      if (write)
+        void'(traffic.write(lines[index], sectors));
+      else
+        void'(traffic.read(lines[index]));
+    end
+    wait_accepted(first + 64);
+    start_cycle = core_cycle;
+    for (int port = 0; port < 4; port++)
+      start_beats[port] = write ? subchannel(port).write_beats : subchannel(port).read_beats;
+    wait_offered();
+    for (int port = 0; port < 4; port++) begin
+      if (!ports[port])
+        continue;
+      beats = (write ? subchannel(port).write_beats : subchannel(port).read_beats) - start_beats[port];
+      pct = 100.0 * real'(beats) / real'(core_cycle - start_cycle);
+      $display("bench: %s port %0d: %0d beats in %0d cycles, %0.1f%% of slots", name, port, beats,
+               core_cycle - start_cycle, pct);
+      if (pct < lowest)
+        lowest = pct;
+    end
+    wait_until_idle();
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Mixed workload and the backlog measurements
+  task automatic test_workload();
+    logic [32:0] by_size [4][$];
+    logic [32:0] all_lines [$];
+    logic [32:0] straddling [4][$];
+    logic [32:0] full [4][$];
+    logic [32:0] pair_lines [$];
+    cmc_block    stored;
+    logic [27:0] block;
+    longint      start_offered;
+    longint      start_accepted;
+    longint      start_cycle;
+    longint      start_responses;
+    int          start_meta;
+    int          requests;
+    real         lowest;
+    real         pct;
+
+    bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 0);
+
+    // Working set: 32 blocks a slice in distinct sets
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 32; b++) begin
+        block  = {20'(16'h0100 + b), 8'(8 * b)};
+        stored = traffic.make_block(2'(slice), block, traffic.random_codes(1, 4), $urandom_range(3));
+        for (int i = 0; i < 8; i++) begin
+          by_size[stored.count(i) - 1].push_back(host_address(2'(slice), block, 3'(i)));
+          all_lines.push_back(host_address(2'(slice), block, 3'(i)));
+        end
+      end
+
+    // Mixed workload
+    requests        = 2000;
+    start_offered   = offered_cycles;
+    start_accepted  = accepted_count;
+    start_meta      = meta_reads_total();
+    start_cycle     = core_cycle;
+    figure("workload_start_ns", $realtime);
+    traffic.fitting(by_size, requests, 67);
+    wait_offered();
+    pct = 100.0 * real'(accepted_count - start_accepted) / real'(offered_cycles - start_offered);
+    figure("workload_end_ns", $realtime);
+    wait_until_idle();
+    figure("host_accept_pct", pct);
+    if (pct < 95.0)
+      fail($sformatf("host accepted %0.1f%% of offered requests, the specification asks 95%%", pct));
+    figure("metadata_hit_pct", 100.0 - 100.0 * real'(meta_reads_total() - start_meta) / real'(requests));
+    figure("workload_cycles", real'(core_cycle - start_cycle));
+
+    // Backlog lines: two-sector slots that straddle two bursts
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 32; b++) begin
+        block = {20'(16'h0200 + b), 8'(8 * b + 4)};
+        void'(traffic.make_block(2'(slice), block, 32'h2222_2222, 1));
+        traffic.add_lines(straddling[slice], 2'(slice), block, 8'b1010_1010);
+        block = {20'(16'h0300 + b), 8'(8 * b + 5)};
+        void'(traffic.make_block(2'(slice), block, 32'h4444_4444, 0));
+        traffic.add_lines(full[slice], 2'(slice), block, 8'hFF);
+      end
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int b = 0; b < 32; b++) begin
+        void'(traffic.read(straddling[slice][4*b]));
+        void'(traffic.read(full[slice][8*b]));
+      end
+    end
+    wait_until_idle();
+
+    // Read backlog, one pair of ports at a time
+    lowest = 1000.0;
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_lines.delete();
+      foreach (straddling[2*pair][n]) pair_lines.push_back(straddling[2*pair][n]);
+      foreach (straddling[2*pair+1][n]) pair_lines.push_back(straddling[2*pair+1][n]);
+      backlog_window(pair_lines, 300, 1'b0, 2, 4'b0011 << (2 * pair), lowest, "read backlog");
+    end
+    figure("dram_burst_pct", lowest);
+    if (lowest < 95.0)
+      fail($sformatf("a backlogged DRAM port moved a burst in %0.1f%% of slots, the specification asks 95%%",
+                     lowest));
+
+    // Write backlog, two-sector lines over two bursts
+    lowest = 1000.0;
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_lines.delete();
+      foreach (straddling[2*pair][n]) pair_lines.push_back(straddling[2*pair][n]);
+      foreach (straddling[2*pair+1][n]) pair_lines.push_back(straddling[2*pair+1][n]);
+      backlog_window(pair_lines, 160, 1'b1, 2, 4'b0011 << (2 * pair), lowest, "write backlog");
+    end
+    figure("write_burst_pct", lowest);
+
+    // Write backlog, full lines
+    lowest = 1000.0;
+    for (int pair = 0; pair < 2; pair++) begin
+      pair_lines.delete();
+      foreach (full[2*pair][n]) pair_lines.push_back(full[2*pair][n]);
+      foreach (full[2*pair+1][n]) pair_lines.push_back(full[2*pair+1][n]);
+      backlog_window(pair_lines, 120, 1'b1, 4, 4'b0011 << (2 * pair), lowest, "full-line write backlog");
+    end
+    figure("write_full_burst_pct", lowest);
+
+    // Same-block stream of full-line writes
+    pair_lines.delete();
+    for (int i = 0; i < 8; i++)
+      pair_lines.push_back(full[0][i]);
+    start_offered  = offered_cycles;
+    start_accepted = accepted_count;
+    for (int n = 0; n < 120; n++)
+      void'(traffic.write(pair_lines[n % 8], 4));
+    wait_offered();
+    figure("same_block_write_accept_pct",
+           100.0 * real'(accepted_count - start_accepted) / real'(offered_cycles - start_offered));
+    wait_until_idle();
+
+    // Four-sector reads from every slice, host_rsp_ready held high
+    start_cycle     = core_cycle;
+    start_responses = response_count;
+    for (int n = 0; n < 200; n++)
+      void'(traffic.read(full[n % 4][$urandom_range(full[n % 4].size() - 1)]));
+    wait_until_idle();
+    figure("four_sector_read_rsp_pct",
+           100.0 * real'(response_count - start_responses) / real'(core_cycle - start_cycle));
+
+    foreach (straddling[slice]) foreach (straddling[slice][n]) all_lines.push_back(straddling[slice][n]);
+    foreach (full[slice]) foreach (full[slice][n]) all_lines.push_back(full[slice][n]);
+    final_checks(all_lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // MBIST run, then traffic after a core reset
+  // ------------------------------------------------------------------------
+
+  task automatic run_mbist(output longint cycles_taken);
+    logic [31:0] data;
+    real         start_time;
+    cycles_taken = -1;
+    apb_write(REG_CTRL, {30'd0, 1'b1, host_enable_shadow});
+    start_time = apb_complete_time;
+    for (int n = 0; n < 400; n++) begin
+      apb_read(REG_STATUS, data);
+      if (data[STATUS_MBIST_DONE]) begin
+        cycles_taken = longint'((apb_complete_time - start_time) / period_ns);
+        if (data[STATUS_MBIST_FAIL])
+          fail("STATUS.mbist_fail_any set after March C-");
+        return;
+      end
+    end
+    fail("MBIST never reported done");
+  endtask
+
+  task automatic test_mbist();
+    logic [32:0] lines [$];
+    longint      mbist_cycles;
+    longint      first;
+    logic [31:0] data;
+    logic [27:0] block;
+
+    bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 4);
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 4; b++) begin
+        block = {20'(16'h0400 + b), 8'(16 * b + 3)};
+        void'(traffic.make_block(2'(slice), block, traffic.random_codes(1, 4), $urandom_range(3)));
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+      end
+    traffic.mixed(lines, 300, 60, 1'b1);
+    wait_until_idle();
+
+    // A start without mbist_mode is ignored
+    apb_write(REG_CTRL, 32'h3);
+    cycles(200);
+    apb_read(REG_STATUS, data);
+    if (data[STATUS_MBIST_DONE])
+      fail("MBIST ran with mbist_mode low");
+    traffic.read_back(lines);
+    wait_until_idle();
+
+    // Enter MBIST with the host idle, a request waiting at the port
+    set_mbist_mode(1'b1);
+    cycles(CLOSE_GRACE);
+    first = accepted_count;
+    void'(traffic.read(lines[0]));
+    run_mbist(mbist_cycles);
+    if (accepted_count != first)
+      fail("request accepted with mbist_mode high");
+    figure("mbist_cycles", real'(mbist_cycles));
+    if (mbist_cycles > 4000)
+      fail($sformatf("MBIST took %0d cycles, the specification allows 4000", mbist_cycles));
+    for (int slice = 0; slice < 4; slice++)
+      apb_expect(REG_MBIST_FAIL + 12'(4 * slice), 32'd0, 32'h0000_03FF, $sformatf("MBIST_FAIL %0d", slice));
+    apb_read(REG_STATUS, data);
+    if (data[STATUS_MBIST_FAIL])
+      fail("STATUS.mbist_fail_any set");
+
+    // Leave MBIST through a core reset, then traffic
+    set_mbist_mode(1'b0);
+    core_reset(RST_MIN_CYCLES);
+    push_chunks(0, 2);
+    push_chunks(1, 2);
+    push_chunks(2, 2);
+    push_chunks(3, 2);
+    wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after MBIST");
+    traffic.mixed(lines, 300, 60, 1'b1);
+    final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Core reset alone
+  // ------------------------------------------------------------------------
+
+  task automatic test_reset_core();
+    logic [32:0] lines [$];
+    logic [32:0] relocating [$];
+    logic [27:0] capacity;
+    logic [29:0] reloc_base;
+    logic [31:0] rdata;
+    bit          slverr;
+    int          waited;
+    cmc_block    stored;
+    logic [27:0] block;
+
+    capacity   = 28'h040_0000;
+    reloc_base = 30'h2E10_0000;
+    bring_up(capacity, reloc_base, 8);
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 8; b++) begin
+        block  = {20'(16'h0500 + b), 8'(32 * b + 1)};
+        stored = traffic.make_block(2'(slice), block, traffic.random_codes(1, 3), $urandom_range(3));
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+      end
+
+    // Reset in mid-traffic with DRAM reads and writes outstanding
+    traffic.mixed(lines, 400, 50, 1'b1);
+    wait_accepted(250);
+    waited = 0;
+    while (waited < 2000 && (queued_total() == 0 || outstanding.size() < 8)) begin
+      @(negedge clk);
+      waited++;
+    end
+    $display("bench: core reset with %0d requests outstanding, %0d queued at the subchannels",
+             outstanding.size(), queued_total());
+    core_reset(RST_MIN_CYCLES);
+
+    // The next request was offered in the first cycle after the reset
+    apb_expect(REG_STATUS, 32'd1, 32'd1 << STATUS_RESET_SEEN, "core_reset_seen after core reset");
+    wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after core reset");
+    apb_write(REG_STATUS, 32'd1 << STATUS_RESET_SEEN);
+    apb_expect(REG_STATUS, 32'd0, 32'd1 << STATUS_RESET_SEEN, "core_reset_seen after clearing");
+    for (int slice = 0; slice < 4; slice++)
+      apb_expect(REG_CHUNK_COUNT + 12'(4 * slice), 32'd0, 32'h7F, "free chunks after core reset");
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 8);
+    wait_until_idle();
+    traffic.read_back(lines);
+    wait_until_idle();
+
+    // Acknowledged relocation, core reset, then a read of the line
+    relocating.delete();
+    foreach (lines[n])
+      if (traffic.visible[lines[n]] != 0 && traffic.visible[lines[n]] < 4 && relocating.size() < 4 &&
+          (relocating.size() == 0 || relocating[relocating.size()-1][4:3] != lines[n][4:3]))
+        relocating.push_back(lines[n]);
+    foreach (relocating[n])
+      void'(traffic.write(relocating[n], 4));
+    wait_until_idle();
+    core_reset(RST_MIN_CYCLES);
+    foreach (relocating[n])
+      void'(traffic.read(relocating[n]));
+    wait_until_idle();
+
+    // Chunk reuse: fresh chunks after the reset, relocations in every slice
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 6);
+    traffic.mixed(lines, 300, 40, 1'b1);
+    wait_until_idle();
+
+    // A chunk push during core reset is refused
+    core_reset_start(20 * 8);
+    repeat (12) @(negedge pclk);
+    apb_access(1'b1, REG_CHUNK_PUSH, 32'h0FF_FFFF, rdata, slverr);
+    if (!slverr)
+      fail("chunk push accepted during core reset");
+    while (!rst_n)
+      @(negedge clk);
+
+    // A push as soon as the core reset ends, retried while refused, lands alone
+    push_chunks(0, 1);
+    wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after long core reset");
+    wait_chunk_count(0, 1);
+    push_chunks(0, 3);
+    for (int slice = 1; slice < 4; slice++)
+      push_chunks(slice, 2);
+    traffic.mixed(lines, 200, 50, 1'b1);
+
+    final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // APB reset alone
+  // ------------------------------------------------------------------------
+
+  task automatic test_reset_apb();
+    logic [32:0] lines [$];
+    logic [32:0] relocating [$];
+    logic [29:0] reloc_base;
+    logic [27:0] block;
+    logic [31:0] data;
+    longint      first;
+    int          per_slice [4];
+    bit          slverr;
+
+    reloc_base = 30'h2E20_0000;
+    per_slice  = '{0, 0, 0, 0};
+    bring_up(CAPACITY_RESET, reloc_base, 2);
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 8; b++) begin
+        block = {20'(16'h0600 + b), 8'(32 * b + 2)};
+        void'(traffic.make_block(2'(slice), block, traffic.random_codes(1, 3), $urandom_range(3)));
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+      end
+
+    // APB reset in mid-traffic, then an access in its first cycle after
+    traffic.mixed(lines, 600, 60, 1'b0);
+    wait_accepted(200);
+    apb_reset(PRESET_MIN_PCLK);
+    apb_access(1'b0, REG_ID, '0, data, slverr, 1'b1);
+    if (data != ID_VALUE || slverr)
+      fail($sformatf("ID reads %h (pslverr %0d) in the first access after APB reset", data, slverr));
+    apb_expect(REG_CTRL, 32'd0, 32'h3, "CTRL after APB reset");
+    apb_expect(REG_CAPACITY, 32'(CAPACITY_RESET), 32'h0FFF_FFFF, "CAPACITY after APB reset");
+    apb_expect(REG_RELOC_BASE, 32'(RELOC_BASE_RESET), 32'h3FFF_FFFF, "RELOC_BASE after APB reset");
+    apb_expect(REG_STATUS, 32'd0, 32'd1 << STATUS_RESET_SEEN, "core_reset_seen after APB reset");
+
+    // Accepted requests complete, the port stays closed
+    cycles(CLOSE_GRACE);
+    first = accepted_count;
+    while (outstanding.size() != 0)
+      @(negedge clk);
+    cycles(200);
+    if (accepted_count != first)
+      fail("host port accepted requests with host_enable cleared");
+
+    // A write in the first cycle after an APB reset
+    apb_reset(PRESET_MIN_PCLK);
+    apb_access(1'b1, REG_RELOC_BASE, 32'(reloc_base), data, slverr, 1'b1);
+    if (slverr)
+      fail("write in the first access after APB reset answered with pslverr");
+    apb_expect(REG_RELOC_BASE, 32'(reloc_base), 32'h3FFF_FFFF,
+               "RELOC_BASE written in the first access after APB reset");
+    configure(CAPACITY_RESET, reloc_base);
+    host_enable(1'b1);
+    wait_until_idle();
+
+    // APB reset while relocations are in flight keeps the core's base
+    foreach (lines[n])
+      if (traffic.visible[lines[n]] != 0 && traffic.visible[lines[n]] < 4 &&
+          per_slice[lines[n][4:3]] < 6) begin
+        relocating.push_back(lines[n]);
+        per_slice[lines[n][4:3]]++;
+      end
+    first = accepted_count;
+    foreach (relocating[n])
+      void'(traffic.write(relocating[n], 4));
+    wait_accepted(first + 4);
+    apb_reset(PRESET_MIN_PCLK);
+    apb_settle();
+
+    // Writes that found no chunk wait for the pushes after the reset
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 8);
+    for (int n = 0; n < 20000 && outstanding.size() != 0; n++)
+      @(negedge clk);
+    if (outstanding.size() != 0)
+      fail("relocations did not complete after the APB reset");
+    configure(CAPACITY_RESET, reloc_base);
+    host_enable(1'b1);
+    wait_until_idle();
+    for (int slice = 0; slice < 4; slice++)
+      wait_chunk_count(slice, 2 + 8 - per_slice[slice]);
+    traffic.mixed(lines, 200, 50, 1'b1);
+    final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Both resets, from the start state the run was given
+  // ------------------------------------------------------------------------
+
+  task automatic test_reset_both();
+    logic [32:0] lines [$];
+    logic [27:0] block;
+
+    bring_up(28'hFFF_FFFF, RELOC_BASE_RESET, 4);
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 6; b++) begin
+        block = (b == 5) ? {20'hF_FFFF, 8'(8 * slice + 7)} : {20'(16'h0700 + b), 8'(32 * b + 3)};
+        void'(traffic.make_block(2'(slice), block, traffic.random_codes(1, 3), $urandom_range(3)));
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+      end
+    traffic.mixed(lines, 300, 60, 1'b1);
+    wait_until_idle();
+
+    // Together at minimum length in mid-traffic
+    traffic.mixed(lines, 400, 60, 1'b0);
+    wait_accepted(accepted_count + 100);
+    fork
+      apb_reset(PRESET_MIN_PCLK);
+      core_reset(RST_MIN_CYCLES);
+    join
+    apb_settle();
+    configure(28'hFFF_FFFF, RELOC_BASE_RESET);
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 3);
+    host_enable(1'b1);
+    wait_until_idle();
+    traffic.read_back(lines);
+    wait_until_idle();
+
+    // APB reset first, core reset inside it
+    traffic.mixed(lines, 300, 60, 1'b0);
+    wait_accepted(accepted_count + 50);
+    fork
+      apb_reset(PRESET_MIN_PCLK + 2);
+      begin
+        cycles(9);
+        core_reset(RST_MIN_CYCLES);
+      end
+    join
+    apb_settle();
+    configure(28'hFFF_FFFF, RELOC_BASE_RESET);
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 3);
+    host_enable(1'b1);
+    wait_until_idle();
+
+    // Core reset first, APB reset as it ends
+    traffic.mixed(lines, 300, 60, 1'b0);
+    wait_accepted(accepted_count + 50);
+    fork
+      core_reset(RST_MIN_CYCLES);
+      begin
+        cycles(RST_MIN_CYCLES - 4);
+        apb_reset(PRESET_MIN_PCLK);
+      end
+    join
+    apb_settle();
+    configure(28'hFFF_FFFF, RELOC_BASE_RESET);
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 3);
+    host_enable(1'b1);
+    wait_until_idle();
+    traffic.mixed(lines, 200, 50, 1'b1);
+    final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Resets in every cycle of a configuration transfer
+  // ------------------------------------------------------------------------
+
+  task automatic test_reset_transfer();
+    logic [32:0] probe_inside;
+    logic [32:0] probe_between;
+    logic [27:0] capacity;
+    real         start_time;
+    int          span;
+    int          checks;
+    int          completions;
+
+    bring_up(28'h300, RELOC_BASE_RESET, 0);
+    void'(traffic.make_block(2'd1, 28'h010, 32'h1111_1111, 0));
+    void'(traffic.make_block(2'd1, 28'h280, 32'h1111_1111, 0));
+    probe_inside  = host_address(2'd1, 28'h010, 3'd0);
+    probe_between = host_address(2'd1, 28'h280, 3'd0);
+    host_enable(1'b0);
+    cycles(CLOSE_GRACE);
+
+    // Length of one transfer
+    apb_write(REG_CAPACITY, 32'h200);
+    start_time = apb_complete_time;
+    wait_status(STATUS_DELIVERED, 1'b1, 100, "transfer length");
+    span = int'((apb_complete_time - start_time) / period_ns);
+    figure("config_transfer_cycles", real'(span));
+    if (span > 120)
+      span = 120;
+    ref_model.capacity = 28'h200;
+
+    // Core reset and APB reset in each pclk cycle of the transfer, both
+    // together in every second one. The core reset steps by seven clk
+    // cycles, so that it also meets every phase of clk against pclk.
+    checks = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= span + 8; offset += (kind == 0) ? 7 : (kind == 1) ? 8 : 16) begin
+        phase = $sformatf("reset kind %0d at offset %0d", kind, offset);
+        capacity = (checks % 2 == 0) ? 28'h300 : 28'h200;
+        checks++;
+        completions = apb_completions;
+        fork
+          apb_write(REG_CAPACITY, 32'(capacity));
+          begin
+            wait (apb_completions > completions);
+            cycles(offset);
+            case (kind)
+              0: core_reset(RST_MIN_CYCLES);
+              1: apb_reset(PRESET_MIN_PCLK);
+              default: fork
+                core_reset(RST_MIN_CYCLES);
+                apb_reset(PRESET_MIN_PCLK);
+              join
+            endcase
+          end
+        join
+        while (!rst_n || !presetn)
+          @(negedge clk);
+        if (kind != 0) begin
+          apb_settle();
+          apb_write(REG_CAPACITY, 32'(capacity));
+          apb_write(REG_RELOC_BASE, 32'(RELOC_BASE_RESET));
+        end
+        wait_status(STATUS_DELIVERED, 1'b1, 200, "delivery after the reset");
+        ref_model.capacity = capacity;
+        host_enable(1'b1);
+        void'(traffic.read(probe_inside));
+        void'(traffic.read(probe_between));
+        wait_until_idle(2000);
+        host_enable(1'b0);
+        cycles(16);
+      end
+    end
+    phase = "";
+    $display("bench: %0d resets across configuration transfers", checks);
+    host_enable(1'b1);
+    void'(traffic.read(probe_inside));
+    wait_until_idle();
+    check_storage(test_name);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Relocation
+  // ------------------------------------------------------------------------
+
+  task automatic test_relocation();
+    logic [32:0] lines [$];
+    logic [32:0] others [$];
+    logic [32:0] target;
+    logic [31:0] data;
+    logic [27:0] block;
+    logic [27:0] pushed [3];
+    logic [127:0] pointer;
+    cmc_block    stored;
+    cmc_block    fifo_block;
+    int          serial;
+    int          later;
+
+    bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 0);
+    stored = traffic.make_block(2'd0, 28'h0008_010, 32'h4321_4321, 2);
+    traffic.add_lines(lines, 2'd0, 28'h0008_010, 8'hFF);
+    for (int slice = 1; slice < 4; slice++) begin
+      void'(traffic.make_block(2'(slice), 28'h0008_011, 32'h1212_1212, 1));
+      traffic.add_lines(lines, 2'(slice), 28'h0008_011, 8'hFF);
+    end
+
+    // Empty free-chunk buffer: the write waits, other lines go on
+    target = host_address(2'd0, 28'h0008_010, 3'd0);
+    serial = traffic.write(target, 4);
+    later  = traffic.read(target);
+    for (int i = 1; i < 8; i++)
+      void'(traffic.read(host_address(2'd0, 28'h0008_010, 3'(i))));
+    void'(traffic.write(host_address(2'd0, 28'h0008_010, 3'd3), 3));
+    cycles(300);
+    if (completed.exists(serial) || completed.exists(later))
+      fail("outgrowing write or the read behind it completed with no free chunk");
+    if (outstanding.size() != 2)
+      fail($sformatf("%0d requests outstanding behind an empty free-chunk buffer, expected 2", outstanding.size()));
+    apb_read(REG_STATUS, data);
+    if (!data[STATUS_WAIT] || !data[STATUS_EMPTY])
+      fail($sformatf("STATUS %h lacks chunk_wait and chunk_empty of slice 0", data));
+    apb_expect(REG_CHUNK_COUNT, 32'd0, 32'h7F, "CHUNK_COUNT of empty slice 0");
+
+    // Refill, the write completes, the read returns it through the pointer
+    push_chunks(0, 1);
+    wait_done(serial);
+    wait_done(later);
+    apb_read(REG_STATUS, data);
+    if (data[STATUS_WAIT])
+      fail("chunk_wait still set after the relocation");
+
+    // Write to the relocated line, then read it
+    void'(traffic.write(target, 2));
+    void'(traffic.read(target));
+    void'(traffic.write(target, 1));
+    void'(traffic.read(target));
+    wait_until_idle();
+
+    // Chunks leave in push order
+    pushed[0] = traffic.next_chunk[1];
+    pushed[1] = traffic.next_chunk[1] + 1;
+    pushed[2] = traffic.next_chunk[1] + 2;
+    push_chunks(1, 3);
+    wait_chunk_count(1, 3);
+    fifo_block = ref_model.find(host_address(2'd1, 28'h0008_011, 3'd0));
+    for (int i = 0; i < 3; i++) begin
+      serial = traffic.write(host_address(2'd1, 28'h0008_011, 3'(2 * i)), 4);
+      wait_done(serial);
+      pointer = subchannel(1).peek_sector(fifo_block.slot_start(2 * i));
+      if (pointer[27:0] != pushed[i])
+        fail($sformatf("relocation %0d took chunk %h, expected %h", i, pointer[27:0], pushed[i]));
+    end
+
+    // Read straight after an outgrowing write to the same line
+    push_chunks(2, 2);
+    void'(traffic.write(host_address(2'd2, 28'h0008_011, 3'd0), 4));
+    void'(traffic.read(host_address(2'd2, 28'h0008_011, 3'd0)));
+    void'(traffic.write(host_address(2'd2, 28'h0008_011, 3'd2), 3));
+    void'(traffic.write(host_address(2'd2, 28'h0008_011, 3'd2), 1));
+    void'(traffic.read(host_address(2'd2, 28'h0008_011, 3'd2)));
+    wait_until_idle();
+
+    // Outgrowing write waits while its set fills and pseudo-LRU reaches its way
+    block  = {20'h0_9000, 8'h40};
+    void'(traffic.make_block(2'd3, block, 32'h2222_2221, 0));
+    traffic.add_lines(lines, 2'd3, block, 8'hFF);
+    others.delete();
+    for (int b = 1; b <= 6; b++) begin
+      void'(traffic.make_block(2'd3, {20'(20'h0_9000 + b), 8'h40}, traffic.random_codes(1, 4), $urandom_range(3)));
+      traffic.add_lines(others, 2'd3, {20'(20'h0_9000 + b), 8'h40}, 8'hFF);
+    end
+    void'(traffic.read(host_address(2'd3, block, 3'd1)));
+    wait_until_idle();
+    serial = traffic.write(host_address(2'd3, block, 3'd0), 4);
+    cycles(100);
+    for (int round = 0; round < 3; round++) begin
+      for (int b = 0; b < 6; b++)
+        void'(traffic.read(others[8 * b + round]));
+      cycles(200);
+    end
+    for (int i = 1; i < 8; i++)
+      void'(traffic.read(host_address(2'd3, block, 3'(i))));
+    cycles(100);
+    if (completed.exists(serial))
+      fail("outgrowing write in the busy set completed with no free chunk");
+    push_chunks(3, 1);
+    wait_done(serial);
+    void'(traffic.read(host_address(2'd3, block, 3'd0)));
+    foreach (others[n])
+      void'(traffic.read(others[n]));
+    foreach (others[n])
+      lines.push_back(others[n]);
+    wait_until_idle();
+
+    // Two relocations in one block, back to back, keep both flags
+    push_chunks(1, 2);
+    void'(traffic.write(host_address(2'd1, 28'h0008_011, 3'd1), 3));
+    void'(traffic.write(host_address(2'd1, 28'h0008_011, 3'd3), 4));
+    wait_until_idle();
+    check_storage("two relocations in one block");
+
+    // Relocations in every slice at once
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 8);
+    traffic.mixed(lines, 600, 40, 1'b1);
+    final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Error responses
+  // ------------------------------------------------------------------------
+
+  task automatic test_errors();
+    logic [32:0] lines [$];
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit          slverr;
+    int          commands;
+    logic [27:0] block;
+
+    bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 2);
+    apb_expect(REG_ID, ID_VALUE, '1, "ID");
+    void'(traffic.make_block(2'd0, 28'h00A_000, 32'h1111_0121, 1));
+    void'(traffic.make_block(2'd1, 28'h00A_001, 32'h1111_1115, 0));
+    void'(traffic.make_block(2'd2, 28'h00A_002, 32'h1111_1171, 2));
+    void'(traffic.make_block(2'd3, 28'h00A_003, 32'h1111_8211, 3));
+    void'(traffic.make_block(2'd0, 28'hB7F_FFFF, 32'h3333_3333, 1));
+    void'(traffic.make_block(2'd1, 28'h00A_004, 32'h2222_2222, 0));
+    traffic.add_lines(lines, 2'd0, 28'h00A_000, 8'hFF);
+    traffic.add_lines(lines, 2'd1, 28'h00A_001, 8'hFF);
+    traffic.add_lines(lines, 2'd2, 28'h00A_002, 8'hFF);
+    traffic.add_lines(lines, 2'd3, 28'h00A_003, 8'hFF);
+    traffic.add_lines(lines, 2'd0, 28'hB7F_FFFF, 8'hFF);
+    traffic.add_lines(lines, 2'd1, 28'h00A_004, 8'hFF);
+
+    // Reserved opcodes and capacity errors touch no DRAM
+    commands = commands_total();
+    for (int n = 0; n < 16; n++) begin
+      void'(traffic.raw(2'(2 + n % 2), lines[$urandom_range(lines.size() - 1)], $urandom_range(4, 1)));
+      void'(traffic.raw(2'(2 + n % 2), host_address(2'(n), 28'hFFF_FFF0 + 28'(n), 3'(n)), 4));
+      void'(traffic.raw(2'(n % 2), host_address(2'(n), 28'hB80_0000 + 28'(n * 1000), 3'(n)), $urandom_range(4, 1)));
+      void'(traffic.raw(2'(n % 2), host_address(2'(n), 28'hFFF_FFFF, 3'(n)), 2));
+    end
+    wait_until_idle();
+    if (commands_total() != commands)
+      fail($sformatf("%0d DRAM commands for requests that must error", commands_total() - commands));
+
+    // Invalid size codes, reads and writes, on every line
+    for (int round = 0; round < 2; round++)
+      foreach (lines[n])
+        void'(traffic.raw(2'(round), lines[n], 1));
+    wait_until_idle();
+
+    // A block with no entry in DRAM reads as codes of zero
+    void'(traffic.read(host_address(2'd2, 28'h00B_000, 3'd5)));
+    wait_until_idle();
+
+    // Errors mixed into full-rate traffic
+    for (int n = 0; n < 400; n++) begin
+      case ($urandom_range(5))
+        0: void'(traffic.raw(2'($urandom_range(3, 2)), lines[$urandom_range(lines.size() - 1)], 1));
+        1: void'(traffic.raw(2'($urandom_range(1)), host_address(2'($urandom()), 28'hC00_0000, 3'd0), 4));
+        default: void'(traffic.raw(2'($urandom_range(1)), lines[$urandom_range(lines.size() - 1)], 1));
+      endcase
+    end
+    wait_until_idle();
+
+    // Capacity set low
+    block = 28'h0FF;
+    void'(traffic.make_block(2'd2, block, 32'h1111_1111, 0));
+    void'(traffic.make_block(2'd2, 28'h100, 32'h1111_1111, 0));
+    reconfigure(28'h100, RELOC_BASE_RESET);
+    void'(traffic.read(host_address(2'd2, block, 3'd0)));
+    void'(traffic.read(host_address(2'd2, 28'h100, 3'd0)));
+    void'(traffic.raw(OP_WRITE, host_address(2'd2, 28'h100, 3'd1), 1));
+    void'(traffic.raw(2'd3, host_address(2'd2, 28'h100, 3'd1), 1));
+    wait_until_idle();
+    reconfigure(CAPACITY_RESET, RELOC_BASE_RESET);
+
+    // A push into a full free-chunk buffer is dropped
+    push_chunks(3, 62);
+    wait_chunk_count(3, 64);
+    for (int tries = 0; tries < 100; tries++) begin
+      apb_access(1'b1, REG_CHUNK_PUSH + 12'hC, 32'h0FF_FFF0, rdata, slverr);
+      if (!slverr)
+        break;
+    end
+    wait_chunk_count(3, 64);
+    for (int i = 0; i < 3; i++)
+      void'(traffic.write(host_address(2'd3, 28'h00A_003, 3'(i)), 4));
+    wait_until_idle();
+    wait_chunk_count(3, 61);
+
+    // Unmapped APB addresses
+    apb_access(1'b0, 12'h0F0, '0, rdata, slverr);
+    if (!slverr || rdata != 32'd0)
+      fail($sformatf("unmapped APB read gave %h, pslverr %0d", rdata, slverr));
+    apb_access(1'b1, 12'h7FC, 32'hFFFF_FFFF, rdata, slverr);
+    if (!slverr)
+      fail("unmapped APB write gave no pslverr");
+    apb_read(REG_CTRL, data);
+    if (data[0] != 1'b1 || data[1] != 1'b0)
+      fail($sformatf("CTRL reads %h", data));
+
+    final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Back-pressure on every port
+  // ------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    logic [32:0] lines [$];
+    logic [32:0] dense [$];
+    logic [32:0] evicting [$];
+    logic [27:0] block;
+    logic [31:0] data;
+
+    bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 8);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int b = 0; b < 8; b++) begin
+        block = {20'(16'h0B00 + b), 8'(32 * b + 6)};
+        void'(traffic.make_block(2'(slice), block, traffic.random_codes(1, 4), $urandom_range(3)));
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+      end
+      for (int b = 0; b < 6; b++) begin
+        block = {20'(16'h0D00 + b), 8'h55};
+        void'(traffic.make_block(2'(slice), block, traffic.random_codes(1, 3), $urandom_range(3)));
+        if (b < 2)
+          traffic.add_lines(dense, 2'(slice), block, 8'hFF);
+        else
+          traffic.add_lines(evicting, 2'(slice), block, 8'h01);
+      end
+    end
+
+    // Random stalls on all three DRAM channels and on host_rsp_ready
+    set_stalls(35, 24);
+    rsp_ready_pct = 50;
+    traffic.mixed(lines, 600, 60, 1'b1);
+
+    // APB traffic meanwhile: pushes back to back and status reads
+    while (traffic.queue.size() > 100) begin
+      push_chunks($urandom_range(3), 1);
+      apb_read(REG_STATUS, data);
+      apb_read(REG_CHUNK_COUNT + 12'(4 * $urandom_range(3)), data);
+    end
+    wait_until_idle(60000);
+
+    // Few lines in one set, so that same-line, same-block and same-set
+    // requests meet all the time while other blocks of the set evict, with
+    // long stalls of the response port
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 8);
+    set_stalls(20, 10);
+    for (int round = 0; round < 4; round++) begin
+      traffic.mixed(dense, 150, 50, 1'b1);
+      traffic.read_back(evicting);
+      rsp_ready_pct = 0;
+      cycles(150);
+      rsp_ready_pct = 70;
+      cycles(100);
+    end
+    wait_until_idle(60000);
+    figure("apb_push_retries", real'(push_retries));
+    set_stalls(0, 0);
+    rsp_ready_pct = 100;
+    foreach (dense[n])
+      lines.push_back(dense[n]);
+    foreach (evicting[n])
+      lines.push_back(evicting[n]);
+    final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Directed cases of the design review
+  // ------------------------------------------------------------------------
+
+  task automatic test_review_cases();
+    logic [32:0] lines [$];
+    logic [32:0] address;
+    logic [27:0] block;
+    int          fills_before;
+    int          serial;
+    real         start_time;
+    longint      latency;
+
+    bring_up(28'hFFF_FFFF, 30'h2E30_0000, 4);
+
+    // R1: back-to-back reads of two lines of an uncached block
+    phase = "R1";
+    block = 28'h0C0_010;
+    void'(traffic.make_block(2'd0, block, 32'h1234_1234, 1));
+    traffic.add_lines(lines, 2'd0, block, 8'hFF);
+    fills_before = subchannel(0).reads_of(meta_burst(block));
+    void'(traffic.read(host_address(2'd0, block, 3'd0)));
+    void'(traffic.read(host_address(2'd0, block, 3'd1)));
+    wait_until_idle();
+    if (subchannel(0).reads_of(meta_burst(block)) - fills_before != 1)
+      fail($sformatf("R1: %0d metadata fills for one block",
+                     subchannel(0).reads_of(meta_burst(block)) - fills_before));
+
+    // R1: read right behind an outgrowing write, block uncached
+    phase = "R1";
+    block = 28'h0C0_011;
+    void'(traffic.make_block(2'd1, block, 32'h1111_1111, 0));
+    traffic.add_lines(lines, 2'd1, block, 8'hFF);
+    void'(traffic.write(host_address(2'd1, block, 3'd4), 4));
+    void'(traffic.read(host_address(2'd1, block, 3'd4)));
+    void'(traffic.read(host_address(2'd1, block, 3'd5)));
+    wait_until_idle();
+
+    // R2: write, write, read on one line across its relocation
+    phase = "R2";
+    block = 28'h0C0_012;
+    void'(traffic.make_block(2'd2, block, 32'h2222_2222, 3));
+    traffic.add_lines(lines, 2'd2, block, 8'hFF);
+    void'(traffic.read(host_address(2'd2, block, 3'd7)));
+    wait_until_idle();
+    void'(traffic.write(host_address(2'd2, block, 3'd2), 4));
+    void'(traffic.write(host_address(2'd2, block, 3'd2), 1));
+    void'(traffic.read(host_address(2'd2, block, 3'd2)));
+    void'(traffic.write(host_address(2'd2, block, 3'd3), 3));
+    void'(traffic.write(host_address(2'd2, block, 3'd3), 2));
+    void'(traffic.write(host_address(2'd2, block, 3'd3), 4));
+    void'(traffic.read(host_address(2'd2, block, 3'd3)));
+    wait_until_idle();
+
+    // R2: a fill with arrivals every cycle
+    phase = "R2";
+    block = 28'h0C0_013;
+    void'(traffic.make_block(2'd3, block, 32'h3142_3142, 2));
+    traffic.add_lines(lines, 2'd3, block, 8'hFF);
+    for (int i = 0; i < 8; i++) begin
+      if (i % 3 == 0)
+        void'(traffic.write(host_address(2'd3, block, 3'(i)), 1));
+      void'(traffic.read(host_address(2'd3, block, 3'(i))));
+    end
+    wait_until_idle();
+
+    // R3: four-sector reads from all slices, host_rsp_ready toggling
+    phase = "R3";
+    for (int slice = 0; slice < 4; slice++) begin
+      block = {20'h0_0C1, 8'(slice)};
+      void'(traffic.make_block(2'(slice), block, 32'h4444_4444, slice));
+      traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+    end
+    rsp_ready_pct = 50;
+    for (int n = 0; n < 120; n++)
+      void'(traffic.read(host_address(2'(n % 4), {20'h0_0C1, 8'(n % 4)}, 3'($urandom_range(7)))));
+    wait_until_idle();
+    rsp_ready_pct = 100;
+
+    // R4: rvalid stalls and long read latency
+    phase = "R4";
+    for (int port = 0; port < 4; port++) begin
+      dram_stall[port]   = 8'd50;
+      dram_latency[port] = 8'd30;
+    end
+    for (int n = 0; n < 120; n++)
+      void'(traffic.read(lines[$urandom_range(lines.size() - 1)]));
+    wait_until_idle();
+    set_stalls(0, 0);
+
+    // R5: same-block full-line write stream, then read back
+    phase = "R5";
+    for (int n = 0; n < 64; n++)
+      void'(traffic.write(host_address(2'd1, {20'h0_0C1, 8'd1}, 3'(n % 8)), 4));
+    wait_until_idle();
+
+    // Hit latency: host accept to DRAM command, idle design
+    address    = host_address(2'd0, {20'h0_0C1, 8'd0}, 3'd5);
+    void'(traffic.read(address));
+    wait_until_idle();
+    serial     = traffic.read(address);
+    wait_done(serial);
+    latency    = longint'((subchannel(0).last_command_time - accept_time[serial]) / period_ns) - 1;
+    figure("hit_command_edges", real'(latency));
+    if (latency > 10)
+      fail($sformatf("hit to DRAM command took %0d edges, more than 10", latency));
+
+    // R6: core reset with DRAM reads and writes outstanding
+    phase = "R6";
+    traffic.mixed(lines, 300, 50, 1'b1);
+    wait_accepted(accepted_count + 60);
+    for (int n = 0; n < 2000; n++) begin
+      if (queued_total() != 0)
+        break;
+      @(negedge clk);
+    end
+    core_reset(RST_MIN_CYCLES);
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 4);
+    traffic.read_back(lines);
+    wait_until_idle();
+
+    // R8: core reset alone keeps capacity and relocation base
+    phase = "R8";
+    reconfigure(28'h0D0_0000, 30'h2E30_0000);
+    for (int slice = 0; slice < 4; slice++) begin
+      block = {20'h0_0C2, 8'(slice)};
+      void'(traffic.make_block(2'(slice), block, 32'h1111_1111, 0));
+      traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+    end
+    traffic.mixed(lines, 200, 50, 1'b0);
+    wait_accepted(accepted_count + 50);
+    core_reset(RST_MIN_CYCLES);
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 4);
+    wait_until_idle();
+    for (int slice = 0; slice < 4; slice++) begin
+      block = {20'h0_0C2, 8'(slice)};
+      for (int i = 0; i < 8; i += 2)
+        void'(traffic.write(host_address(2'(slice), block, 3'(i)), 3));
+      void'(traffic.raw(OP_READ, host_address(2'(slice), 28'h0D0_0000, 3'd0), 1));
+    end
+    wait_until_idle();
+    check_storage("R8");
+
+    // R7: MBIST stopped with ones in the tag macros, left by a core reset
+    phase = "R7";
+    reconfigure(28'hFFF_FFFF, 30'h2E30_0000);
+    block = {20'hF_FFFF, 8'hF0};
+    void'(traffic.make_block(2'd2, block, 32'h1234_4321, 1));
+    traffic.add_lines(lines, 2'd2, block, 8'hFF);
+    wait_until_idle();
+    set_mbist_mode(1'b1);
+    cycles(CLOSE_GRACE);
+    apb_write(REG_CTRL, 32'h3);
+    start_time = apb_complete_time;
+    while ($realtime - start_time < period_ns * 1000.0)
+      @(negedge clk);
+    set_mbist_mode(1'b0);
+    core_reset(RST_MIN_CYCLES);
+    wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after MBIST stopped");
+    for (int i = 0; i < 8; i++)
+      void'(traffic.read(host_address(2'd2, block, 3'(i))));
+    final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Counterexamples of the protocol models
+  // ------------------------------------------------------------------------
+
+  task automatic test_model_cases();
+    logic [32:0] lines [$];
+    logic [27:0] first_block;
+    logic [27:0] second_block;
+    logic [27:0] third_block;
+    logic [27:0] evict_block [4];
+    logic [27:0] block;
+    longint      answered;
+    int          fills_before;
+    int          tag_base;
+
+    bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 0);
+    for (int b = 0; b < 4; b++) begin
+      evict_block[b] = {20'(20'h0_0F00 + b), 8'h00};
+      void'(traffic.make_block(2'd0, evict_block[b], 32'h1111_1111, 0));
+      traffic.add_lines(lines, 2'd0, evict_block[b], 8'h01);
+    end
+
+    // C2: two misses of one block, requests 0 to 2 cycles apart
+    phase = "C2";
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      first_block = {20'(20'h0_0100 + spacing), 8'h00};
+      void'(traffic.make_block(2'd0, first_block, 32'h1111_1111, 0));
+      traffic.add_lines(lines, 2'd0, first_block, 8'hFF);
+      push_chunks(0, 1);
+      fills_before = subchannel(0).reads_of(meta_burst(first_block));
+      void'(traffic.write(host_address(2'd0, first_block, 3'd0), 1));
+      traffic.gap(spacing);
+      void'(traffic.read(host_address(2'd0, first_block, 3'd1)));
+      wait_until_idle();
+      if (subchannel(0).reads_of(meta_burst(first_block)) - fills_before != 1)
+        fail($sformatf("%0d fills of one block, requests %0d cycles apart",
+                       subchannel(0).reads_of(meta_burst(first_block)) - fills_before, spacing));
+      void'(traffic.write(host_address(2'd0, first_block, 3'd0), 2));
+      void'(traffic.read(host_address(2'd0, first_block, 3'd0)));
+      void'(traffic.read(host_address(2'd0, first_block, 3'd1)));
+      wait_until_idle();
+    end
+
+    // C3: a fill lands in the way of an outgrowing write whose lookup is in flight
+    phase = "C3";
+    for (int iteration = 0; iteration < 9; iteration++) begin
+      tag_base     = 32'h0200 + 4 * iteration;
+      first_block  = {20'(tag_base), 8'h00};
+      second_block = {20'(tag_base + 1), 8'h00};
+      third_block  = {20'(tag_base + 2), 8'h00};
+      foreach (evict_block[b])
+        void'(traffic.read(host_address(2'd0, evict_block[b], 3'd0)));
+      wait_until_idle();
+      void'(traffic.make_block(2'd0, first_block, 32'h1111_1111, 0));
+      void'(traffic.make_block(2'd0, second_block, 32'h1111_1111, 0));
+      void'(traffic.make_block(2'd0, third_block, 32'h1111_1111, 0));
+      traffic.add_lines(lines, 2'd0, first_block, 8'h01);
+      traffic.add_lines(lines, 2'd0, second_block, 8'h01);
+      traffic.add_lines(lines, 2'd0, third_block, 8'h01);
+      push_chunks(0, 1);
+      dram_latency[0] = 8'(iteration % 3 * 3);
+      void'(traffic.read(host_address(2'd0, first_block, 3'd0)));
+      traffic.gap(1 + iteration / 3);
+      void'(traffic.write(host_address(2'd0, third_block, 3'd0), 2));
+      traffic.gap(iteration % 3);
+      void'(traffic.read(host_address(2'd0, second_block, 3'd0)));
+      wait_until_idle();
+      void'(traffic.read(host_address(2'd0, second_block, 3'd0)));
+      void'(traffic.read(host_address(2'd0, third_block, 3'd0)));
+      foreach (evict_block[b])
+        void'(traffic.read(host_address(2'd0, evict_block[b], 3'd0)));
+      void'(traffic.read(host_address(2'd0, third_block, 3'd0)));
+      void'(traffic.read(host_address(2'd0, second_block, 3'd0)));
+      wait_until_idle();
+    end
+    dram_latency[0] = '0;
+
+    // Way lock: an outgrowing write waits for its chunk while its set fills
+    phase = "way lock";
+    first_block  = {20'h0_0300, 8'h00};
+    second_block = {20'h0_0301, 8'h00};
+    third_block  = {20'h0_0302, 8'h00};
+    void'(traffic.make_block(2'd0, first_block, 32'h1111_1111, 0));
+    void'(traffic.make_block(2'd0, second_block, 32'h1111_1111, 0));
+    void'(traffic.make_block(2'd0, third_block, 32'h1111_1111, 0));
+    traffic.add_lines(lines, 2'd0, first_block, 8'h01);
+    traffic.add_lines(lines, 2'd0, second_block, 8'h01);
+    traffic.add_lines(lines, 2'd0, third_block, 8'h01);
+    void'(traffic.write(host_address(2'd0, first_block, 3'd0), 1));
+    void'(traffic.write(host_address(2'd0, third_block, 3'd0), 2));
+    void'(traffic.read(host_address(2'd0, second_block, 3'd0)));
+    foreach (evict_block[b])
+      void'(traffic.read(host_address(2'd0, evict_block[b], 3'd0)));
+    cycles(300);
+    push_chunks(0, 1);
+    wait_until_idle();
+    void'(traffic.read(host_address(2'd0, third_block, 3'd0)));
+    void'(traffic.read(host_address(2'd0, second_block, 3'd0)));
+    wait_until_idle();
+
+    // In-flight compare: a read arrives while the outgrowing write's replayed lookup is in flight
+    phase = "in-flight compare";
+    for (int spacing = 4; spacing <= 12; spacing += 2) begin
+      first_block  = {20'(20'h0_0400 + spacing), 8'h00};
+      second_block = {20'(20'h0_0480 + spacing), 8'h00};
+      void'(traffic.make_block(2'd0, first_block, 32'h1111_1111, 0));
+      void'(traffic.make_block(2'd0, second_block, 32'h1111_1111, 0));
+      traffic.add_lines(lines, 2'd0, first_block, 8'h01);
+      traffic.add_lines(lines, 2'd0, second_block, 8'h01);
+      push_chunks(0, 1);
+      void'(traffic.read(host_address(2'd0, first_block, 3'd0)));
+      void'(traffic.write(host_address(2'd0, second_block, 3'd0), 2));
+      traffic.gap(spacing);
+      void'(traffic.read(host_address(2'd0, second_block, 3'd0)));
+      wait_until_idle();
+    end
+
+    // C1: answered writes whose data the subchannel still holds, then a core reset
+    phase = "C1";
+    block = 28'h000_0501;
+    void'(traffic.make_block(2'd1, block, 32'h2222_2222, 0));
+    traffic.add_lines(lines, 2'd1, block, 8'hFF);
+    push_chunks(1, 2);
+    void'(traffic.read(host_address(2'd1, block, 3'd7)));
+    wait_until_idle();
+    dram_hold[1] = 1'b1;
+    answered     = response_count;
+    for (int i = 0; i < 4; i++)
+      void'(traffic.write(host_address(2'd1, block, 3'(i)), 2));
+    void'(traffic.write(host_address(2'd1, block, 3'd4), 4));
+    cycles(300);
+    figure("writes_answered_with_data_held", real'(response_count - answered));
+    core_reset_start(RST_MIN_CYCLES);
+    dram_hold[1] = 1'b0;
+    while (!rst_n)
+      @(negedge clk);
+    $display("bench: %0d lines undefined after the reset", ref_model.unknown_lines);
+    push_chunks(1, 8);
+    for (int i = 0; i < 8; i++)
+      void'(traffic.read(host_address(2'd1, block, 3'(i))));
+    for (int i = 0; i < 8; i++)
+      void'(traffic.write(host_address(2'd1, block, 3'(i)), 4));
+    wait_until_idle();
+
+    phase = "";
+    final_checks(lines);
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    // Every variable is set here, so that random and all-ones starts of the
+    // gate-level runs leave nothing to chance in the bench
+    test_name             = "workload";
+    seed                  = 1;
+    phase                 = "";
+    trace                 = 1'b0;
+    trace_line            = '1;
+    core_cycle            = 0;
+    bench_errors          = 0;
+    offer_active          = 1'b0;
+    offer_tag             = '0;
+    offer                 = '{OP_READ, '0, '0, '0, -1};
+    next_tag              = '0;
+    offered_cycles        = 0;
+    accepted_count        = 0;
+    response_count        = 0;
+    last_progress         = 0;
+    rsp_ready_pct         = 100;
+    rsp_held              = 1'b0;
+    rsp_held_value        = '0;
+    reset_pulse_request   = 0;
+    reset_pulse_remaining = RST_MIN_CYCLES;
+    reset_low_cycles      = 0;
+    since_release         = 0;
+    mbist_mode_request    = 1'b0;
+    mbist_high_cycles     = 0;
+    host_enable_shadow    = 1'b0;
+    host_enable_cycle     = 0;
+    apb_busy              = 1'b0;
+    apb_complete_time     = 0;
+    apb_completions       = 0;
+    push_retries          = 0;
+    for (int port = 0; port < 4; port++) begin
+      dram_stall[port]   = '0;
+      dram_latency[port] = '0;
+      dram_hold[port]    = 1'b0;
+    end
+
+    rst_n            = 1'b0;
+    presetn          = 1'b0;
+    host_req_valid   = 1'b0;
+    host_req_addr    = '0;
+    host_req_tag     = '0;
+    host_req_op      = '0;
+    host_req_sectors = '0;
+    host_req_data    = '0;
+    host_rsp_ready   = 1'b0;
+    apb_psel         = 1'b0;
+    apb_penable      = 1'b0;
+    apb_pwrite       = 1'b0;
+    apb_paddr        = '0;
+    apb_pwdata       = '0;
+    test_mode        = 1'b0;
+    scan_en          = 1'b0;
+    mbist_mode       = 1'b0;
+    scan_in          = '0;
+
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    trace = $test$plusargs("trace");
+    if ($value$plusargs("trace_line=%h", trace_line))
+      trace = 1'b1;
+    void'($urandom(seed));
+    ref_model = new();
+    traffic   = new(ref_model);
+    $display("bench: test=%s seed=%0d", test_name, seed);
+
+    case (test_name)
+      "workload":       test_workload();
+      "mbist":          test_mbist();
+      "reset_core":     test_reset_core();
+      "reset_apb":      test_reset_apb();
+      "reset_both":     test_reset_both();
+      "reset_transfer": test_reset_transfer();
+      "relocation":     test_relocation();
+      "errors":         test_errors();
+      "backpressure":   test_backpressure();
+      "review_cases":   test_review_cases();
+      "model_cases":    test_model_cases();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule

@@ -1,0 +1,172 @@
+# ============================================================================
+# Makefile
+# Build of the fairway-cmc levels and their views
+# ============================================================================
+
+BUILD    ?= build
+RTL_ROOT ?= rtl
+OPENROAD ?= openroad
+YOSYS    ?= yosys
+
+export BUILD_DIR := $(abspath $(BUILD))
+export RTL_ROOT
+
+SLICE := $(BUILD)/cmc_slice
+TOP   := $(BUILD)/fairway_cmc
+
+.PHONY: all cmc_slice fairway_cmc ci-flow pictures clean model FORCE \
+        $(foreach level,cmc_slice fairway_cmc,$(addprefix $(level)-,synth floorplan pdn scan place checks abstract))
+.DELETE_ON_ERROR:
+
+all: cmc_slice fairway_cmc
+
+# ----------------------------------------------------------------------------
+# Inputs by stage
+# ----------------------------------------------------------------------------
+
+# Every stage depends on a list of its inputs' checksums, which is rewritten
+# only when a checksum changes. Touching a file therefore rebuilds nothing.
+PLATFORM       := flow/platform.tcl
+LIB_RTL        := $(sort $(wildcard $(RTL_ROOT)/lib/*.sv))
+SLICE_RTL      := $(sort $(wildcard $(RTL_ROOT)/slice/*.sv))
+TOP_RTL        := $(sort $(wildcard $(RTL_ROOT)/top/*.sv))
+SLICE_SDC      := $(wildcard constraints/cmc_slice*.sdc)
+TOP_SDC        := $(wildcard constraints/fairway_cmc*.sdc)
+
+cmc_slice_synth     := $(LIB_RTL) $(SLICE_RTL) flow/synth.tcl
+cmc_slice_floorplan := flow/floorplan_slice.py flow/pins.py flow/outline.tcl
+cmc_slice_pdn       := flow/pdn_slice.tcl
+cmc_slice_scan      := flow/scan_swap.py
+cmc_slice_place     := flow/place.tcl $(SLICE_SDC)
+cmc_slice_checks    := flow/checks.tcl $(SLICE_SDC)
+cmc_slice_abstract  := flow/abstract.tcl $(SLICE_SDC)
+
+fairway_cmc_synth     := $(LIB_RTL) $(TOP_RTL) flow/synth.tcl
+fairway_cmc_floorplan := flow/floorplan_top.py flow/pins.py flow/outline.tcl
+fairway_cmc_pdn       := flow/pdn_top.tcl
+fairway_cmc_scan      := flow/scan_swap.py
+fairway_cmc_place     := flow/place.tcl $(TOP_SDC)
+fairway_cmc_checks    := flow/checks.tcl $(TOP_SDC)
+
+$(BUILD)/%.inputs: FORCE
+	@mkdir -p $(@D)/logs
+	@sha256sum $(PLATFORM) flow/$(word 1,$(subst /, ,$*)).tcl $($(subst /,_,$*)) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+run = $(1) > $(2).log 2>&1 || { tail -40 $(2).log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Slice
+# ----------------------------------------------------------------------------
+
+$(SLICE)/synth.v: $(SLICE)/synth.inputs
+	$(call run,LEVEL=cmc_slice $(YOSYS) -c flow/synth.tcl,$(@D)/logs/synth)
+	@cat $(@D)/synth_count.rpt
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.inputs $(SLICE)/synth.v
+	$(call run,LEVEL=cmc_slice $(OPENROAD) -python -exit flow/floorplan_slice.py,$(@D)/logs/floorplan)
+	@head -16 $(@D)/floorplan.rpt
+
+$(SLICE)/pdn.odb: $(SLICE)/pdn.inputs $(SLICE)/floorplan.odb
+	$(call run,LEVEL=cmc_slice $(OPENROAD) -no_init -exit flow/pdn_slice.tcl,$(@D)/logs/pdn)
+
+$(SLICE)/scan.odb: $(SLICE)/scan.inputs $(SLICE)/pdn.odb
+	$(call run,LEVEL=cmc_slice $(OPENROAD) -python -exit flow/scan_swap.py,$(@D)/logs/scan)
+	@head -3 $(@D)/scan.rpt
+
+$(SLICE)/placed.odb: $(SLICE)/place.inputs $(SLICE)/scan.odb
+	$(call run,LEVEL=cmc_slice $(OPENROAD) -no_init -exit flow/place.tcl,$(@D)/logs/place)
+	@head -3 $(@D)/place_timing.rpt
+
+$(SLICE)/checks.rpt: $(SLICE)/checks.inputs $(SLICE)/placed.odb
+	$(call run,LEVEL=cmc_slice MODE=func $(OPENROAD) -no_init -exit flow/checks.tcl,$(@D)/logs/checks_func)
+	$(call run,LEVEL=cmc_slice MODE=mbist $(OPENROAD) -no_init -exit flow/checks.tcl,$(@D)/logs/checks_mbist)
+	$(call run,LEVEL=cmc_slice MODE=shift $(OPENROAD) -no_init -exit flow/checks.tcl,$(@D)/logs/checks_shift)
+	@cat $(@D)/checks_func.rpt $(@D)/checks_mbist.rpt $(@D)/checks_shift.rpt > $@
+	@cat $@
+
+# One session a corner: with several corners loaded, the fast view would
+# get the slow clock-to-output.
+$(SLICE)/abstract/cmc_slice.lef: $(SLICE)/abstract.inputs $(SLICE)/placed.odb
+	$(call run,LEVEL=cmc_slice CORNER=slow $(OPENROAD) -no_init -exit flow/abstract.tcl,$(SLICE)/logs/abstract_slow)
+	$(call run,LEVEL=cmc_slice CORNER=fast $(OPENROAD) -no_init -exit flow/abstract.tcl,$(SLICE)/logs/abstract_fast)
+	$(call run,LEVEL=cmc_slice CORNER=typical $(OPENROAD) -no_init -exit flow/abstract.tcl,$(SLICE)/logs/abstract_typical)
+
+cmc_slice-synth:     $(SLICE)/synth.v
+cmc_slice-floorplan: $(SLICE)/floorplan.odb
+cmc_slice-pdn:       $(SLICE)/pdn.odb
+cmc_slice-scan:      $(SLICE)/scan.odb
+cmc_slice-place:     $(SLICE)/placed.odb
+cmc_slice-checks:    $(SLICE)/checks.rpt
+cmc_slice-abstract:  $(SLICE)/abstract/cmc_slice.lef
+cmc_slice: cmc_slice-checks cmc_slice-abstract
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+$(TOP)/synth.v: $(TOP)/synth.inputs $(SLICE)/synth.v
+	$(call run,LEVEL=fairway_cmc $(YOSYS) -c flow/synth.tcl,$(@D)/logs/synth)
+	@cat $(@D)/synth_count.rpt
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.inputs $(TOP)/synth.v $(SLICE)/abstract/cmc_slice.lef
+	$(call run,LEVEL=fairway_cmc $(OPENROAD) -python -exit flow/floorplan_top.py,$(@D)/logs/floorplan)
+	@head -12 $(@D)/floorplan.rpt
+
+$(TOP)/pdn.odb: $(TOP)/pdn.inputs $(TOP)/floorplan.odb
+	$(call run,LEVEL=fairway_cmc $(OPENROAD) -no_init -exit flow/pdn_top.tcl,$(@D)/logs/pdn)
+
+$(TOP)/scan.odb: $(TOP)/scan.inputs $(TOP)/pdn.odb
+	$(call run,LEVEL=fairway_cmc $(OPENROAD) -python -exit flow/scan_swap.py,$(@D)/logs/scan)
+	@head -3 $(@D)/scan.rpt
+
+$(TOP)/placed.odb: $(TOP)/place.inputs $(TOP)/scan.odb $(SLICE)/abstract/cmc_slice.lef
+	$(call run,LEVEL=fairway_cmc $(OPENROAD) -no_init -exit flow/place.tcl,$(@D)/logs/place)
+	@head -3 $(@D)/place_timing.rpt
+
+$(TOP)/checks.rpt: $(TOP)/checks.inputs $(TOP)/placed.odb
+	$(call run,LEVEL=fairway_cmc MODE=func $(OPENROAD) -no_init -exit flow/checks.tcl,$(@D)/logs/checks_func)
+	$(call run,LEVEL=fairway_cmc MODE=mbist $(OPENROAD) -no_init -exit flow/checks.tcl,$(@D)/logs/checks_mbist)
+	$(call run,LEVEL=fairway_cmc MODE=shift $(OPENROAD) -no_init -exit flow/checks.tcl,$(@D)/logs/checks_shift)
+	@cat $(@D)/checks_func.rpt $(@D)/checks_mbist.rpt $(@D)/checks_shift.rpt > $@
+	@cat $@
+
+fairway_cmc-synth:     $(TOP)/synth.v
+fairway_cmc-floorplan: $(TOP)/floorplan.odb
+fairway_cmc-pdn:       $(TOP)/pdn.odb
+fairway_cmc-scan:      $(TOP)/scan.odb
+fairway_cmc-place:     $(TOP)/placed.odb
+fairway_cmc-checks:    $(TOP)/checks.rpt
+fairway_cmc: fairway_cmc-checks
+
+# Scan stitch, clock tree, routing and hand-off views
+-include flow/backend.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration and pictures
+# ----------------------------------------------------------------------------
+
+# The slice through global placement, failing on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro or an open supply.
+ci-flow:
+	@start=$$(date +%s); $(MAKE) --no-print-directory cmc_slice-checks && \
+	  echo "ci-flow passed in $$(( $$(date +%s) - start )) s"
+
+pictures: runs/cmc_slice_place.png runs/fairway_cmc_place.png
+
+runs/%_place.png: $(BUILD)/%/placed.odb flow/picture.py
+	$(OPENROAD) -python -exit flow/picture.py $< $@ > $(BUILD)/$*/logs/picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Other targets
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+-include checks/checks.mk
+
+clean:
+	rm -rf $(SLICE) $(TOP)
+
+FORCE:

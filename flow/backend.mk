@@ -1,0 +1,120 @@
+# ============================================================================
+# backend.mk
+# Scan stitch, clock tree, routing and hand-off views
+# ============================================================================
+
+# Included by the Makefile after its own stages, whose variables, the
+# .inputs rule and the run macro it uses.
+
+STA ?= sta
+
+BACKEND_LEVELS := cmc_slice fairway_cmc
+CORNERS        := slow typical fast
+MODES          := func mbist shift
+
+.PHONY: gds lef lib netlist spef sdc views flat-timing \
+        $(foreach level,$(BACKEND_LEVELS),$(addprefix $(level)-,stitch cts route final views))
+
+# ----------------------------------------------------------------------------
+# Inputs by stage
+# ----------------------------------------------------------------------------
+
+cmc_slice_stitch := flow/scan_stitch.py
+cmc_slice_cts    := flow/cts.tcl $(SLICE_SDC)
+cmc_slice_route  := flow/route.tcl $(SLICE_SDC)
+cmc_slice_final  := flow/final.tcl $(SLICE_SDC)
+
+fairway_cmc_stitch := flow/scan_stitch.py
+fairway_cmc_cts    := flow/cts.tcl $(TOP_SDC)
+fairway_cmc_route  := flow/route.tcl $(TOP_SDC)
+fairway_cmc_final  := flow/final.tcl $(TOP_SDC)
+
+# The top reads the slice's final views from its clock tree on, in place
+# of the abstract of the placed slice that its floorplan used.
+SLICE_VIEWS := $(foreach corner,$(CORNERS),$(SLICE)/views/cmc_slice_$(corner).lib)
+fairway_cmc_after_tree := $(SLICE_VIEWS)
+cmc_slice_after_tree   :=
+fairway_cmc_views_env  := SLICE_VIEW_DIR=$(abspath $(SLICE))/views
+cmc_slice_views_env    :=
+
+# ----------------------------------------------------------------------------
+# Stages of one level
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) its build folder
+define backend_stages
+
+$(2)/stitched.odb: $(2)/stitch.inputs $(2)/placed.odb
+	$$(call run,LEVEL=$(1) $$(OPENROAD) -python -exit flow/scan_stitch.py,$(2)/logs/stitch)
+	@head -4 $$(@D)/scan_chains.rpt
+
+$(2)/cts.odb: $(2)/cts.inputs $(2)/stitched.odb $$($(1)_after_tree)
+	$$(call run,LEVEL=$(1) $$($(1)_views_env) $$(OPENROAD) -no_init -exit flow/cts.tcl,$(2)/logs/cts)
+	@head -3 $$(@D)/cts_timing.rpt
+
+$(2)/final.odb: $(2)/route.inputs $(2)/cts.odb $$($(1)_after_tree)
+	$$(call run,LEVEL=$(1) $$($(1)_views_env) $$(OPENROAD) -no_init -exit flow/route.tcl,$(2)/logs/route)
+	@cat $$(@D)/route_timing.rpt | grep -v '^ *$$$$'
+
+# The layout session writes the DEF, the netlist, the abstract and the
+# SPEF of every corner together.
+$(2)/final.def: $(2)/final.inputs $(2)/final.odb $$($(1)_after_tree)
+	$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=layout $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_layout)
+
+$(2)/final.gds: $(2)/final.def $$(if $$(filter fairway_cmc,$(1)),$(SLICE)/final.gds)
+	$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=gds $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_gds)
+
+# One session a corner for the timing views and one a mode for the SDC.
+$(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib) &: $(2)/final.def
+	$$(foreach corner,$(CORNERS),$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=liberty CORNER=$$(corner) \
+	  $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_liberty_$$(corner));)
+
+$(foreach mode,$(MODES),$(2)/views/$(1)_$(mode).sdc) &: $(2)/final.def
+	$$(foreach mode,$(MODES),$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=timing MODE=$$(mode) \
+	  $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_timing_$$(mode));)
+	@grep -h '^FIGURE' $$(foreach mode,$(MODES),$(2)/final_timing_$$(mode).rpt)
+
+$(1)-stitch: $(2)/stitched.odb
+$(1)-cts:    $(2)/cts.odb
+$(1)-route:  $(2)/final.odb
+$(1)-final:  $(2)/final.def $(2)/final.gds
+$(1)-views:  $(2)/final.gds $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib) \
+             $(foreach mode,$(MODES),$(2)/views/$(1)_$(mode).sdc)
+
+endef
+
+$(eval $(call backend_stages,cmc_slice,$(SLICE)))
+$(eval $(call backend_stages,fairway_cmc,$(TOP)))
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the block
+# ----------------------------------------------------------------------------
+
+# The top's netlist and SPEF come with the slice's own, which the top
+# instantiates four times.
+gds: $(TOP)/final.gds
+
+lef: $(TOP)/final.def
+
+lib: $(foreach corner,$(CORNERS),$(TOP)/views/fairway_cmc_$(corner).lib)
+
+netlist: $(TOP)/final.def $(SLICE)/final.def
+	cp $(SLICE)/views/cmc_slice.v $(TOP)/views/
+
+spef: $(TOP)/final.def $(SLICE)/final.def
+	cp $(foreach corner,$(CORNERS),$(SLICE)/views/cmc_slice_$(corner).spef) $(TOP)/views/
+
+sdc: $(foreach mode,$(MODES),$(TOP)/views/fairway_cmc_$(mode).sdc)
+
+views: gds lef lib netlist spef sdc
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+
+$(TOP)/flat_timing.rpt: flow/flat_timing.tcl $(TOP)/final.def $(SLICE)/final.def \
+                        $(foreach mode,$(MODES),$(TOP)/views/fairway_cmc_$(mode).sdc) $(TOP_SDC)
+	$(foreach mode,$(MODES),$(call run,MODE=$(mode) $(STA) -no_init -exit flow/flat_timing.tcl,$(TOP)/logs/flat_timing_$(mode));)
+	@grep -h '^FIGURE' $(foreach mode,$(MODES),$(TOP)/logs/flat_timing_$(mode).log) | tee $@
+
+flat-timing: $(TOP)/flat_timing.rpt

@@ -1,0 +1,95 @@
+# ============================================================================
+# flat_timing.tcl
+# Flat timing of the top with its four slices
+# ============================================================================
+
+# Run in sta, one mode a session (MODE), from the repository's root.
+
+set build_dir $::env(BUILD_DIR)
+set mode      $::env(MODE)
+set top_dir   $build_dir/fairway_cmc
+set slice_dir $build_dir/cmc_slice
+set slices    {u_slice0 u_slice1 u_slice2 u_slice3}
+set corners   {slow fast}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set sdc_file     constraints/fairway_cmc_$mode.sdc
+set top_report   $top_dir/final_timing_$mode.rpt
+
+set inputs [list $top_dir/final.v $slice_dir/final.v $sdc_file $top_report]
+foreach corner $corners {
+  lappend inputs $top_dir/views/fairway_cmc_$corner.spef $slice_dir/views/cmc_slice_$corner.spef
+}
+set missing {}
+foreach path $inputs {
+  if {![file exists $path]} {
+    lappend missing $path
+  }
+}
+if {[llength $missing]} {
+  puts "FAIL flat timing: missing [join $missing {, }]"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Libraries by corner
+# ----------------------------------------------------------------------------
+
+source flow/platform.tcl
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat $cell_libs($corner) $sram_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+read_verilog $slice_dir/final.v
+read_verilog $top_dir/final.v
+link_design fairway_cmc
+
+foreach corner $corners {
+  read_spef -corner $corner $top_dir/views/fairway_cmc_$corner.spef
+  foreach slice $slices {
+    read_spef -corner $corner -path $slice $slice_dir/views/cmc_slice_$corner.spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and slack
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# The top's own run, from its SPEF and the slice's timing views
+set own {}
+set handle [open $top_report]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^FIGURE\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> figure_mode corner check slack]} {
+    dict set own $corner,$check $slack
+  }
+}
+close $handle
+
+foreach corner $corners {
+  foreach {side check} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
+    set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "INF"}]
+    set level [expr {[dict exists $own $corner,$check] ? [format %.1f [dict get $own $corner,$check]] : "none"}]
+    puts [format "FIGURE flat_%s_slack_%s_%s_ps %8s   top alone %8s" $check $mode $corner $slack $level]
+  }
+}
+
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1

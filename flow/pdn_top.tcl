@@ -1,0 +1,54 @@
+# ============================================================================
+# pdn_top.tcl
+# Top power grid, M7 straps and M8/M9 mesh
+# ============================================================================
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+set out_dir $::env(BUILD_DIR)/$::env(LEVEL)
+set_thread_count 4
+
+read_db $out_dir/floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# M7 crosses the slices' M6 straps at right angles in every orientation.
+# The mesh above takes the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $m7_strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Default via arrays break the deck's cut spacing on V8.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# Slice grid
+# ----------------------------------------------------------------------------
+
+# Default via arrays break the deck's cut spacing on V6.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells cmc_slice \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+write_db $out_dir/pdn.odb

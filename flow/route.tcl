@@ -1,0 +1,145 @@
+# ============================================================================
+# route.tcl
+# Global and detailed routing, repair and filler cells
+# ============================================================================
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+set out_dir $::env(BUILD_DIR)/$::env(LEVEL)
+set_thread_count 4
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+
+read_db $out_dir/cts.odb
+
+proc note {path text} {
+  set handle [open $path a]
+  puts $handle $text
+  close $handle
+}
+
+# ----------------------------------------------------------------------------
+# Corners and constraints
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [concat $cell_libs($corner) $sram_libs $block_libs($corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$::env(LEVEL)_func.sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_routing_layer-$max_routing_layer
+# The platform's reserve of 0.25 left the slice's first global route with
+# 408 overflows on M2 to M6 after every round (most on M2 and M4, at the
+# macro pin edges and the spine band), and a reserve graded from 0.35 on M2
+# to 0.10 on M5 and M6 still left 313. A reserve of 0.10 on every layer
+# routed with none, at 48% on M2 and 44% on M3, so it is used at both
+# levels. Detailed routing has the room between cells that the grid's
+# cells do not count.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
+set_macro_extension 2
+
+pin_access
+global_route -congestion_report_file $out_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+set report $out_dir/route_timing.rpt
+file delete $report
+note $report "global route, before repair"
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns              >> $report
+
+# ----------------------------------------------------------------------------
+# Repair after global route
+# ----------------------------------------------------------------------------
+
+# Extraction took 5 to 7 ps off the placeholder slice's hold slack after
+# this repair, and flat timing reads hold inside a block a few ps worse
+# than the block alone, so the slice keeps a wider margin here.
+set hold_margin [expr {$::env(LEVEL) eq "cmc_slice" ? 15 : 10}]
+set block [ord::get_db_block]
+set instances_before {}
+foreach inst [$block getInsts] {
+  dict set instances_before [$inst getName] 1
+}
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_timing.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+note $report "global route, after repair"
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns              >> $report
+
+set hold_list [open $out_dir/hold_buffers.txt a]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $instances_before $name] && [string match hold* $name]} {
+    puts $hold_list $name
+  }
+}
+close $hold_list
+
+write_guides $out_dir/route.guide
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -output_drc $out_dir/route_drc.rpt -output_maze $out_dir/route_maze.log \
+    -verbose 1
+
+# ASAP7's technology LEF holds no antenna rules, so this reports the rule
+# set as found and no violation is expected.
+check_antennas -report_file $out_dir/antenna.rpt
+
+set drc_count 0
+if {[file exists $out_dir/route_drc.rpt]} {
+  set handle [open $out_dir/route_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+note $report "detailed route violations $drc_count"
+write_db $out_dir/route.odb
+
+# ----------------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, because decap cells placed after routing can break
+# the spacing to wires.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+report_design_area >> $report
+write_db $out_dir/final.odb

@@ -1,0 +1,40 @@
+Runs
+====
+
+1 Table of runs
+---------------
+
+Every run that decided something has a record in this folder. The table
+gives its figures at the last stage it reached. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in the ``func`` mode with 5% OCV and 35 ps setup
+uncertainty, with ideal clocks before the clock tree. Hold is read with the
+same ideal clocks and before any hold repair. Area is the design area of
+``report_design_area`` (macros and taps included). A dash marks a figure that
+the stage does not give.
+
+===============================  ===========  =========  ========  ========  =========  =====  ===========
+Record                           Level        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Ovfl   Area (um2)
+===============================  ===========  =========  ========  ========  =========  =====  ===========
+``core_margin``                  placeholder  grid       --        --        --         --     --
+``apb_clock_mux``                placeholder  place      --        --        --         --     --
+``reset_in_shift``               placeholder  place      --        --        --         --     --
+``mirrored_pins``                placeholder  floorplan  --        --        --         --     --
+``cmc_slice_first_placement``    cmc_slice    place      -58.4     -570      -9.3       0.098  15,634
+``fairway_cmc_first_placement``  fairway_cmc  place      -57.1     -5,998    -3.3       0.099  132,564
+``cmc_slice_ci_run``             cmc_slice    place      -67.3     -614      -9.3       0.100  15,823
+``fairway_cmc_first_placement``  fairway_cmc  place      -60.1     -8,685    -3.1       0.100  133,323
+``slice_port_drivers``           cmc_slice    place      -31.5     -151      -10.6      0.099  15,980
+``slice_port_drivers``           fairway_cmc  place      -21.4     -360      -8.4       0.099  135,396
+===============================  ===========  =========  ========  ========  =========  =====  ===========
+
+No run has reached detailed routing, so there is no DRC count yet. The
+placeholder rows come from bring-up of the flow on a port-complete
+placeholder of the RTL, before the RTL was written, and carry no timing.
+
+2 Pictures
+----------
+
+``cmc_slice_place.png`` and ``fairway_cmc_place.png`` show the two levels
+after global placement (``make pictures``). Macros and slices are green,
+flip-flops orange, other cells blue, taps grey, the notch dark grey and
+signal pins red.

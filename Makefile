@@ -14,7 +14,7 @@ export RTL_ROOT
 SLICE := $(BUILD)/cmc_slice
 TOP   := $(BUILD)/fairway_cmc
 
-.PHONY: all cmc_slice fairway_cmc ci-flow pictures clean model FORCE \
+.PHONY: all cmc_slice fairway_cmc ci ci-flow pictures clean model FORCE \
         $(foreach level,cmc_slice fairway_cmc,$(addprefix $(level)-,synth floorplan pdn scan place checks abstract))
 .DELETE_ON_ERROR:
 
@@ -151,6 +151,28 @@ fairway_cmc: fairway_cmc-checks
 ci-flow:
 	@start=$$(date +%s); $(MAKE) --no-print-directory cmc_slice-checks && \
 	  echo "ci-flow passed in $$(( $$(date +%s) - start )) s"
+
+# Every landing: lock, design and bench of both levels, the slice through
+# global placement, the early sign-off runs and the floorplan check. Each
+# step is counted, and the last line gives the totals.
+CI_OUT := $(BUILD)/ci
+CI_STEPS := \
+  "signoff run signoff/cmc_slice.toml --only lock,design,bench -j 4 --out $(CI_OUT)/cmc_slice.function" \
+  "signoff run signoff/fairway_cmc.toml --only lock,design,bench -j 4 --out $(CI_OUT)/fairway_cmc.function" \
+  "$(MAKE) --no-print-directory ci-flow" \
+  "signoff run signoff/cmc_slice.toml --early $(SLICE)/placed.odb -j 4 --out $(CI_OUT)/cmc_slice.early" \
+  "$(MAKE) --no-print-directory fairway_cmc-synth" \
+  "signoff run signoff/fairway_cmc.toml --early $(TOP)/synth.v -j 4 --out $(CI_OUT)/fairway_cmc.early" \
+  "$(MAKE) --no-print-directory check-floorplan LEVEL=cmc_slice DB=$(SLICE)/placed.odb"
+
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 pictures: runs/cmc_slice_place.png runs/fairway_cmc_place.png
 

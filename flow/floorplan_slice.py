@@ -214,11 +214,12 @@ slots = pins.edge_slots(block, ["M4"], core_bottom + 1.0, row_y - 1.0)
 pins.place_group(block, dram, "west", 0, slots)
 
 # Spine-side band at the south end of the east edge, clock in its middle.
+# The band height counts from the die edge, less half a pin, since the top
+# places the band above the notch by the slice's outline.
 band = pins.bus_order(block, ["rsp_*", "req_credit", "req_wcredit", "clk", "rst_n",
                               "test_mode", "scan_en", "mbist_mode", "req_*",
                               "scan_in", "scan_out"])
-slots = pins.edge_slots(block, layers_ew, core_bottom, core_bottom + setting("band_height"),
-                        keepouts)
+slots = pins.edge_slots(block, layers_ew, core_bottom, setting("band_height") - 0.1, keepouts)
 pins.place_group(block, band, "east", block.getDieArea().xMax(), slots)
 
 # Configuration and BIST pins on the south edge next to the east corner.

@@ -9,7 +9,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. Each finding below is a
 fault shown by a concrete case, and the plan was fixed for each. No target
 was eased. A cover marked "planned" is a test or run that is not yet
-written or has not yet been run.
+written or has not yet been run. Every bench run named in the tables passes
+on the RTL of commit 82d62d8, except ``test=workload``, which fails on
+``host_accept_pct`` (94.2 where the specification asks 95) and is listed as
+pending.
 
 The findings of the first review are listed below. Bench runs are named by
 their plusargs, and the protocol models by their files.
@@ -17,70 +20,71 @@ their plusargs, and the protocol models by their files.
 ====  ======================================  ========  ========================================  ==============================
 ID    Failing case                            Severity  Fix, or reason for none                   Covered by
 ====  ======================================  ========  ========================================  ==============================
-R1    Reads of lines 0 and 1 of an uncached   Serious   The queue entry is written on arrival     ``test=review_cases``
-      block arrive on consecutive cycles.               (edge 2), and the compares cover every    (planned),
-      The compares ran before the queue held            entry and the two lookups in flight.      ``model/cmc_pipeline.m``
+R1    Reads of lines 0 and 1 of an uncached   Serious   The queue entry is written on arrival     ``test=review_cases``,
+      block arrive on consecutive cycles.               (edge 2), and the compares cover every    ``model/cmc_pipeline.m``
+      The compares ran before the queue held            entry and the two lookups in flight.
       either request, so neither saw the
       other. Two fills of one block
       followed, possibly into two ways, and
       a read could pass an outgrowing write
       to its line.
 R2    Line L has two sectors. A four-sector   Serious   Fit, relocation and every DRAM address    ``test=review_cases`` and
-      write W1 and a one-sector write W2                are taken from the entry at lookup. A     ``test=relocation`` (planned),
+      write W1 and a one-sector write W2                are taken from the entry at lookup. A     ``test=relocation``,
       both read the entry. W1 relocates L               request is looked up only when no older   ``model/cmc_messages.m``,
       and writes the pointer into the slot,             request to its line and no fill of its    ``model/cmc_pipeline.m``
       then W2 writes in place over the                  block is still to change the entry, and
       pointer, and later reads of L follow              waiting requests are replayed. The macro
       garbage. Fills and flag writes also               port serves entry writes, replays and
       had no macro cycle.                               lookups in that order of priority.
-R3    Beat 0 of a four-sector read reaches    Serious   A slice sends a beat only against a slot  ``test=workload`` (planned),
-      the hub, then ``host_rsp_ready`` falls            granted at the north edge. The slots are  with ``host_rsp_ready``
-      or another slice is granted, and beat             now eight of 256 bits (S4).               toggled at random
+R3    Beat 0 of a four-sector read reaches    Serious   A slice sends a beat only against a slot  ``test=review_cases``, with
+      the hub, then ``host_rsp_ready`` falls            granted at the north edge. The slots are  ``host_rsp_ready`` toggled at
+      or another slice is granted, and beat             now eight of 256 bits (S4).               random, ``test=backpressure``
       1 has nowhere to go. Per-beat credits
       across the spine would halve the rate.
-R4    The read-data channel had no ready, so  Serious   The DRAM port has ``dram_rready``, and    ``test=workload`` (planned),
-      space had to be reserved for every                the subchannel controller holds read      with random ``rready`` stalls
-      read. At a DDR5-6400 read latency                 data until it is taken.                   and a read latency of at least
-      above 11 cycles about two bursts in                                                         16 cycles
+R4    The read-data channel had no ready, so  Serious   The DRAM port has ``dram_rready``, and    ``test=review_cases``, with
+      space had to be reserved for every                the subchannel controller holds read      ``rready`` stalls and a read
+      read. At a DDR5-6400 read latency                 data until it is taken.                   latency of 30 cycles,
+      above 11 cycles about two bursts in                                                         ``test=backpressure``
       flight reach a third of the port's
       rate, and a landing buffer of eight
       bursts (4,096 flip-flops) breaks the
       slice's chain limit.
-R5    A three- or four-sector write passes    Serious   None. The limit is the required macro's.  ``test=workload`` (planned)
-      the single-port 64x256 write buffer in            It is stated in the plan with its cause,
-      two beats each way, so a write backlog            measured under figures of its own, and
+R5    A three- or four-sector write passes    Serious   None. The limit is the required macro's.  ``test=review_cases``
+      the single-port 64x256 write buffer in            It is stated in the plan with its cause,  (same-block write stream),
+      two beats each way, so a write backlog            measured under figures of its own, and    ``test=workload`` (fails)
       moves one burst every four cycles, and            the host-rate target is defined on a
       full-line writes to one block reach               stated mixed workload.
       half the host rate.
-R6    Reads queued in the subchannel          Serious   The subchannel controllers are reset by   ``test=reset_core`` (planned),
-      controller before a core reset return             ``rst_n`` with the slices, and a write    ``model/cmc_messages.m``
-      after it and are matched, by command              command is issued only when both its
+R6    Reads queued in the subchannel          Serious   The subchannel controllers are reset by   ``test=reset_core``,
+      controller before a core reset return             ``rst_n`` with the slices, and a write    ``test=review_cases``,
+      after it and are matched, by command              command is issued only when both its      ``model/cmc_messages.m``
       order, to the first new reads. A write            data beats can follow at once.
       command taken without its data takes
       the next data sent.
-R7    After power-up, scan or a random        Serious   After every core reset each slice writes  ``test=reset_core`` (planned),
-      start, tag words read valid, and the              invalid tags into all 256 sets before     from random and all-ones
-      first miss in a set acts on a garbage             the host port opens. ``mbist_mode``       starts, on RTL and netlists
-      entry.                                            closes the host port, and leaving MBIST
-                                                        is followed by a core reset.
-R8    Capacity and relocation base lived in   Serious   Configuration and host_enable live in     ``test=reset_core`` (planned),
-      the slices, so a core reset alone                 the ``pclk`` domain, reset by             with relocations after a core
-      restored their defaults while firmware            ``presetn`` only, and are delivered       reset in mid-traffic
-      went on, and the next relocation wrote            again after every core reset.
+R7    After power-up, scan or a random        Serious   After every core reset each slice writes  ``test=reset_core``,
+      start, tag words read valid, and the              invalid tags into all 256 sets before     ``test=mbist``,
+      first miss in a set acts on a garbage             the host port opens. ``mbist_mode``       ``test=review_cases`` (all-ones
+      entry.                                            closes the host port, and leaving MBIST   tags left by MBIST) on RTL.
+                                                        is followed by a core reset.              Random starts and netlists
+                                                                                                  (planned)
+R8    Capacity and relocation base lived in   Serious   Configuration and host_enable live in     ``test=reset_core``,
+      the slices, so a core reset alone                 the ``pclk`` domain, reset by             ``test=review_cases``, with
+      restored their defaults while firmware            ``presetn`` only, and are delivered       relocations after a core
+      went on, and the next relocation wrote            again after every core reset.             reset in mid-traffic
       at the default base over packed data.             STATUS.core_reset_seen records the
                                                         reset.
-R9    5,857 um2 of macros and 4,500 um2 of    Serious   Slice about 143 x 137 um, die about 398   Floorplan check (planned),
-      cells need 19,540 um2 at 53%. The                 x 284 um, band 42 um (about 86% of the    utilization measured after
-      first outline of 140 x 132 um gave                sites).                                   routing
-      56%, and its 38 um band was 95% full.
+R9    5,857 um2 of macros and 4,500 um2 of    Serious   Slice about 143 x 137 um, die about 398   Floorplan check in CI, not
+      cells need 19,540 um2 at 53%. The                 x 284 um, band 42 um (about 86% of the    yet passing. Utilization
+      first outline of 140 x 132 um gave                sites).                                   measured after routing
+      56%, and its 38 um band was 95% full.                                                       (planned)
 M1    A separate ``pclk`` scan chain left     Minor     In ``test_mode`` ``cmc_clock_mux`` puts   Floorplan check of the chains
       seven chains for the core flip-flops,             the ``pclk`` flip-flops on ``clk``, so    (planned)
       too few for the top's registers.                  eight balanced chains run on one clock.
-M2    The address map claimed 512 GiB at      Minor     512 GiB is the decoded range, and         ``test=review_cases``
-      2:1, but 2 GiB of metadata and 16 GiB             CAPACITY bounds it (368 GiB after         (planned), a request above
-      of relocation area in each subchannel             reset).                                   capacity
+M2    The address map claimed 512 GiB at      Minor     512 GiB is the decoded range, and         ``test=review_cases``,
+      2:1, but 2 GiB of metadata and 16 GiB             CAPACITY bounds it (368 GiB after         ``test=errors``, a request
+      of relocation area in each subchannel             reset).                                   above capacity
       leave about 368 GiB.
-M3    1,024 entries cover 512 KiB a slice,    Minor     The mixed workload is defined with a      ``test=workload`` (planned)
+M3    1,024 entries cover 512 KiB a slice,    Minor     The mixed workload is defined with a      ``test=workload`` (fails)
       so a 95% host rate holds only for a               metadata hit rate of 90% or more.
       stated metadata hit rate.
 ====  ======================================  ========  ========================================  ==============================
@@ -95,23 +99,23 @@ ID    Failing case                            Severity  Fix, or reason for none 
 ====  ======================================  ========  ========================================  ==============================
 S1    An outgrowing write waits on an empty   Serious   A way is locked from the lookup that      ``model/cmc_messages.m``,
       free-chunk buffer while other blocks              finds an outgrowing write until that      ``model/cmc_pipeline.m``,
-      of its set miss. Pseudo-LRU reaches               write's entry update. Fills skip locked   ``test=relocation`` (planned)
+      of its set miss. Pseudo-LRU reaches               write's entry update. Fills skip locked   ``test=relocation``
       its way and evicts the entry while the            ways and wait while all four are locked.
       line is being relocated.
 S2    After a core reset, relocated lines     Serious   The entry is written through to DRAM      ``model/cmc_messages.m``,
-      that had been answered read back                  before the response, so no dirty state    ``test=reset_core`` (planned)
+      that had been answered read back                  before the response, so no dirty state    ``test=reset_core``
       wrong, because their relocated flag               remains, and a core reset follows the
       existed only in a dirty cached entry.             rules of the interface specification,
                                                         section 12.2.
 S3    After a core reset firmware cannot      Serious   Every chunk pushed before a core reset    ``model/cmc_messages.m``,
-      tell which chunks are still free,                 counts as used, and firmware refills      ``test=reset_core`` (planned)
+      tell which chunks are still free,                 counts as used, and firmware refills      ``test=reset_core``
       since the emptied buffer and the                  only with chunk numbers never pushed
       relocations cut short leave no record.            before.
-S4    Four common 512-bit response entries    Serious   Eight 256-bit slots, granted by demand.   ``test=workload`` (planned)
+S4    Four common 512-bit response entries    Serious   Eight 256-bit slots, granted by demand.   ``test=workload`` (fails)
       cannot return one response a cycle. In            A write response uses one slot.
       the stated mix an entry is held 4.33
       cycles on average.
-S5    An APB reset alone could change the     Serious   The core side captures configuration      ``test=reset_apb`` (planned)
+S5    An APB reset alone could change the     Serious   The core side captures configuration      ``test=reset_apb``
       relocation base on the core side under            only on the rising edge of its
       running traffic.                                  synchronized request, and keeps its copy
                                                         through ``presetn``.

@@ -7,18 +7,21 @@ fairway-cmc integration notes
 
 ``fairway_cmc`` is delivered as a hard block for the expander chip. It
 contains four placed instances of the partition ``cmc_slice`` and the spine
-logic between them. The outline is about 398 x 284 um with a notch at the
-south centre of about 99.5 x 94.7 um for the management controller. These
-sizes are estimates until the first synthesis (the design plan, section 7).
+logic between them. The outline has a notch at the south centre for the
+management controller. Its size follows the slice outline, and the figures
+of the trial floorplan are given in the design plan, section 12. They are
+not final before RTL freeze.
 The block routes signals on M1 to M7 and uses M8 and M9 for power. It has
 one supply domain (VDD, VSS).
 
 2 Views
 =======
 
-Every view is built from a clean checkout by ``make``. The slice's views are
-built first, because the top is implemented against them. The hand-off
-views are listed below with the targets that build them.
+Every view is built from a clean checkout by ``make views``. A plain
+``make`` takes both levels only through global placement. The slice's views
+(``make cmc_slice-views``) are built first, because the top is implemented
+against them, and every view target depends on the slice stages that it
+needs. The hand-off views are listed below with the targets that build them.
 
 =========  ==============================================  ===================
 View       Files under ``build/fairway_cmc/views/``        Target
@@ -31,7 +34,8 @@ Liberty    ``fairway_cmc_slow.lib``, ``_typical.lib``,     ``make lib``
 Netlist    ``fairway_cmc.v`` with ``cmc_slice.v``, scan    ``make netlist``
            stitched
 SPEF       ``fairway_cmc_slow.spef``, ``_typical.spef``,   ``make spef``
-           ``_fast.spef``, slices included
+           ``_fast.spef``, with ``cmc_slice_slow.spef``,
+           ``_typical.spef`` and ``_fast.spef``
 SDC        ``fairway_cmc_func.sdc``, ``_mbist.sdc``,       ``make sdc``
            ``_shift.sdc``
 All        All of the above                                ``make views``
@@ -209,7 +213,8 @@ firmware, and the host port reopens by itself if CTRL.host_enable is still
 
 1. For each slice k, refill the free-chunk buffer with chunk numbers never
    pushed before. Every chunk pushed before the reset counts as used.
-2. Write 1 to STATUS.core_reset_seen.
+2. Wait for STATUS.config_delivered = 1, then write 1 to
+   STATUS.core_reset_seen. A write before that has no effect.
 
 7.3 After an APB reset
 ----------------------
@@ -222,8 +227,9 @@ are kept.
 1. Wait until the host has received a response to every request it sent.
 2. Write RELOC_BASE and CAPACITY again, both of them, because each delivery
    carries both values. Wait for STATUS.config_delivered = 1.
-3. Read CHUNK_COUNT k of each slice and resume pushing. A push whose APB
-   write completed before the reset has been carried out.
+3. Wait for STATUS.push_busy = 0, because a push whose APB write completed
+   before the reset is still carried out. Then read CHUNK_COUNT k of each
+   slice and resume pushing.
 4. Set CTRL.host_enable = 1 and wait for STATUS.host_open = 1.
 
 7.4 MBIST
@@ -238,7 +244,7 @@ block idle and left through a core reset.
    write, because the core reset at exit drops queued commands.
 3. Set ``mbist_mode`` = 1.
 4. Write CTRL.mbist_start = 1 and wait for STATUS.mbist_done = 1, about
-   2,600 ``clk`` cycles (an estimate from the design plan, section 5.1).
+   2,600 ``clk`` cycles (the design plan, section 12).
 5. Read STATUS.mbist_fail_any and MBIST_FAIL 0 to 3.
 6. Set ``mbist_mode`` = 0 and hold ``rst_n`` low for at least 32 ``clk``
    cycles.

@@ -300,10 +300,10 @@ and zero in bits [127:28], and the line itself fills the whole chunk burst
 ----------
 
 A request reads its block's entry from the metadata cache (lookup) only
-when every older request to its line has issued all of its DRAM commands and
-no fill of its block is pending. The relocated flag, whether a write fits,
-and every DRAM address of the request are taken from the entry as it stands
-at lookup. Requests that wait are looked up again once the change they wait
+when every older request to its line has issued all of its DRAM commands
+(section 6) and no fill of its block is pending. The relocated flag, whether
+a write fits, and every DRAM address of the request are taken from the entry
+as it stands at lookup. Requests that wait are looked up again once the change they wait
 for has been made. A request to a relocated line has issued all of its DRAM
 commands only when its chunk access has been issued, since the chunk number
 comes from its pointer read.
@@ -349,9 +349,7 @@ Write, r = 1                   Read the burst that holds the slot's first     OK
 =============================  =============================================  ========================
 
 Every write command is followed by two data beats. A beat with no strobe set
-is still sent, with ``dramK_wstrb`` = 0. A write is answered once its last
-DRAM command has been taken at the DRAM port, and not later, because the port
-has no write completion.
+is still sent, with ``dramK_wstrb`` = 0.
 
 The entry written by a relocation is the cached entry at the time of the
 write with relocated_i set, so flags set by earlier relocations in the block
@@ -388,6 +386,20 @@ One line                          Carried out in arrival order. A read
                                   line taken before it, including a write
                                   that relocated the line. Their responses
                                   may leave in any order
+One line, older request issued    A read has issued its command when the
+                                  slice's DRAM port takes it from the
+                                  scheduler, which can be before
+                                  ``dramK_cmd_valid`` rises. A write has
+                                  issued only when its last DRAM command has
+                                  been taken at the DRAM port. Inside the
+                                  DRAM port a write never overtakes an older
+                                  read, so the controller receives commands
+                                  to one line in arrival order
+One line, write response          A write is answered when its last DRAM
+                                  command has been taken at the DRAM port
+                                  (for a relocation, the metadata entry
+                                  write), and not later, because the port has
+                                  no write completion
 One line, relocation pending      Requests behind an outgrowing write are
                                   looked up only after its entry write has
                                   been issued, so they see the relocated line
@@ -457,8 +469,15 @@ returns the written bytes, because commands are carried out in order.
 
 Every input of ``cmc_slice`` goes straight into a flip-flop and every output
 comes straight from one, except ``clk``, ``rst_n`` and the static test
-inputs. The slice has the parameter ``QUEUE_DEPTH`` (default 32, legal 24
-to 40), which the top does not override. Its ports are listed below.
+inputs. ``dram_cmd_ready`` and ``dram_wready`` are also excepted. They
+drive the load enables of the DRAM port's command and write-data output
+registers, because a registered ready would learn of a handshake a cycle
+late, and the port could then hold ``dram_cmd_valid`` or ``dram_wvalid``
+steady only by repeating a command or a beat. Their paths still end at a
+slice flip-flop, so no combinational path crosses the slice boundary.
+
+The slice has the parameter ``QUEUE_DEPTH`` (default 32, legal 24 to 40),
+which the top does not override. Its ports are listed below.
 
 ===================  ===  =====  =============================================
 Port                 Dir  Width  Description
@@ -539,11 +558,17 @@ last DRAM write that needs it, or when an error response is sent.
 
 The top holds eight response slots, each {tag, status, sectors, last,
 data[255:0]}. For each slice it keeps h_k, the slots granted minus the beats
-received. Each cycle it grants at most one free slot, by a pulse on
-``rsp_credit``, round-robin among the slices whose ``rsp_demand`` exceeds
-h_k. ``rsp_demand`` counts the beats still to be sent after the beat on
-``rsp_valid`` in the same cycle, so a slice never holds more credits than it
-has beats.
+received. Each cycle it grants up to two free slots, to two different
+slices and at most one to each slice, by a pulse on ``rsp_credit``,
+round-robin among the slices whose ``rsp_demand`` exceeds h_k. With one
+grant a cycle the mixed workload would be held to 0.75 responses a cycle.
+
+``rsp_demand`` counts the response beats that the slice has still to send,
+including the beats of a read line whose first DRAM beat has arrived, so
+slots are requested while the rest of the line's data is still coming in.
+It may still count a beat while that beat is on ``rsp_valid``, but it drops
+by the edge at which the top captures the beat, which is also the edge at
+which h_k drops.
 
 A slice sends each beat against one credit it holds, and sends its responses
 in its own order. A two-beat response (a read of three or four sectors)
@@ -629,8 +654,8 @@ Address  Name              Access  Reset        Fields
 Unlisted bits read 0. An access to an unlisted address reads 0, writes
 nothing and completes with ``apb_pslverr`` = 1. A write to a read-only
 register and a read of CHUNK_PUSH do nothing and complete without error.
-``apb_pready`` is 1 in every access phase, except while the APB reset
-(section 12.3) is active, when it is 0.
+Outside the APB reset (section 12.3) every access completes without a wait
+state.
 
 "Live" values follow the core side through synchronizers and may lag it by a
 few ``pclk`` cycles.
@@ -647,8 +672,8 @@ CTRL       [0]      host_enable          0       Open the host port (section
                                                  3.4)
 CTRL       [1]      mbist_start          0       Write 1 to start an MBIST
                                                  run. Reads 0
-STATUS     [0]      core_reset_seen      0       Set by every core reset.
-                                                 Write 1 to clear
+STATUS     [0]      core_reset_seen      0       A core reset has been seen.
+                                                 Write 1 to clear (below)
 STATUS     [1]      config_delivered     0       The values in CAPACITY and
                                                  RELOC_BASE have reached the
                                                  core side
@@ -662,7 +687,16 @@ STATUS     [11:8]   chunk_empty          live    Per slice, free-chunk buffer
 STATUS     [15:12]  chunk_wait           live    Per slice, a relocation
                                                  waits for a chunk
 STATUS     [16]     push_busy            0       A chunk push is in flight
+                                                 (section 9.4)
 =========  =======  ===================  ======  =============================
+
+STATUS.core_reset_seen is set in every ``pclk`` cycle from the cycle in
+which the ``pclk`` side sees a core reset until the core side has its
+configuration again, and a write of 1 has no effect in that time. Once
+STATUS.config_delivered reads 1 after the reset, a write of 1 clears the
+flag. ``presetn`` clears it. A core reset that overlaps ``presetn`` still
+sets it after ``presetn``, until the delivery that follows has been
+captured by the core side.
 
 9.3 Configuration delivery
 --------------------------
@@ -687,9 +721,12 @@ again after ``presetn``.
 A write to CHUNK_PUSH k sends the chunk number to slice k over the same
 crossing and sets STATUS.push_busy until the slice has taken it. A write to
 any CHUNK_PUSH while push_busy is 1, or while the core is in reset,
-completes with ``apb_pslverr`` = 1 and pushes nothing. A push whose APB
-transfer has completed is carried out even if ``presetn`` follows, unless a
-core reset comes first.
+completes with ``apb_pslverr`` = 1 and pushes nothing.
+
+A push whose APB transfer has completed is carried out even if ``presetn``
+follows, and push_busy then reads 1 after ``presetn`` until the slice has
+taken the chunk. A push that has not reached the slice when a core reset
+begins is dropped.
 
 10 MBIST
 ========
@@ -816,8 +853,8 @@ effects are:
 - after release each slice writes invalid tags into all 256 sets (256
   cycles) and then raises ``cfg_ready``, and hands out its credits during
   that sweep;
-- STATUS.core_reset_seen is set, and the ``pclk`` side delivers the
-  configuration again without firmware;
+- STATUS.core_reset_seen is set (section 9.2), and the ``pclk`` side
+  delivers the configuration again without firmware;
 - the host port reopens when CTRL.host_enable is still 1, every sweep has
   ended and the configuration has been delivered. A request in the first
   cycle with ``host_req_ready`` = 1 is taken normally.
@@ -825,11 +862,14 @@ effects are:
 12.3 APB reset alone
 --------------------
 
-``presetn`` resets the APB block through a reset synchronizer on ``pclk``.
-``apb_pready`` is 0 from ``presetn`` falling until that synchronizer
-releases, two ``pclk`` edges after ``presetn`` rises. An access started in
-the first cycle after ``presetn`` rises therefore waits and then completes
-normally.
+``presetn`` resets the APB block through a reset synchronizer on ``pclk``,
+and ``apb_pready`` is the output of that synchronizer. It falls with
+``presetn`` and rises on the ``pclk`` edge that releases the registers, two
+edges after ``presetn`` rises. An access whose setup phase falls while
+``apb_pready`` is 0 waits and then completes normally. ``apb_prdata`` and
+``apb_pslverr`` are captured in every access phase that waits, so a read
+returns the value that its register holds in the last wait cycle, and a
+write is performed on the edge at which ``apb_pready`` is 1.
 
 After ``presetn`` alone every register reads its reset value, so
 host_enable is 0 and the host port closes once that has been synchronized.

@@ -69,8 +69,13 @@ new lookups in that order of priority.
 2.2 Links across the spine
 --------------------------
 
-Every slice port is driven from a flip-flop or goes straight into one, so no
-combinational path crosses the partition boundary. The links carry 256-bit
+Every slice port is driven from a flip-flop or goes straight into one, with
+two exceptions. ``dram_cmd_ready`` and ``dram_wready`` drive the load
+enables of the DRAM port's command and write-data output registers, because
+a registered ready would learn of a handshake a cycle late and the port
+could not hold its valid steady without repeating a command or a beat.
+These paths also end at a slice flip-flop, so no combinational path crosses
+the partition boundary. The links carry 256-bit
 beats in both directions, which matches the write buffer and the DRAM port.
 Flow control uses credits, never a combinational ready. The longest link
 runs about 200 um, from the north edge to the band of a southern slice, and
@@ -102,7 +107,8 @@ The specification's limit is ten edges. Of the four spare edges, one is
 kept for a pipeline station on the spine and the rest for the queue and the
 scheduler. Section 10 shows that a station on both links of the southern
 pair does not fit in the top's scan chains, so the links are planned to meet
-timing without one.
+timing without one. The bench measures two edges more than planned
+(section 12).
 
 3 Clocks and modes
 ==================
@@ -204,8 +210,9 @@ Done through the ``clk`` to ``pclk`` synchronizer            up to 24 (3 ``pclk`
 Total, estimate                                              about 2,593
 ===========================================================  ===================
 
-This leaves about 1,400 cycles to the specification's 4,000. The estimate is
-replaced by the bench's figure ``mbist_cycles`` from the gate-level run.
+This leaves about 1,400 cycles to the specification's 4,000. The bench's
+figure ``mbist_cycles`` on the RTL is given in section 12. The gate-level
+run is still to come.
 
 5.2 Scan
 --------
@@ -307,8 +314,8 @@ M4.
 =======
 
 The sizes below are estimates from the planned cell counts and the macro
-LEF outlines. They are replaced by measured figures after the first
-synthesis.
+LEF outlines. The figures measured on the trial netlist are given in
+section 12.
 
 The macro area of one slice follows from the kit's LEF sizes, as listed
 below.
@@ -404,8 +411,11 @@ Test                Static                          ``test_mode``, ``scan_en``,
 
 Seen from the top, a path from a top flip-flop to a slice pin, or from a
 slice pin to a top flip-flop, must fit in 1.25 - 0.40 = 0.85 ns less the
-35 ps uncertainty. Because every slice port path is flip-flop direct, the
-0.40 ns allowance is the budget that the slice must meet. Flat timing across
+35 ps uncertainty. Because every slice port path starts or ends at a
+flip-flop next to the port, the 0.40 ns allowance is the budget that the
+slice must meet. ``dram_cmd_ready`` and ``dram_wready`` are the exceptions
+inside the DRAM input budget, since each fans out to the load enables of a
+whole output register. Flat timing across
 both levels checks the two budgets together.
 
 10 Budgets
@@ -488,9 +498,51 @@ and must still keep their 40 ps of slack.
 ``pclk`` has a small tree of its own in the APB block at the hub. In
 ``test_mode`` it is replaced by ``clk`` through ``cmc_clock_mux``.
 
-12 RTL freeze
+12 Results of the trial netlist
+===============================
+
+The figures below come from the RTL before freeze and from the trial
+synthesis and placement of the top. They replace none of the plan's
+budgets. The bench runs used the RTL of commit 82d62d8, and the top's
+figures come from its latest placement (run record ``slice_port_drivers``
+in the runs table). The slice RTL is being reworked, so the slice's own
+figures are kept in the runs table only.
+
+The results are listed below against the plan.
+
+==============================  ===============  ============  ====================
+Item                            Plan             Measured      Run
+==============================  ===============  ============  ====================
+Hit latency, host to command    6 edges          8 edges       ``test=review_cases``
+MBIST run                       about 2,593      2,616 cycles  ``test=mbist``
+                                cycles
+Top cells (slices excluded)     16,000           27,232        ``slice_port_drivers``
+Top flip-flops                  4,300 or fewer   4,036         ``slice_port_drivers``
+Die                             398 x 284 um     510.4 x       ``slice_port_drivers``
+                                                 365.0 um
+Width over height               1.4              1.398         ``slice_port_drivers``
+Spine and notch width           W/4              127.4 um      ``slice_port_drivers``
+Notch depth                     H/3              121.8 um      ``slice_port_drivers``
+Channel, north to south slice   10 um            10 um         ``slice_port_drivers``
+==============================  ===============  ============  ====================
+
+The hit latency is the bench's figure ``hit_command_edges``. The bench
+counts from the edge at which the host port takes the request (edge 0 of
+section 2.3) to the first edge at which the subchannel controller can take
+the command, less one. The DRAM command register is therefore loaded at
+edge 8 and the command is taken at edge 9, within the specification's ten.
+MBIST is the figure ``mbist_cycles`` of the RTL run, and the gate-level run
+is still to come.
+
+The die is larger than planned because it follows the measured slice
+outline. The top holds about 1.7 times its planned cells but stays 264
+flip-flops below its flip-flop budget, so a spine station (section 10)
+still does not fit.
+
+13 RTL freeze
 =============
 
 The RTL is not frozen yet. Until it is, the sizes in section 7 and the
-flip-flop estimates in section 10 remain estimates, and the outline is not
-yet part of the sign-off limits.
+flip-flop estimates in section 10 remain estimates, the figures of section
+12 are trial figures, and the outline is not yet part of the sign-off
+limits.

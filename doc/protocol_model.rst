@@ -1,9 +1,9 @@
 ========================================
-fairway-cmc Protocol and Pipeline Models
+fairway-cmc protocol and pipeline models
 ========================================
 
-1. Design
-=========
+1 Design
+========
 
 The ordering, relocation and replay rules of ``cmc_slice`` are checked by two
 Murphi models before the queue, scheduler and relocation RTL is written. The
@@ -43,8 +43,8 @@ a model reports an error, runs out of time or explores no state. Idle fields
 (free queue entries, empty DRAM queue slots, an empty buffer) are undefined so
 that they do not multiply the state count.
 
-2. Sizes
-========
+2 Sizes
+=======
 
 The sizes below are the smallest at which requests collide on one line, one
 block, one set and one chunk.
@@ -67,8 +67,8 @@ Core resets                 1, at any point       none
 Every line has a size code of one sector. A write of one sector fits, and a
 write of two sectors outgrows its slot and is relocated.
 
-3. Rules Modelled
-=================
+3 Rules modelled
+================
 
 3.1 Normal operation
 --------------------
@@ -99,11 +99,13 @@ unanswered request, empties the free-chunk buffer and the cache, and clears the
 DRAM controller's command and read data queues. DRAM contents are kept. Chunks
 pushed before the reset are never pushed again.
 
-4. Decisions
-============
+4 Decisions
+===========
 
-The interface specification leaves the points below open. The models assume
-them, and the RTL and testbench follow them.
+The writer of the models had to decide the points below, which the interface
+specification left open at the time. The models assume all eight. The
+interface specification now settles D1, D4 and D6, and the RTL follows D2,
+D3, D7 and D8. The RTL orders D5 differently, as described after the table.
 
 ==  ==========================================================================
 ID  Decision
@@ -131,8 +133,15 @@ D8  A relocation entry update squashes no lookup, because it changes no tag
     and the same-line rule keeps its own line out.
 ==  ==========================================================================
 
-5. Results
-==========
+In the RTL a fill install gets the metadata port ahead of a relocation's
+entry update, and the way lock is released when the relocation finishes
+rather than by the update write. This is safe because one relocation runs
+at a time, so two updates of one block cannot interleave, and its way stays
+locked until it finishes, so no fill can take that way. The models keep the
+order of D5 as written and have not been run with the RTL's order.
+
+5 Results
+=========
 
 Both models pass with decisions D1 to D8. The runs below were made with Rumur
 v2025.02.02 on four threads, each with its own liveness proof.
@@ -163,8 +172,8 @@ QUEUED_UNDEFINED    messages    DRAM holds the latest write of every line when i
 The liveness check was also run once with firmware pushes removed, and it
 reports that the requests cannot complete.
 
-6. Counterexamples
-==================
+6 Counterexamples
+=================
 
 The cases use three blocks of slice 0 that share set 0, with every line's size
 code preloaded as one sector and not relocated. Cycles are slice cycles from the
@@ -212,8 +221,8 @@ The relocation of C.0 then updates block B's entry. A way lock taken only by
 entries that have found an outgrowing write leaves this window, which decision
 D3 closes.
 
-7. Tests
-========
+7 Tests
+=======
 
 Each counterexample and each rule shown by a FAULT run becomes a testbench case.
 The cases are listed below by what they drive and check.
@@ -242,8 +251,8 @@ Liveness                                 Outgrowing writes with the free-chunk
                                          buffer empty, refilled later over APB
 =======================================  ===========================================
 
-8. Limits
-=========
+8 Limits
+========
 
 The models leave out the items below, which the testbench covers.
 

@@ -100,10 +100,10 @@ proc block_insertion {lib_file} {
   return $value
 }
 
-# The SRAMs are clocked ahead of the flip-flops by the planned lead. A
+# The SRAMs are clocked ahead of the flip-flops by the planned advance. A
 # hardened block is clocked ahead by its own insertion delay, so that its
 # flip-flops line up with the level's own.
-set sram_lead 75.0
+set sram_advance 75.0
 set block [ord::get_db_block]
 set macro_masters {}
 set macro_clock_pins {}
@@ -114,11 +114,11 @@ foreach inst [$block getInsts] {
   }
   lappend macro_masters [$master getName]
   if {[$master getName] in $sram_masters} {
-    set lead $sram_lead
+    set advance $sram_advance
   } else {
-    set lead [block_insertion [lindex $block_libs(slow) 0]]
+    set advance [block_insertion [lindex $block_libs(slow) 0]]
   }
-  lappend macro_clock_pins [list $inst $lead]
+  lappend macro_clock_pins [list $inst $advance]
 }
 set macro_masters [lsort -unique $macro_masters]
 
@@ -144,7 +144,7 @@ estimate_parasitics -placement
 # SRAMs of a way face each other) gets its own chain of LVT repeaters from
 # the clock port, the first beside the port, one every 100 um and the last
 # at the pins. Where a chain still arrives later than the register mean
-# less its lead, the register tree's root is delayed by buffers ahead of it.
+# less its advance, the register tree's root is delayed by buffers ahead of it.
 # Chains that then arrive early get delay buffers at their head.
 proc build_chain {block group root_net root_point pins_point spacing} {
   set dbu [$block getDbUnitsPerMicron]
@@ -202,23 +202,23 @@ set delay_count  0
 set dbu [$block getDbUnitsPerMicron]
 
 if {[llength $macro_clock_pins]} {
-  # Pins within 15 um of a group's first pin, and with its lead, join it.
+  # Pins within 15 um of a group's first pin, and with its advance, join it.
   set groups {}
   foreach entry $macro_clock_pins {
-    lassign $entry inst lead
+    lassign $entry inst advance
     lassign [pin_point [$inst findITerm clk]] x y
     set placed 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] first group_lead members
+      lassign [lindex $groups $index] first group_advance members
       lassign $first fx fy
-      if {$group_lead == $lead && abs($fx - $x) + abs($fy - $y) <= 15 * $dbu} {
+      if {$group_advance == $advance && abs($fx - $x) + abs($fy - $y) <= 15 * $dbu} {
         lset groups $index 2 [concat $members [list $inst]]
         set placed 1
         break
       }
     }
     if {!$placed} {
-      lappend groups [list [list $x $y] $lead [list $inst]]
+      lappend groups [list [list $x $y] $advance [list $inst]]
     }
   }
 
@@ -265,10 +265,12 @@ if {[llength $macro_clock_pins]} {
   set registers [register_latency max $macro_masters]
   set lateness 0.0
   foreach group $groups {
-    lassign $group first lead members
-    set lateness [expr {max($lateness, [group_arrival $members] - ($registers - $lead))}]
+    lassign $group first advance members
+    set lateness [expr {max($lateness, [group_arrival $members] - ($registers - $advance))}]
   }
-  set count [expr {int(round($lateness / $delay_step))}]
+  # Rounded up, so that the latest group gets at least its advance and the
+  # others are evened out at their heads.
+  set count [expr {$lateness > 0 ? int(ceil($lateness / $delay_step)) : 0}]
   if {$count > 0} {
     add_delay $tree_root clock_root_delay $count
     detailed_placement
@@ -284,8 +286,8 @@ if {[llength $macro_clock_pins]} {
     set before {}
     set added {}
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] first lead members
-      set early [expr {($registers - $lead) - [group_arrival $members]}]
+      lassign [lindex $groups $index] first advance members
+      set early [expr {($registers - $advance) - [group_arrival $members]}]
       set count [expr {int(round($early / [lindex $step_delay $index]))}]
       lappend before [group_arrival $members]
       lappend added [expr {max(0, $count)}]
@@ -296,14 +298,14 @@ if {[llength $macro_clock_pins]} {
     detailed_placement
     estimate_parasitics -placement
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex $groups $index] first lead members
+      lassign [lindex $groups $index] first advance members
       set now [group_arrival $members]
       if {[lindex $added $index] > 0} {
         lset step_delay $index [expr {($now - [lindex $before $index]) / [lindex $added $index]}]
       }
       puts [format "macro clock pass %d: group %d, %d pins, %d delay buffers, %.1f ps, target %.1f" \
           $pass $index [llength $members] [lindex $added $index] $now \
-          [expr {[register_latency max $macro_masters] - $lead}]]
+          [expr {[register_latency max $macro_masters] - $advance}]]
     }
   }
 }
@@ -362,17 +364,17 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 set handle [open $out_dir/clock_skew.rpt w]
 set register_slow [register_latency max $macro_masters]
 set register_fast [register_latency min $macro_masters]
-puts $handle [format "%-56s %9s %9s %9s %9s" "clock pin" "slow" "fast" "lead" "planned"]
+puts $handle [format "%-56s %9s %9s %9s %9s" "clock pin" "slow" "fast" "ahead" "planned"]
 puts $handle [format "%-56s %9.1f %9.1f %9s %9s" "flip-flops, mean" $register_slow $register_fast - -]
 foreach entry $macro_clock_pins {
-  lassign $entry inst lead
+  lassign $entry inst advance
   set name [$inst getName]
   set slow [arrival $name/clk max]
   set fast [arrival $name/clk min]
   puts $handle [format "%-56s %9.1f %9.1f %9.1f %9.1f" $name/clk $slow $fast \
-      [expr {$register_slow - $slow}] $lead]
+      [expr {$register_slow - $slow}] $advance]
 }
-puts $handle "\nTimes in ps. Lead is the flip-flop mean less the pin's arrival at the slow corner."
+puts $handle "\nTimes in ps. Ahead is the flip-flop mean less the pin's arrival at the slow corner."
 close $handle
 
 write_db $out_dir/cts.odb

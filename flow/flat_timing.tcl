@@ -39,9 +39,7 @@ if {[llength $missing]} {
 # ----------------------------------------------------------------------------
 
 source flow/platform.tcl
-suppress_message STA 1212
-suppress_message STA 1111
-suppress_message STA 1140
+suppress_msg 1212 1111 1140
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib [concat $cell_libs($corner) $sram_libs] {

@@ -45,6 +45,18 @@ Reserve                       Overflow    M2 usage    M3 usage    Runtime
 3 Not yet checked
 -----------------
 
-Whether detailed routing closes with 0.10 is shown by the routed slice, not
-by this comparison. The comparison was run before timing repair at global
-route, which adds buffers.
+The comparison was run before timing repair at global route. In the
+slice's route stage that followed, the design was routed again after the
+repair, with its new setup and hold buffers, and still had no overflow at
+0.10:
+
+.. code-block:: text
+
+   global route overflow cells 0
+   global route, after repair
+   worst slack max -12.11
+   worst slack min 8.26
+   tns max -158.41
+
+Whether detailed routing closes with this reserve is not known yet, since
+the slice's detailed routing had only started when this record was written.

@@ -1,10 +1,10 @@
-Slice, SRAM clock lead
-======================
+Slice, SRAM clock advance
+=========================
 
 The design plan clocks the slice's SRAMs 50 to 100 ps ahead of its
 flip-flops. The clock tree step builds the register tree and then feeds
 the SRAMs separately, and ``clock_skew.rpt`` gives the result for every
-macro. Leads are the flip-flops' mean arrival less the macro's, at the slow
+macro. Advances are the flip-flops' mean arrival less the macro's, at the slow
 corner (SS, 0.63 V, 100 C) with placement parasitics.
 
 1 Stock tree
@@ -28,7 +28,7 @@ The SRAM clock pins were then taken off before the tree was built and
 joined afterwards to a buffer of the register tree. The register tree is an
 H-tree, so its early buffers stand near the middle of the slice, while the
 metadata macros sit along the north edge. A buffer beside each macro, fed
-from the tree buffer that promised the best arrival, gave leads from -41 to
+from the tree buffer that promised the best arrival, gave advances from -41 to
 89 ps, because a long wire from a middle tap to the edge cost more than any
 tap saved.
 
@@ -44,32 +44,40 @@ Chains that then arrive early get BUFx4 delay buffers at their head. The
 port budgets count from the flip-flop mean, so they follow the delayed
 root.
 
-The real slice needed two buffers at the root:
+The real slice, with the present constraints, needed three buffers at the
+root:
 
 .. code-block:: text
 
-   macro clock: register tree root delayed by 2 buffers for 47.7 ps
-   macro clock pass 1: group 0, 1 pins, 5 delay buffers, 286.4 ps, target 266.5
-   macro clock pass 1: group 1, 2 pins, 0 delay buffers, 260.6 ps, target 266.5
+   macro clock: register tree root delayed by 3 buffers for 64.0 ps
+   macro clock pass 1: group 0, 1 pins, 5 delay buffers, 361.2 ps, target 363.6
 
 =======================================  ==============  ==============
 Figure                                   Placeholder     Slice RTL
 =======================================  ==============  ==============
-Flip-flop mean, slow / fast (ps)         272.0 / 152.7   341.5 / 187.2
-Root delay (buffers, ps)                 2, 56.4         2, 47.7
-Lead, stock tree (ps)                    -42 to 26       not run
-Lead, taps on the tree (ps)              -41 to 89       not run
-Lead, chains from the port (ps)          65 to 87        55 to 81
-Setup slack after repair (ps)            20.1            0.9
+Flip-flop mean, slow / fast (ps)         272.0 / 152.7   438.6 / 226.2
+Root delay (buffers, ps)                 2, 56.4         3, 64.0
+Advance, stock tree (ps)                 -42 to 26       not run
+Advance, taps on the tree (ps)           -41 to 89       not run
+Advance, chains from the port (ps)       65 to 87        49 to 77
+Setup slack after repair (ps)            20.1            1.0
 Hold slack after repair (ps)             8.8             10.0
-Hold buffers after the tree              1,065           1,884
+Hold buffers after the tree              1,065           2,399
 =======================================  ==============  ==============
+
+The tag and data macro of way 3 came out at 49.3 and 50.1 ps, at the edge of
+the plan's range, because the root delay was rounded to the nearest buffer
+and the head delay can only add. The root delay is now rounded up, so that
+the latest group gets at least its advance, and the slice has not been run
+with that change yet. An earlier run on the same placement, before a change
+of the constraints, gave a flip-flop mean of 341.5 ps and advances of 55 to
+81 ps with two root buffers.
 
 4 Notes
 -------
 
-The lead is smaller at the fast corner (28 to 38 ps on the slice RTL),
+The advance is smaller at the fast corner (28 to 39 ps on the slice RTL),
 because every delay in it scales with the corner. The figures rest on
 placement parasitics and on the typical-only fakeram views, so they are
-estimates. The routed lead is read from the final database only by
+estimates. The routed advance is read from the final database only by
 sign-off's clock checks, which this record does not include.

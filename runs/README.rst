@@ -12,24 +12,32 @@ same ideal clocks and before any hold repair. Area is the design area of
 ``report_design_area`` (macros and taps included). A dash marks a figure that
 the stage does not give.
 
-===============================  ===========  =========  ========  ========  =========  =====  ===========
-Record                           Level        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Ovfl   Area (um2)
-===============================  ===========  =========  ========  ========  =========  =====  ===========
-``core_margin``                  placeholder  grid       --        --        --         --     --
-``apb_clock_mux``                placeholder  place      --        --        --         --     --
-``reset_in_shift``               placeholder  place      --        --        --         --     --
-``mirrored_pins``                placeholder  floorplan  --        --        --         --     --
-``cmc_slice_first_placement``    cmc_slice    place      -58.4     -570      -9.3       0.098  15,634
-``fairway_cmc_first_placement``  fairway_cmc  place      -57.1     -5,998    -3.3       0.099  132,564
-``cmc_slice_ci_run``             cmc_slice    place      -67.3     -614      -9.3       0.100  15,823
-``fairway_cmc_first_placement``  fairway_cmc  place      -60.1     -8,685    -3.1       0.100  133,323
-``slice_port_drivers``           cmc_slice    place      -31.5     -151      -10.6      0.099  15,980
-``slice_port_drivers``           fairway_cmc  place      -21.4     -360      -8.4       0.099  135,396
-===============================  ===========  =========  ========  ========  =========  =====  ===========
+=================================  ===========  =========  ========  ========  =========  =====  ===  ==========
+Record                             Level        Stage      WNS (ps)  TNS (ps)  Hold (ps)  Ovfl   DRC  Area (um2)
+=================================  ===========  =========  ========  ========  =========  =====  ===  ==========
+``core_margin``                    placeholder  grid       --        --        --         --     --   --
+``apb_clock_mux``                  placeholder  place      --        --        --         --     --   --
+``reset_in_shift``                 placeholder  place      --        --        --         --     --   --
+``mirrored_pins``                  placeholder  floorplan  --        --        --         --     --   --
+``cmc_slice_first_placement``      cmc_slice    place      -58.4     -570      -9.3       0.098  --   15,634
+``fairway_cmc_first_placement``    fairway_cmc  place      -57.1     -5,998    -3.3       0.099  --   132,564
+``cmc_slice_ci_run``               cmc_slice    place      -67.3     -614      -9.3       0.100  --   15,823
+``fairway_cmc_first_placement``    fairway_cmc  place      -60.1     -8,685    -3.1       0.100  --   133,323
+``slice_port_drivers``             cmc_slice    place      -31.5     -151      -10.6      0.099  --   15,980
+``slice_port_drivers``             fairway_cmc  place      -21.4     -360      -8.4       0.099  --   135,396
+``backend_placeholder``            placeholder  final      45.7      0         2.7        0      0    7,737
+``cmc_slice_macro_clock``          cmc_slice    cts        1.0       0         10.0       --     --   16,251
+``cmc_slice_global_route``         cmc_slice    grt        -12.1     -158      8.3        0      --   --
+``fairway_cmc_clock_balance``      placeholder  cts        158.4     0         5.0        --     --   80,405
+``fairway_cmc_placeholder_route``  placeholder  grt        169.8     0         7.6        13     --   --
+=================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
-No run has reached detailed routing, so there is no DRC count yet. The
-placeholder rows come from bring-up of the flow on a port-complete
-placeholder of the RTL, before the RTL was written, and carry no timing.
+Hold after the clock tree is read after hold repair, at the fast corner.
+Only the placeholder slice has reached detailed routing, with no DRC
+marker. The placeholder rows come from bring-up of the flow on a
+port-complete placeholder of the RTL, kept outside the repository, before
+the RTL was written. The rows of the slice and top RTL come from the slice
+RTL of commit 5086b5d and the top RTL of commit f33f427.
 
 2 Pictures
 ----------

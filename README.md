@@ -13,27 +13,56 @@ with mirroring, and the top `fairway_cmc`.
 
 ## Status
 
-The design is not signed off. Both levels are taken through global placement
-so far; clock tree, routing and the sign-off runs are still to come.
+The design is not signed off, and no level has a whole `signoff` run yet.
+Both levels are synthesized at full size and placed at 1.25 ns, the slice
+has been taken through the clock tree and global routing, and the back-end
+stages have reached GDS only on a placeholder of the slice used to bring the
+flow up. The RTL is not frozen. Every miss stands in `signoff/pending`.
 
-The table below compares the specification's targets with the measured
-results. Every figure names the run (in `runs/`) and the commit it came from.
+The table compares the specification's targets with the measured results.
+Bench figures come from the CI run of commit 245a687 (`make ci`, run logs in
+`build/ci/*.function/bench/`); layout figures name their record in `runs/`,
+made on the slice RTL of commit 5086b5d and the top RTL of commit f33f427.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock | 1.25 ns | | | open |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice -31.5 ps, top -21.4 ps at global placement (ideal clocks); slice +1.0 ps after the clock tree, -12.1 ps after repair at global route | `slice_port_drivers`, `cmc_slice_macro_clock`, `cmc_slice_global_route` | open: not routed, not extracted |
+| hold at SS and FF, 8 ps uncertainty | slack 0 | slice +8.3 ps at global route (estimate) | `cmc_slice_global_route` | open |
+| SRAM path setup slack in func | 40 ps | 157 ps into, 316 ps out of the SRAMs at placement (estimate: typical-only SRAM views, no parasitics) | `slice_port_drivers` | open until routed |
+| SLVT share of cells | 28% or less | slice 12.7%, top 12.7% after synthesis | `slice_port_drivers` | met at synthesis |
+| hold buffers | under 10% of cell area | slice 1.35% after the clock tree | `cmc_slice_macro_clock` | open until routed |
+| partition utilization | 53% | 53.0% planned, 49.4% after placement | `cmc_slice_ci_run`, CI floorplan check | open until routed |
+| channels between partitions | 12 um or less | 10 um | `slice_port_drivers` | met in the floorplan |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | not measured | | open |
+| host acceptance, mixed workload | 95% | 94.2% | bench `test=workload` | missed (design review A1) |
+| DRAM burst share, read backlog | 95% | 100.0% | bench `test=workload` | met on RTL |
+| host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
+| MBIST, March C- on 40 macros | 4,000 cycles | 2,616 | bench `test=mbist` | met on RTL, gate level open |
+| scan chains | 16 a slice and 8 at the top, 600 flops at most | slice 16 chains of 632 flops, top 8 of at most 499 | `scan_stitch` | missed in the slice |
+| cells (estimates) | slice about 25,000, top about 16,000 | slice 77,205, top 27,232 after synthesis | `slice_port_drivers` | plan corrected |
+| die outline | W = 1.4 H with the notch | 510.4 x 365.0 um | `slice_port_drivers` | measured |
+
+Open items beyond the table: fifteen findings of the review of the changed
+architecture (`doc/design_review.rst`, section 3, nine of them serious), the
+slice's flip-flop count over the scan chain capacity, the write backlog
+figures below the plan's write bandwidth (56.6% and 30.6% of two-cycle
+slots where the plan derives 100% and 50%), and everything after global
+routing on the real design.
 
 ## Building
 
 The flow needs the installed tools: Yosys, OpenROAD, Verilator, Icarus
-Verilog, rumur (for `make model`) and the sign-off command `signoff`, with the
-ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+Verilog, KLayout, rumur (for `make model`, from Debian's packages) and the
+sign-off command `signoff`, which is the project's sign-off: only its
+SIGNOFF PASS counts as signed off. The ASAP7 platform is used where it is
+installed, under `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design and bench checks of both levels, the slice through global placement, the early sign-off runs and the floorplan check |
 | `make cmc_slice`, `make fairway_cmc` | one level through global placement |
 | `make model` | the two protocol models (outside CI) |
+| `make views` | the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 
 `build/` holds every result and is rebuilt from the committed files.
 

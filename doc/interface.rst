@@ -476,8 +476,10 @@ late, and the port could then hold ``dram_cmd_valid`` or ``dram_wvalid``
 steady only by repeating a command or a beat. Their paths still end at a
 slice flip-flop, so no combinational path crosses the slice boundary.
 
-The slice has the parameter ``QUEUE_DEPTH`` (default 32, legal 24 to 40),
-which the top does not override. Its ports are listed below.
+The slice has the parameter ``QUEUE_DEPTH`` (default 24, legal 24 to 32),
+which the top does not override. The plan accepts 24 to 40, but a
+write-buffer line is the line of its queue entry, so the 32 lines of the
+write buffer bound the depth at 32. Its ports are listed below.
 
 ===================  ===  =====  =============================================
 Port                 Dir  Width  Description
@@ -540,7 +542,8 @@ It keeps two 6-bit counters per slice, queue credits and write-buffer
 credits, both 0 after a core reset. After its reset the slice pulses
 ``req_credit`` ``QUEUE_DEPTH`` times and ``req_wcredit`` 32 times, during
 its tag sweep. After that it pulses ``req_credit`` once for each queue entry
-freed and ``req_wcredit`` once for each write-buffer line freed.
+freed and ``req_wcredit`` once for each write whose queue entry is freed,
+since a write-buffer line is freed with its entry.
 
 A request costs one queue credit, and a write one write-buffer credit as
 well. A read, a request with a reserved opcode, and a write of one or two
@@ -616,7 +619,7 @@ operations with ``bist_addr[7:6]`` not 0.
 The read presented at the slice ports in cycle t is checked when
 ``bist_compare`` is 1 in cycle t+2, against ``bist_expect`` in every bit.
 A mismatch sets the macro's bit of ``bist_fail`` until a ``bist_clear``
-pulse. Reads that a 64-word macro ignored are never checked in that macro.
+pulse or a core reset. Reads that a 64-word macro ignored are never checked in that macro.
 
 9 Registers
 ===========

@@ -501,30 +501,36 @@ and must still keep their 40 ps of slack.
 12 Results of the trial netlist
 ===============================
 
-The figures below come from the RTL before freeze and from the trial
-synthesis and placement of the top. They replace none of the plan's
-budgets. The bench runs used the RTL of commit 82d62d8, and the top's
-figures come from its latest placement (run record ``slice_port_drivers``
-in the runs table). The slice RTL is being reworked, so the slice's own
-figures are kept in the runs table only.
+The figures below come from the RTL before freeze. They replace none of the
+plan's budgets. The slice's figures and every bench figure come from the CI
+run of commit c6c5022 (synthesis, floorplan and bench logs under
+``build/``). The top's figures come from its latest placement, run record
+``slice_port_drivers`` in the runs table, which was made with the slice RTL
+before that commit.
 
 The results are listed below against the plan.
 
-==============================  ===============  ============  ====================
-Item                            Plan             Measured      Run
-==============================  ===============  ============  ====================
-Hit latency, host to command    6 edges          8 edges       ``test=review_cases``
-MBIST run                       about 2,593      2,616 cycles  ``test=mbist``
-                                cycles
-Top cells (slices excluded)     16,000           27,232        ``slice_port_drivers``
-Top flip-flops                  4,300 or fewer   4,036         ``slice_port_drivers``
-Die                             398 x 284 um     510.4 x       ``slice_port_drivers``
-                                                 365.0 um
-Width over height               1.4              1.398         ``slice_port_drivers``
-Spine and notch width           W/4              127.4 um      ``slice_port_drivers``
-Notch depth                     H/3              121.8 um      ``slice_port_drivers``
-Channel, north to south slice   10 um            10 um         ``slice_port_drivers``
-==============================  ===============  ============  ====================
+============================  ==============  =============  ======================
+Item                          Plan            Measured       Run
+============================  ==============  =============  ======================
+Hit latency, host to command  6 edges         8 edges        ``test=review_cases``
+Write backlog, 1-2 sectors    100% of slots   100.0%         ``test=workload``
+Write backlog, 3-4 sectors    50% of slots    50.0%          ``test=workload``
+Host acceptance               95%             92.55%         ``test=workload``
+MBIST run                     about 2,593     2,616 cycles   ``test=mbist``
+Slice cells                   25,000          62,010         CI synthesis
+Slice flip-flops              8,600 or fewer  8,324          CI synthesis
+Slice SLVT share              28% or less     11.0%          CI synthesis
+QUEUE_DEPTH                   24 to 40        24             nearest 25,000 cells
+Slice die                     143 x 137 um    173.2 x 165.5  CI floorplan
+Top cells (slices excluded)   16,000          27,232         ``slice_port_drivers``
+Top flip-flops                4,300 or fewer  4,036          ``slice_port_drivers``
+Die                           398 x 284 um    510.4 x 365.0  ``slice_port_drivers``
+Width over height             1.4             1.398          ``slice_port_drivers``
+Spine and notch width         W/4             127.4 um       ``slice_port_drivers``
+Notch depth                   H/3             121.8 um       ``slice_port_drivers``
+Channel, north to south       10 um           10 um          ``slice_port_drivers``
+============================  ==============  =============  ======================
 
 The hit latency is the bench's figure ``hit_command_edges``. The bench
 counts from the edge at which the host port takes the request (edge 0 of
@@ -534,8 +540,11 @@ edge 8 and the command is taken at edge 9, within the specification's ten.
 MBIST is the figure ``mbist_cycles`` of the RTL run, and the gate-level run
 is still to come.
 
-The die is larger than planned because it follows the measured slice
-outline. The top holds about 1.7 times its planned cells but stays 264
+The slice holds about 2.5 times its planned cells. The queue depth is the
+smallest accepted, since that is nearest the planned size, and the plan's
+size is corrected to the measured one. The die is larger than planned
+because it follows the measured slice outline, and it shrinks with the
+slice of commit c6c5022 once the top is placed again. The top holds about 1.7 times its planned cells but stays 264
 flip-flops below its flip-flop budget, so a spine station (section 10)
 still does not fit.
 

@@ -165,10 +165,13 @@ row_y = snap(core_top - data_master.getHeight() / dbu, track_step, up=False)
 way_gap = (core_right - core_left - 4 * (data_width + macro_channel + tag_width)) / 3
 x = core_left
 for way in range(4):
-    place(data_macros[way], x, row_y, "MY")
     tag_x = snap(x + data_width + macro_channel, site_width)
     if way == 3:
+        # The last tag macro is flush with the east edge. Its data macro is
+        # placed from it, so that snapping never narrows the pair channel.
         tag_x = snap(core_right - tag_width, site_width, up=False)
+        x = min(x, snap(tag_x - macro_channel - data_width, site_width, up=False))
+    place(data_macros[way], x, row_y, "MY")
     place(tag_macros[way], tag_x, row_y, "R0")
     x = snap(tag_x + tag_width + way_gap, site_width, up=False)
     if x - (tag_x + tag_width) < macro_channel:

@@ -30,6 +30,7 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``cmc_slice_global_route``         cmc_slice    grt        -12.1     -158      8.3        0      --   --
 ``fairway_cmc_clock_balance``      placeholder  cts        158.4     0         5.0        --     --   80,405
 ``fairway_cmc_placeholder_route``  placeholder  grt        169.8     0         7.6        13     --   --
+``cmc_slice_depth24_placement``    cmc_slice    place      -117.7    -22,239   -10.6      --     --   14,084
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -37,7 +38,8 @@ Only the placeholder slice has reached detailed routing, with no DRC
 marker. The placeholder rows come from bring-up of the flow on a
 port-complete placeholder of the RTL, kept outside the repository, before
 the RTL was written. The rows of the slice and top RTL come from the slice
-RTL of commit 5086b5d and the top RTL of commit f33f427.
+RTL of commit 5086b5d and the top RTL of commit f33f427, except
+``cmc_slice_depth24_placement``, which is commit 0d43017.
 
 2 Pictures
 ----------

@@ -20,34 +20,35 @@ stages have reached GDS only on a placeholder of the slice used to bring the
 flow up. The RTL is not frozen. Every miss stands in `signoff/pending`.
 
 The table compares the specification's targets with the measured results.
-Bench figures come from the CI run of commit 245a687 (`make ci`, run logs in
-`build/ci/*.function/bench/`); layout figures name their record in `runs/`,
-made on the slice RTL of commit 5086b5d and the top RTL of commit f33f427.
+Figures for the current slice RTL come from `make ci` run in a clean clone
+on commit 0d43017 (bench logs in `build/ci/*.function/bench/`, placement
+in record `cmc_slice_depth24_placement`). Later stages and the top were run
+on the earlier RTL (slice commit 5086b5d, top commit f33f427) and name
+their records in `runs/`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice -31.5 ps, top -21.4 ps at global placement (ideal clocks); slice +1.0 ps after the clock tree, -12.1 ps after repair at global route | `slice_port_drivers`, `cmc_slice_macro_clock`, `cmc_slice_global_route` | open: not routed, not extracted |
-| hold at SS and FF, 8 ps uncertainty | slack 0 | slice +8.3 ps at global route (estimate) | `cmc_slice_global_route` | open |
-| SRAM path setup slack in func | 40 ps | 157 ps into, 316 ps out of the SRAMs at placement (estimate: typical-only SRAM views, no parasitics) | `slice_port_drivers` | open until routed |
-| SLVT share of cells | 28% or less | slice 12.7%, top 12.7% after synthesis | `slice_port_drivers` | met at synthesis |
-| hold buffers | under 10% of cell area | slice 1.35% after the clock tree | `cmc_slice_macro_clock` | open until routed |
-| partition utilization | 53% | 53.0% planned, 49.4% after placement | `cmc_slice_ci_run`, CI floorplan check | open until routed |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice -117.7 ps at global placement (ideal clocks); on the earlier RTL slice -31.5 ps and top -21.4 ps at global placement, slice +1.0 ps after the clock tree and -12.1 ps after repair at global route | `cmc_slice_depth24_placement`, `slice_port_drivers`, `cmc_slice_macro_clock`, `cmc_slice_global_route` | open: a metadata-port path misses the 5% bar at placement; not routed |
+| hold at SS and FF, 8 ps uncertainty | slack 0 | slice +8.3 ps at global route on the earlier RTL (estimate) | `cmc_slice_global_route` | open |
+| SRAM path setup slack in func | 40 ps | 216 ps into, 205 ps out of the SRAMs at placement (estimate: typical-only SRAM views, no parasitics) | `cmc_slice_depth24_placement` | open until routed |
+| SLVT share of cells | 28% or less | slice 11.0% after synthesis, top 12.7% on the earlier RTL | CI synthesis, `slice_port_drivers` | met at synthesis |
+| hold buffers | under 10% of cell area | slice 1.35% after the clock tree on the earlier RTL | `cmc_slice_macro_clock` | open until routed |
+| partition utilization | 53% | 53.0% planned, 49.7% after placement | CI floorplan check | open until routed |
 | channels between partitions | 12 um or less | 10 um | `slice_port_drivers` | met in the floorplan |
 | static IR drop | 3% per rail (1.0% slice, 2.0% top) | not measured | | open |
-| host acceptance, mixed workload | 95% | 94.2% | bench `test=workload` | missed (design review A1) |
+| host acceptance, mixed workload | 95% | 92.55% | bench `test=workload` | missed (design review A1) |
 | DRAM burst share, read backlog | 95% | 100.0% | bench `test=workload` | met on RTL |
+| write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% and 50.0% | bench `test=workload` | met on RTL |
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616 | bench `test=mbist` | met on RTL, gate level open |
-| scan chains | 16 a slice and 8 at the top, 600 flops at most | slice 16 chains of 632 flops, top 8 of at most 499 | `scan_stitch` | missed in the slice |
-| cells (estimates) | slice about 25,000, top about 16,000 | slice 77,205, top 27,232 after synthesis | `slice_port_drivers` | plan corrected |
-| die outline | W = 1.4 H with the notch | 510.4 x 365.0 um | `slice_port_drivers` | measured |
+| scan chains | 16 a slice and 8 at the top, 600 flops at most | slice 8,324 flip-flops for 16 chains (stitched only on the earlier RTL, 632 a chain then); top 8 chains of at most 499 | CI synthesis, `scan_stitch` | open until stitched |
+| cells (estimates) | slice about 25,000, top about 16,000 | slice 62,010 at QUEUE_DEPTH 24, top 27,232 | CI synthesis, `slice_port_drivers` | plan corrected |
+| die outline | W = 1.4 H with the notch | 510.4 x 365.0 um with the earlier, larger slice | `slice_port_drivers` | to be measured again |
 
 Open items beyond the table: fifteen findings of the review of the changed
-architecture (`doc/design_review.rst`, section 3, nine of them serious), the
-slice's flip-flop count over the scan chain capacity, the write backlog
-figures below the plan's write bandwidth (56.6% and 30.6% of two-cycle
-slots where the plan derives 100% and 50%), and everything after global
-routing on the real design.
+architecture (`doc/design_review.rst`, section 3, nine of them serious),
+the metadata-port path above, the top's placement with the current slice,
+and everything after global routing on the real design.
 
 ## Building
 

@@ -174,6 +174,43 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The sign-off command on each level, then the project's own checks of what
+# it does not measure, all on the final databases and netlists. Every step
+# runs, and the last line counts the failed ones.
+SIGNOFF_OUT  := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 4
+FINAL_NETLISTS := NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v
+SIGNOFF_STEPS := \
+  "signoff run signoff/cmc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cmc_slice" \
+  "signoff run signoff/fairway_cmc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fairway_cmc" \
+  "$(MAKE) --no-print-directory flat-timing" \
+  "$(MAKE) --no-print-directory check-scan-flush LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
+  "$(MAKE) --no-print-directory check-scan-flush LEVEL=fairway_cmc DB=$(TOP)/final.odb SLICE_DB=$(SLICE)/final.odb" \
+  "$(MAKE) --no-print-directory check-reset-x $(FINAL_NETLISTS)" \
+  "$(MAKE) --no-print-directory check-mbist-gate $(FINAL_NETLISTS)" \
+  "$(MAKE) --no-print-directory check-utilization LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
+  "$(MAKE) --no-print-directory check-floorplan LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
+  "$(MAKE) --no-print-directory check-floorplan LEVEL=fairway_cmc DB=$(TOP)/final.odb" \
+  "$(MAKE) --no-print-directory check-vt-share LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
+  "$(MAKE) --no-print-directory check-vt-share LEVEL=fairway_cmc DB=$(TOP)/final.odb" \
+  "$(MAKE) --no-print-directory check-hold-buffers LEVEL=cmc_slice DB=$(SLICE)/final.odb HOLD_LIST=$(SLICE)/hold_buffers.txt" \
+  "$(MAKE) --no-print-directory check-hold-buffers LEVEL=fairway_cmc DB=$(TOP)/final.odb HOLD_LIST=$(TOP)/hold_buffers.txt" \
+  "$(MAKE) --no-print-directory check-sram-slack LEVEL=cmc_slice DB=$(SLICE)/final.odb SPEF=$(SLICE)/views/cmc_slice_slow.spef"
+
+.PHONY: signoff
+signoff: views
+	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 pictures: runs/cmc_slice_place.png runs/fairway_cmc_place.png
 
 runs/%_place.png: $(BUILD)/%/placed.odb flow/picture.py

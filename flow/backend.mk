@@ -114,7 +114,8 @@ views: gds lef lib netlist spef sdc
 
 $(TOP)/flat_timing.rpt: flow/flat_timing.tcl $(TOP)/final.def $(SLICE)/final.def \
                         $(foreach mode,$(MODES),$(TOP)/views/fairway_cmc_$(mode).sdc) $(TOP_SDC)
-	$(foreach mode,$(MODES),$(call run,MODE=$(mode) $(STA) -no_init -exit flow/flat_timing.tcl,$(TOP)/logs/flat_timing_$(mode));)
-	@grep -h '^FIGURE' $(foreach mode,$(MODES),$(TOP)/logs/flat_timing_$(mode).log) | tee $@
+	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call run,MODE=$(mode) CORNER=$(corner) \
+	  $(STA) -no_init -exit flow/flat_timing.tcl,$(TOP)/logs/flat_timing_$(mode)_$(corner));))
+	@grep -h '^FIGURE' $(foreach mode,$(MODES),$(foreach corner,slow fast,$(TOP)/logs/flat_timing_$(mode)_$(corner).log)) | tee $@
 
 flat-timing: $(TOP)/flat_timing.rpt

@@ -31,10 +31,12 @@ set dram_channel     12.0
 set band_height      42.0
 set corner_pin_span  25.0
 # Mirrored copies can put one horizontal and one vertical pin layer on the
-# top's tracks, not two. M4 and M5 are exact in every orientation, and the
-# M6 pins of the MX and R180 copies stand 8 nm off the top's M6 tracks.
-set pin_layers_ew    {M4 M6}
+# top's tracks, not two: M4 and M6 tracks are 8 nm apart modulo their
+# common 16 nm step. The side pins therefore use M4 alone, on every track
+# of the spine-side band.
+set pin_layers_ew    {M4}
 set pin_layers_ns    {M5}
+set band_pin_step    1
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -3,14 +3,16 @@
 # Flat timing of the top with its four slices
 # ============================================================================
 
-# Run in sta, one mode a session (MODE), from the repository's root.
+# Run in sta, one mode and one corner a session (MODE, CORNER), from the
+# repository's root. With several corners loaded, clock latencies can mix
+# the slow and fast corners.
 
 set build_dir $::env(BUILD_DIR)
 set mode      $::env(MODE)
 set top_dir   $build_dir/fairway_cmc
 set slice_dir $build_dir/cmc_slice
 set slices    {u_slice0 u_slice1 u_slice2 u_slice3}
-set corners   {slow fast}
+set corners   [list $::env(CORNER)]
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -89,5 +91,5 @@ foreach corner $corners {
   }
 }
 
-report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1
-report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1

@@ -222,7 +222,8 @@ pins.place_group(block, dram, "west", 0, slots)
 band = pins.bus_order(block, ["rsp_*", "req_credit", "req_wcredit", "clk", "rst_n",
                               "test_mode", "scan_en", "mbist_mode", "req_*",
                               "scan_in", "scan_out"])
-slots = pins.edge_slots(block, layers_ew, core_bottom, setting("band_height") - 0.1, keepouts)
+slots = pins.edge_slots(block, layers_ew, core_bottom, setting("band_height") - 0.1, keepouts,
+                        every=int(setting("band_pin_step")))
 pins.place_group(block, band, "east", block.getDieArea().xMax(), slots)
 
 # Configuration and BIST pins on the south edge next to the east corner.

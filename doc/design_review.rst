@@ -133,9 +133,9 @@ S6    No timing mode covers the scan capture  Minor     The shift mode's constra
 The response slots, the write-through entry update, the DRAM ready inputs,
 the APB ready and the core-reset rules were added after the second review.
 They were reviewed in the same way, from the requirements and the current
-plan and interface specification only. None of these findings is fixed yet.
-Each stands open with the fix that it calls for, and the serious ones are
-listed as pending items of the design.
+plan and interface specification only. A4, B1 and B2 are fixed as their rows
+state. Each of the others stands open with the fix that it calls for, and the
+serious ones are listed as pending items of the design.
 
 ====  ======================================  ========  ========================================  ==============================
 ID    Failing case                            Severity  Fix, or reason for none                   Covered by
@@ -156,13 +156,14 @@ A3    With ``rsp_demand`` registered at the   Serious   Open. ``rsp_demand`` dro
       top and allowed to drop only at                   at which the beat is loaded onto
       capture, the top grants a spare slot              ``rsp_valid``.
       each time a slice's demand drains.
-A4    A two-beat read whose second burst      Serious   Open. Send beat 0 only once the data of   planned
-      lies in the next bank can be answered             beat 1 is in the slice, or issue a
-      with beat 0 while up to 31 other reads            line's two bursts back to back.
-      sit between its two bursts in DRAM
-      order. The read path cannot hold
-      their data, ``dram_rready`` stays low
-      and the port deadlocks.
+A4    A two-beat read whose second burst      Serious   Both fixes of the row hold in the RTL,    planned
+      lies in the next bank can be answered             which needed no change. The port sends
+      with beat 0 while up to 31 other reads            the two read commands of a straddling
+      sit between its two bursts in DRAM                slot with no read between them, and the
+      order. The read path cannot hold                  read path offers a response only when
+      their data, ``dram_rready`` stays low             all its DRAM data is in the slice. The
+      and the port deadlocks.                           interface specification, section 7, now
+                                                        states both rules.
 A5    With more than one port backlogged      Minor     The bench backlogs one pair of ports at   ``test=workload``
       with reads the host port limits each              a time, which the plan states.
       port to 50 percent.
@@ -170,16 +171,20 @@ A6    The longest link is about 307 um at     Minor     Open. The link budget of
       the measured outline, over the plan's             be derived again for the measured         routing)
       200 um, and the slots add a 4:1 mux               outline and the slot input mux.
       after that wire.
-B1    A fill read can pass the entry write    Serious   Open. Release the way lock only when the  planned
-      of a relocation inside the DRAM port,             entry write is taken by the DRAM port,
-      install the entry without the                     and state that no read passes an older
-      relocated flag after an eviction, and             write to the same burst in the port.
-      a later read returns the pointer as
-      data.
-B2    Two relocations in one block two        Minor     Open. Forward a pending entry write to    planned
-      cycles apart lose the first flag if               the read-modify-write of the same set
-      the read-modify-write window is three             and way, and state the window.
-      edges.
+B1    A fill read can pass the entry write    Serious   The way lock holds until the entry write  planned
+      of a relocation inside the DRAM port,             command has been taken at the DRAM port,
+      install the entry without the                     as the RTL already did, and the
+      relocated flag after an eviction, and             interface specification states it
+      a later read returns the pointer as               (sections 5.1 and 6). The DRAM port now
+      data.                                             holds a read back while an older write
+                                                        line may hold its burst, so no read
+                                                        passes an older write to its burst.
+B2    Two relocations in one block two        Minor     No forwarding is needed. One relocation   planned
+      cycles apart lose the first flag if               runs at a time, its entry read and write
+      the read-modify-write window is three             are at least four edges apart, and the
+      edges.                                            locked way takes no other write between
+                                                        them. The interface specification,
+                                                        section 5.2, states the window.
 C1    The DRAM ready inputs that drive        None      The case was worked and holds, with the   --
       register enables were worked with                 reset ahead of the load enable.
       their fanout and the 0.55 ns budget.

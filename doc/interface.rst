@@ -311,8 +311,10 @@ comes from its pointer read.
 A lookup that misses reads the entry's metadata burst (a fill) and installs
 the entry in a way of its set chosen by a 3-bit tree pseudo-LRU. Ways locked
 by a pending relocation are skipped. A way is locked from the lookup that
-finds an outgrowing write in it until that write's entry update. When all
-four ways of the set are locked, the miss waits without a fill and is
+finds an outgrowing write in it until the command of that write's entry write
+has been taken at the DRAM port, which is also when the write is answered.
+Every fill read of the block is therefore sent after that entry write. When
+all four ways of the set are locked, the miss waits without a fill and is
 looked up again. The way is chosen when the fill data is installed, so fill
 data that arrives after every way has become locked is dropped, and the miss
 reads the metadata burst again. After the fill, the request and the other
@@ -351,10 +353,15 @@ Write, r = 1                   Read the burst that holds the slot's first     OK
 Every write command is followed by two data beats. A beat with no strobe set
 is still sent, with ``dramK_wstrb`` = 0.
 
-The entry written by a relocation is the cached entry at the time of the
-write with relocated_i set, so flags set by earlier relocations in the block
-are kept. A relocation is permanent. Later writes of the line go to its
-chunk, whatever their sector count.
+The entry written by a relocation is the cached entry at the time of the write
+with relocated_i set, so flags set by earlier relocations in the block are
+kept. The slice carries out one relocation at a time. Its read of the cached
+entry and its write of the changed entry are four clock edges apart at the
+least, and more when a fill install takes the metadata port first. No other
+write of that way falls between them, because the way is locked and the next
+relocation reads the entry only after this one has finished. A relocation is
+permanent. Later writes of the line go to its chunk, whatever their sector
+count.
 
 5.3 Free-chunk buffer
 ---------------------
@@ -411,8 +418,9 @@ One block, two relocations        Order free. The second entry write holds
 One block, miss                   One fill at a time. Every request to the
                                   block waits for it and is looked up after it
 One block, fill after relocation  The fill reads the entry written by the
-                                  relocation, because commands on a port are
-                                  carried out in order
+                                  relocation, because the way lock holds
+                                  until the entry write command has been
+                                  taken at the DRAM port
 One set, other blocks             Order free. A fill never evicts a way that a
                                   pending relocation has locked, and waits
                                   while all four are locked
@@ -421,6 +429,11 @@ One metadata burst                Entries of the 8 blocks in a burst are
                                   disturb one another
 One data burst, one block         In-place writes set strobes only over their
                                   own slot, so neighbouring slots are kept
+One burst, read and write         Inside the slice's DRAM port a read never
+                                  passes a write to the same burst that the
+                                  port took before it, and a write never
+                                  passes an older read. A read of another
+                                  burst may pass a waiting write
 One bank, other lines             Order free
 One write-buffer line             A write is sent to a slice only with a write
                                   credit, and the line is reused only after
@@ -452,10 +465,15 @@ The slice keeps these rules:
 - ``dramK_cmd_valid`` and ``dramK_wvalid``, once 1, hold with their fields
   until taken;
 - a write command is issued only when both of its data beats can follow at
-  once. Beat 0 is presented no earlier than its command and at the latest in
-  the cycle after the command is taken, and beat 1 follows in the cycle after
-  beat 0 is taken;
-- every write command has two beats, even where one carries no strobe.
+  once. Beat 0 is presented no earlier than the cycle after its command first
+  appears, which can be before the command is taken, and at the latest in the
+  cycle after the command is taken. Beat 1 follows in the cycle after beat 0
+  is taken;
+- every write command has two beats, even where one carries no strobe;
+- the two read commands of a slot that straddles two bursts are sent with no
+  other read command between them. Write commands may come between;
+- a read's response is offered on the response link only once all of its
+  DRAM read data is in the slice, so a response beat never waits for DRAM.
 
 The port moves one 64-byte burst every two cycles, which matches a DDR5-6400
 subchannel. A read issued after a write to the same burst on one port
@@ -469,11 +487,12 @@ returns the written bytes, because commands are carried out in order.
 
 Every input of ``cmc_slice`` goes straight into a flip-flop and every output
 comes straight from one, except ``clk``, ``rst_n`` and the static test
-inputs. ``dram_cmd_ready`` and ``dram_wready`` are also excepted. They
-drive the load enables of the DRAM port's command and write-data output
-registers, because a registered ready would learn of a handshake a cycle
-late, and the port could then hold ``dram_cmd_valid`` or ``dram_wvalid``
-steady only by repeating a command or a beat. Their paths still end at a
+inputs. ``dram_cmd_ready`` and ``dram_wready`` are also excepted.
+``dram_cmd_ready`` clears ``dram_cmd_valid`` and ``dram_wready`` drives the
+load enable of the write-data output register, because a registered ready
+would learn of a handshake a cycle late, and the port could then hold
+``dram_cmd_valid`` or ``dram_wvalid`` steady only by repeating a command or
+a beat. Their paths still end at a
 slice flip-flop, so no combinational path crosses the slice boundary.
 
 The slice has the parameter ``QUEUE_DEPTH`` (default 24, legal 24 to 32),

@@ -70,10 +70,10 @@ new lookups in that order of priority.
 --------------------------
 
 Every slice port is driven from a flip-flop or goes straight into one, with
-two exceptions. ``dram_cmd_ready`` and ``dram_wready`` drive the load
-enables of the DRAM port's command and write-data output registers, because
-a registered ready would learn of a handshake a cycle late and the port
-could not hold its valid steady without repeating a command or a beat.
+two exceptions. ``dram_cmd_ready`` clears ``dram_cmd_valid`` and
+``dram_wready`` drives the load enable of the write-data output register,
+because a registered ready would learn of a handshake a cycle late and the
+port could not hold its valid steady without repeating a command or a beat.
 These paths also end at a slice flip-flop, so no combinational path crosses
 the partition boundary. The links carry 256-bit
 beats in both directions, which matches the write buffer and the DRAM port.
@@ -413,10 +413,11 @@ Seen from the top, a path from a top flip-flop to a slice pin, or from a
 slice pin to a top flip-flop, must fit in 1.25 - 0.40 = 0.85 ns less the
 35 ps uncertainty. Because every slice port path starts or ends at a
 flip-flop next to the port, the 0.40 ns allowance is the budget that the
-slice must meet. ``dram_cmd_ready`` and ``dram_wready`` are the exceptions
-inside the DRAM input budget, since each fans out to the load enables of a
-whole output register. Flat timing across
-both levels checks the two budgets together.
+slice must meet. ``dram_wready`` is the exception inside the DRAM input
+budget, since it fans out to the load enables of the whole write-data
+register. ``dram_cmd_ready`` reaches only two flip-flops, because beat 0 of
+a write is loaded without waiting for its command to be taken. Flat timing
+across both levels checks the two budgets together.
 
 10 Budgets
 ==========

@@ -140,23 +140,23 @@ listed as pending items of the design.
 ====  ======================================  ========  ========================================  ==============================
 ID    Failing case                            Severity  Fix, or reason for none                   Covered by
 ====  ======================================  ========  ========================================  ==============================
-A1    A one-beat response holds a slot for    Serious   Open. Grant a slot again on the host      ``test=workload`` (fails at
-      6 grant edges and a two-beat response             handshake edge, which gives 5 and 11      94.2 percent)
+A1    A one-beat response holds a slot for    Serious   Open. Grant a slot again on the host      ``test=workload``,
+      6 grant edges and a two-beat response             handshake edge, which gives 5 and 11      ``test=review_cases`` case A1
       for 13, so eight slots carry at most              edges and a ceiling of 1.14 responses a
       0.96 responses a cycle in the stated              cycle, and derive the slot count from
       mix, and fewer as relocated lines                 that loop in the plan.
       raise the two-beat share.
-A2    ``rsp_demand`` counts a read from its   Serious   Open. Count a read only from the first    planned
+A2    ``rsp_demand`` counts a read from its   Serious   Open. Count a read only from the first    ``test=review_cases`` case A2
       first DRAM beat, so a relocated read              beat of the burst that carries its
       reserves slots from its pointer beat              response data.
       through a whole DRAM round trip, and
       two slices can hold all eight slots
       empty.
-A3    With ``rsp_demand`` registered at the   Serious   Open. ``rsp_demand`` drops on the edge    planned
+A3    With ``rsp_demand`` registered at the   Serious   Open. ``rsp_demand`` drops on the edge    ``test=review_cases`` case A3
       top and allowed to drop only at                   at which the beat is loaded onto
       capture, the top grants a spare slot              ``rsp_valid``.
       each time a slice's demand drains.
-A4    A two-beat read whose second burst      Serious   Open. Send beat 0 only once the data of   planned
+A4    A two-beat read whose second burst      Serious   Open. Send beat 0 only once the data of   ``test=review_cases`` case A4
       lies in the next bank can be answered             beat 1 is in the slice, or issue a
       with beat 0 while up to 31 other reads            line's two bursts back to back.
       sit between its two bursts in DRAM
@@ -170,34 +170,34 @@ A6    The longest link is about 307 um at     Minor     Open. The link budget of
       the measured outline, over the plan's             be derived again for the measured         routing)
       200 um, and the slots add a 4:1 mux               outline and the slot input mux.
       after that wire.
-B1    A fill read can pass the entry write    Serious   Open. Release the way lock only when the  planned
+B1    A fill read can pass the entry write    Serious   Open. Release the way lock only when the  ``test=review_cases`` case B1
       of a relocation inside the DRAM port,             entry write is taken by the DRAM port,
       install the entry without the                     and state that no read passes an older
       relocated flag after an eviction, and             write to the same burst in the port.
       a later read returns the pointer as
       data.
-B2    Two relocations in one block two        Minor     Open. Forward a pending entry write to    planned
+B2    Two relocations in one block two        Minor     Open. Forward a pending entry write to    ``test=review_cases`` case B2
       cycles apart lose the first flag if               the read-modify-write of the same set
       the read-modify-write window is three             and way, and state the window.
       edges.
 C1    The DRAM ready inputs that drive        None      The case was worked and holds, with the   --
       register enables were worked with                 reset ahead of the load enable.
       their fanout and the 0.55 ns budget.
-D1    A chunk push that survives ``presetn``  Serious   Open. Give chunk pushes their own         planned
+D1    A chunk push that survives ``presetn``  Serious   Open. Give chunk pushes their own         ``test=review_cases`` case D1
       shares a crossing whose request and               crossing, reset only by a core reset
       acknowledge ``presetn`` resets, so it             seen on the ``pclk`` side.
       can be sent twice.
-D2    ``apb_pready`` falls asynchronously     Serious   Open. Drive ``apb_pready`` from a         planned
+D2    ``apb_pready`` falls asynchronously     Serious   Open. Drive ``apb_pready`` from a         ``test=review_cases`` case D2
       with ``presetn``, so a write ending               ``pclk`` flip-flop loaded from the
       just after it can be taken by one side            synchronizer and qualify writes with it.
       and not the other.
-D3    ``push_busy`` has reset value 0 but     Minor     Open. State its reset value as the        planned
+D3    ``push_busy`` has reset value 0 but     Minor     Open. State its reset value as the        ``test=review_cases`` case D3
       reads 1 after ``presetn`` while a push            pending push.
       is pending.
-D4    A read that waits through the reset     Minor     Open. Keep the read-data capture flops    planned
+D4    A read that waits through the reset     Minor     Open. Keep the read-data capture flops    ``test=review_cases`` case D4
       release returns 0 if the read-data                out of reset.
       capture flops are in reset.
-E1    A push dropped by a core reset keeps    Serious   Open. Clear ``push_busy`` when the        planned
+E1    A push dropped by a core reset keeps    Serious   Open. Clear ``push_busy`` when the        ``test=review_cases`` case E1
       ``push_busy`` at 1, so every later                ``pclk`` side sees a core reset.
       push fails and the buffers are never
       refilled.

@@ -12,6 +12,10 @@ module cmc_dram_model (
   input  logic [7:0]   stall_pct,
   input  logic [7:0]   latency_extra,
   input  logic         hold_writes,
+  input  logic         hold_commands,
+  input  logic [29:0]  slow_low,
+  input  logic [29:0]  slow_high,
+  input  logic [15:0]  slow_extra,
   input  logic         cmd_valid,
   output logic         cmd_ready,
   input  logic         cmd_write,
@@ -105,6 +109,8 @@ module cmc_dram_model (
         ready_cycle = head.cycle + longint'(READ_LATENCY);
         if (latency_extra != 0)
           ready_cycle += longint'($urandom_range(int'(latency_extra)));
+        if (slow_extra != 0 && head.burst >= slow_low && head.burst <= slow_high)
+          ready_cycle += longint'(slow_extra);
         if (ready_cycle < last_ready_cycle)
           ready_cycle = last_ready_cycle;
         last_ready_cycle = ready_cycle;
@@ -175,7 +181,7 @@ module cmc_dram_model (
       // Command channel
       if (cmd_held && !(cmd_valid && {cmd_write, cmd_row, cmd_bank, cmd_col} == cmd_held_value))
         report("command changed or withdrawn before cmd_ready");
-      cmd_ready = !stall();
+      cmd_ready = !stall() && !hold_commands;
       if (cmd_valid && cmd_ready) begin
         commands.push_back('{cmd_write, {cmd_row, cmd_bank, cmd_col}, cycle});
         state.last_command_time = $realtime;

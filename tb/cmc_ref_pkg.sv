@@ -399,6 +399,14 @@ package cmc_ref_pkg;
     // Codes hold one nibble a line, line 0 lowest, as in the entry. Each block
     // gets its own region of 16 bursts, and a relocated line its own chunk.
     function cmc_block make_block(logic [1:0] slice, logic [27:0] block, logic [31:0] codes, int offset);
+      logic [31:0] base;
+      base = {30'h0010_0000 + 30'(next_region * 16), offset[1:0]};
+      next_region++;
+      return make_block_at(slice, block, codes, base);
+    endfunction
+
+    // The caller keeps the slots of a block placed here clear of every other
+    function cmc_block make_block_at(logic [1:0] slice, logic [27:0] block, logic [31:0] codes, logic [31:0] base);
       cmc_subchannel port;
       cmc_block      stored;
       logic [31:0]   start;
@@ -407,8 +415,7 @@ package cmc_ref_pkg;
       int            count;
 
       port   = cmc_subchannel::of(int'(slice));
-      stored = new(slice, block, {30'h0010_0000 + 30'(next_region * 16), offset[1:0]});
-      next_region++;
+      stored = new(slice, block, base);
       for (int i = 0; i < 8; i++)
         stored.code[i] = codes[4*i +: 4];
 

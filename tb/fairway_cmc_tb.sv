@@ -41,6 +41,7 @@ module fairway_cmc_tb;
   localparam int STATUS_MBIST_FAIL = 4;
   localparam int STATUS_EMPTY      = 8;
   localparam int STATUS_WAIT       = 12;
+  localparam int STATUS_PUSH_BUSY  = 16;
 
   // ==========================================================================
   // Design ports
@@ -78,9 +79,13 @@ module fairway_cmc_tb;
   logic [255:0] dram_rdata     [4];
   logic         dram_rvalid    [4];
   logic         dram_rready    [4];
-  logic [7:0]   dram_stall     [4];
-  logic [7:0]   dram_latency   [4];
-  logic         dram_hold      [4];
+  logic [7:0]   dram_stall         [4];
+  logic [7:0]   dram_latency       [4];
+  logic         dram_hold          [4];
+  logic         dram_hold_commands [4];
+  logic [29:0]  dram_slow_low      [4];
+  logic [29:0]  dram_slow_high     [4];
+  logic [15:0]  dram_slow_extra    [4];
 
   logic         apb_psel;
   logic         apb_penable;
@@ -191,6 +196,8 @@ module fairway_cmc_tb;
   cmc_dram_model u_dram0 (
     .clk (clk), .rst_n (rst_n), .port (2'd0),
     .stall_pct (dram_stall[0]), .latency_extra (dram_latency[0]), .hold_writes (dram_hold[0]),
+    .hold_commands (dram_hold_commands[0]), .slow_low (dram_slow_low[0]), .slow_high (dram_slow_high[0]),
+    .slow_extra (dram_slow_extra[0]),
     .cmd_valid (dram_cmd_valid[0]), .cmd_ready (dram_cmd_ready[0]), .cmd_write (dram_cmd_write[0]),
     .cmd_bank (dram_cmd_bank[0]), .cmd_row (dram_cmd_row[0]), .cmd_col (dram_cmd_col[0]),
     .wdata (dram_wdata[0]), .wstrb (dram_wstrb[0]), .wvalid (dram_wvalid[0]), .wready (dram_wready[0]),
@@ -200,6 +207,8 @@ module fairway_cmc_tb;
   cmc_dram_model u_dram1 (
     .clk (clk), .rst_n (rst_n), .port (2'd1),
     .stall_pct (dram_stall[1]), .latency_extra (dram_latency[1]), .hold_writes (dram_hold[1]),
+    .hold_commands (dram_hold_commands[1]), .slow_low (dram_slow_low[1]), .slow_high (dram_slow_high[1]),
+    .slow_extra (dram_slow_extra[1]),
     .cmd_valid (dram_cmd_valid[1]), .cmd_ready (dram_cmd_ready[1]), .cmd_write (dram_cmd_write[1]),
     .cmd_bank (dram_cmd_bank[1]), .cmd_row (dram_cmd_row[1]), .cmd_col (dram_cmd_col[1]),
     .wdata (dram_wdata[1]), .wstrb (dram_wstrb[1]), .wvalid (dram_wvalid[1]), .wready (dram_wready[1]),
@@ -209,6 +218,8 @@ module fairway_cmc_tb;
   cmc_dram_model u_dram2 (
     .clk (clk), .rst_n (rst_n), .port (2'd2),
     .stall_pct (dram_stall[2]), .latency_extra (dram_latency[2]), .hold_writes (dram_hold[2]),
+    .hold_commands (dram_hold_commands[2]), .slow_low (dram_slow_low[2]), .slow_high (dram_slow_high[2]),
+    .slow_extra (dram_slow_extra[2]),
     .cmd_valid (dram_cmd_valid[2]), .cmd_ready (dram_cmd_ready[2]), .cmd_write (dram_cmd_write[2]),
     .cmd_bank (dram_cmd_bank[2]), .cmd_row (dram_cmd_row[2]), .cmd_col (dram_cmd_col[2]),
     .wdata (dram_wdata[2]), .wstrb (dram_wstrb[2]), .wvalid (dram_wvalid[2]), .wready (dram_wready[2]),
@@ -218,6 +229,8 @@ module fairway_cmc_tb;
   cmc_dram_model u_dram3 (
     .clk (clk), .rst_n (rst_n), .port (2'd3),
     .stall_pct (dram_stall[3]), .latency_extra (dram_latency[3]), .hold_writes (dram_hold[3]),
+    .hold_commands (dram_hold_commands[3]), .slow_low (dram_slow_low[3]), .slow_high (dram_slow_high[3]),
+    .slow_extra (dram_slow_extra[3]),
     .cmd_valid (dram_cmd_valid[3]), .cmd_ready (dram_cmd_ready[3]), .cmd_write (dram_cmd_write[3]),
     .cmd_bank (dram_cmd_bank[3]), .cmd_row (dram_cmd_row[3]), .cmd_col (dram_cmd_col[3]),
     .wdata (dram_wdata[3]), .wstrb (dram_wstrb[3]), .wvalid (dram_wvalid[3]), .wready (dram_wready[3]),
@@ -247,6 +260,7 @@ module fairway_cmc_tb;
   logic [11:0]  next_tag;
   expected_t    outstanding [logic [11:0]];
   bit           completed [int];
+  longint       done_cycle [int];
   real          accept_time [int];
   longint       offered_cycles;
   longint       accepted_count;
@@ -399,7 +413,8 @@ module fairway_cmc_tb;
     if (trace && expected.request.addr == trace_line)
       $display("bench: line t=%0t answered tag %h status %0d sectors %0d", $realtime, tag, host_rsp_status,
                host_rsp_sectors + 1);
-    completed[expected.request.serial] = 1'b1;
+    completed[expected.request.serial]  = 1'b1;
+    done_cycle[expected.request.serial] = core_cycle;
     response_count++;
     last_progress = core_cycle;
 
@@ -1865,7 +1880,502 @@ module fairway_cmc_tb;
     wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after MBIST stopped");
     for (int i = 0; i < 8; i++)
       void'(traffic.read(host_address(2'd2, block, 3'(i))));
+    wait_until_idle();
+
+    review_slot_cases(lines);
+    review_relocated_demand(lines);
+    review_bank_straddle(lines);
+    review_two_relocations(lines);
+    review_fill_after_relocation(lines);
+    review_push_core_reset();
+    review_apb_resets();
+    phase = "";
     final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Findings on the changed architecture
+  // ------------------------------------------------------------------------
+
+  function automatic void clear_knobs();
+    for (int port = 0; port < 4; port++) begin
+      dram_stall[port]         = '0;
+      dram_latency[port]       = '0;
+      dram_hold[port]          = 1'b0;
+      dram_hold_commands[port] = 1'b0;
+      dram_slow_extra[port]    = '0;
+    end
+  endfunction
+
+  // A case that hangs the design is reported, and a core reset clears it so
+  // that the cases after it still run
+  task automatic settle_case(int limit);
+    wait_until_idle(limit);
+    if (outstanding.size() == 0 && traffic.queue.size() == 0 && !offer_active)
+      return;
+    $display("bench: %s: design hung, cleared by a core reset", phase);
+    traffic.queue.delete();
+    offer_active = 1'b0;
+    clear_knobs();
+    core_reset(RST_MIN_CYCLES);
+    wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after the hang");
+  endtask
+
+  // Bookkeeping of a push that the design took
+  function automatic void note_push(int slice, logic [27:0] chunk);
+    traffic.chunk_known[{2'(slice), chunk}] = 1'b1;
+    subchannel(slice).writable[ref_model.reloc_base + 30'(chunk)] = 1'b1;
+    traffic.reloc_budget[slice]++;
+  endfunction
+
+  function automatic int open_count(ref int serials [$]);
+    int count;
+    count = 0;
+    foreach (serials[k])
+      if (!completed.exists(serials[k]))
+        count++;
+    return count;
+  endfunction
+
+  // CHUNK_COUNT lags the core side by a few pclk cycles
+  task automatic read_chunk_count(int slice, output int count);
+    logic [31:0] data;
+    repeat (8) @(negedge pclk);
+    apb_read(REG_CHUNK_COUNT + 12'(4 * slice), data);
+    count = int'(data[6:0]);
+  endtask
+
+  task automatic wait_push_idle(string what, output bit idle);
+    logic [31:0] data;
+    idle = 1'b0;
+    for (int n = 0; n < 40 && !idle; n++) begin
+      apb_read(REG_STATUS, data);
+      idle = !data[STATUS_PUSH_BUSY];
+    end
+    if (!idle)
+      fail($sformatf("STATUS.push_busy stays 1 (%s)", what));
+  endtask
+
+  // Response rate with every queue full, one two-beat response in three as
+  // in the stated mix, every line a hit in one burst. The queues are filled
+  // with host_rsp_ready low, so that the slots alone set the rate. A
+  // trickle slice gets one request in 16 and drains between them.
+  task automatic slot_bound_window(ref logic [32:0] one_beat [4][$], ref logic [32:0] two_beat [4][$],
+                                   input int trickle, output real pct);
+    longint start_cycle;
+    longint start_responses;
+    int     slice;
+
+    rsp_ready_pct = 0;
+    for (int n = 0; n < 1200; n++) begin
+      if (trickle < 0)
+        slice = n % 4;
+      else if (n % 16 == 15)
+        slice = trickle;
+      else
+        slice = (trickle + 1 + n % 3) % 4;
+      if ($urandom_range(2) == 0)
+        void'(traffic.read(two_beat[slice][(n / 4) % 16]));
+      else
+        void'(traffic.read(one_beat[slice][(n / 4) % 16]));
+    end
+    cycles(200);
+    rsp_ready_pct = 100;
+    cycles(100);
+    start_cycle     = core_cycle;
+    start_responses = response_count;
+    cycles(500);
+    pct = 100.0 * real'(response_count - start_responses) / real'(core_cycle - start_cycle);
+    if (traffic.queue.size() == 0)
+      fail("the host queue ran dry inside the window");
+    wait_until_idle();
+  endtask
+
+  // A1 and A3: response slots under a response-bound stream
+  task automatic review_slot_cases(ref logic [32:0] lines [$]);
+    logic [32:0] one_beat [4][$];
+    logic [32:0] two_beat [4][$];
+    logic [27:0] block;
+    real         pct;
+
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 2; b++) begin
+        block = {20'(20'h0_0C60 + b), 8'(8'h60 + 2 * slice)};
+        void'(traffic.make_block(2'(slice), block, 32'h2222_2222, 0));
+        traffic.add_lines(one_beat[slice], 2'(slice), block, 8'hFF);
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+        block = {20'(20'h0_0C60 + b), 8'(8'h61 + 2 * slice)};
+        void'(traffic.make_block(2'(slice), block, 32'h4444_4444, 0));
+        traffic.add_lines(two_beat[slice], 2'(slice), block, 8'hFF);
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+      end
+    for (int slice = 0; slice < 4; slice++) begin
+      foreach (one_beat[slice][n]) void'(traffic.read(one_beat[slice][n]));
+      foreach (two_beat[slice][n]) void'(traffic.read(two_beat[slice][n]));
+    end
+    wait_until_idle();
+
+    // A1: all four slices busy
+    phase = "A1";
+    slot_bound_window(one_beat, two_beat, -1, pct);
+    figure("slot_bound_response_pct", pct);
+    if (pct < 95.0)
+      fail($sformatf("%0.1f responses in 100 cycles with the mix's response beats, 95 needed", pct));
+
+    // A3: slice 3 drains after every request, so a spare grant would keep
+    // one slot from the three busy slices
+    phase = "A3";
+    slot_bound_window(one_beat, two_beat, 3, pct);
+    figure("slot_bound_trickle_response_pct", pct);
+    if (pct < 95.0)
+      fail($sformatf("%0.1f responses in 100 cycles with slice 3 draining between requests, 95 needed", pct));
+  endtask
+
+  // A2: relocated reads in two slices whose chunk reads are slow must not
+  // keep the other slices' responses from the slots
+  task automatic review_relocated_demand(ref logic [32:0] lines [$]);
+    logic [32:0] relocated [2][$];
+    logic [32:0] plain [$];
+    logic [27:0] block;
+    int          waiting [$];
+    int          others [$];
+    longint      start_cycle;
+    longint      last_done;
+    int          relocated_open;
+
+    phase = "A2";
+    for (int slice = 0; slice < 2; slice++) begin
+      block = {20'h0_0C70, 8'(8'h70 + slice)};
+      void'(traffic.make_block(2'(slice), block, 32'hAAAA_AAAA, 0));
+      traffic.add_lines(relocated[slice], 2'(slice), block, 8'hFF);
+      traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+    end
+    for (int slice = 2; slice < 4; slice++) begin
+      block = {20'h0_0C70, 8'(8'h70 + slice)};
+      void'(traffic.make_block(2'(slice), block, 32'h1111_1111, 0));
+      traffic.add_lines(plain, 2'(slice), block, 8'hFF);
+      traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+    end
+    void'(traffic.read(relocated[0][7]));
+    void'(traffic.read(relocated[1][7]));
+    void'(traffic.read(plain[0]));
+    void'(traffic.read(plain[8]));
+    wait_until_idle();
+
+    // Chunk reads on ports 0 and 1 take 600 cycles more
+    for (int port = 0; port < 2; port++) begin
+      dram_slow_low[port]   = ref_model.reloc_base;
+      dram_slow_high[port]  = ref_model.reloc_base + 30'h0FFF_FFFF;
+      dram_slow_extra[port] = 16'd600;
+    end
+    for (int i = 0; i < 3; i++) begin
+      waiting.push_back(traffic.read(relocated[0][i]));
+      waiting.push_back(traffic.read(relocated[1][i]));
+    end
+    traffic.gap(40);
+    start_cycle = core_cycle;
+    for (int n = 0; n < 24; n++)
+      others.push_back(traffic.read(plain[(n % 2) * 8 + (n / 2) % 8]));
+    for (int n = 0; n < 400 && open_count(others) != 0; n++)
+      @(negedge clk);
+    last_done = start_cycle;
+    foreach (others[k])
+      if (!completed.exists(others[k]))
+        last_done = core_cycle;
+      else if (done_cycle[others[k]] > last_done)
+        last_done = done_cycle[others[k]];
+    relocated_open = open_count(waiting);
+    figure("reads_beside_slow_chunks_cycles", real'(last_done - start_cycle));
+    $display("bench: A2: %0d relocated reads still wait for their chunks", relocated_open);
+    if (relocated_open == 0)
+      fail("relocated reads completed before the other slices' reads, so the case did not hold slots");
+    if (last_done - start_cycle > 300)
+      fail($sformatf("reads of slices 2 and 3 took %0d cycles beside relocated reads held by their chunks",
+                     last_done - start_cycle));
+    settle_case(2500);
+    clear_knobs();
+  endtask
+
+  // A4: two-beat reads whose second burst is in the next bank, with many
+  // reads of the first bank queued around them
+  task automatic review_bank_straddle(ref logic [32:0] lines [$]);
+    logic [32:0] straddle [$];
+    logic [32:0] same_bank [$];
+    logic [27:0] block;
+
+    phase = "A4";
+    block = {20'h0_0C80, 8'h80};
+    void'(traffic.make_block_at(2'd0, block, 32'h4444_4444, {30'h0020_001F, 2'd2}));
+    traffic.add_lines(straddle, 2'd0, block, 8'h01);
+    block = {20'h0_0C80, 8'h81};
+    void'(traffic.make_block_at(2'd0, block, 32'h4444_4444, {30'h0020_0C1F, 2'd1}));
+    traffic.add_lines(straddle, 2'd0, block, 8'h01);
+    for (int b = 0; b < 2; b++) begin
+      block = {20'h0_0C80, 8'(8'h82 + b)};
+      void'(traffic.make_block_at(2'd0, block, 32'h1111_1111, {30'h0020_0400 + 30'(b * 30'h400), 2'd0}));
+      traffic.add_lines(same_bank, 2'd0, block, 8'hFF);
+    end
+    foreach (straddle[n]) lines.push_back(straddle[n]);
+    foreach (same_bank[n]) lines.push_back(same_bank[n]);
+    traffic.read_back(straddle);
+    void'(traffic.read(same_bank[0]));
+    void'(traffic.read(same_bank[8]));
+    wait_until_idle();
+
+    for (int round = 0; round < 4; round++) begin
+      dram_hold_commands[0] = (round < 2);
+      for (int n = 0; n < 4 * round + 2; n++)
+        void'(traffic.read(same_bank[(5 * n + round) % 16]));
+      void'(traffic.read(straddle[round % 2]));
+      for (int n = 0; n < 20 - 4 * round; n++)
+        void'(traffic.read(same_bank[(3 * n + round + 1) % 16]));
+      cycles(80);
+      dram_hold_commands[0] = 1'b0;
+      settle_case(2500);
+    end
+  endtask
+
+  // B2: two relocations in one block, a few cycles apart
+  task automatic review_two_relocations(ref logic [32:0] lines [$]);
+    logic [27:0] block;
+
+    phase = "B2";
+    push_chunks(2, 32);
+    for (int round = 0; round < 16; round++) begin
+      block = {20'h0_0C90, 8'(8'h90 + round)};
+      void'(traffic.make_block(2'd2, block, 32'h1111_1111, round % 4));
+      traffic.add_lines(lines, 2'd2, block, 8'hFF);
+      void'(traffic.read(host_address(2'd2, block, 3'd7)));
+      wait_until_idle();
+      dram_stall[2] = (round < 8) ? 8'd0 : 8'd30;
+      void'(traffic.write(host_address(2'd2, block, 3'(round % 3)), 4));
+      traffic.gap(round % 8);
+      void'(traffic.write(host_address(2'd2, block, 3'(3 + round % 4)), 2 + round % 3));
+      void'(traffic.read(host_address(2'd2, block, 3'(round % 3))));
+      void'(traffic.read(host_address(2'd2, block, 3'(3 + round % 4))));
+      settle_case(2500);
+    end
+    clear_knobs();
+    check_storage("B2");
+  endtask
+
+  // B1: a relocation's entry write, evictions of its set, and a fill of
+  // its block right behind. The victims' fills are issued ahead of the
+  // relocation, and write data is held for a while in some rounds, so that
+  // the entry write waits inside the DRAM port while reads go by.
+  task automatic review_fill_after_relocation(ref logic [32:0] lines [$]);
+    logic [27:0] block;
+    logic [27:0] victim [4];
+    int          hold_start;
+
+    phase = "B1";
+    for (int round = 0; round < 16; round++) begin
+      block = {20'(20'h0_0CA0 + round), 8'hA0};
+      void'(traffic.make_block(2'd3, block, 32'h1111_1111, 0));
+      traffic.add_lines(lines, 2'd3, block, 8'hFF);
+      for (int v = 0; v < 4; v++) begin
+        victim[v] = {20'(20'h0_0CC0 + 4 * round + v), 8'hA0};
+        void'(traffic.make_block(2'd3, victim[v], 32'h1111_1111, 0));
+        traffic.add_lines(lines, 2'd3, victim[v], 8'h01);
+      end
+      push_chunks(3, 1);
+      void'(traffic.read(host_address(2'd3, block, 3'd7)));
+      wait_until_idle();
+
+      dram_stall[3] = (round < 8) ? 8'(10 * (round % 4)) : 8'd0;
+      if (round % 2 == 1)
+        for (int v = 0; v < 4; v++)
+          void'(traffic.read(host_address(2'd3, victim[v], 3'd0)));
+      traffic.gap(round % 4);
+      void'(traffic.write(host_address(2'd3, block, 3'd0), 4));
+      traffic.gap(round % 3);
+      if (round % 2 == 0)
+        for (int v = 0; v < 4; v++)
+          void'(traffic.read(host_address(2'd3, victim[v], 3'd0)));
+      traffic.gap(8 + 2 * (round % 8));
+      void'(traffic.read(host_address(2'd3, block, 3'd5)));
+      void'(traffic.read(host_address(2'd3, block, 3'd0)));
+      if (round >= 8) begin
+        hold_start = 10 + 3 * (round % 8);
+        cycles(hold_start);
+        dram_hold[3] = 1'b1;
+        cycles(40);
+        dram_hold[3] = 1'b0;
+      end
+      settle_case(2500);
+      void'(traffic.read(host_address(2'd3, block, 3'd0)));
+      settle_case(2500);
+    end
+    clear_knobs();
+    check_storage("B1");
+  endtask
+
+  // E1: a push dropped by a core reset must not block later pushes
+  task automatic review_push_core_reset();
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          idle;
+    bit          taken;
+    int          count;
+    int          offsets [8] = '{0, 1, 2, 4, 7, 11, 16, 24};
+
+    phase = "E1";
+    foreach (offsets[k]) begin
+      apb_access(1'b1, REG_CHUNK_PUSH, 32'(traffic.next_chunk[0]), rdata, slverr);
+      if (!slverr)
+        note_push(0, traffic.next_chunk[0]);
+      traffic.next_chunk[0]++;
+      cycles(offsets[k]);
+      core_reset(RST_MIN_CYCLES);
+      wait_push_idle($sformatf("core reset %0d cycles after a push", offsets[k]), idle);
+      if (!idle)
+        break;
+      taken = 1'b0;
+      for (int tries = 0; tries < 40 && !taken; tries++) begin
+        apb_access(1'b1, REG_CHUNK_PUSH, 32'(traffic.next_chunk[0]), rdata, slverr);
+        taken = !slverr;
+      end
+      if (!taken) begin
+        fail("chunk push refused 40 times after the core reset");
+        break;
+      end
+      note_push(0, traffic.next_chunk[0]);
+      traffic.next_chunk[0]++;
+      wait_chunk_count(0, 1);
+    end
+    wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after the pushes");
+  endtask
+
+  // D4, D1, D3 and D2: APB resets around chunk pushes and reads
+  task automatic apb_reset_after(real delay_ns, int length);
+    #(delay_ns);
+    presetn            = 1'b0;
+    host_enable_shadow = 1'b0;
+    host_enable_cycle  = core_cycle;
+    repeat (length) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  // APB write that samples apb_pready 10 ps before each rising edge, with
+  // presetn falling before_edge_ns ahead of the first edge of its access phase
+  task automatic apb_write_reset_at_edge(logic [11:0] addr, logic [31:0] wdata, real before_edge_ns,
+                                         output bit slverr);
+    bit done;
+    slverr = 1'b0;
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1'b1;
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    done        = 1'b0;
+    fork
+      apb_reset_after(PCLK_PERIOD / 2.0 - before_edge_ns, PRESET_MIN_PCLK);
+      for (int waited = 0; waited < 40 && !done; waited++) begin
+        #(PCLK_PERIOD / 2.0 - 0.01);
+        done   = apb_pready;
+        slverr = apb_pslverr;
+        @(negedge pclk);
+      end
+    join
+    if (!done)
+      fail($sformatf("APB write to %h never completed", addr));
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy    = 1'b0;
+  endtask
+
+  task automatic review_apb_resets();
+    logic [31:0] data;
+    bit          slverr;
+    bit          idle;
+    int          count_before;
+    int          count_after;
+    int          completions;
+    int          starts [4]     = '{2, 4, 5, 6};
+    real         delays [10]    = '{0.3, 2.0, 5.0, 9.0, 13.0, 18.0, 26.0, 37.0, 55.0, 80.0};
+    real         before_edge [5] = '{0.02, 0.1, 0.4, 1.5, 4.0};
+
+    wait_until_idle();
+
+    // D4: reads whose setup phase falls inside presetn
+    phase = "D4";
+    foreach (starts[k]) begin
+      fork
+        apb_reset(6);
+        begin
+          @(negedge pclk);
+          repeat (starts[k]) @(negedge pclk);
+          apb_access(1'b0, (k % 2 == 0) ? REG_ID : REG_CAPACITY, '0, data, slverr, 1'b1);
+        end
+      join
+      if (slverr || data != ((k % 2 == 0) ? ID_VALUE : 32'(CAPACITY_RESET)))
+        fail($sformatf("read started %0d pclk cycles into presetn returned %h, pslverr %0d", starts[k], data,
+                       slverr));
+    end
+
+    // D1 and D3: presetn after a completed push, one push must land
+    phase = "D1";
+    foreach (delays[k]) begin
+      wait_push_idle("ahead of the push", idle);
+      if (!idle)
+        break;
+      read_chunk_count(1, count_before);
+      completions = apb_completions;
+      fork
+        apb_access(1'b1, REG_CHUNK_PUSH + 12'h4, 32'(traffic.next_chunk[1]), data, slverr);
+        begin
+          wait (apb_completions > completions);
+          apb_reset_after(delays[k], PRESET_MIN_PCLK);
+        end
+      join
+      if (slverr) begin
+        fail("chunk push refused with push_busy clear");
+        break;
+      end
+      note_push(1, traffic.next_chunk[1]);
+      traffic.next_chunk[1]++;
+      apb_settle();
+      phase = "D3";
+      wait_push_idle($sformatf("presetn %0.1f ns after a push", delays[k]), idle);
+      phase = "D1";
+      if (!idle)
+        break;
+      read_chunk_count(1, count_after);
+      if (count_after != count_before + 1)
+        fail($sformatf("presetn %0.1f ns after one push: CHUNK_COUNT 1 went from %0d to %0d", delays[k],
+                       count_before, count_after));
+    end
+
+    // D2: presetn just ahead of the edge that would end a push
+    phase = "D2";
+    foreach (before_edge[k]) begin
+      wait_push_idle("ahead of the push", idle);
+      if (!idle)
+        break;
+      read_chunk_count(1, count_before);
+      apb_write_reset_at_edge(REG_CHUNK_PUSH + 12'h4, 32'(traffic.next_chunk[1]), before_edge[k], slverr);
+      if (!slverr)
+        note_push(1, traffic.next_chunk[1]);
+      traffic.next_chunk[1]++;
+      apb_settle();
+      wait_push_idle($sformatf("presetn %0.2f ns ahead of the edge", before_edge[k]), idle);
+      if (!idle)
+        break;
+      read_chunk_count(1, count_after);
+      if (count_after != count_before + (slverr ? 0 : 1))
+        fail($sformatf("presetn %0.2f ns ahead of the edge: pslverr %0d, CHUNK_COUNT 1 went from %0d to %0d",
+                       before_edge[k], slverr, count_before, count_after));
+    end
+
+    phase = "";
+    configure(28'hFFF_FFFF, 30'h2E30_0000);
+    host_enable(1'b1);
   endtask
 
   // ------------------------------------------------------------------------
@@ -2057,6 +2567,10 @@ module fairway_cmc_tb;
       dram_stall[port]   = '0;
       dram_latency[port] = '0;
       dram_hold[port]    = 1'b0;
+      dram_hold_commands[port] = 1'b0;
+      dram_slow_low[port]      = '0;
+      dram_slow_high[port]     = '0;
+      dram_slow_extra[port]    = '0;
     end
 
     rst_n            = 1'b0;

@@ -13,7 +13,7 @@ CORNERS        := slow typical fast
 MODES          := func mbist shift
 
 .PHONY: gds lef lib netlist spef sdc views flat-timing \
-        $(foreach level,$(BACKEND_LEVELS),$(addprefix $(level)-,stitch cts route final views))
+        $(foreach level,$(BACKEND_LEVELS),$(addprefix $(level)-,stitch cts route eco final views))
 
 # ----------------------------------------------------------------------------
 # Inputs by stage
@@ -22,11 +22,13 @@ MODES          := func mbist shift
 cmc_slice_stitch := flow/scan_stitch.py
 cmc_slice_cts    := flow/cts.tcl $(SLICE_SDC)
 cmc_slice_route  := flow/route.tcl $(SLICE_SDC)
+cmc_slice_eco    := flow/eco.tcl $(SLICE_SDC)
 cmc_slice_final  := flow/final.tcl $(SLICE_SDC)
 
 fairway_cmc_stitch := flow/scan_stitch.py
 fairway_cmc_cts    := flow/cts.tcl $(TOP_SDC)
 fairway_cmc_route  := flow/route.tcl $(TOP_SDC)
+fairway_cmc_eco    := flow/eco.tcl $(TOP_SDC)
 fairway_cmc_final  := flow/final.tcl $(TOP_SDC)
 
 # The top reads the slice's final views from its clock tree on, in place
@@ -52,9 +54,15 @@ $(2)/cts.odb: $(2)/cts.inputs $(2)/stitched.odb $$($(1)_after_tree)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) $$(OPENROAD) -no_init -exit flow/cts.tcl,$(2)/logs/cts)
 	@head -3 $$(@D)/cts_timing.rpt
 
-$(2)/final.odb: $(2)/route.inputs $(2)/cts.odb $$($(1)_after_tree)
+$(2)/routed.odb: $(2)/route.inputs $(2)/cts.odb $$($(1)_after_tree)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) $$(OPENROAD) -no_init -exit flow/route.tcl,$(2)/logs/route)
 	@cat $$(@D)/route_timing.rpt | grep -v '^ *$$$$'
+
+# Repair of the last misses on the routed database, from its own extraction
+$(2)/final.odb: $(2)/eco.inputs $(2)/routed.odb
+	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=extract $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_extract)
+	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=repair $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)
+	@cat $$(@D)/eco_timing.rpt | grep -v '^ *$$$$'
 
 # The layout session writes the DEF, the netlist, the abstract and the
 # SPEF of every corner together.
@@ -76,7 +84,8 @@ $(foreach mode,$(MODES),$(2)/views/$(1)_$(mode).sdc) &: $(2)/final.def
 
 $(1)-stitch: $(2)/stitched.odb
 $(1)-cts:    $(2)/cts.odb
-$(1)-route:  $(2)/final.odb
+$(1)-route:  $(2)/routed.odb
+$(1)-eco:    $(2)/final.odb
 $(1)-final:  $(2)/final.def $(2)/final.gds
 $(1)-views:  $(2)/final.gds $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib) \
              $(foreach mode,$(MODES),$(2)/views/$(1)_$(mode).sdc)

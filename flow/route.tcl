@@ -155,4 +155,4 @@ global_connect
 check_placement
 
 report_design_area >> $report
-write_db $out_dir/final.odb
+write_db $out_dir/routed.odb

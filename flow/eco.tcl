@@ -1,0 +1,167 @@
+# ============================================================================
+# eco.tcl
+# Timing repair on the routed database
+# ============================================================================
+
+source flow/platform.tcl
+source flow/$::env(LEVEL).tcl
+set out_dir $::env(BUILD_DIR)/$::env(LEVEL)
+set eco_dir $out_dir/eco
+set step    $::env(STEP)
+set_thread_count 4
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+file mkdir $eco_dir
+
+read_db $out_dir/routed.odb
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches from the database that it runs on,
+# so it runs in a session of its own and only its SPEF is kept.
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $eco_dir/routed.spef
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Corners, constraints and parasitics
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [concat $cell_libs($corner) $sram_libs $block_libs($corner)] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc constraints/$::env(LEVEL)_func.sdc
+set_propagated_clock [all_clocks]
+source $rc_script
+set_dont_use $dont_use_cells
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco_dir/routed.spef
+}
+
+proc note {path text} {
+  set handle [open $path a]
+  puts $handle $text
+  close $handle
+}
+
+set report $out_dir/eco_timing.rpt
+file delete $report
+note $report "routed, extracted"
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns              >> $report
+
+# The slice keeps a wider hold margin, because flat timing reads hold
+# inside a block a few ps worse than the block alone.
+set hold_margin [expr {$::env(LEVEL) eq "cmc_slice" ? 10 : 5}]
+if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
+  note $report "no repair needed"
+  write_db $out_dir/final.odb
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
+global_route -start_incremental
+
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# New and resized cells move; every other cell is held where it is.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] &&
+      [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of new, resized or moved cells lose their wires and are routed anew.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set entry [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+note $report "cells added, resized or moved $changed, nets rerouted [dict size $touched]"
+
+global_route -end_incremental
+detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 0
+
+set drc_count 0
+if {[file exists $eco_dir/route_drc.rpt]} {
+  set handle [open $eco_dir/route_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+note $report "detailed route violations $drc_count"
+
+set hold_list [open $out_dir/hold_buffers.txt a]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && [string match hold* $name]} {
+    puts $hold_list $name
+  }
+}
+close $hold_list
+
+# ----------------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------------
+
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+report_design_area >> $report
+write_db $out_dir/final.odb

@@ -117,7 +117,8 @@ Port              Dir  Width  Description
 ``apb_paddr``     in   12     Byte address (section 9)
 ``apb_pwdata``    in   32     Write data
 ``apb_prdata``    out  32     Read data
-``apb_pready``    out  1      1 in every access phase, 0 during APB reset
+``apb_pready``    out  1      From a flip-flop. 0 during APB reset
+                              (section 12.3), otherwise 1
 ``apb_pslverr``   out  1      Error response (section 9)
 ================  ===  =====  ================================================
 
@@ -563,15 +564,17 @@ The top holds eight response slots, each {tag, status, sectors, last,
 data[255:0]}. For each slice it keeps h_k, the slots granted minus the beats
 received. Each cycle it grants up to two free slots, to two different
 slices and at most one to each slice, by a pulse on ``rsp_credit``,
-round-robin among the slices whose ``rsp_demand`` exceeds h_k. With one
-grant a cycle the mixed workload would be held to 0.75 responses a cycle.
+round-robin among the slices whose ``rsp_demand`` exceeds h_k. The top
+compares ``rsp_demand`` as it arrives, without a register of its own. With
+one grant a cycle the mixed workload would be held to 0.75 responses a
+cycle.
 
 ``rsp_demand`` counts the response beats that the slice has still to send,
-including the beats of a read line whose first DRAM beat has arrived, so
-slots are requested while the rest of the line's data is still coming in.
-It may still count a beat while that beat is on ``rsp_valid``, but it drops
-by the edge at which the top captures the beat, which is also the edge at
-which h_k drops.
+up to 4. A read line is counted from the first beat of the first DRAM burst
+that carries its data, so slots are requested while the rest of the line is
+still coming in. The pointer burst of a relocated line is never counted,
+only its chunk burst. A beat leaves the count on the edge at which it is
+loaded onto ``rsp_valid``.
 
 A slice sends each beat against one credit it holds, and sends its responses
 in its own order. A two-beat response (a read of three or four sectors)
@@ -580,11 +583,14 @@ and 3, ``rsp_last`` = 1) on the next credits. Every other response is one
 beat with ``rsp_last`` = 1. Write and error beats carry ``rsp_sectors`` = 0
 and zero data.
 
-A response is offered on the host port once all its beats are in slots. The
-low half of ``host_rsp_data`` is beat 0 and the high half is beat 1, or zero
-for a one-beat response. Slots are freed by the host handshake. A slice has
-at most one response in the slots that is still missing a beat, so at most
-four slots wait for a second beat and the rest drain.
+A response can be offered on the host port from the edge at which its last
+beat is written into its slot, so ``host_rsp_valid`` can rise on that edge.
+Responses of one slice are offered in that slice's order. The low half of
+``host_rsp_data`` is beat 0 and the high half is beat 1, or zero for a
+one-beat response. Slots are freed by the host handshake, and a slot freed
+on an edge can be granted again on the same edge. A slice has at most one
+response in the slots that is still missing a beat, so at most four slots
+wait for a second beat and the rest drain.
 
 8.4 Configuration bus
 ---------------------
@@ -689,7 +695,7 @@ STATUS     [11:8]   chunk_empty          live    Per slice, free-chunk buffer
                                                  empty
 STATUS     [15:12]  chunk_wait           live    Per slice, a relocation
                                                  waits for a chunk
-STATUS     [16]     push_busy            0       A chunk push is in flight
+STATUS     [16]     push_busy            kept    A chunk push is in flight
                                                  (section 9.4)
 =========  =======  ===================  ======  =============================
 
@@ -721,15 +727,21 @@ again after ``presetn``.
 9.4 Chunk pushes
 ----------------
 
-A write to CHUNK_PUSH k sends the chunk number to slice k over the same
-crossing and sets STATUS.push_busy until the slice has taken it. A write to
-any CHUNK_PUSH while push_busy is 1, or while the core is in reset,
-completes with ``apb_pslverr`` = 1 and pushes nothing.
+A write to CHUNK_PUSH k sends the chunk number to slice k over a request
+and acknowledge handshake of its own, apart from the configuration
+delivery, and sets STATUS.push_busy until that handshake has ended. The
+slice has then taken the chunk. A write to any CHUNK_PUSH while push_busy is
+1, or while the core is in reset, completes with ``apb_pslverr`` = 1 and
+pushes nothing.
 
-A push whose APB transfer has completed is carried out even if ``presetn``
-follows, and push_busy then reads 1 after ``presetn`` until the slice has
-taken the chunk. A push that has not reached the slice when a core reset
-begins is dropped.
+``presetn`` does not reset the push handshake or push_busy. A push whose APB
+transfer has completed, including one that completes on the edge at which
+``apb_pready`` falls, is therefore sent to the slice exactly once, and
+push_busy reads 1 after ``presetn`` until the slice has taken the chunk. A
+push that has not reached the slice when a core reset begins is dropped. A
+core reset seen on the ``pclk`` side clears the handshake, so push_busy
+reads 0 no later than the first cycle in which STATUS.core_reset_seen reads
+1 for that reset.
 
 10 MBIST
 ========
@@ -825,16 +837,18 @@ Reset        Minimum low time                Clears
 ===========  ==============================  =================================
 ``rst_n``    32 ``clk`` cycles (40 ns,       Top core logic, slices, the
              4 ``pclk`` cycles)              subchannel controllers
-``presetn``  4 ``pclk`` cycles (40 ns)       APB registers
+``presetn``  4 ``pclk`` cycles (40 ns)       APB registers, except the chunk
+                                             push handshake (section 9.4)
 ===========  ==============================  =================================
 
 No port takes a transfer while the logic behind it is in reset. During a
 core reset ``host_req_ready``, ``host_rsp_valid``, ``dramK_cmd_valid``,
 ``dramK_wvalid`` and ``dramK_rready`` are 0, and the slices get no request
 beats because the top holds no credits. During an APB reset ``apb_pready``
-is 0. The host port outputs reach 0 at the first ``clk`` edge after ``rst_n``
-falls, and the DRAM port outputs by the third, because the slice's reset
-passes a top flip-flop and the slice's entry flip-flop.
+is 0 (section 12.3). The host port outputs reach 0 by the second ``clk``
+edge after ``rst_n`` falls, and the DRAM port outputs by the fourth. The
+first edge can miss a reset that falls just before it, and the slice's
+reset passes a top flip-flop and the slice's entry flip-flop.
 
 12.2 Core reset alone
 ---------------------
@@ -858,6 +872,8 @@ effects are:
   that sweep;
 - STATUS.core_reset_seen is set (section 9.2), and the ``pclk`` side
   delivers the configuration again without firmware;
+- a chunk push that has not reached its slice is dropped, and push_busy
+  falls (section 9.4);
 - the host port reopens when CTRL.host_enable is still 1, every sweep has
   ended and the configuration has been delivered. A request in the first
   cycle with ``host_req_ready`` = 1 is taken normally.
@@ -865,14 +881,22 @@ effects are:
 12.3 APB reset alone
 --------------------
 
-``presetn`` resets the APB block through a reset synchronizer on ``pclk``,
-and ``apb_pready`` is the output of that synchronizer. It falls with
-``presetn`` and rises on the ``pclk`` edge that releases the registers, two
-edges after ``presetn`` rises. An access whose setup phase falls while
-``apb_pready`` is 0 waits and then completes normally. ``apb_prdata`` and
-``apb_pslverr`` are captured in every access phase that waits, so a read
-returns the value that its register holds in the last wait cycle, and a
-write is performed on the edge at which ``apb_pready`` is 1.
+``presetn`` resets the APB block through a reset synchronizer on ``pclk``.
+``apb_pready`` comes from a flip-flop that is loaded from that synchronizer
+on every ``pclk`` edge, so the requester and the registers see the same
+value at each edge. It is 0 from the first ``pclk`` edge after ``presetn``
+falls and 1 again from the third edge after ``presetn`` rises, one edge
+after the synchronizer releases the registers. Each of those edges can be
+one later when ``presetn`` changes just before an edge.
+
+An access whose setup phase falls while ``apb_pready`` is 0 waits and then
+completes normally. ``apb_prdata`` and ``apb_pslverr`` are captured in every
+access phase that waits, so a read returns the value that its register holds
+in the last wait cycle, and a write is performed on the edge at which
+``apb_pready`` is 1. The ``apb_prdata`` flip-flops have no reset. A write
+that completes on the edge at which ``apb_pready`` falls is taken, but the
+registers are reset on that same edge, so only a chunk push (section 9.4)
+outlasts it.
 
 After ``presetn`` alone every register reads its reset value, so
 host_enable is 0 and the host port closes once that has been synchronized.

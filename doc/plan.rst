@@ -110,12 +110,54 @@ pair does not fit in the top's scan chains, so the links are planned to meet
 timing without one. The bench measures two edges more than planned
 (section 12).
 
+2.4 Response slots
+------------------
+
+A slot is granted to a slice, filled by one response beat and freed by the
+host handshake, which can grant it again on the same edge. The loop of a
+one-beat response is listed below, counted from the grant (edge g), with the
+host port taking every response at once.
+
+=====  ==============================================================  =====
+Edge   Event                                                           Place
+=====  ==============================================================  =====
+g      Slot reserved, ``rsp_credit`` = 1                               Top
+g+1    Credit input register                                           Slice
+g+2    Beat loaded onto ``rsp_valid``                                  Slice
+g+3    Beat written into the slot, response offered on the host port   Top
+g+4    Host handshake, slot granted again                              Top
+=====  ==============================================================  =====
+
+A one-beat response therefore holds its slot for 4 edges. A two-beat
+response holds its first slot for 5 edges and the second, granted one edge
+later, for 4, so 9 slot-edges in all. In the mixed workload a third of the
+responses have two beats (reads of three or four sectors), and a response
+needs 2/3 x 4 + 1/3 x 9 = 5.67 slot-edges on average. N slots thus carry at
+most N / 5.67 responses a cycle, and the specification's 95% needs 0.95
+responses a cycle, or N of at least 5.4.
+
+The loop stretches in practice, because the host port takes one response a
+cycle and the grants are limited to two a cycle and one for each slice.
+Eight slots give a ceiling of 1.41 responses a cycle, which leaves that
+stretch a margin of 48%. If every read returned two beats, as a relocated
+line does, the ceiling would still be 8 / 7.33 = 1.09. A ninth slot would
+cost about 276 flip-flops and take the top's 4,096 flip-flops after
+synthesis past the budget of 4,300 (section 10). With eight slots the bench
+measures 97.9% host acceptance (section 12).
+
+The beat's own edge (g+3) is also the edge of the offer, because the
+response select takes ``rsp_valid`` and ``rsp_last`` from the link when the
+arriving beat completes the oldest response of its slice. Offered a cycle
+later from the slot, the loops were 5 and 11 edges, the ceiling 8 / 7.0 =
+1.14 responses a cycle, and the bench measured 92.55%.
+
 3 Clocks and modes
 ==================
 
 ``clk`` runs at 1.25 ns and ``pclk`` at 10 ns, asynchronous to each other.
 The only crossings are in the APB block. Control crosses by two-flop
-synchronizers and a request and acknowledge handshake, and data is held
+synchronizers and two request and acknowledge handshakes, one for the
+configuration and the MBIST start and one for chunk pushes. Data is held
 stable and qualified by a synchronized signal. The slices see only ``clk``.
 
 Every flip-flop except those in the reset synchronizers has a synchronous
@@ -148,7 +190,12 @@ need no lockup latches.
 released after two ``clk`` edges), resets the top's core logic directly, and
 reaches each slice through one top flip-flop and the slice's entry
 flip-flop. ``presetn`` is synchronized on ``pclk`` by its own
-``cmc_reset_sync`` and resets only the APB block.
+``cmc_reset_sync`` and resets only the APB block. The chunk-push handshake in
+that block is the exception. Only a core reset seen on the ``pclk`` side
+clears it, so a push whose APB write has completed reaches its slice exactly
+once, whatever ``presetn`` does, and a push cut off by a core reset leaves no
+busy flag behind. ``apb_pready`` is a flip-flop loaded from the ``presetn``
+synchronizer, so it changes only on ``pclk`` edges.
 
 A reset must last until every clock, pipeline and handshake that it clears
 has seen it. For ``rst_n`` the binding term is the ``pclk`` side, which must
@@ -160,7 +207,7 @@ Term of the ``rst_n`` minimum                               Time
 ==========================================================  ==================
 Core flip-flops: synchronizer, two registers, one edge      3 ``clk`` cycles
 ``pclk`` side sees the core reset (edge wait, two stages)   3 ``pclk`` cycles
-``pclk`` side withdraws its request to the core             1 ``pclk`` cycle
+``pclk`` side withdraws its two requests to the core       1 ``pclk`` cycle
 Minimum low time                                            4 ``pclk`` cycles,
                                                             40 ns, 32 ``clk``
                                                             cycles
@@ -168,12 +215,13 @@ Minimum low time                                            4 ``pclk`` cycles,
 
 The core term runs alongside the ``pclk`` terms, so the ``pclk`` side sets
 the minimum. The core's two release edges cover the two stages in which the
-core synchronizes the withdrawn request. The core side's edge detector also
-loads the synchronized request while in reset, so a request still high when
-the reset ends is never taken as a new one.
+core synchronizes the withdrawn requests. The core side's two edge
+detectors are held set while in reset, so a request still high when the
+reset ends is never taken as a new one.
 
 For ``presetn`` the binding term is the configuration handshake, which must
-be idle when the APB block leaves reset. The terms are listed below.
+be idle when the APB block leaves reset. The chunk-push handshake runs on
+through ``presetn`` and sets no term. The terms are listed below.
 
 ==========================================================  ==================
 Term of the ``presetn`` minimum                             Time
@@ -502,9 +550,10 @@ and must still keep their 40 ps of slack.
 ===============================
 
 The figures below come from the RTL before freeze. They replace none of the
-plan's budgets. The slice's figures and every bench figure come from the CI
-run of commit c6c5022 (synthesis, floorplan and bench logs under
-``build/``). The top's figures come from its latest placement, run record
+plan's budgets. The slice's figures and every bench figure but host
+acceptance come from the CI run of commit c6c5022 (synthesis, floorplan and
+bench logs under ``build/``). Host acceptance comes from the bench run of
+the response slots of section 2.4, whose other figures are unchanged. The top's figures come from its latest placement, run record
 ``slice_port_drivers`` in the runs table, which was made with the slice RTL
 before that commit.
 
@@ -516,7 +565,7 @@ Item                          Plan            Measured       Run
 Hit latency, host to command  6 edges         8 edges        ``test=review_cases``
 Write backlog, 1-2 sectors    100% of slots   100.0%         ``test=workload``
 Write backlog, 3-4 sectors    50% of slots    50.0%          ``test=workload``
-Host acceptance               95%             92.55%         ``test=workload``
+Host acceptance               95%             97.90%         ``test=workload``
 MBIST run                     about 2,593     2,616 cycles   ``test=mbist``
 Slice cells                   25,000          62,010         CI synthesis
 Slice flip-flops              8,600 or fewer  8,324          CI synthesis

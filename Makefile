@@ -86,8 +86,9 @@ $(SLICE)/checks.rpt: $(SLICE)/checks.inputs $(SLICE)/placed.odb
 	@cat $@
 
 # One session a corner: with several corners loaded, the fast view would
-# get the slow clock-to-output.
-$(SLICE)/abstract/cmc_slice.lef: $(SLICE)/abstract.inputs $(SLICE)/placed.odb
+# get the slow clock-to-output. The views come from the slice's clock tree,
+# so that the top can be placed and routed while the slice is routed.
+$(SLICE)/abstract/cmc_slice.lef: $(SLICE)/abstract.inputs $(SLICE)/cts.odb
 	$(call run,LEVEL=cmc_slice CORNER=slow $(OPENROAD) -no_init -exit flow/abstract.tcl,$(SLICE)/logs/abstract_slow)
 	$(call run,LEVEL=cmc_slice CORNER=fast $(OPENROAD) -no_init -exit flow/abstract.tcl,$(SLICE)/logs/abstract_fast)
 	$(call run,LEVEL=cmc_slice CORNER=typical $(OPENROAD) -no_init -exit flow/abstract.tcl,$(SLICE)/logs/abstract_typical)
@@ -152,13 +153,14 @@ ci-flow:
 	@start=$$(date +%s); $(MAKE) --no-print-directory cmc_slice-checks && \
 	  echo "ci-flow passed in $$(( $$(date +%s) - start )) s"
 
-# Every landing: lock, design and bench of both levels, the slice through
+# Every landing: lock, design and bench of both levels, coverage and
+# mutants of the whole design, the slice through
 # global placement, the early sign-off runs and the floorplan check. Each
 # step is counted, and the last line gives the totals.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := \
   "signoff run signoff/cmc_slice.toml --only lock,design,bench -j 4 --out $(CI_OUT)/cmc_slice.function" \
-  "signoff run signoff/fairway_cmc.toml --only lock,design,bench -j 4 --out $(CI_OUT)/fairway_cmc.function" \
+  "signoff run signoff/fairway_cmc.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/fairway_cmc.function" \
   "$(MAKE) --no-print-directory ci-flow" \
   "signoff run signoff/cmc_slice.toml --early $(SLICE)/placed.odb -j 4 --out $(CI_OUT)/cmc_slice.early" \
   "$(MAKE) --no-print-directory fairway_cmc-synth" \

@@ -12,14 +12,16 @@ file mkdir $view_dir
 set_thread_count 4
 suppress_message STA 1212
 
-read_db $out_dir/placed.odb
+read_db $out_dir/cts.odb
 foreach lib [concat $cell_libs($corner) $sram_libs] {
   read_liberty $lib
 }
 # With ::timing_view set the constraints leave out the port drivers, which
 # write_timing_model would count into every arc.
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_func.sdc
+set_propagated_clock [all_clocks]
 source $rc_script
 estimate_parasitics -placement
 

@@ -31,13 +31,14 @@ fairway_cmc_route  := flow/route.tcl $(TOP_SDC)
 fairway_cmc_eco    := flow/eco.tcl $(TOP_SDC)
 fairway_cmc_final  := flow/final.tcl $(TOP_SDC)
 
-# The top reads the slice's final views from its clock tree on, in place
-# of the abstract of the placed slice that its floorplan used.
+# The top is placed, given its tree and routed with the slice's views from
+# the slice's clock tree. Its ECO and final views read the routed slice's
+# own views, which carry the slice's final clock latency.
 SLICE_VIEWS := $(foreach corner,$(CORNERS),$(SLICE)/views/cmc_slice_$(corner).lib)
-fairway_cmc_after_tree := $(SLICE_VIEWS)
-cmc_slice_after_tree   :=
-fairway_cmc_views_env  := SLICE_VIEW_DIR=$(abspath $(SLICE))/views
-cmc_slice_views_env    :=
+fairway_cmc_final_views := $(SLICE_VIEWS)
+cmc_slice_final_views   :=
+fairway_cmc_views_env   := SLICE_VIEW_DIR=$(abspath $(SLICE))/views
+cmc_slice_views_env     :=
 
 # ----------------------------------------------------------------------------
 # Stages of one level
@@ -50,23 +51,23 @@ $(2)/stitched.odb: $(2)/stitch.inputs $(2)/placed.odb
 	$$(call run,LEVEL=$(1) $$(OPENROAD) -python -exit flow/scan_stitch.py,$(2)/logs/stitch)
 	@head -4 $$(@D)/scan_chains.rpt
 
-$(2)/cts.odb: $(2)/cts.inputs $(2)/stitched.odb $$($(1)_after_tree)
-	$$(call run,LEVEL=$(1) $$($(1)_views_env) $$(OPENROAD) -no_init -exit flow/cts.tcl,$(2)/logs/cts)
+$(2)/cts.odb: $(2)/cts.inputs $(2)/stitched.odb
+	$$(call run,LEVEL=$(1) $$(OPENROAD) -no_init -exit flow/cts.tcl,$(2)/logs/cts)
 	@head -3 $$(@D)/cts_timing.rpt
 
-$(2)/routed.odb: $(2)/route.inputs $(2)/cts.odb $$($(1)_after_tree)
-	$$(call run,LEVEL=$(1) $$($(1)_views_env) $$(OPENROAD) -no_init -exit flow/route.tcl,$(2)/logs/route)
+$(2)/routed.odb: $(2)/route.inputs $(2)/cts.odb
+	$$(call run,LEVEL=$(1) $$(OPENROAD) -no_init -exit flow/route.tcl,$(2)/logs/route)
 	@cat $$(@D)/route_timing.rpt | grep -v '^ *$$$$'
 
 # Repair of the last misses on the routed database, from its own extraction
-$(2)/final.odb: $(2)/eco.inputs $(2)/routed.odb
+$(2)/final.odb: $(2)/eco.inputs $(2)/routed.odb $$($(1)_final_views)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=extract $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_extract)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=repair $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)
 	@cat $$(@D)/eco_timing.rpt | grep -v '^ *$$$$'
 
 # The layout session writes the DEF, the netlist, the abstract and the
 # SPEF of every corner together.
-$(2)/final.def: $(2)/final.inputs $(2)/final.odb $$($(1)_after_tree)
+$(2)/final.def: $(2)/final.inputs $(2)/final.odb $$($(1)_final_views)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=layout $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_layout)
 
 $(2)/final.gds: $(2)/final.def $$(if $$(filter fairway_cmc,$(1)),$(SLICE)/final.gds)

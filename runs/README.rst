@@ -31,15 +31,20 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``fairway_cmc_clock_balance``      placeholder  cts        158.4     0         5.0        --     --   80,405
 ``fairway_cmc_placeholder_route``  placeholder  grt        169.8     0         7.6        13     --   --
 ``cmc_slice_depth24_placement``    cmc_slice    place      -117.7    -22,239   -10.6      --     --   14,084
+``cmc_slice_first_route``          cmc_slice    routed     -48.6     -5,644    -3.6       0      0    --
+``review_fixes_placement``         cmc_slice    place      -55.5     -507      -10.6      --     --   14,046
+``review_fixes_placement``         fairway_cmc  place      -14.3     -260      +30.0      --     --   119,365
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
-Only the placeholder slice has reached detailed routing, with no DRC
-marker. The placeholder rows come from bring-up of the flow on a
+The placeholder rows come from bring-up of the flow on a
 port-complete placeholder of the RTL, kept outside the repository, before
 the RTL was written. The rows of the slice and top RTL come from the slice
 RTL of commit 5086b5d and the top RTL of commit f33f427, except
-``cmc_slice_depth24_placement``, which is commit 0d43017.
+``cmc_slice_depth24_placement`` and ``cmc_slice_first_route`` (commit
+0d43017) and ``review_fixes_placement`` (commit 1d792a3). The routed row is
+read after extraction, at the slow corner for setup and the worse of the
+slow and fast corners for hold, with propagated clocks.
 
 2 Pictures
 ----------

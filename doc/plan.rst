@@ -207,7 +207,7 @@ Term of the ``rst_n`` minimum                               Time
 ==========================================================  ==================
 Core flip-flops: synchronizer, two registers, one edge      3 ``clk`` cycles
 ``pclk`` side sees the core reset (edge wait, two stages)   3 ``pclk`` cycles
-``pclk`` side withdraws its two requests to the core       1 ``pclk`` cycle
+``pclk`` side withdraws its two requests to the core        1 ``pclk`` cycle
 Minimum low time                                            4 ``pclk`` cycles,
                                                             40 ns, 32 ``clk``
                                                             cycles
@@ -336,10 +336,10 @@ Response link, demand and slot grant        278
 Total                                       622
 ==========================================  =====
 
-The pins are placed on M4 and M6, on every second track. Over 42 um that is
-437 sites on M4 (48 nm pitch) and 328 on M6 (64 nm pitch). About 45 of them
-lie under the M6 power straps, which leaves about 720, so the band is about
-86% full.
+The pins are placed on M4 alone, on every track. A copy mirrored about x
+cannot put pins of both M4 and M6 on the top's tracks, because the two
+layers' tracks differ by 8 nm modulo their common 16 nm step. Over 42 um
+M4 has 872 tracks (48 nm pitch), so the band is about 71% full.
 
 The 68 ``cfg_`` and ``bist_`` pins sit on the south edge, in the slice's own
 frame, within 25 um of the east corner. They are reached through the mouth
@@ -547,18 +547,13 @@ and must still keep their 40 ps of slack.
 ``pclk`` has a small tree of its own in the APB block at the hub. In
 ``test_mode`` it is replaced by ``clk`` through ``cmc_clock_mux``.
 
-12 Results of the trial netlist
-===============================
+12 Results at RTL freeze
+========================
 
-The figures below come from the RTL before freeze. They replace none of the
-plan's budgets. The slice's figures and every bench figure but host
-acceptance come from the CI run of commit c6c5022 (synthesis, floorplan and
-bench logs under ``build/``). Host acceptance comes from the bench run of
-the response slots of section 2.4, whose other figures are unchanged. The top's figures come from its latest placement, run record
-``slice_port_drivers`` in the runs table, which was made with the slice RTL
-before that commit.
-
-The results are listed below against the plan.
+The figures below come from the frozen RTL of section 13. They replace none
+of the plan's budgets. Synthesis and floorplan figures come from the build
+of that commit (run record ``review_fixes_placement``), and the bench
+figures from its lock, design and bench run.
 
 ============================  ==============  =============  ======================
 Item                          Plan            Measured       Run
@@ -566,20 +561,21 @@ Item                          Plan            Measured       Run
 Hit latency, host to command  6 edges         8 edges        ``test=review_cases``
 Write backlog, 1-2 sectors    100% of slots   100.0%         ``test=workload``
 Write backlog, 3-4 sectors    50% of slots    50.0%          ``test=workload``
-Host acceptance               95%             97.90%         ``test=workload``
+Host acceptance               95%             98.09%         ``test=workload``
 MBIST run                     about 2,593     2,616 cycles   ``test=mbist``
-Slice cells                   25,000          62,010         CI synthesis
-Slice flip-flops              8,600 or fewer  8,324          CI synthesis
-Slice SLVT share              28% or less     11.0%          CI synthesis
+Slice cells                   25,000          62,848         synthesis
+Slice flip-flops              8,600 or fewer  8,328          synthesis
+Slice SLVT share              28% or less     12.9%          synthesis
 QUEUE_DEPTH                   24 to 40        24             nearest 25,000 cells
-Slice die                     143 x 137 um    173.2 x 165.5  CI floorplan
-Top cells (slices excluded)   16,000          27,232         ``slice_port_drivers``
-Top flip-flops                4,300 or fewer  4,036          ``slice_port_drivers``
-Die                           398 x 284 um    510.4 x 365.0  ``slice_port_drivers``
-Width over height             1.4             1.398          ``slice_port_drivers``
-Spine and notch width         W/4             127.4 um       ``slice_port_drivers``
-Notch depth                   H/3             121.8 um       ``slice_port_drivers``
-Channel, north to south       10 um           10 um          ``slice_port_drivers``
+Slice die                     143 x 137 um    173.6 x 165.8  floorplan
+Top cells (slices excluded)   16,000          27,797         synthesis
+Top flip-flops                4,300 or fewer  4,096          synthesis
+Top SLVT share                28% or less     13.8%          synthesis
+Die                           398 x 284 um    479.7 x 342.9  floorplan
+Width over height             1.4             1.399          floorplan
+Spine and notch width         W/4             119.7 um       floorplan
+Notch depth                   H/3             114.5 um       floorplan
+Channel, north to south       10 um           10 um          floorplan
 ============================  ==============  =============  ======================
 
 The hit latency is the bench's figure ``hit_command_edges``. The bench
@@ -587,21 +583,25 @@ counts from the edge at which the host port takes the request (edge 0 of
 section 2.3) to the first edge at which the subchannel controller can take
 the command, less one. The DRAM command register is therefore loaded at
 edge 8 and the command is taken at edge 9, within the specification's ten.
-MBIST is the figure ``mbist_cycles`` of the RTL run, and the gate-level run
-is still to come.
+MBIST is the figure ``mbist_cycles`` of the RTL run.
 
 The slice holds about 2.5 times its planned cells. The queue depth is the
 smallest accepted, since that is nearest the planned size, and the plan's
 size is corrected to the measured one. The die is larger than planned
-because it follows the measured slice outline, and it shrinks with the
-slice of commit c6c5022 once the top is placed again. The top holds about 1.7 times its planned cells but stays 264
-flip-flops below its flip-flop budget, so a spine station (section 10)
-still does not fit.
+because it follows the measured slice outline. The top holds about 1.7
+times its planned cells but stays 204 flip-flops below its flip-flop
+budget, so a spine station (section 10) still does not fit.
 
 13 RTL freeze
 =============
 
-The RTL is not frozen yet. Until it is, the sizes in section 7 and the
-flip-flop estimates in section 10 remain estimates, the figures of section
-12 are trial figures, and the outline is not yet part of the sign-off
-limits.
+The RTL is frozen at commit 1d792a3. From then on an RTL change needs a
+reason from a report, a review or a failing test, and the change names it.
+The outline that the partitions at 53% utilization give is listed below.
+
+===============  ============  ============  ============
+Level            Width (um)    Height (um)   Area (um2)
+===============  ============  ============  ============
+``cmc_slice``    173.556       165.780       28,772
+``fairway_cmc``  479.682       342.900       164,483
+===============  ============  ============  ============

@@ -43,17 +43,17 @@ The top RTL carries the slot loop of design review A1 and the APB fixes
 (D1, D2, D4, E1). It was placed against the slice views written after the
 slice's clock tree.
 
-===============================  ============  ============
-Figure                           f33f427       1d792a3
-===============================  ============  ============
-Cells after synthesis            27,232        27,797
-Flip-flops                       4,036         4,096
-Die (um)                         510.4 x 365.0  479.7 x 342.9
-Global placement, WNS (ps)       -21.4         -14.3
-Global placement, TNS (ps)       -360          -260
-Clock tree, WNS (ps)             --            -0.8
-Clock tree, hold (ps)            --            +5.2
-===============================  ============  ============
+===============================  ==============  ==============
+Figure                           f33f427         1d792a3
+===============================  ==============  ==============
+Cells after synthesis            27,232          27,797
+Flip-flops                       4,036           4,096
+Die (um)                         510.4 x 365.0   479.7 x 342.9
+Global placement, WNS (ps)       -21.4           -14.3
+Global placement, TNS (ps)       -360            -260
+Clock tree, WNS (ps)             --              -0.8
+Clock tree, hold (ps)            --              +5.2
+===============================  ==============  ==============
 
 The slices' clock pins stand 367 to 391 ps ahead of the top's flip-flop
 mean, against 380.6 ps that the slice views give for the slice's own

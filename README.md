@@ -14,41 +14,43 @@ with mirroring, and the top `fairway_cmc`.
 ## Status
 
 The design is not signed off, and no level has a whole `signoff` run yet.
-Both levels are synthesized at full size and placed at 1.25 ns, the slice
-has been taken through the clock tree and global routing, and the back-end
-stages have reached GDS only on a placeholder of the slice used to bring the
-flow up. The RTL is not frozen. Every miss stands in `signoff/pending`.
+The RTL is frozen at commit 1d792a3 (outline in `doc/plan.rst`, section
+13). Every bench run passes, with coverage of 99.4% of lines and 98.9% of
+branches. Both levels of the frozen RTL are placed at 1.25 ns within the
+5% bar and have their clock trees; their first detailed routes are under
+way. An earlier slice RTL has been routed with no violation. Every miss
+stands in `signoff/pending`.
 
 The table compares the specification's targets with the measured results.
-Figures for the current slice RTL come from `make ci` run in a clean clone
-on commit 0d43017 (bench logs in `build/ci/*.function/bench/`, placement
-in record `cmc_slice_depth24_placement`). Later stages and the top were run
-on the earlier RTL (slice commit 5086b5d, top commit f33f427) and name
-their records in `runs/`.
+Bench figures come from `signoff run --only lock,design,bench` on commit
+9757d4b (logs under `build/`), coverage from `signoff run --only coverage`
+on the same RTL, and layout figures from the run records named in the
+table (`runs/`), whose commits the records give.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice -117.7 ps at global placement (ideal clocks); on the earlier RTL slice -31.5 ps and top -21.4 ps at global placement, slice +1.0 ps after the clock tree and -12.1 ps after repair at global route | `cmc_slice_depth24_placement`, `slice_port_drivers`, `cmc_slice_macro_clock`, `cmc_slice_global_route` | open: a metadata-port path misses the 5% bar at placement; not routed |
-| hold at SS and FF, 8 ps uncertainty | slack 0 | slice +8.3 ps at global route on the earlier RTL (estimate) | `cmc_slice_global_route` | open |
-| SRAM path setup slack in func | 40 ps | 216 ps into, 205 ps out of the SRAMs at placement (estimate: typical-only SRAM views, no parasitics) | `cmc_slice_depth24_placement` | open until routed |
-| SLVT share of cells | 28% or less | slice 11.0% after synthesis, top 12.7% on the earlier RTL | CI synthesis, `slice_port_drivers` | met at synthesis |
-| hold buffers | under 10% of cell area | slice 1.35% after the clock tree on the earlier RTL | `cmc_slice_macro_clock` | open until routed |
-| partition utilization | 53% | 53.0% planned, 49.7% after placement | CI floorplan check | open until routed |
-| channels between partitions | 12 um or less | 10 um | `slice_port_drivers` | met in the floorplan |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice -55.5 ps at global placement and +0.4 ps after the clock tree; top -14.3 ps and -0.8 ps; an earlier slice RTL -48.6 ps routed and extracted | `review_fixes_placement`, `cmc_slice_first_route` | open: not routed on the frozen RTL |
+| hold at SS and FF, 8 ps uncertainty | slack 0 | slice +10.0 ps and top +5.2 ps after the clock tree | `review_fixes_placement` | open |
+| SRAM path setup slack in func | 40 ps | 129 ps into and 250 ps out of the SRAMs at placement (estimate: typical-only SRAM views, no parasitics) | `review_fixes_placement` | open until routed |
+| SLVT share of cells | 28% or less | slice 12.9%, top 13.8% after synthesis | `review_fixes_placement` | met at synthesis |
+| hold buffers | under 10% of cell area | not measured on the frozen RTL | | open |
+| partition utilization | 53% | 53.0% planned, 49% after placement | `review_fixes_placement` | open until routed |
+| channels between partitions | 12 um or less | 10.2 um | floorplan check of the top | met in the floorplan |
 | static IR drop | 3% per rail (1.0% slice, 2.0% top) | not measured | | open |
-| host acceptance, mixed workload | 95% | 92.55% | bench `test=workload` | missed (design review A1) |
+| host acceptance, mixed workload | 95% | 98.09% | bench `test=workload` | met on RTL |
 | DRAM burst share, read backlog | 95% | 100.0% | bench `test=workload` | met on RTL |
 | write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% and 50.0% | bench `test=workload` | met on RTL |
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616 | bench `test=mbist` | met on RTL, gate level open |
-| scan chains | 16 a slice and 8 at the top, 600 flops at most | slice 8,324 flip-flops for 16 chains (stitched only on the earlier RTL, 632 a chain then); top 8 chains of at most 499 | CI synthesis, `scan_stitch` | open until stitched |
-| cells (estimates) | slice about 25,000, top about 16,000 | slice 62,010 at QUEUE_DEPTH 24, top 27,232 | CI synthesis, `slice_port_drivers` | plan corrected |
-| die outline | W = 1.4 H with the notch | 510.4 x 365.0 um with the earlier, larger slice | `slice_port_drivers` | to be measured again |
+| coverage, lines and branches | 90% | 99.4% and 98.9% | `signoff run --only coverage` | met |
+| scan chains | 16 a slice and 8 at the top, 600 flops at most | slice 16 of at most 521, top 8 of at most 506 (stitched) | `review_fixes_placement` build | met in the stitched databases, flush not yet simulated |
+| cells (estimates) | slice about 25,000, top about 16,000 | slice 62,848 at QUEUE_DEPTH 24, top 27,797 | `review_fixes_placement` | plan corrected |
+| die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | `review_fixes_placement` | declared at RTL freeze |
 
-Open items beyond the table: fifteen findings of the review of the changed
-architecture (`doc/design_review.rst`, section 3, nine of them serious),
-the metadata-port path above, the top's placement with the current slice,
-and everything after global routing on the real design.
+Open items beyond the table: everything after detailed routing on the
+frozen RTL (ECO, views, GDS and the whole sign-off runs of both levels),
+mutants, and the weak bench cases listed in `doc/design_review.rst`,
+section 3.
 
 ## Building
 
@@ -64,6 +66,7 @@ installed, under `$FLOW_HOME/platforms/asap7`.
 | `make cmc_slice`, `make fairway_cmc` | one level through global placement |
 | `make model` | the two protocol models (outside CI) |
 | `make views` | the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | the sign-off command on both levels, flat timing and the project's own checks on the final layouts |
 
 `build/` holds every result and is rebuilt from the committed files.
 

@@ -205,6 +205,7 @@ def write_dut(work, module, ports, driven, values=None, unknown_data=True, name=
 
 def simulate(work, top, testbench, files, rtl, defines=(), timeout=3600):
     """Compile with Icarus and run. Returns the simulation's output lines."""
+    work = os.path.abspath(work)
     os.makedirs(work, exist_ok=True)
     sources = list(files)
     if not rtl:

@@ -7,6 +7,7 @@
 # .inputs rule and the run macro it uses.
 
 STA ?= sta
+ECO ?= repair
 
 BACKEND_LEVELS := cmc_slice fairway_cmc
 CORNERS        := slow typical fast
@@ -44,6 +45,13 @@ cmc_slice_views_env     :=
 # Stages of one level
 # ----------------------------------------------------------------------------
 
+# The ECO setting is kept in a file, rewritten only when it changes, so
+# that a final database made with another setting is rebuilt.
+$(BUILD)/%/eco.setting: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # $(1) level, $(2) its build folder
 define backend_stages
 
@@ -59,11 +67,18 @@ $(2)/routed.odb: $(2)/route.inputs $(2)/cts.odb
 	$$(call run,LEVEL=$(1) $$(OPENROAD) -no_init -exit flow/route.tcl,$(2)/logs/route)
 	@cat $$(@D)/route_timing.rpt | grep -v '^ *$$$$'
 
-# Repair of the last misses on the routed database, from its own extraction
-$(2)/final.odb: $(2)/eco.inputs $(2)/routed.odb $$($(1)_final_views)
+# Repair of the last misses on the routed database, from its own extraction.
+# With ECO=none the routed database is taken as it is, and the report says
+# so. The ECO's detailed route needs about 28 GB at the slice.
+$(2)/final.odb: $(2)/eco.inputs $(2)/eco.setting $(2)/routed.odb $$($(1)_final_views)
+ifeq ($(ECO),none)
+	cp $(2)/routed.odb $$@
+	echo "ECO skipped (ECO=none): the final database is the routed one" > $$(@D)/eco_timing.rpt
+else
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=extract $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_extract)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=repair $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)
 	@cat $$(@D)/eco_timing.rpt | grep -v '^ *$$$$'
+endif
 
 # The layout session writes the DEF, the netlist, the abstract and the
 # SPEF of every corner together.

@@ -30,8 +30,8 @@ planned).
 2 Detailed routing
 ------------------
 
-Detailed routing reached no violation after 70 minutes on four threads
-and used up to 26 GB. The first pass left 31,406 markers, almost all on
+Detailed routing reached no violation after about 105 minutes on four
+threads and used up to 26 GB. The first pass left 31,406 markers, almost all on
 M2 (end-of-line keep-out and shorts), and the next passes left 5,870,
 128, 1 and 0:
 

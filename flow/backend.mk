@@ -72,8 +72,8 @@ $(2)/routed.odb: $(2)/route.inputs $(2)/cts.odb
 # so. The ECO's detailed route needs about 28 GB at the slice.
 $(2)/final.odb: $(2)/eco.inputs $(2)/eco.setting $(2)/routed.odb $$($(1)_final_views)
 ifeq ($(ECO),none)
-	cp $(2)/routed.odb $$@
-	echo "ECO skipped (ECO=none): the final database is the routed one" > $$(@D)/eco_timing.rpt
+	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=keep $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)
+	@cat $$(@D)/eco_timing.rpt
 else
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=extract $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_extract)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=repair $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)

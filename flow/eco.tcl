@@ -16,6 +16,38 @@ file mkdir $eco_dir
 
 read_db $out_dir/routed.odb
 
+# insert_buffer appends a number to the net name it is given, so a delay
+# buffer's output net can take the name of a later delay buffer. Verilog
+# readers reject a net and an instance of one name, so such nets are
+# renamed before the final database is written.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set fresh ${name}_net
+      while {[$block findNet $fresh] ne "NULL" || [$block findInst $fresh] ne "NULL"} {
+        append fresh _n
+      }
+      $net rename $fresh
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
+# With ECO=none the routed database is kept, with the renames alone.
+if {$step eq "keep"} {
+  set renamed [rename_clashing_nets]
+  set handle [open $out_dir/eco_timing.rpt w]
+  puts $handle "ECO skipped (ECO=none): the final database is the routed one"
+  puts $handle "nets renamed after an instance of the same name $renamed"
+  close $handle
+  write_db $out_dir/final.odb
+  exit 0
+}
+
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
@@ -66,6 +98,7 @@ report_tns              >> $report
 set hold_margin [expr {$::env(LEVEL) eq "cmc_slice" ? 10 : 5}]
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   note $report "no repair needed"
+  note $report "nets renamed after an instance of the same name [rename_clashing_nets]"
   write_db $out_dir/final.odb
   exit 0
 }
@@ -164,4 +197,5 @@ global_connect
 check_placement
 
 report_design_area >> $report
+note $report "nets renamed after an instance of the same name [rename_clashing_nets]"
 write_db $out_dir/final.odb

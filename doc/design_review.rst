@@ -10,7 +10,7 @@ and who had only the requirements and the plan. Each finding below is a
 fault shown by a concrete case, and the plan was fixed for each. No target
 was eased. A cover marked "planned" is a test or run that is not yet
 written or has not yet been run. Every bench run named in the tables passes
-on the current RTL, ``test=workload`` included (``host_accept_pct`` 97.9
+on the current RTL, ``test=workload`` included (``host_accept_pct`` 98.09
 where the specification asks 95).
 
 The findings of the first review are listed below. Bench runs are named by
@@ -72,13 +72,13 @@ R8    Capacity and relocation base lived in   Serious   Configuration and host_e
       went on, and the next relocation wrote            again after every core reset.             reset in mid-traffic
       at the default base over packed data.             STATUS.core_reset_seen records the
                                                         reset.
-R9    5,857 um2 of macros and 4,500 um2 of    Serious   Slice about 143 x 137 um, die about 398   Floorplan check in CI, not
-      cells need 19,540 um2 at 53%. The                 x 284 um, band 42 um (about 86% of the    yet passing. Utilization
-      first outline of 140 x 132 um gave                sites).                                   measured after routing
-      56%, and its 38 um band was 95% full.                                                       (planned)
+R9    5,857 um2 of macros and 4,500 um2 of    Serious   Slice about 143 x 137 um, die about 398   Floorplan check in CI
+      cells need 19,540 um2 at 53%. The                 x 284 um, band 42 um (about 86% of the    (passes, 51.3% after the
+      first outline of 140 x 132 um gave                sites). The measured outline is in the    clock tree). Utilization
+      56%, and its 38 um band was 95% full.             specification, section 13.                after routing (planned)
 M1    A separate ``pclk`` scan chain left     Minor     In ``test_mode`` ``cmc_clock_mux`` puts   Floorplan check of the chains
-      seven chains for the core flip-flops,             the ``pclk`` flip-flops on ``clk``, so    (planned)
-      too few for the top's registers.                  eight balanced chains run on one clock.
+      seven chains for the core flip-flops,             the ``pclk`` flip-flops on ``clk``, so    on the top's stitched database
+      too few for the top's registers.                  eight balanced chains run on one clock.   (8 chains, longest 506)
 M2    The address map claimed 512 GiB at      Minor     512 GiB is the decoded range, and         ``test=review_cases``,
       2:1, but 2 GiB of metadata and 16 GiB             CAPACITY bounds it (368 GiB after         ``test=errors``, a request
       of relocation area in each subchannel             reset).                                   above capacity

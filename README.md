@@ -17,8 +17,10 @@ The design is not signed off, and no level has a whole `signoff` run yet.
 The RTL is frozen at commit 1d792a3 (outline in `doc/plan.rst`, section
 13). Every bench run passes, with coverage of 99.4% of lines and 98.9% of
 branches. Both levels of the frozen RTL are placed at 1.25 ns within the
-5% bar and have their clock trees; their first detailed routes are under
-way. An earlier slice RTL has been routed with no violation. Every miss
+5% bar and have their clock trees. Both are routed with no violation. The
+slice has its GDS and views and a first whole sign-off run, which fails
+(setup -69.6 ps, shift hold -25.2 ps; record `cmc_slice_signoff`). The
+top's views, GDS and sign-off run are not made yet. Every miss
 stands in `signoff/pending`.
 
 The table compares the specification's targets with the measured results.

@@ -458,13 +458,18 @@ package cmc_ref_pkg;
     // Requests
     // ------------------------------------------------------------------------
 
+    // Sectors that the block must ignore (all of a read, those past the
+    // count of a write) carry a pattern of their own rather than zero, so a
+    // design that stores them is seen. The pattern draws no random number,
+    // which keeps the traffic of every run as it was.
     function request_t make_request(logic [1:0] op, logic [32:0] addr, int sectors, logic [511:0] data);
       request_t request;
       request.op      = op;
       request.addr    = addr;
       request.sectors = 2'(sectors - 1);
-      request.data    = '0;
-      for (int j = 0; j < sectors; j++)
+      for (int j = 0; j < 4; j++)
+        request.data[128*j +: 128] = {4{32'hDEAD_0000 | 32'(next_serial * 4 + j)}};
+      for (int j = 0; j < sectors && op == OP_WRITE; j++)
         request.data[128*j +: 128] = data[128*j +: 128];
       request.serial  = next_serial;
       next_serial++;

@@ -1083,6 +1083,7 @@ module fairway_cmc_tb;
     apb_read(REG_STATUS, data);
     if (data[STATUS_MBIST_FAIL])
       fail("STATUS.mbist_fail_any set");
+    mbist_no_stray_start();
 
     // Leave MBIST through a core reset, then traffic
     set_mbist_mode(1'b0);
@@ -1271,6 +1272,7 @@ module fairway_cmc_tb;
       wait_chunk_count(slice, 2 + 8 - per_slice[slice]);
     traffic.mixed(lines, 200, 50, 1'b1);
     final_checks(lines);
+    scan_capture_apb();
   endtask
 
   // ------------------------------------------------------------------------
@@ -1714,6 +1716,8 @@ module fairway_cmc_tb;
       lines.push_back(dense[n]);
     foreach (evicting[n])
       lines.push_back(evicting[n]);
+    credit_rounds(lines);
+    write_answer_in_read_stream(lines);
     final_checks(lines);
   endtask
 
@@ -1889,6 +1893,7 @@ module fairway_cmc_tb;
     review_fill_after_relocation(lines);
     review_push_core_reset();
     review_apb_resets();
+    review_wide_pointers(lines);
     phase = "";
     final_checks(lines);
   endtask
@@ -2384,6 +2389,7 @@ module fairway_cmc_tb;
 
   task automatic test_model_cases();
     logic [32:0] lines [$];
+    int          lock_depths [4] = '{0, 7, 15, 23};
     logic [27:0] first_block;
     logic [27:0] second_block;
     logic [27:0] third_block;
@@ -2495,6 +2501,15 @@ module fairway_cmc_tb;
       wait_until_idle();
     end
 
+    // Replacement order, way locks in every slice, a relocation from entry 21
+    phase = "replacement order";
+    model_lru_order(lines);
+    phase = "way lock";
+    foreach (lock_depths[k])
+      model_way_lock(lock_depths[k], lines);
+    phase = "deep relocation";
+    model_deep_relocation(lines);
+
     // C1: answered writes whose data the subchannel still holds, then a core reset
     phase = "C1";
     block = 28'h000_0501;
@@ -2524,6 +2539,386 @@ module fairway_cmc_tb;
 
     phase = "";
     final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Replacement, way locks, queue depth and credits
+  // ------------------------------------------------------------------------
+
+  // Tree pseudo-LRU of one set as seen from outside. Ways are numbered by
+  // the bench, which is enough because four fills of new blocks in a row
+  // take the four ways from any start state and leave the tree as it was.
+  function automatic int lru_victim(logic [2:0] tree);
+    return tree[0] ? (tree[2] ? 3 : 2) : (tree[1] ? 1 : 0);
+  endfunction
+
+  function automatic logic [2:0] lru_touch(logic [2:0] tree, int way);
+    tree[0] = (way < 2);
+    if (way < 2)
+      tree[1] = (way == 0);
+    else
+      tree[2] = (way == 2);
+    return tree;
+  endfunction
+
+  // Which block of a set is fetched again after a chosen access pattern
+  // shows the victim order. The slices run the pattern at once, in one set
+  // after another so that no other set of the slice hits meanwhile, and each
+  // block's own metadata burst tells its hits from its misses.
+  task automatic model_lru_order(ref logic [32:0] lines [$]);
+    logic [7:0]  sets [4];
+    int          pattern [$];
+    logic [27:0] block;
+    logic [2:0]  tree [4];
+    int          held [4][4];
+    int          fills [4];
+    bit          hit;
+    int          way;
+    int          got;
+
+    sets    = '{8'h4F, 8'hC0, 8'hC5, 8'hF2};
+    pattern = '{0, 1, 2, 3, 0, 4, 0, 2, 3, 4, 1, 5, 3, 1, 0, 5, 2, 4, 3, 0};
+    foreach (sets[s])
+      for (int slice = 0; slice < 4; slice++)
+        for (int b = 0; b < 6; b++) begin
+          block = {20'(20'h0_0A00 + 16 * s + b), sets[s]};
+          void'(traffic.make_block(2'(slice), block, 32'h1111_1111, 0));
+          traffic.add_lines(lines, 2'(slice), block, 8'h01);
+        end
+
+    foreach (sets[s]) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        tree[slice] = '0;
+        for (int w = 0; w < 4; w++)
+          held[slice][w] = -1;
+      end
+
+      foreach (pattern[step]) begin
+        block = {20'(20'h0_0A00 + 16 * s + pattern[step]), sets[s]};
+        for (int slice = 0; slice < 4; slice++) begin
+          fills[slice] = subchannel(slice).reads_of(meta_burst(block));
+          void'(traffic.read(host_address(2'(slice), block, 3'd0)));
+        end
+        wait_until_idle();
+
+        for (int slice = 0; slice < 4; slice++) begin
+          hit = 1'b0;
+          way = lru_victim(tree[slice]);
+          for (int w = 0; w < 4; w++)
+            if (held[slice][w] == pattern[step]) begin
+              hit = 1'b1;
+              way = w;
+            end
+          held[slice][way] = pattern[step];
+          tree[slice]      = lru_touch(tree[slice], way);
+          got = subchannel(slice).reads_of(meta_burst(block)) - fills[slice];
+          if (got != (hit ? 0 : 1))
+            fail($sformatf("slice %0d set %h step %0d: block %0d fetched %0d times, expected %0d", slice,
+                           sets[s], step, pattern[step], got, hit ? 0 : 1));
+        end
+      end
+    end
+  endtask
+
+  // An outgrowing write waits for a chunk with its way locked while five
+  // other blocks of its set are filled, so a fill that took the locked way
+  // would get the relocation's entry write. The DRAM ports hold their
+  // commands while the given number of reads goes first, so the write holds
+  // its lock from that queue entry. Every slice runs the case at once.
+  task automatic model_way_lock(int depth, ref logic [32:0] lines [$]);
+    logic [27:0] block [4][6];
+    logic [27:0] filler [4];
+    int          serials [$];
+    longint      first;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int b = 0; b < 6; b++) begin
+        block[slice][b] = {20'(20'h0_0400 + 64 * slice + 8 * depth + b), 8'h21};
+        void'(traffic.make_block(2'(slice), block[slice][b], 32'h1111_1111, 0));
+        traffic.add_lines(lines, 2'(slice), block[slice][b], 8'h03);
+      end
+      filler[slice] = {20'(20'h0_0600 + 64 * slice + depth), 8'h22};
+      void'(traffic.make_block(2'(slice), filler[slice], 32'h1111_1111, 0));
+      traffic.add_lines(lines, 2'(slice), filler[slice], 8'hFF);
+      void'(traffic.read(host_address(2'(slice), block[slice][0], 3'd1)));
+      void'(traffic.read(host_address(2'(slice), filler[slice], 3'd0)));
+    end
+    wait_until_idle();
+
+    for (int port = 0; port < 4; port++)
+      dram_hold_commands[port] = 1'b1;
+    first = accepted_count;
+    for (int n = 0; n < depth; n++)
+      for (int slice = 0; slice < 4; slice++)
+        void'(traffic.read(host_address(2'(slice), filler[slice], 3'(n % 8))));
+    for (int slice = 0; slice < 4; slice++)
+      void'(traffic.write(host_address(2'(slice), block[slice][0], 3'd0), 2));
+    wait_accepted(first + 4 * (depth + 1));
+    cycles(40);
+    for (int port = 0; port < 4; port++)
+      dram_hold_commands[port] = 1'b0;
+    for (int n = 0; n < 4000 && outstanding.size() > 4; n++)
+      @(negedge clk);
+
+    for (int b = 1; b < 6; b++) begin
+      serials.delete();
+      for (int slice = 0; slice < 4; slice++)
+        serials.push_back(traffic.read(host_address(2'(slice), block[slice][b], 3'd1)));
+      foreach (serials[k])
+        wait_done(serials[k]);
+    end
+    for (int slice = 0; slice < 4; slice++)
+      push_chunks(slice, 1);
+    wait_until_idle();
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 6; b++)
+        for (int i = 0; i < 2; i++)
+          void'(traffic.read(host_address(2'(slice), block[slice][b], 3'(i))));
+    wait_until_idle();
+  endtask
+
+  // A relocation from a queue entry high in the queue. The DRAM ports hold
+  // their commands while 21 reads take the low entries of every slice, so
+  // the outgrowing write that follows gets entry 21. Two blocks filled one
+  // after the other take ways in opposite halves of the tree, and a line of
+  // each is relocated in turn.
+  task automatic model_deep_relocation(ref logic [32:0] lines [$]);
+    logic [27:0] pair [2];
+    logic [27:0] filler;
+    longint      first;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int b = 0; b < 2; b++) begin
+        pair[b] = {20'(20'h0_0340 + 4 * slice + b), 8'h62};
+        void'(traffic.make_block(2'(slice), pair[b], 32'h1111_1111, 0));
+        traffic.add_lines(lines, 2'(slice), pair[b], 8'h03);
+      end
+      filler = {20'(20'h0_0360 + slice), 8'h63};
+      void'(traffic.make_block(2'(slice), filler, traffic.random_codes(1, 4), 0));
+      traffic.add_lines(lines, 2'(slice), filler, 8'hFF);
+      push_chunks(slice, 2);
+    end
+    for (int b = 0; b < 2; b++) begin
+      for (int slice = 0; slice < 4; slice++)
+        void'(traffic.read(host_address(2'(slice), {20'(20'h0_0340 + 4 * slice + b), 8'h62}, 3'd1)));
+      wait_until_idle();
+    end
+    for (int slice = 0; slice < 4; slice++)
+      void'(traffic.read(host_address(2'(slice), {20'(20'h0_0360 + slice), 8'h63}, 3'd0)));
+    wait_until_idle();
+
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < 4; port++)
+        dram_hold_commands[port] = 1'b1;
+      first = accepted_count;
+      for (int n = 0; n < 21; n++)
+        for (int slice = 0; slice < 4; slice++)
+          void'(traffic.read(host_address(2'(slice), {20'(20'h0_0360 + slice), 8'h63}, 3'(n % 8))));
+      for (int slice = 0; slice < 4; slice++)
+        void'(traffic.write(host_address(2'(slice), {20'(20'h0_0340 + 4 * slice + round), 8'h62}, 3'd0), 4));
+      wait_accepted(first + 88);
+      cycles(60);
+      for (int port = 0; port < 4; port++)
+        dram_hold_commands[port] = 1'b0;
+      wait_until_idle();
+      for (int slice = 0; slice < 4; slice++)
+        for (int b = 0; b < 2; b++)
+          for (int i = 0; i < 2; i++)
+            void'(traffic.read(host_address(2'(slice), {20'(20'h0_0340 + 4 * slice + b), 8'h62}, 3'(i))));
+      wait_until_idle();
+    end
+  endtask
+
+  // Every write-buffer credit comes back with its write. With the DRAM
+  // ports holding their commands, each slice takes QUEUE_DEPTH (24) writes
+  // and the host buffer two more, in every round. A slice that kept back a
+  // credit a round would fall below the queue depth before the last round.
+  // The rounds follow a core reset with no other request between, so every
+  // slice starts from the credits it hands out after reset.
+  task automatic credit_rounds(ref logic [32:0] lines [$]);
+    localparam int HELD = 4 * 24 + 2;
+    logic [32:0] writable [4][$];
+    logic [27:0] block;
+    longint      first;
+    longint      last_seen;
+    int          quiet;
+
+    core_reset(RST_MIN_CYCLES);
+    wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after the core reset");
+
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 4; b++) begin
+        block = {20'(20'h0_0E00 + b), 8'(8'h90 + slice)};
+        void'(traffic.make_block(2'(slice), block, 32'h2222_2222, 0));
+        traffic.add_lines(writable[slice], 2'(slice), block, 8'hFF);
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+      end
+
+    for (int round = 0; round < 10; round++) begin
+      for (int port = 0; port < 4; port++)
+        dram_hold_commands[port] = 1'b1;
+      first = accepted_count;
+      for (int n = 0; n < 26; n++)
+        for (int slice = 0; slice < 4; slice++)
+          void'(traffic.write(writable[slice][n], 1 + (n + round) % 2));
+      last_seen = accepted_count;
+      quiet     = 0;
+      while (quiet < 64) begin
+        @(negedge clk);
+        quiet     = (accepted_count == last_seen) ? quiet + 1 : 0;
+        last_seen = accepted_count;
+      end
+      if (accepted_count - first != longint'(HELD))
+        fail($sformatf("credit round %0d: %0d writes taken with the DRAM ports held, expected %0d", round,
+                       accepted_count - first, HELD));
+      for (int port = 0; port < 4; port++)
+        dram_hold_commands[port] = 1'b0;
+      wait_until_idle();
+    end
+  endtask
+
+  // A write is answered once its DRAM command has been taken, and not later,
+  // even while read lines of its slice queue up behind a busy response port.
+  // Four-sector reads from every slice keep each slice's read path full, and
+  // one write a slice goes in early in the stream.
+  task automatic write_answer_in_read_stream(ref logic [32:0] lines [$]);
+    localparam int ANSWER_LIMIT = 64;
+    logic [27:0] block;
+    logic [32:0] full_lines [4][$];
+    int          serial [4];
+    int          writes_before [4];
+    longint      taken [4];
+    int          unanswered;
+
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 2; b++) begin
+        block = {20'(20'h0_0E40 + b), 8'(8'hA0 + slice)};
+        void'(traffic.make_block(2'(slice), block, 32'h4444_4444, 0));
+        traffic.add_lines(full_lines[slice], 2'(slice), block, 8'hFF);
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+        void'(traffic.read(host_address(2'(slice), block, 3'd0)));
+      end
+    wait_until_idle();
+
+    for (int slice = 0; slice < 4; slice++) begin
+      writes_before[slice] = subchannel(slice).write_commands;
+      taken[slice]         = -1;
+    end
+    for (int n = 0; n < 240; n++) begin
+      void'(traffic.read(full_lines[n % 4][(n / 4) % 8]));
+      if (n >= 80 && n < 84)
+        serial[n % 4] = traffic.write(full_lines[n % 4][8 + n % 4], 1);
+    end
+
+    unanswered = 4;
+    for (int waited = 0; waited < 8000 && unanswered != 0; waited++) begin
+      @(negedge clk);
+      unanswered = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (taken[slice] < 0 && subchannel(slice).write_commands != writes_before[slice])
+          taken[slice] = core_cycle;
+        if (!completed.exists(serial[slice]))
+          unanswered++;
+      end
+    end
+    for (int slice = 0; slice < 4; slice++)
+      if (!completed.exists(serial[slice]) || taken[slice] < 0)
+        fail($sformatf("slice %0d: write in the read stream not carried out", slice));
+      else if (done_cycle[serial[slice]] - taken[slice] > ANSWER_LIMIT)
+        fail($sformatf("slice %0d: write answered %0d cycles after its command was taken", slice,
+                       done_cycle[serial[slice]] - taken[slice]));
+      else
+        $display("bench: slice %0d write answered %0d cycles after its command", slice,
+                 done_cycle[serial[slice]] - taken[slice]);
+    wait_until_idle();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Wide pointers
+  // ------------------------------------------------------------------------
+
+  // Base pointers with high bits set, one of them just below a carry
+  // through bit 16, so that the slot sum uses its whole carry chain
+  task automatic review_wide_pointers(ref logic [32:0] lines [$]);
+    logic [31:0] bases [2];
+    logic [27:0] block;
+
+    bases = '{32'h5555_D556, 32'h2AAB_FFF5};
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 2; b++) begin
+        block = {20'h0_0C3, 8'(2 * slice + b)};
+        void'(traffic.make_block_at(2'(slice), block, traffic.random_codes(1, 4), bases[b] + 32'(64 * slice)));
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+      end
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 2; b++)
+        for (int i = 0; i < 8; i++) begin
+          block = {20'h0_0C3, 8'(2 * slice + b)};
+          void'(traffic.read(host_address(2'(slice), block, 3'(i))));
+          void'(traffic.write(host_address(2'(slice), block, 3'(i)), 1));
+          void'(traffic.read(host_address(2'(slice), block, 3'(i))));
+        end
+    wait_until_idle();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // MBIST start and scan capture
+  // ------------------------------------------------------------------------
+
+  // Only a write of CTRL.mbist_start starts a run. A write elsewhere that
+  // leaves bit 1 set on apb_pwdata must not, so mbist_done stays 1.
+  task automatic mbist_no_stray_start();
+    logic [31:0] data;
+    apb_write(REG_ID, 32'h0000_0002);
+    cycles(200);
+    apb_read(REG_STATUS, data);
+    if (!data[STATUS_MBIST_DONE])
+      fail("STATUS.mbist_done fell after a write of 2 to ID, as if MBIST had started");
+  endtask
+
+  // In test_mode the APB flip-flops run on clk, so every APB output changes
+  // only just after a rising edge of clk. The bench drives the APB port from
+  // clk for a few reads. test_mode changes while both clocks are low, where
+  // the clock mux has no edge to make.
+  bit scan_apb_watch;
+
+  always @(apb_prdata or apb_pready or apb_pslverr)
+    if (scan_apb_watch && !clk && $time > 0)
+      fail("APB output changed while clk was low in test_mode");
+
+  task automatic scan_capture_apb();
+    logic [11:0] addresses [2];
+    logic [31:0] values [2];
+
+    addresses = '{REG_ID, REG_CAPACITY};
+    values    = '{ID_VALUE, 32'(ref_model.capacity)};
+    wait_until_idle();
+    while (apb_busy)
+      @(negedge pclk);
+    @(negedge pclk);
+    @(negedge clk);
+    test_mode = 1'b1;
+    cycles(4);
+    scan_apb_watch = 1'b1;
+    for (int n = 0; n < 6; n++) begin
+      apb_psel    = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite  = 1'b0;
+      apb_paddr   = addresses[n % 2];
+      @(negedge clk);
+      apb_penable = 1'b1;
+      @(negedge clk);
+      if (!apb_pready || apb_prdata != values[n % 2] || apb_pslverr)
+        fail($sformatf("test_mode read of %h on clk: prdata %h pready %0d pslverr %0d", addresses[n % 2],
+                       apb_prdata, apb_pready, apb_pslverr));
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      @(negedge clk);
+    end
+    scan_apb_watch = 1'b0;
+    @(negedge pclk);
+    @(negedge clk);
+    test_mode = 1'b0;
   endtask
 
   // ==========================================================================
@@ -2563,6 +2958,7 @@ module fairway_cmc_tb;
     apb_complete_time     = 0;
     apb_completions       = 0;
     push_retries          = 0;
+    scan_apb_watch        = 1'b0;
     for (int port = 0; port < 4; port++) begin
       dram_stall[port]   = '0;
       dram_latency[port] = '0;

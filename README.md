@@ -45,14 +45,17 @@ table (`runs/`), whose commits the records give.
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616 | bench `test=mbist` | met on RTL, gate level open |
 | coverage, lines and branches | 90% | 99.4% and 98.9% | `signoff run --only coverage` | met |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | `signoff run --only mutants` on commit 5945aa1 | met |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | slice 16 of at most 521, top 8 of at most 506 (stitched) | `review_fixes_placement` build | met in the stitched databases, flush not yet simulated |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 62,848 at QUEUE_DEPTH 24, top 27,797 | `review_fixes_placement` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | `review_fixes_placement` | declared at RTL freeze |
 
 Open items beyond the table: everything after detailed routing on the
 frozen RTL (ECO, views, GDS and the whole sign-off runs of both levels),
-mutants, and the weak bench cases listed in `doc/design_review.rst`,
-section 3.
+and the weak bench cases listed in `doc/design_review.rst`, section 3.
+Five mutant survivors are judged unobservable at the ports (MBIST address
+clear, chunk-buffer pop grant, write credits behind queue credits, tag
+enable at MBIST entry, one tag compare in test mode).
 
 ## Building
 

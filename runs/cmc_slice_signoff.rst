@@ -12,3 +12,18 @@ Verdict line of signoff run signoff/cmc_slice.toml:
 .. code-block:: text
 
    sys	7m40.607s
+
+Of the failed checks, gatesim, equiv, rtl, structure, crossings,
+placement, macros, grid, antenna, power, drc, lvs, corners, parasitics and
+clocks failed only on pending rows under which nothing failed, so they
+pass on the slice. The slice's own misses are listed below.
+
+==========  ==================================================================
+Check       Miss
+==========  ==================================================================
+routing     20 shorts of VDD to the M2 obstruction of the free-chunk buffer
+ir          2.59% on VDD and 2.61% on VSS (at most 1.0%)
+slack       setup -69.6 ps at SS, 100 endpoints; ECO skipped in this pass
+electrical  346 pins over the 0.32 ns slew limit at SS, 194 at TT
+mutants     16 of 30 with the bench before commit 5945aa1
+==========  ==================================================================

@@ -24,3 +24,30 @@ repair, so extraction and the routed slice views cost about 34 ps of
 setup. Hold in shift comes from the scan enable, which the flow holds at
 0 and so never repairs. The top's whole sign-off run and flat timing are
 not recorded here.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/fairway_cmc.toml -j 4`` on this database was killed
+by the kernel for lack of memory after 25 minutes, while its routing, IR
+and DRC checks ran: its own process held 40 GB of the machine's 47 GB. It
+gave no verdict. Before that it reported lock, design, size, bench,
+coverage, gatesim, equiv, rtl, antenna, grid, placement, macros,
+parasitics, corners and power as passed (the last nine failed only on
+pending rows under which nothing failed). Its misses are listed below.
+
+===========  ===============================================================
+Check        Miss
+===========  ===============================================================
+structure    ``apb_prdata[31]`` constant, ``apb_pwdata[30:31]`` unread, not
+             yet listed with a reason
+crossings    256 crossings without a ``[[crossing]]`` entry
+electrical   130 pins over the 0.32 ns slew limit at SS, one over its
+             capacitance limit
+slack        setup -40.1 ps at SS from ``dram0_wready`` into slice 0, output
+             setup -7.0 ps, hold -6.7 ps at FF
+===========  ===============================================================
+
+Routing, IR, DRC, LVS, clocks, the SDC checks, levels, goals and record
+were not reported. They stand in the pending list with a reason that
+starts with "tool:". Flat timing across both levels was not run.

@@ -20,7 +20,10 @@ branches. Both levels of the frozen RTL are placed at 1.25 ns within the
 5% bar and have their clock trees. Both are routed with no violation. The
 slice has its GDS and views and a first whole sign-off run, which fails
 (setup -69.6 ps, shift hold -25.2 ps; record `cmc_slice_signoff`). The
-top's views, GDS and sign-off run are not made yet. Every miss
+top has its GDS and views (setup -40.7 ps, hold -5.7 ps; record
+`fairway_cmc_first_route`). Its whole sign-off run was killed for lack of
+memory after fifteen checks had passed, so its remaining checks stand as
+tool rows in the pending list. Flat timing has not been run. Every miss
 stands in `signoff/pending`.
 
 The table compares the specification's targets with the measured results.

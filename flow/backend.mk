@@ -23,13 +23,13 @@ MODES          := func mbist shift
 cmc_slice_stitch := flow/scan_stitch.py
 cmc_slice_cts    := flow/cts.tcl $(SLICE_SDC)
 cmc_slice_route  := flow/route.tcl $(SLICE_SDC)
-cmc_slice_eco    := flow/eco.tcl $(SLICE_SDC)
+cmc_slice_eco    := flow/eco.tcl flow/fill.py $(SLICE_SDC)
 cmc_slice_final  := flow/final.tcl $(SLICE_SDC)
 
 fairway_cmc_stitch := flow/scan_stitch.py
 fairway_cmc_cts    := flow/cts.tcl $(TOP_SDC)
 fairway_cmc_route  := flow/route.tcl $(TOP_SDC)
-fairway_cmc_eco    := flow/eco.tcl $(TOP_SDC)
+fairway_cmc_eco    := flow/eco.tcl flow/fill.py $(TOP_SDC)
 fairway_cmc_final  := flow/final.tcl $(TOP_SDC)
 
 # The top is placed, given its tree and routed with the slice's views from
@@ -69,7 +69,8 @@ $(2)/routed.odb: $(2)/route.inputs $(2)/cts.odb
 
 # Repair of the last misses on the routed database, from its own extraction.
 # With ECO=none the routed database is taken as it is, and the report says
-# so. The ECO's detailed route needs about 28 GB at the slice.
+# so. The ECO's detailed route needs about 28 GB at the slice. Decap and
+# filler cells are placed last, by flow/fill.py.
 $(2)/final.odb: $(2)/eco.inputs $(2)/eco.setting $(2)/routed.odb $$($(1)_final_views)
 ifeq ($(ECO),none)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=keep $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)
@@ -79,6 +80,8 @@ else
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=repair $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)
 	@cat $$(@D)/eco_timing.rpt | grep -v '^ *$$$$'
 endif
+	$$(call run,LEVEL=$(1) $$(OPENROAD) -python -exit flow/fill.py,$(2)/logs/fill)
+	@cat $$(@D)/fill.rpt
 
 # The layout session writes the DEF, the netlist, the abstract and the
 # SPEF of every corner together.

@@ -3,6 +3,9 @@
 # Timing repair on the routed database
 # ============================================================================
 
+# Every step but extract writes eco.odb without fill; flow/fill.py then
+# fills it into final.odb.
+
 source flow/platform.tcl
 source flow/$::env(LEVEL).tcl
 set out_dir $::env(BUILD_DIR)/$::env(LEVEL)
@@ -39,12 +42,13 @@ proc rename_clashing_nets {} {
 
 # With ECO=none the routed database is kept, with the renames alone.
 if {$step eq "keep"} {
+  remove_fillers
   set renamed [rename_clashing_nets]
   set handle [open $out_dir/eco_timing.rpt w]
-  puts $handle "ECO skipped (ECO=none): the final database is the routed one"
+  puts $handle "ECO skipped (ECO=none): the final database is the routed one, fill aside"
   puts $handle "nets renamed after an instance of the same name $renamed"
   close $handle
-  write_db $out_dir/final.odb
+  write_db $out_dir/eco.odb
   exit 0
 }
 
@@ -98,8 +102,9 @@ report_tns              >> $report
 set hold_margin [expr {$::env(LEVEL) eq "cmc_slice" ? 10 : 5}]
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   note $report "no repair needed"
+  remove_fillers
   note $report "nets renamed after an instance of the same name [rename_clashing_nets]"
-  write_db $out_dir/final.odb
+  write_db $out_dir/eco.odb
   exit 0
 }
 
@@ -184,18 +189,7 @@ foreach inst [$block getInsts] {
 }
 close $hold_list
 
-# ----------------------------------------------------------------------------
-# Filler cells
-# ----------------------------------------------------------------------------
-
-set fillers {}
-foreach vt {L R SL} {
-  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_placement
-
+# Fill (flow/fill.py) follows in a session of its own.
 report_design_area >> $report
 note $report "nets renamed after an instance of the same name [rename_clashing_nets]"
-write_db $out_dir/final.odb
+write_db $out_dir/eco.odb

@@ -64,6 +64,9 @@ read_db $out_dir/final.odb
 set physical_cells {}
 foreach vt {L R SL} {
   lappend physical_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt TAPCELL_ASAP7_75t_$vt
+  foreach size {1 2 4 6 10} {
+    lappend physical_cells DECAPx${size}_ASAP7_75t_$vt
+  }
 }
 
 # ----------------------------------------------------------------------------

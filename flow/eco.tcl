@@ -124,6 +124,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
 global_route -start_incremental
 
+# Slew and capacitance first: the routed wires left pins over the 0.32 ns
+# slew limit that the repair after global route had met.
+repair_design
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

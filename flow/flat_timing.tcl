@@ -57,11 +57,32 @@ read_verilog $slice_dir/final.v
 read_verilog $top_dir/final.v
 link_design fairway_cmc
 
-foreach corner $corners {
-  read_spef -corner $corner $top_dir/views/fairway_cmc_$corner.spef
-  foreach slice $slices {
-    read_spef -corner $corner -path $slice $slice_dir/views/cmc_slice_$corner.spef
-  }
+# One corner is defined, so each SPEF is read without -corner: read with
+# -corner, each file replaced much of the one before, and most nets were
+# left without parasitics (report_parasitic_annotation).
+set corner [lindex $corners 0]
+read_spef $top_dir/views/fairway_cmc_$corner.spef
+foreach slice $slices {
+  read_spef -path $slice $slice_dir/views/cmc_slice_$corner.spef
+}
+
+# Every net that drives a load carries parasitics, or the run fails.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "FAIL flat timing: report_parasitic_annotation gave no counts:\n$annotation"
+  exit 1
+}
+puts "FIGURE flat_unannotated_drivers_${mode}_$corner $unannotated"
+puts "FIGURE flat_partially_unannotated_drivers_${mode}_$corner $partial"
+# The top alone leaves two drivers without parasitics (nets with no
+# wire); a few more are allowed, thousands are a failed read.
+set unannotated_limit 16
+if {$unannotated > $unannotated_limit} {
+  puts "FAIL flat timing: $unannotated drivers without parasitics"
+  exit 1
 }
 
 # ----------------------------------------------------------------------------

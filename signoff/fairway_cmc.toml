@@ -62,3 +62,74 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[31]"]
+reason = "no register of the APB map is 32 bits wide and the ID value 0x434D4301 has bit 31 clear, so bit 31 of read data is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the widest writable APB register is the 30-bit relocation base, so write data bits 31:30 are ignored"
+
+# ---------------------------------------------------------------- crossings
+# The APB block runs on pclk, the configuration bridge, the MBIST engine
+# and the slices on clk. Every level signal between them passes a
+# two-flop synchronizer (cmc_sync_2ff, no reset on either stage).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["command_request_reg", "push_request_reg", "host_enable_reg",
+          "command_ack_reg", "push_ack_reg", "core_active_reg", "config_missing_reg",
+          "host_open_reg", "mbist_done_reg", "chunk_count_gray[*]_reg",
+          "u_slice*.cfg_chunk_empty", "u_slice*.cfg_chunk_wait"]
+reason = "request/acknowledge handshakes of the command and chunk-push channels, status levels of the core and the slices, and the Gray-coded chunk counts, each into a two-flop synchronizer of the other clock"
+
+# Data held steady across a handshake: loaded in the clk domain only on
+# the synchronized request's rising edge (request_rise, push_rise or a
+# push waiting for the cfg bus), and in the pclk domain only while the
+# synchronized mbist_done is high.
+[[crossing]]
+scheme = "qualified"
+from   = ["command_mbist_reg", "command_reloc_base[*]_reg", "command_capacity[*]_reg"]
+reason = "command fields, held by the APB block from command_request until command_ack; taken in clk when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["push_slice[*]_reg", "push_chunk[*]_reg"]
+reason = "chunk-push fields, held by the APB block from push_request until push_ack; taken in clk when the synchronized push request rises, or while that push waits for the cfg bus"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["mbist_fail[*]_reg"]
+to     = ["u_apb.mbist_fail_held[*]_reg"]
+reason = "MBIST fail bits are stable while mbist_done is high; the APB block loads them only while its synchronized mbist_done is high"
+
+# Resets: each raw reset reaches only its reset synchronizer in the modes
+# that use them.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "asynchronous core reset, asserted at once and released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+modes  = ["func", "mbist"]
+reason = "asynchronous APB reset, asserted at once and released through u_apb_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed so that the tester controls every flop's reset directly; both resets are held inactive during shift"
+
+# The last flops of two top-level chains are pclk flops of the APB block.
+[[crossing]]
+scheme = "other"
+from   = ["u_apb.chunk_wait_sync[*]_reg", "u_apb.mbist_fail_held[*]_reg"]
+to     = ["scan_out"]
+modes  = ["func", "mbist"]
+reason = "scan_out carries chain data only in shift mode, where clk clocks every chain; in func and mbist the system does not sample it"

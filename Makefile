@@ -218,6 +218,12 @@ pictures: runs/cmc_slice_place.png runs/fairway_cmc_place.png
 runs/%_place.png: $(BUILD)/%/placed.odb flow/picture.py
 	$(OPENROAD) -python -exit flow/picture.py $< $@ > $(BUILD)/$*/logs/picture.log 2>&1
 
+# The routed layouts, from each level's final GDS (routing metals only).
+layout-pictures: runs/cmc_slice_final.png runs/fairway_cmc_final.png
+
+runs/%_final.png: $(BUILD)/%/final.gds flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< $@ > $(BUILD)/$*/logs/layout_picture.log 2>&1
+
 # ----------------------------------------------------------------------------
 # Other targets
 # ----------------------------------------------------------------------------

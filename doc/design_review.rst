@@ -225,3 +225,26 @@ A single port backlogged alone with four-sector reads moved a burst in 66.7
 percent of its slots in a bench probe, which fits the cap of four beats on
 one slice's ``rsp_demand``. The specification's burst figure is measured with
 two-sector lines and a pair of ports, so this case is not judged by it.
+
+4 Findings of the project's own runs
+====================================
+
+The runs on the final layouts of the frozen RTL (commit 1d792a3) found the
+following. Each has its own fix on the RTL after the freeze, with the run
+that called for it as its reason. Neither fix has yet been routed, and
+the top has not been checked with them.
+
+====  ======================================  ========  ========================================  ==============================
+ID    Failing case                            Severity  Fix, or reason for none                   Covered by
+====  ======================================  ========  ========================================  ==============================
+F1    A scan capture with ``read_issued``     Serious   The collar's compare flags hold in        Scan-flush check: 4 unknown
+      of an SRAM collar shifted in as 1       (test)    ``test_mode``. Bench 15 of 15 pass with   captures in the slice and 60
+      loads the idle macro's unknown output             the change.                               at the top before the fix, 0
+      into the collar flags, and the next                                                         on the stitched slice after it
+      unload carries unknown bits.
+F2    The scheduler drove every job field     Timing    A registered one-hot copy of each grant   The slice's global placement
+      bit through a 24-way multiplexer on               drives an AND-OR selection, the take      (+18.8 ps alone, +10.8 ps
+      the binary grant index, the slice's               exclusion and the bank pick. The age      with F1, was -55.5 ps) and
+      worst setup path (-69.6 ps at SS                  matrix allows at most one oldest entry.   its clock tree (+4.3 ps with
+      after routing).                                   Bench 15 of 15 pass.                      F1); the bench, 15 of 15
+====  ======================================  ========  ========================================  ==============================

@@ -34,6 +34,9 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``cmc_slice_first_route``          cmc_slice    routed     -48.6     -5,644    -3.6       0      0    --
 ``review_fixes_placement``         cmc_slice    place      -55.5     -507      -10.6      --     --   14,046
 ``review_fixes_placement``         fairway_cmc  place      -14.3     -260      +30.0      --     --   119,365
+``frozen_rtl_signoff``             cmc_slice    final      -69.6     -2,244    +9.9       --     0    --
+``frozen_rtl_signoff``             fairway_cmc  final      -40.7     -598      -5.7       --     0    --
+``frozen_rtl_signoff``             cmc_slice    cts        +4.3      0         +10.0      --     --   --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -42,7 +45,11 @@ port-complete placeholder of the RTL, kept outside the repository, before
 the RTL was written. The rows of the slice and top RTL come from the slice
 RTL of commit 5086b5d and the top RTL of commit f33f427, except
 ``cmc_slice_depth24_placement`` and ``cmc_slice_first_route`` (commit
-0d43017) and ``review_fixes_placement`` (commit 1d792a3). The routed row is
+0d43017), ``review_fixes_placement`` and the two final rows of
+``frozen_rtl_signoff`` (commit 1d792a3), and the clock-tree row of
+``frozen_rtl_signoff``, which is the RTL after the freeze (design review,
+findings F1 and F2). The final rows are read like the routed row, with
+hold at FF; DRC there is the router's count. The routed row is
 read after extraction, at the slow corner for setup and the worse of the
 slow and fast corners for hold, with propagated clocks.
 
@@ -50,6 +57,8 @@ slow and fast corners for hold, with propagated clocks.
 ----------
 
 ``cmc_slice_place.png`` and ``fairway_cmc_place.png`` show the two levels
-after global placement (``make pictures``). Macros and slices are green,
+after global placement (``make pictures``). ``cmc_slice_final.png`` and
+``fairway_cmc_final.png`` show their routing metals, M2 to M9, from the
+final GDS of the frozen RTL (``make layout-pictures``). Macros and slices are green,
 flip-flops orange, other cells blue, taps grey, the notch dark grey and
 signal pins red.

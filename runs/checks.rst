@@ -230,6 +230,22 @@ on their way to the APB registers::
     FIGURE mbist_cycles 2616
     CHECK FAIL
 
+3.8 Flat timing
+---------------
+
+Flat timing (``flow/flat_timing.tcl``, not a check of ``checks/`` but run by
+``make signoff``) reads each SPEF and fails when drivers are left without
+parasitics. With a copy of the slice's fast SPEF that keeps only its first
+net, the run of ``func`` at FF printed::
+
+    FIGURE flat_unannotated_drivers_func_fast 264742
+    FIGURE flat_partially_unannotated_drivers_func_fast 4944
+    FAIL flat timing: 264742 drivers without parasitics
+
+The first flat run, before this test existed, read the SPEF files with
+``-corner`` and left 234,240 drivers without parasitics, which made its
+figures wrong; see the record ``frozen_rtl_signoff``.
+
 4 Findings
 ==========
 
@@ -263,23 +279,43 @@ capture clock loads unknown values, because its placeholder logic reads
 the SRAM output while the macro is idle in ``test_mode``. The real slice
 bypasses its macros in ``test_mode``, so this is expected to pass there.
 
-5 Not run yet
+5 Final layouts of the frozen RTL
+=================================
+
+Every check ran on the final databases and netlists of the frozen RTL
+(commit 1d792a3, routed, ECO skipped, decap fill by ``flow/fill.py``), in
+the build made at commit 4c1e8e6 of the flow. The figures are below.
+
+==================================  ==========  =========  ======================================
+Check and figure                    Slice       Top        Verdict
+==================================  ==========  =========  ======================================
+``utilization_pct``                 51.7        --         pass (53% planned, 65% at most)
+channels between partitions (um)    --          10.2       pass (12 at most)
+``slvt_pct``                        5.7         7.5        pass (28% at most)
+``hold_buffer_area_pct``            3.08        0.44       pass (under 10%)
+``sram_in_slack_ps``                19.9        --         **fail** (40 ps)
+``sram_out_slack_ps``               223.1       --         pass
+chains, longest chain               16, 521     8, 506     pass (floorplan check)
+``shift_mismatches``                0           0          pass
+``unknown_captures``                4           60         **fail** (design review, F1)
+``core_unknown_samples``            --          0          pass (601 samples)
+``apb_unknown_samples``             --          0          pass (76 samples)
+``mbist_cycles``, failures          --          2,616, 0   pass (4,000 at most, gate level)
+==================================  ==========  =========  ======================================
+
+The scan check shifts every chain of both levels cleanly, but its capture
+clock loads unknown values from the idle SRAM macros into the collar
+flags (design review, finding F1). The SRAM input slack of 19.9 ps is
+under the 40 ps target. Both stand in ``signoff/pending`` under the
+project's own keys.
+
+6 Not run yet
 =============
 
-The checks below could not run on the design itself, for the reasons
-given. Each fails rather than passes until its inputs exist.
-
-- The layout checks on a placed database of the real slice, and every
-  check on a real top database: neither had been built. Supply layers of a
-  database without a grid are taken from the settings alone, with a note.
-- Chain counts: no database has scan connections yet, so the check prints
-  that the chain check was not run. It ran on trial stitching only.
-- ``check-scan-flush`` needs stitched databases, of the slice alone or of
-  both levels for the top. It ran on the trial stitching of the bring-up
-  slice only, where every chain shifts and the capture finds unknowns.
 - ``check-reset-x`` on the RTL: Icarus stops on 280 elaboration errors in
   the slice RTL (variable array indices in constant contexts, for instance
   in ``cmc_read_path``), so that run fails. The check passes on the
-  synthesized netlists instead.
-- ``check-mbist-gate`` and ``check-reset-x`` on the final netlists, which
-  do not exist yet. The SRAM slack is an estimate until a SPEF is given.
+  synthesized and final netlists instead.
+- The checks on the RTL after the freeze (findings F1 and F2): its layout
+  has not been built; the scan check ran on its stitched slice only (see
+  ``frozen_rtl_signoff``).

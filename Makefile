@@ -65,7 +65,7 @@ $(SLICE)/synth.v: $(SLICE)/synth.inputs
 
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.inputs $(SLICE)/synth.v
 	$(call run,LEVEL=cmc_slice $(OPENROAD) -python -exit flow/floorplan_slice.py,$(@D)/logs/floorplan)
-	@head -16 $(@D)/floorplan.rpt
+	@head -17 $(@D)/floorplan.rpt
 
 $(SLICE)/pdn.odb: $(SLICE)/pdn.inputs $(SLICE)/floorplan.odb
 	$(call run,LEVEL=cmc_slice $(OPENROAD) -no_init -exit flow/pdn_slice.tcl,$(@D)/logs/pdn)

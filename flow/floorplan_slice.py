@@ -108,6 +108,12 @@ row_width = 4 * (data_width + macro_channel + tag_width) + 3 * macro_channel
 width = max(width, row_width + 2 * site_width)
 
 width = math.ceil(width / site_width) * site_width
+derived_width = width
+frozen_width = setting("frozen_slice_core_width")
+if frozen_width > 0:
+    if frozen_width < row_width + 2 * site_width:
+        sys.exit(f"frozen core width {frozen_width} um is narrower than the macro row")
+    width = round(frozen_width / site_width) * site_width
 height = math.ceil(height_for(width) / row_height) * row_height
 
 die_width = width + 2 * margin_x
@@ -249,6 +255,7 @@ with open(os.path.join(out_dir, "floorplan.rpt"), "w") as report:
         ("standard cells as placed", placed_cell_area, "um2"),
         ("macros", macro_area, "um2"),
         ("core needed", core_area, "um2"),
+        ("core width from area", derived_width, "um"),
         ("core width", core_right - core_left, "um"),
         ("core height", core_top - core_bottom, "um"),
         ("die width", die_width, "um"),

@@ -605,3 +605,16 @@ Level            Width (um)    Height (um)   Area (um2)
 ``cmc_slice``    173.556       165.780       28,772
 ``fairway_cmc``  479.682       342.900       164,483
 ===============  ============  ============  ============
+
+The floorplan holds the slice's core width at this outline (172.692 um,
+the setting ``frozen_slice_core_width``), so that a later RTL change keeps
+it. The changes made after the freeze are listed below with their reasons.
+
+=====================  ====================================================
+Change                 Reason
+=====================  ====================================================
+One-hot job selection  The slice's worst setup path after routing, -69.6
+in the scheduler       ps at SS (design review, finding F2)
+Collar flags held in   Unknown bits in the scan capture of the final
+``test_mode``          netlists (design review, finding F1)
+=====================  ====================================================

@@ -1443,8 +1443,12 @@ module fairway_cmc_tb;
     cmc_block    fifo_block;
     int          serial;
     int          later;
+    logic [27:0] carry_chunks [10] = '{28'h879_579F, 28'h98E_BC79, 28'hC03_FF6F, 28'h134_7F8D, 28'h7C6_4FF8,
+                                       28'h51D_F3B2, 28'h187_13D3, 28'h371_1FCD, 28'h181_3FED, 28'h86A_E939};
 
-    bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 0);
+    // The base and the chunks of slice 0 below carry through every group
+    // of the pointer adder at least once.
+    bring_up(CAPACITY_RESET, 30'h20A2_8089, 0);
     stored = traffic.make_block(2'd0, 28'h0008_010, 32'h4321_4321, 2);
     traffic.add_lines(lines, 2'd0, 28'h0008_010, 8'hFF);
     for (int slice = 1; slice < 4; slice++) begin
@@ -1547,6 +1551,18 @@ module fairway_cmc_tb;
     wait_until_idle();
     check_storage("two relocations in one block");
 
+    // Relocations to chunks whose pointers carry far
+    for (int b = 0; b < 2; b++) begin
+      void'(traffic.make_block(2'd0, 28'h0008_020 + 28'(b), 32'h1111_1111, 0));
+      traffic.add_lines(lines, 2'd0, 28'h0008_020 + 28'(b), 8'hFF);
+    end
+    foreach (carry_chunks[n])
+      push_chunk(0, carry_chunks[n]);
+    foreach (carry_chunks[n])
+      void'(traffic.write(host_address(2'd0, 28'h0008_020 + 28'(n / 8), 3'(n % 8)), 4));
+    wait_until_idle();
+    check_storage("relocations with long pointer carries");
+
     // Relocations in every slice at once
     for (int slice = 0; slice < 4; slice++)
       push_chunks(slice, 8);
@@ -1565,6 +1581,8 @@ module fairway_cmc_tb;
     bit          slverr;
     int          commands;
     logic [27:0] block;
+    logic [31:0] codes;
+    logic [3:0]  bad_codes [8] = '{4'h0, 4'h5, 4'h6, 4'h0, 4'h7, 4'h8, 4'h0, 4'hD};
 
     bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 2);
     apb_expect(REG_ID, ID_VALUE, '1, "ID");
@@ -1576,6 +1594,15 @@ module fairway_cmc_tb;
     void'(traffic.make_block(2'd1, 28'h00A_004, 32'h2222_2222, 0));
     traffic.add_lines(lines, 2'd0, 28'h00A_000, 8'hFF);
     traffic.add_lines(lines, 2'd1, 28'h00A_001, 8'hFF);
+
+    // One bad size code at each line position of a slice 0 entry
+    for (int k = 0; k < 8; k++) begin
+      block = 28'h00A_010 + 28'(k);
+      codes = 32'h1111_1111;
+      codes[4*k +: 4] = bad_codes[k];
+      void'(traffic.make_block(2'd0, block, codes, 0));
+      traffic.add_lines(lines, 2'd0, block, 8'hFF);
+    end
     traffic.add_lines(lines, 2'd2, 28'h00A_002, 8'hFF);
     traffic.add_lines(lines, 2'd3, 28'h00A_003, 8'hFF);
     traffic.add_lines(lines, 2'd0, 28'hB7F_FFFF, 8'hFF);
@@ -2566,7 +2593,7 @@ module fairway_cmc_tb;
   // after another so that no other set of the slice hits meanwhile, and each
   // block's own metadata burst tells its hits from its misses.
   task automatic model_lru_order(ref logic [32:0] lines [$]);
-    logic [7:0]  sets [4];
+    logic [7:0]  sets [10];
     int          pattern [$];
     logic [27:0] block;
     logic [2:0]  tree [4];
@@ -2576,7 +2603,8 @@ module fairway_cmc_tb;
     int          way;
     int          got;
 
-    sets    = '{8'h4F, 8'hC0, 8'hC5, 8'hF2};
+    // Every set has its own replacement logic, so the sets are spread out
+    sets    = '{8'h02, 8'h4F, 8'h5C, 8'h64, 8'h94, 8'hC0, 8'hC5, 8'hE3, 8'hF2, 8'hF8};
     pattern = '{0, 1, 2, 3, 0, 4, 0, 2, 3, 4, 1, 5, 3, 1, 0, 5, 2, 4, 3, 0};
     foreach (sets[s])
       for (int slice = 0; slice < 4; slice++)

@@ -118,7 +118,8 @@ The open items are listed below.
 ============  ===========  ==============================================================
 Level         Check        Miss
 ============  ===========  ==============================================================
-cmc_slice     mutants      17 of 30 caught (56.7%, at least 85%) at the slice level
+cmc_slice     mutants      17 of 30 caught (56.7%, at least 85%) at the slice level;
+                           22 of 30 at commit 312fbba, with the bench of 9d73d49 (run of its own)
 cmc_slice     routing      20 shorts of VDD to the M2 obstructions of the SRAM macros
 cmc_slice     ir           2.59% on VDD, 2.61% on VSS (at most 1.0%)
 cmc_slice     slack        setup -69.6 ps at SS (func, mbist), shift hold -28.3 ps

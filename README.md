@@ -61,7 +61,7 @@ Bench figures come from `signoff run --only lock,design,bench` (logs under
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, on the final netlists | `check-mbist-gate`, `frozen_rtl_signoff` | met |
 | coverage, lines and branches | 90% | 99.4% and 98.9% | `signoff run --only coverage` | met |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design 27 of 30 and 18 of 20; slice level 17 of 30 | `frozen_rtl_signoff` | open at the slice level |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design 27 of 30 and 18 of 20; slice level 22 of 30 and 18 of 20 at commit 312fbba (17 of 30 before the bench of 9d73d49) | `frozen_rtl_signoff` | open at the slice level |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | slice 16 of at most 521, top 8 of at most 506; every chain shifts, capture unknown in 4 slice and 60 top bits | `frozen_rtl_signoff`, record `checks` | open (capture) |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 62,848 at QUEUE_DEPTH 24, top 27,797 | `review_fixes_placement` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | `review_fixes_placement`, `frozen_rtl_signoff` | declared at RTL freeze |

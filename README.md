@@ -73,7 +73,8 @@ pins, the balance of the top's clock tree against the routed slices (flat
 timing reads top-to-slice paths about 80 ps worse than the top alone), the
 layout of the RTL after the freeze, and the weak bench cases listed in
 `doc/design_review.rst`, section 3. The whole design's mutants run leaves
-five survivors that no port shows with fault-free SRAM models (MBIST
+five survivors judged by reasoning, not by a test, to be unobservable at
+the ports with fault-free SRAM models (MBIST
 address clear, chunk-buffer pop grant, write credits behind queue credits,
 tag enable at MBIST entry, and the collar's load condition in
 `test_mode`).

@@ -39,7 +39,7 @@ cmc_slice_pdn       := flow/pdn_slice.tcl
 cmc_slice_scan      := flow/scan_swap.py
 cmc_slice_place     := flow/place.tcl $(SLICE_SDC)
 cmc_slice_checks    := flow/checks.tcl $(SLICE_SDC)
-cmc_slice_abstract  := flow/abstract.tcl $(SLICE_SDC)
+cmc_slice_abstract  := flow/abstract.tcl flow/clock_latency.tcl $(SLICE_SDC)
 
 fairway_cmc_synth     := $(LIB_RTL) $(TOP_RTL) flow/synth.tcl
 fairway_cmc_floorplan := flow/floorplan_top.py flow/pins.py flow/outline.tcl

@@ -23,7 +23,10 @@ set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
 source $rc_script
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+source flow/clock_latency.tcl
+write_register_latency $view_dir/$::env(LEVEL)_$corner.clock
 
 # The top derates the slice's arcs as it derates its own cells, so the view
 # is written without the base derate. The SRAMs keep the extra 5% that their

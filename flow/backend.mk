@@ -21,20 +21,20 @@ MODES          := func mbist shift
 # ----------------------------------------------------------------------------
 
 cmc_slice_stitch := flow/scan_stitch.py
-cmc_slice_cts    := flow/cts.tcl $(SLICE_SDC)
-cmc_slice_route  := flow/route.tcl $(SLICE_SDC)
-cmc_slice_eco    := flow/eco.tcl flow/fill.py $(SLICE_SDC)
-cmc_slice_final  := flow/final.tcl $(SLICE_SDC)
+cmc_slice_cts    := flow/cts.tcl flow/shift_hold.tcl $(SLICE_SDC)
+cmc_slice_route  := flow/route.tcl flow/shift_hold.tcl $(SLICE_SDC)
+cmc_slice_eco    := flow/eco.tcl flow/shift_hold.tcl flow/fill.py $(SLICE_SDC)
+cmc_slice_final  := flow/final.tcl flow/clock_latency.tcl $(SLICE_SDC)
 
 fairway_cmc_stitch := flow/scan_stitch.py
-fairway_cmc_cts    := flow/cts.tcl $(TOP_SDC)
-fairway_cmc_route  := flow/route.tcl $(TOP_SDC)
-fairway_cmc_eco    := flow/eco.tcl flow/fill.py $(TOP_SDC)
-fairway_cmc_final  := flow/final.tcl $(TOP_SDC)
+fairway_cmc_cts    := flow/cts.tcl flow/shift_hold.tcl flow/clock_latency.tcl $(TOP_SDC)
+fairway_cmc_route  := flow/route.tcl flow/shift_hold.tcl $(TOP_SDC)
+fairway_cmc_eco    := flow/eco.tcl flow/shift_hold.tcl flow/fill.py $(TOP_SDC)
+fairway_cmc_final  := flow/final.tcl flow/clock_latency.tcl $(TOP_SDC)
 
-# The top is placed, given its tree and routed with the slice's views from
-# the slice's clock tree. Its ECO and final views read the routed slice's
-# own views, which carry the slice's final clock latency.
+# The top is placed with the slice's views from the slice's clock tree.
+# Its tree, routing, ECO and final views read the routed slice's own views,
+# whose mean register latency the top's tree is balanced against.
 SLICE_VIEWS := $(foreach corner,$(CORNERS),$(SLICE)/views/cmc_slice_$(corner).lib)
 fairway_cmc_final_views := $(SLICE_VIEWS)
 cmc_slice_final_views   :=
@@ -59,12 +59,12 @@ $(2)/stitched.odb: $(2)/stitch.inputs $(2)/placed.odb
 	$$(call run,LEVEL=$(1) $$(OPENROAD) -python -exit flow/scan_stitch.py,$(2)/logs/stitch)
 	@head -4 $$(@D)/scan_chains.rpt
 
-$(2)/cts.odb: $(2)/cts.inputs $(2)/stitched.odb
-	$$(call run,LEVEL=$(1) $$(OPENROAD) -no_init -exit flow/cts.tcl,$(2)/logs/cts)
+$(2)/cts.odb: $(2)/cts.inputs $(2)/stitched.odb $$($(1)_final_views)
+	$$(call run,LEVEL=$(1) $$($(1)_views_env) $$(OPENROAD) -no_init -exit flow/cts.tcl,$(2)/logs/cts)
 	@head -3 $$(@D)/cts_timing.rpt
 
 $(2)/routed.odb: $(2)/route.inputs $(2)/cts.odb
-	$$(call run,LEVEL=$(1) $$(OPENROAD) -no_init -exit flow/route.tcl,$(2)/logs/route)
+	$$(call run,LEVEL=$(1) $$($(1)_views_env) $$(OPENROAD) -no_init -exit flow/route.tcl,$(2)/logs/route)
 	@cat $$(@D)/route_timing.rpt | grep -v '^ *$$$$'
 
 # Repair of the last misses on the routed database, from its own extraction.

@@ -47,8 +47,10 @@ foreach port {test_mode scan_en mbist_mode} {
 # The test inputs are constants in this mode, so the timer sees no slew on
 # their nets. Their case is lifted for the electrical repair, so that
 # scan_en gets its buffer tree for shift, and the file is read again after.
+# repair_design keeps a margin of 20% under the 0.32 ns slew limit, which
+# routed wires used up: 346 slice pins ended over it with no margin.
 unset_case_analysis [get_ports {test_mode scan_en mbist_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 read_sdc $sdc_file
 repair_tie_fanout -separation 1 [join [lrange $tie_low 0 1] /]
 repair_tie_fanout -separation 1 [join [lrange $tie_high 0 1] /]
@@ -88,14 +90,14 @@ proc register_latency {side macro_masters} {
   return [expr {$count ? $total / $count : 0.0}]
 }
 
-# Clock insertion delay of a hardened block, from its timing view
+# Mean register latency of a hardened block, written beside its view
 proc block_insertion {lib_file} {
-  set handle [open $lib_file]
+  set path [file rootname $lib_file].clock
+  set handle [open $path]
   set text [read $handle]
   close $handle
-  if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} \
-      [regsub -all {\s+:\s+} $text ";"] -> value]} {
-    error "no clock insertion delay in $lib_file"
+  if {![regexp -line {^mean_late_ps ([-0-9.eE]+)$} $text -> value]} {
+    error "no mean register latency in $path"
   }
   return $value
 }
@@ -314,6 +316,8 @@ if {[llength $macro_clock_pins]} {
 # Constraints after the tree
 # ----------------------------------------------------------------------------
 
+source flow/shift_hold.tcl
+
 # Port budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -330,8 +334,11 @@ foreach inst [$block getInsts] {
   dict set instances_before [$inst getName] 1
 }
 
-repair_timing -setup -repair_tns 100 -verbose
+# The setup margin is what routing took from the slice last time (the
+# detailed route read 20 to 45 ps worse than the tree's estimate).
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_shift_hold $sdc_file $hold_margin
 
 detailed_placement
 check_placement -verbose

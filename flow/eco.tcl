@@ -100,13 +100,7 @@ report_tns              >> $report
 # The slice keeps a wider hold margin, because flat timing reads hold
 # inside a block a few ps worse than the block alone.
 set hold_margin [expr {$::env(LEVEL) eq "cmc_slice" ? 10 : 5}]
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  note $report "no repair needed"
-  remove_fillers
-  note $report "nets renamed after an instance of the same name [rename_clashing_nets]"
-  write_db $out_dir/eco.odb
-  exit 0
-}
+source flow/shift_hold.tcl
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -126,9 +120,10 @@ global_route -start_incremental
 
 # Slew and capacitance first: the routed wires left pins over the 0.32 ns
 # slew limit that the repair after global route had met.
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_shift_hold constraints/$::env(LEVEL)_func.sdc $hold_margin
 
 # New and resized cells move; every other cell is held where it is.
 set held {}
@@ -173,7 +168,35 @@ dict for {name net} $touched {
 note $report "cells added, resized or moved $changed, nets rerouted [dict size $touched]"
 
 global_route -end_incremental
-detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 0
+
+# The router's pin access is computed again only for changed cells. It
+# stopped on the first slice ECO with DRT-1231 on a pin of an unchanged flop
+# (rsp_data[85]_reg/SE) whose net had a new driver. Such a pin's net loses
+# its wires too, and the route is run again, up to three times.
+set block [ord::get_db_block]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 0} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt > 3 || ![llength $pins]} {
+    error "detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    note $report "route attempt $attempt: $pin has no access point, net [$net getName] rerouted"
+  }
+}
 
 set drc_count 0
 if {[file exists $eco_dir/route_drc.rpt]} {

@@ -131,6 +131,8 @@ if {$view eq "liberty"} {
   read_sdc constraints/${level}_func.sdc
   read_spef $view_dir/${level}_$corner.spef
   set_propagated_clock [all_clocks]
+  source flow/clock_latency.tcl
+  write_register_latency $view_dir/${level}_$corner.clock
 
   # The level above derates these arcs as it derates its own cells, so the
   # base derate is taken off and the SRAMs keep only their extra 5%.

@@ -20,6 +20,17 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
+# Rows
+# ----------------------------------------------------------------------------
+
+# The rows are cut around the slices before the grid is drawn. Drawn over
+# full rows, the M1 and M2 rails and their via stacks ran through every
+# slice, into its M2 obstruction (8 shorts a slice) and over its own cells
+# in the merged GDS (1.9 million V1 markers, the VSS drop of 8.7% and the
+# short that joined VDD, VSS and two bist_fail nets).
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
 
@@ -35,7 +46,9 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to M7 put their V6 cuts 66 nm apart by default,
+# 34 nm of space where the deck wants 45.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Default via arrays break the deck's cut spacing on V8.

@@ -30,6 +30,7 @@ foreach corner {slow fast} {
   }
 }
 
+source flow/shift_hold.tcl
 set ::clock_tree_built 1
 read_sdc constraints/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
@@ -87,12 +88,13 @@ foreach inst [$block getInsts] {
 # The design is routed again in full after each repair. The incremental
 # router ran for over 40 minutes on one thread after the slice's hold
 # repair, where a full global route takes under a minute.
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 route_globally $out_dir
 
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_shift_hold constraints/$::env(LEVEL)_func.sdc $hold_margin
 detailed_placement
 check_placement -verbose
 route_globally $out_dir

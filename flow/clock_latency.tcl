@@ -1,0 +1,36 @@
+# ============================================================================
+# clock_latency.tcl
+# Mean register clock arrival of a hardened level
+# ============================================================================
+
+# The top balances its registers against the slice's by this mean, written
+# beside each timing view. The view's max_clock_tree_path is the latest
+# register, and with a weak driver on the clock port it read 380 ps where
+# the slices' registers, driven by the top's tree, sat 270 ps behind their
+# pins in flat timing.
+proc write_register_latency {path} {
+  set late 0.0
+  set early 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set max [get_property $pin arrival_max_rise]
+    set min [get_property $pin arrival_min_rise]
+    if {$max in {"" INF -INF} || $min in {"" INF -INF}} {
+      continue
+    }
+    set late [expr {$late + $max}]
+    set early [expr {$early + $min}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no clocked register to measure"
+  }
+  set handle [open $path w]
+  puts $handle [format "registers %d" $count]
+  puts $handle [format "mean_late_ps %.1f" [expr {$late / $count}]]
+  puts $handle [format "mean_early_ps %.1f" [expr {$early / $count}]]
+  close $handle
+}

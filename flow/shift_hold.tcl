@@ -1,0 +1,29 @@
+# ============================================================================
+# shift_hold.tcl
+# Hold repair in shift mode, between the functional repairs
+# ============================================================================
+
+# The flow times the functional mode, where scan_en and test_mode are held
+# at 0, so the paths that only shift mode times (scan_en into every scan
+# flop, scan data into SI, the SRAM bypass under test_mode) never had their
+# hold repaired: sign-off read -28.3 ps on scan_en at the slice. Hold does
+# not depend on the period, so the shift constraints are read over the
+# functional ones, scan_en is freed, hold is repaired, and the functional
+# constraints are read again. Reading an SDC over another replaces the
+# clock, the case values and the port delays that it sets.
+proc repair_shift_hold {func_sdc hold_margin} {
+  set shift_sdc [string map {_func.sdc _shift.sdc} $func_sdc]
+  if {$shift_sdc eq $func_sdc || ![file exists $shift_sdc]} {
+    error "no shift-mode SDC beside $func_sdc"
+  }
+  read_sdc $shift_sdc
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  puts "shift mode, before hold repair:"
+  report_worst_slack -min
+  repair_timing -hold -hold_margin $hold_margin -verbose
+  puts "shift mode, after hold repair:"
+  report_worst_slack -min
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+}

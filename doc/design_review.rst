@@ -231,8 +231,7 @@ two-sector lines and a pair of ports, so this case is not judged by it.
 
 The runs on the final layouts of the frozen RTL (commit 1d792a3) found the
 following. Each has its own fix on the RTL after the freeze, with the run
-that called for it as its reason. Neither fix has yet been routed, and
-the top has not been checked with them.
+that called for it as its reason.
 
 ====  ======================================  ========  ========================================  ==============================
 ID    Failing case                            Severity  Fix, or reason for none                   Covered by
@@ -247,4 +246,11 @@ F2    The scheduler drove every job field     Timing    A registered one-hot cop
       the binary grant index, the slice's               exclusion and the bank pick. The age      with F1, was -55.5 ps) and
       worst setup path (-69.6 ps at SS                  matrix allows at most one oldest entry.   its clock tree (+4.3 ps with
       after routing).                                   Bench 15 of 15 pass.                      F1); the bench, 15 of 15
+F3    The collars' registered BIST enable     Timing    The collars take the BIST side only       Own SRAM slack check: 19.9 ps
+      selected the BIST side of all 256       (SRAM)    while ``bist_enable_q & mbist_mode``.     before the fix; the bench, 15
+      write-data bits of the write buffer,              ``mbist_mode`` is a static mode pin,      of 15
+      so its fan-out tree sat on every                  under case analysis in ``func``, and the
+      functional path into that macro                   top's sequencer holds ``bist_enable``
+      (19.9 ps of SRAM input slack at SS,               low while ``mbist_mode`` is low.
+      40 ps required).
 ====  ======================================  ========  ========================================  ==============================

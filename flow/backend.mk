@@ -27,14 +27,15 @@ cmc_slice_eco    := flow/eco.tcl flow/shift_hold.tcl flow/fill.py $(SLICE_SDC)
 cmc_slice_final  := flow/final.tcl flow/clock_latency.tcl $(SLICE_SDC)
 
 fairway_cmc_stitch := flow/scan_stitch.py
-fairway_cmc_cts    := flow/cts.tcl flow/shift_hold.tcl flow/clock_latency.tcl $(TOP_SDC)
+fairway_cmc_cts    := flow/cts.tcl flow/shift_hold.tcl flow/hold_shift.tcl $(TOP_SDC)
 fairway_cmc_route  := flow/route.tcl flow/shift_hold.tcl $(TOP_SDC)
-fairway_cmc_eco    := flow/eco.tcl flow/shift_hold.tcl flow/fill.py $(TOP_SDC)
+fairway_cmc_eco    := flow/eco.tcl flow/shift_hold.tcl flow/fill.py flow/clock_latency.tcl $(TOP_SDC)
 fairway_cmc_final  := flow/final.tcl flow/clock_latency.tcl $(TOP_SDC)
 
-# The top is placed with the slice's views from the slice's clock tree.
-# Its tree, routing, ECO and final views read the routed slice's own views,
-# whose mean register latency the top's tree is balanced against.
+# The top is placed, given its tree and routed with the slice's views from
+# the slice's clock tree, so that it can be routed while the slice is. Its
+# ECO and final views read the routed slice's own views: the ECO evens out
+# the slices' clock pins against the routed slice's mean register latency.
 SLICE_VIEWS := $(foreach corner,$(CORNERS),$(SLICE)/views/cmc_slice_$(corner).lib)
 fairway_cmc_final_views := $(SLICE_VIEWS)
 cmc_slice_final_views   :=
@@ -59,12 +60,13 @@ $(2)/stitched.odb: $(2)/stitch.inputs $(2)/placed.odb
 	$$(call run,LEVEL=$(1) $$(OPENROAD) -python -exit flow/scan_stitch.py,$(2)/logs/stitch)
 	@head -4 $$(@D)/scan_chains.rpt
 
-$(2)/cts.odb: $(2)/cts.inputs $(2)/stitched.odb $$($(1)_final_views)
-	$$(call run,LEVEL=$(1) $$($(1)_views_env) $$(OPENROAD) -no_init -exit flow/cts.tcl,$(2)/logs/cts)
+$(2)/cts.odb: $(2)/cts.inputs $(2)/stitched.odb
+	$$(call run,LEVEL=$(1) $$(OPENROAD) -no_init -exit flow/cts.tcl,$(2)/logs/cts)
+	$$(if $$(filter fairway_cmc,$(1)),$$(call run,LEVEL=$(1) $$(OPENROAD) -no_init -exit flow/hold_shift.tcl,$(2)/logs/hold_shift))
 	@head -3 $$(@D)/cts_timing.rpt
 
 $(2)/routed.odb: $(2)/route.inputs $(2)/cts.odb
-	$$(call run,LEVEL=$(1) $$($(1)_views_env) $$(OPENROAD) -no_init -exit flow/route.tcl,$(2)/logs/route)
+	$$(call run,LEVEL=$(1) $$(OPENROAD) -no_init -exit flow/route.tcl,$(2)/logs/route)
 	@cat $$(@D)/route_timing.rpt | grep -v '^ *$$$$'
 
 # Repair of the last misses on the routed database, from its own extraction.

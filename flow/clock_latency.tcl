@@ -34,3 +34,37 @@ proc write_register_latency {path} {
   puts $handle [format "mean_early_ps %.1f" [expr {$early / $count}]]
   close $handle
 }
+
+# Mean late clock arrival at a level's own flip-flops, macros and blocks
+# left out
+proc level_register_latency {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set time [get_property $pin arrival_max_rise]
+    if {$time in {"" INF -INF}} {
+      continue
+    }
+    set total [expr {$total + $time}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no clocked flip-flop to measure"
+  }
+  return [expr {$total / $count}]
+}
+
+# Mean register latency of a hardened block, from the file beside its view
+proc block_register_latency {lib_file} {
+  set path [file rootname $lib_file].clock
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^mean_late_ps ([-0-9.eE]+)$} $text -> value]} {
+    error "no mean register latency in $path"
+  }
+  return $value
+}

@@ -118,6 +118,69 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# Block clock pins
+# ----------------------------------------------------------------------------
+
+# The tree was balanced against the blocks' views from their clock tree.
+# Against the routed blocks' mean register latency, a block whose registers
+# now come early gets delay buffers at its clock pin, and if every block
+# comes late the level's own tree is delayed at its root.
+source flow/clock_latency.tcl
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_step   25.0
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $sram_masters &&
+      [$inst findITerm clk] ne "NULL"} {
+    lappend blocks $inst
+  }
+}
+proc block_offsets {blocks insertion} {
+  set registers [level_register_latency]
+  set offsets {}
+  foreach inst $blocks {
+    set pin [get_pins [$inst getName]/clk]
+    lappend offsets [expr {[get_property $pin arrival_max_rise] + $insertion - $registers}]
+  }
+  return $offsets
+}
+if {[llength $blocks]} {
+  set insertion [block_register_latency [lindex $block_libs(slow) 0]]
+  set offsets [block_offsets $blocks $insertion]
+  note $report "block registers against the level's, before (ps): [lmap value $offsets {format %.1f $value}]"
+  set late [tcl::mathfunc::min {*}$offsets]
+  if {$late > $delay_step / 2} {
+    set root [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+    set tree_roots {}
+    foreach pin $root {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![string match macro_clock_* $name]} {
+        lappend tree_roots [get_full_name $pin]
+      }
+    }
+    if {[llength $tree_roots] != 1} {
+      error "no single root of the register tree: $tree_roots"
+    }
+    set count [expr {int(round($late / $delay_step))}]
+    for {set step 1} {$step <= $count} {incr step} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [lindex $tree_roots 0] \
+          -buffer_name eco_root_delay_$step -net_name eco_root_delay_$step
+    }
+    set offsets [block_offsets $blocks $insertion]
+  }
+  foreach inst $blocks offset $offsets {
+    set count [expr {int(round(-$offset / $delay_step))}]
+    for {set step 1} {$step <= $count} {incr step} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins [$inst getName]/clk \
+          -buffer_name eco_clock_delay_[$inst getName]_$step \
+          -net_name eco_clock_delay_[$inst getName]_$step
+    }
+  }
+  set offsets [block_offsets $blocks $insertion]
+  note $report "block registers against the level's, after (ps): [lmap value $offsets {format %.1f $value}]"
+}
+
 # Slew and capacitance first: the routed wires left pins over the 0.32 ns
 # slew limit that the repair after global route had met.
 repair_design -slew_margin 10 -cap_margin 10

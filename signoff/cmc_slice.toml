@@ -96,3 +96,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
+
+# ---------------------------------------------------------------- planted faults
+# Each patch is a faulty copy of the RTL that one design review case of the
+# bench must catch. The case is named in the patch's first lines.
+[[fault]]
+patch = "tests/cases/fault_a2_demand_from_command.patch"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+patch = "tests/cases/fault_a4_read_between_bursts.patch"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+patch = "tests/cases/fault_b1_lock_released_early.patch"
+fails = "bench:run/test=review_cases"
+
+[[fault]]
+patch = "tests/cases/fault_b2_stale_entry.patch"
+fails = "bench:run/test=review_cases"

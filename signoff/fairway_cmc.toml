@@ -133,3 +133,10 @@ from   = ["u_apb.chunk_wait_sync[*]_reg", "u_apb.mbist_fail_held[*]_reg"]
 to     = ["scan_out"]
 modes  = ["func", "mbist"]
 reason = "scan_out carries chain data only in shift mode, where clk clocks every chain; in func and mbist the system does not sample it"
+
+# ---------------------------------------------------------------- planted faults
+# A faulty copy of the APB block that a design review case of the bench must
+# catch. The case is named in the patch's first lines.
+[[fault]]
+patch = "tests/cases/fault_e1_push_kept_in_reset.patch"
+fails = "bench:run/test=review_cases"

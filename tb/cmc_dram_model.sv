@@ -165,6 +165,7 @@ module cmc_dram_model (
         wdata_held       = 1'b0;
         last_ready_cycle = 0;
         state.queued     = 0;
+        state.pair_open  = 1'b0;
         cmd_ready        = 1'b0;
         wready           = 1'b0;
         rvalid           = 1'b0;
@@ -189,6 +190,20 @@ module cmc_dram_model (
           state.write_commands++;
         else
           state.read_commands++;
+        if (cmd_write && state.log_writes)
+          state.write_log.push_back({cmd_row, cmd_bank, cmd_col});
+        if (cmd_write && {cmd_row, cmd_bank, cmd_col} >= cmc_ref_pkg::META_BASE)
+          state.entry_write_commands[{cmd_row, cmd_bank, cmd_col}] =
+            state.entry_writes_to({cmd_row, cmd_bank, cmd_col}) + 1;
+
+        // Bursts that the bench names as the first of a straddling slot
+        if (!cmd_write) begin
+          if (state.pair_open && {cmd_row, cmd_bank, cmd_col} != state.pair_second)
+            report($sformatf("read of burst %h between the two reads of a straddling slot (%h expected)",
+                             {cmd_row, cmd_bank, cmd_col}, state.pair_second));
+          state.pair_open   = state.pair_first.exists({cmd_row, cmd_bank, cmd_col});
+          state.pair_second = {cmd_row, cmd_bank, cmd_col} + 30'd1;
+        end
         if (cmd_write && !state.may_write({cmd_row, cmd_bank, cmd_col}))
           report($sformatf("write to burst %h, which holds no line, entry or pushed chunk",
                            {cmd_row, cmd_bank, cmd_col}));

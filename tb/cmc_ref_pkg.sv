@@ -37,6 +37,8 @@ package cmc_ref_pkg;
     logic [511:0] data;
     bit           check_data;
     bit           is_write;
+    bit           relocates;
+    int           entry_writes_before;
     request_t     request;
     longint       accept_cycle;
   } expected_t;
@@ -172,6 +174,8 @@ package cmc_ref_pkg;
       outcome.data         = '0;
       outcome.check_data   = 1'b1;
       outcome.is_write     = (request.op == OP_WRITE);
+      outcome.relocates    = 1'b0;
+      outcome.entry_writes_before = 0;
       outcome.request      = request;
       outcome.accept_cycle = cycle;
 
@@ -217,6 +221,7 @@ package cmc_ref_pkg;
           stored.code[line][3] = 1'b1;
       end else if (!stored.relocated(line) && written > stored.count(line)) begin
         stored.code[line][3] = 1'b1;
+        outcome.relocates    = 1'b1;
         relocations++;
       end
       for (int j = 0; j < 4; j++)
@@ -257,6 +262,12 @@ package cmc_ref_pkg;
     int           meta_writes;
     int           queued;
     real          last_command_time;
+    int           entry_write_commands [logic [29:0]];
+    bit           pair_first [logic [29:0]];
+    bit           pair_open;
+    logic [29:0]  pair_second;
+    bit           log_writes;
+    logic [29:0]  write_log [$];
 
     static cmc_subchannel ports [4];
 
@@ -303,6 +314,12 @@ package cmc_ref_pkg;
     // that firmware has pushed
     function bit may_write(logic [29:0] burst);
       return memory.exists(burst) || writable.exists(burst);
+    endfunction
+
+    function int entry_writes_to(logic [29:0] burst);
+      if (entry_write_commands.exists(burst))
+        return entry_write_commands[burst];
+      return 0;
     endfunction
 
     function void count_read(logic [29:0] burst);

@@ -423,6 +423,13 @@ module fairway_cmc_tb;
                      describe(expected)));
       return;
     end
+
+    // A relocation is answered only once its entry write command has been
+    // taken at the DRAM port
+    if (expected.relocates && subchannel(int'(slice_of(expected.request.addr))).entry_writes_to(
+          meta_burst(block_of(expected.request.addr))) == expected.entry_writes_before)
+      fail($sformatf("tag %h answered before its entry write command was taken: %s", tag, describe(expected)));
+
     if (!expected.check_data)
       return;
     if (host_rsp_sectors != expected.sectors)
@@ -507,6 +514,9 @@ module fairway_cmc_tb;
         offered_cycles++;
         if (host_req_ready) begin
           outstanding[offer_tag] = ref_model.accept(offer, core_cycle);
+          if (outstanding[offer_tag].relocates)
+            outstanding[offer_tag].entry_writes_before =
+              subchannel(int'(slice_of(offer.addr))).entry_writes_to(meta_burst(block_of(offer.addr)));
           if (trace && offer.addr == trace_line)
             $display("bench: line t=%0t accepted tag %h: %s", $realtime, offer_tag,
                      describe(outstanding[offer_tag]));
@@ -1763,6 +1773,10 @@ module fairway_cmc_tb;
 
     bring_up(28'hFFF_FFFF, 30'h2E30_0000, 4);
 
+    // B2 runs first, because a lost relocated flag makes the later cases
+    // relocate lines again until the chunks run out
+    review_two_relocations(lines);
+
     // R1: back-to-back reads of two lines of an uncached block
     phase = "R1";
     block = 28'h0C0_010;
@@ -1916,7 +1930,6 @@ module fairway_cmc_tb;
     review_slot_cases(lines);
     review_relocated_demand(lines);
     review_bank_straddle(lines);
-    review_two_relocations(lines);
     review_fill_after_relocation(lines);
     review_push_core_reset();
     review_apb_resets();
@@ -2134,6 +2147,7 @@ module fairway_cmc_tb;
     logic [32:0] straddle [$];
     logic [32:0] same_bank [$];
     logic [27:0] block;
+    cmc_subchannel port;
 
     phase = "A4";
     block = {20'h0_0C80, 8'h80};
@@ -2149,6 +2163,9 @@ module fairway_cmc_tb;
     end
     foreach (straddle[n]) lines.push_back(straddle[n]);
     foreach (same_bank[n]) lines.push_back(same_bank[n]);
+    port = subchannel(0);
+    port.pair_first[30'h0020_001F] = 1'b1;
+    port.pair_first[30'h0020_0C1F] = 1'b1;
     traffic.read_back(straddle);
     void'(traffic.read(same_bank[0]));
     void'(traffic.read(same_bank[8]));
@@ -2165,6 +2182,7 @@ module fairway_cmc_tb;
       dram_hold_commands[0] = 1'b0;
       settle_case(2500);
     end
+    port.pair_first.delete();
   endtask
 
   // B2: two relocations in one block, a few cycles apart
@@ -2183,6 +2201,11 @@ module fairway_cmc_tb;
       void'(traffic.write(host_address(2'd2, block, 3'(round % 3)), 4));
       traffic.gap(round % 8);
       void'(traffic.write(host_address(2'd2, block, 3'(3 + round % 4)), 2 + round % 3));
+      void'(traffic.read(host_address(2'd2, block, 3'(round % 3))));
+      void'(traffic.read(host_address(2'd2, block, 3'(3 + round % 4))));
+      settle_case(2500);
+
+      // Both flags must stand after the second entry write
       void'(traffic.read(host_address(2'd2, block, 3'(round % 3))));
       void'(traffic.read(host_address(2'd2, block, 3'(3 + round % 4))));
       settle_case(2500);
@@ -2230,9 +2253,13 @@ module fairway_cmc_tb;
       if (round >= 8) begin
         hold_start = 10 + 3 * (round % 8);
         cycles(hold_start);
-        dram_hold[3] = 1'b1;
+        if (round % 2 == 0)
+          dram_hold[3] = 1'b1;
+        else
+          dram_hold_commands[3] = 1'b1;
         cycles(40);
-        dram_hold[3] = 1'b0;
+        dram_hold[3]          = 1'b0;
+        dram_hold_commands[3] = 1'b0;
       end
       settle_case(2500);
       void'(traffic.read(host_address(2'd3, block, 3'd0)));
@@ -2242,24 +2269,60 @@ module fairway_cmc_tb;
     check_storage("B1");
   endtask
 
-  // E1: a push dropped by a core reset must not block later pushes
+  // E1: a core reset around a chunk push. The reset starts from 25 ns ahead
+  // of the push's completion to 23 ns after it, so the pclk side sees it in
+  // each cycle of the handshake. Every STATUS read until the host port opens
+  // must show push_busy at 0 once core_reset_seen is 1, and the buffer must
+  // stay empty, since a push cut by the reset is dropped.
   task automatic review_push_core_reset();
     logic [31:0] rdata;
+    logic [31:0] status;
     bit          slverr;
     bit          idle;
     bit          taken;
     int          count;
-    int          offsets [8] = '{0, 1, 2, 4, 7, 11, 16, 24};
+    bit          both_seen;
+    bit          closed_seen;
 
     phase = "E1";
-    foreach (offsets[k]) begin
-      apb_access(1'b1, REG_CHUNK_PUSH, 32'(traffic.next_chunk[0]), rdata, slverr);
-      if (!slverr)
-        note_push(0, traffic.next_chunk[0]);
-      traffic.next_chunk[0]++;
-      cycles(offsets[k]);
-      core_reset(RST_MIN_CYCLES);
-      wait_push_idle($sformatf("core reset %0d cycles after a push", offsets[k]), idle);
+    for (int start = 0; start < 17; start++) begin
+      apb_write(REG_STATUS, 32'd1 << STATUS_RESET_SEEN);
+      @(negedge pclk);
+      fork
+        begin
+          apb_access(1'b1, REG_CHUNK_PUSH, 32'(traffic.next_chunk[0]), rdata, slverr);
+          if (!slverr)
+            note_push(0, traffic.next_chunk[0]);
+          traffic.next_chunk[0]++;
+        end
+        begin
+          #(3.0 * real'(start));
+          core_reset_start(RST_MIN_CYCLES);
+        end
+      join
+      traffic.reloc_budget[0] = 0;
+
+      both_seen   = 1'b0;
+      closed_seen = 1'b0;
+      status      = '0;
+      for (int n = 0; n < 200 && !(closed_seen && status[STATUS_HOST_OPEN]); n++) begin
+        apb_read(REG_STATUS, status);
+        if (status[STATUS_RESET_SEEN] && status[STATUS_PUSH_BUSY])
+          both_seen = 1'b1;
+        if (!status[STATUS_HOST_OPEN])
+          closed_seen = 1'b1;
+      end
+      if (both_seen)
+        fail($sformatf("core reset %0.1f ns after the push started: push_busy read 1 with core_reset_seen",
+                       3.0 * real'(start)));
+      if (!status[STATUS_HOST_OPEN])
+        fail("host port stays closed after the core reset");
+      read_chunk_count(0, count);
+      if (count != 0)
+        fail($sformatf("core reset %0.1f ns after the push started: CHUNK_COUNT 0 reads %0d, expected 0",
+                       3.0 * real'(start), count));
+
+      wait_push_idle($sformatf("core reset %0.1f ns after the push started", 3.0 * real'(start)), idle);
       if (!idle)
         break;
       taken = 1'b0;
@@ -2564,8 +2627,121 @@ module fairway_cmc_tb;
       void'(traffic.write(host_address(2'd1, block, 3'(i)), 4));
     wait_until_idle();
 
+    phase = "line order";
+    line_order_across_indices(lines);
+    phase = "bank order";
+    bank_order_of_writes(lines);
+
     phase = "";
     final_checks(lines);
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Queue index order
+  // ------------------------------------------------------------------------
+
+  // Three requests to one line whose queue entries are not in age order. A
+  // slow read takes entry 5 behind five fast reads, which leave before an
+  // outgrowing write and a read of the line take entries 0 and 1. The write
+  // waits for a chunk, and the read must wait for the write, not only for
+  // the slow read at the higher index.
+  task automatic line_order_across_indices(ref logic [32:0] lines [$]);
+    logic [27:0] line_block;
+    logic [27:0] fast_block;
+    logic [32:0] line;
+
+    wait_until_idle();
+    core_reset(RST_MIN_CYCLES);
+    wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after the reset");
+
+    line_block = {20'h0_0E51, 8'h51};
+    fast_block = {20'h0_0E52, 8'h52};
+    void'(traffic.make_block_at(2'd2, line_block, 32'h1111_1111, {30'h0038_0000, 2'd0}));
+    void'(traffic.make_block_at(2'd2, fast_block, 32'h1111_1111, {30'h0038_0040, 2'd0}));
+    traffic.add_lines(lines, 2'd2, line_block, 8'hFF);
+    traffic.add_lines(lines, 2'd2, fast_block, 8'hFF);
+    void'(traffic.read(host_address(2'd2, line_block, 3'd7)));
+    void'(traffic.read(host_address(2'd2, fast_block, 3'd7)));
+    wait_until_idle();
+
+    line = host_address(2'd2, line_block, 3'd0);
+    dram_slow_low[2]   = 30'h0038_0000;
+    dram_slow_high[2]  = 30'h0038_0000;
+    dram_slow_extra[2] = 16'd300;
+    for (int i = 0; i < 5; i++)
+      void'(traffic.read(host_address(2'd2, fast_block, 3'(i))));
+    void'(traffic.read(line));
+    traffic.gap(80);
+    void'(traffic.write(line, 4));
+    void'(traffic.read(line));
+    wait_offered();
+    cycles(150);
+    push_chunks(2, 1);
+    wait_until_idle();
+    clear_knobs();
+  endtask
+
+  // Writes of one bank that wait together leave oldest first. Commands are
+  // held while twelve reads of bank 10, two writes of bank 11 that fill the
+  // port's write lines, and then two writes of bank 10 are queued, so that
+  // the last two are picked from the bank's batch in one cycle.
+  task automatic bank_order_of_writes(ref logic [32:0] lines [$]);
+    logic [27:0] read_block [2];
+    logic [27:0] other_block;
+    logic [27:0] write_block;
+    logic [29:0] first;
+    logic [29:0] second;
+    int          first_at;
+    int          second_at;
+    cmc_subchannel port;
+
+    read_block[0] = {20'h0_0E61, 8'h61};
+    read_block[1] = {20'h0_0E62, 8'h62};
+    other_block   = {20'h0_0E63, 8'h63};
+    write_block   = {20'h0_0E64, 8'h64};
+    void'(traffic.make_block_at(2'd3, read_block[0], 32'h1111_1111, {30'h0038_4140, 2'd0}));
+    void'(traffic.make_block_at(2'd3, read_block[1], 32'h1111_1111, {30'h0038_4540, 2'd0}));
+    void'(traffic.make_block_at(2'd3, other_block, 32'h1111_1111, {30'h0038_4960, 2'd0}));
+    void'(traffic.make_block_at(2'd3, write_block, 32'h1111_1111, {30'h0038_4D40, 2'd0}));
+    for (int b = 0; b < 2; b++)
+      traffic.add_lines(lines, 2'd3, read_block[b], 8'hFF);
+    traffic.add_lines(lines, 2'd3, other_block, 8'hFF);
+    traffic.add_lines(lines, 2'd3, write_block, 8'hFF);
+    for (int b = 0; b < 2; b++)
+      void'(traffic.read(host_address(2'd3, read_block[b], 3'd7)));
+    void'(traffic.read(host_address(2'd3, other_block, 3'd7)));
+    void'(traffic.read(host_address(2'd3, write_block, 3'd7)));
+    wait_until_idle();
+
+    port   = subchannel(3);
+    first  = 30'h0038_4D40;
+    second = 30'h0038_4D41;
+    port.write_log.delete();
+    port.log_writes = 1'b1;
+    dram_hold_commands[3]    = 1'b1;
+    for (int n = 0; n < 12; n++)
+      void'(traffic.read(host_address(2'd3, read_block[n / 6], 3'(n % 6))));
+    void'(traffic.write(host_address(2'd3, other_block, 3'd0), 1));
+    void'(traffic.write(host_address(2'd3, other_block, 3'd4), 1));
+    void'(traffic.write(host_address(2'd3, write_block, 3'd0), 1));
+    void'(traffic.write(host_address(2'd3, write_block, 3'd4), 1));
+    wait_offered();
+    cycles(40);
+    dram_hold_commands[3] = 1'b0;
+    wait_until_idle();
+    port.log_writes = 1'b0;
+
+    first_at  = -1;
+    second_at = -1;
+    foreach (port.write_log[n]) begin
+      if (port.write_log[n] == first && first_at < 0)
+        first_at = n;
+      if (port.write_log[n] == second && second_at < 0)
+        second_at = n;
+    end
+    if (first_at < 0 || second_at < 0 || second_at < first_at)
+      fail($sformatf("writes of bank 10 left out of age order (older at %0d, younger at %0d)", first_at,
+                     second_at));
   endtask
 
   // ------------------------------------------------------------------------
@@ -2605,7 +2781,7 @@ module fairway_cmc_tb;
 
     // Every set has its own replacement logic, so the sets are spread out
     sets    = '{8'h02, 8'h4F, 8'h5C, 8'h64, 8'h94, 8'hC0, 8'hC5, 8'hE3, 8'hF2, 8'hF8};
-    pattern = '{0, 1, 2, 3, 0, 4, 0, 2, 3, 4, 1, 5, 3, 1, 0, 5, 2, 4, 3, 0};
+    pattern = '{0, 1, 2, 3, 0, 4, 0, 2, 3, 4, 1, 5, 3, 1, 0, 5, 2, 4, 3, 0, 4, 1, 2};
     foreach (sets[s])
       for (int slice = 0; slice < 4; slice++)
         for (int b = 0; b < 6; b++) begin

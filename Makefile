@@ -231,6 +231,23 @@ runs/%_final.png: $(BUILD)/%/final.gds flow/layout_picture.py
 model:
 	$(MAKE) -C model
 
+# Scan and MBIST pin order of the hand-off, from the final database and
+# netlist of each level under FINAL_DIR. It builds nothing: a missing file
+# or a chain that does not trace fails the target.
+FINAL_DIR ?= $(BUILD)
+
+.PHONY: pin-order
+pin-order:
+	FINAL_DIR=$(abspath $(FINAL_DIR)) $(OPENROAD) -python -exit flow/pin_order.py
+
+# Cells and flip-flops of every unit of both levels, from a synthesis that
+# keeps the hierarchy, for the results at RTL freeze in the design plan.
+.PHONY: unit-cells
+unit-cells:
+	@mkdir -p $(BUILD)/unit_cells
+	$(call run,$(YOSYS) -c flow/unit_cells.tcl,$(BUILD)/unit_cells/unit_cells)
+	@cat $(BUILD)/unit_cells/unit_cells.rst
+
 -include checks/checks.mk
 
 clean:

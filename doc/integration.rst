@@ -7,180 +7,326 @@ fairway-cmc integration notes
 
 ``fairway_cmc`` is delivered as a hard block for the expander chip. It
 contains four placed instances of the partition ``cmc_slice`` and the spine
-logic between them. The outline has a notch at the south centre for the
-management controller. Its size follows the slice outline, and the figures
-of the trial floorplan are given in the design plan, section 12. They are
-not final before RTL freeze.
-The block routes signals on M1 to M7 and uses M8 and M9 for power. It has
-one supply domain (VDD, VSS).
+logic between them, and it has one supply domain (VDD, VSS). Signals are
+routed on M1 to M7, the slices using M1 to M6 and the top crossing them on
+M7 only. M8 and M9 carry the supply mesh.
 
-2 Views
+The outline was fixed at RTL freeze and is held by the flow since then. The
+block is 479.682 um wide and 342.900 um high (W/H 1.399), and the slices
+are placed as listed below, in the block's own frame.
+
+============  ==========  ===========  =================================  =========
+Instance      Place       Orientation  Box (um)                           DRAM edge
+============  ==========  ===========  =================================  =========
+``u_slice0``  north-west  R0           6.432 176.544 179.988 342.324      west
+``u_slice1``  south-west  MX           6.432 0.564 179.988 166.344        west
+``u_slice2``  north-east  MY           299.700 176.544 473.256 342.324    east
+``u_slice3``  south-east  R180         299.700 0.564 473.256 166.344      east
+============  ==========  ===========  =================================  =========
+
+The block is not signed off. Every layout figure in these notes comes from
+the run named beside it, and unless stated otherwise that is the run
+``frozen_rtl_signoff``: the frozen RTL (commit 1d792a3), routed, with the
+ECO stage skipped and the final stages of the flow at commit 4c1e8e6. The
+RTL and the flow have changed since (section 11), so those figures are of
+that run and not of the release.
+
+2 Pins
+======
+
+The block has 3,649 signal pins and the two supply pins. Each signal pin is
+a rectangle 0.2 um deep on a routing track, drawn on the outline edge or on
+the top edge of the notch. The pins are grouped by side and layer as listed
+below. The span is the range of pin centres along the edge in run
+``frozen_rtl_signoff``.
+
+========  ==================================  =====  ======  ======================
+Side      Interface                           Pins   Layers  Span (um)
+========  ==================================  =====  ======  ======================
+North     Host request ``host_req_*``         563    M3, M5  x 181.020 to 241.569
+North     Host response ``host_rsp_*``        530    M3, M5  x 241.641 to 298.620
+West      DRAM port 0 ``dram0_*``             581    M4      y 178.188 to 298.572
+West      DRAM port 1 ``dram1_*``             581    M4      y 44.316 to 164.700
+East      DRAM port 2 ``dram2_*``             581    M4      y 178.188 to 298.572
+East      DRAM port 3 ``dram3_*``             581    M4      y 44.316 to 164.700
+Notch     APB ``apb_*``                       81     M3, M5  x 181.233 to 221.820
+Notch     ``pclk``, ``presetn``, ``clk``,     4      M3      x 222.345 to 223.857
+          ``rst_n``
+Notch     Test ``test_mode``, ``scan_en``,    147    M3, M5  x 224.361 to 298.428
+          ``mbist_mode``, ``scan_in``,
+          ``scan_out``
+Top       VDD, VSS                            2      M9      Straps over the block
+========  ==================================  =====  ======  ======================
+
+The host pins are spread evenly over the spine's width on every second
+track of M3 and M5. Each DRAM pin continues the slice's own M4 pin straight
+out through the 6 um strip between the slice and the die edge, on the
+nearest free track, so that the top needs only a port buffer there. The
+ports themselves are specified in the interface specification, section 2.
+The LEF abstract gives every pin's shape, and the test pin order gives the
+scan and MBIST pins one by one.
+
+3 Notch
 =======
 
-Every view is built from a clean checkout by ``make views``. A plain
-``make`` takes both levels only through global placement. The slice's views
-(``make cmc_slice-views``) are built first, because the top is implemented
-against them, and every view target depends on the slice stages that it
-needs. The hand-off views are listed below with the targets that build them.
+The notch at the south centre is kept free for the management controller.
+It spans x 179.988 to 299.694 um and y 0 to 114.480 um, 119.706 um wide
+(the spine, W/4) and 114.480 um deep (H/3 rounded up to whole rows). The
+floorplan removes the rows there, puts a placement blockage over it, and
+puts a routing obstruction on every routing layer up to one row (0.27 um)
+below its top edge, so that the rail on that row boundary keeps its vias.
+The M8 and M9 mesh stops above it, the M9 straps starting at y = 115.210
+um. The final database of run ``frozen_rtl_signoff`` holds no cell and no
+supply shape inside the notch.
 
-=========  ==============================================  ===================
-View       Files under ``build/fairway_cmc/views/``        Target
-=========  ==============================================  ===================
-GDS        ``fairway_cmc.gds``, slices merged              ``make gds``
-LEF        ``fairway_cmc.lef``, abstract of the outline,   ``make lef``
-           pins and obstructions
-Liberty    ``fairway_cmc_slow.lib``, ``_typical.lib``,     ``make lib``
-           ``_fast.lib``
-Netlist    ``fairway_cmc.v`` with ``cmc_slice.v``, scan    ``make netlist``
-           stitched
-SPEF       ``fairway_cmc_slow.spef``, ``_typical.spef``,   ``make spef``
-           ``_fast.spef``, with ``cmc_slice_slow.spef``,
-           ``_typical.spef`` and ``_fast.spef``
-SDC        ``fairway_cmc_func.sdc``, ``_mbist.sdc``,       ``make sdc``
-           ``_shift.sdc``
-All        All of the above                                ``make views``
-=========  ==============================================  ===================
+The APB, clock, reset and test pins sit on the top edge of the notch
+(y 114.480 to 114.680 um) and face the controller. The die itself stays a
+rectangle, so these pins lie inside the outline. The chip reaches them from
+within the notch.
 
-The Liberty and SPEF corners are those of the ASAP7 libraries, as listed
-below. Each Liberty view is written with one corner loaded, and the SRAM
-macros inside have a typical view only, so the block's timing views are
-estimates until the SRAMs have views of their own at each corner.
+4 Clocks
+========
 
-==========  ===============  =======  ===========  ===========================
-Corner      Library corner   Supply   Temperature  Use
-==========  ===============  =======  ===========  ===========================
-slow        SS               0.63 V   100 C        Setup, max RC
-typical     TT               0.70 V   25 C         Power and IR drop
-fast        FF               0.77 V   0 C          Hold, min RC
-==========  ===============  =======  ===========  ===========================
+The block has two clocks, both on the notch edge. Their pins are listed
+below.
 
-3 Ports and edges
-=================
+========  =====  =======  =============================  ==================================
+Pin       Layer  x (um)   Period                         Relation
+========  =====  =======  =============================  ==================================
+``clk``   M3     223.353  1.25 ns in ``func`` and        Must run while ``rst_n`` is low
+                          ``mbist``, 10 ns in ``shift``
+``pclk``  M3     222.849  10 ns                          Asynchronous to ``clk``. Must run
+                                                         while ``presetn`` is low. Not used
+                                                         in ``test_mode``
+========  =====  =======  =============================  ==================================
 
-The interfaces are placed on the outline edges listed below. The ports
-themselves are specified in the interface specification, section 2.
+``clk`` enters at the hub, next to the clock pins of the four slices. The
+top's register tree is built from the ``clk`` port with LVT clock buffers.
+The slices' clock pins are taken off before the tree is built and each
+group gets its own repeater chain from the port, delayed so that the slice
+is clocked ahead of the top's registers by its own insertion delay. Its
+flip-flops then line up with the top's. Since the last change of the flow,
+that advance is the mean clock arrival at the slice's registers, which the
+slice's final views write beside each timing view
+(``cmc_slice_<corner>.clock``), and the top's tree, routing and final views
+are built against the routed slice's own views. Inside a slice the SRAMs
+are clocked a planned 75 ps ahead of the register tree in the same way.
 
-==========================  =====  ===========================================
-Interface                   Pins   Edge
-==========================  =====  ===========================================
-Host request                563    North, over the spine
-Host response               530    North, over the spine
-DRAM ports 0 and 1, each    581    West, beside ``u_slice0`` and ``u_slice1``
-DRAM ports 2 and 3, each    581    East, beside ``u_slice2`` and ``u_slice3``
-APB, ``pclk``, ``presetn``  83     Notch
-``clk``, ``rst_n``          2      Notch, at the clock root
-Test                        147    Notch
-Total                       3,649
-==========================  =====  ===========================================
+In ``test_mode`` the test clock mux ``u_apb_clock_mux`` (``cmc_clock_mux``)
+hands the ``pclk`` flip-flops to ``clk``, so every flip-flop of the block
+shifts on ``clk``. The mux is plain logic, because ASAP7 has no clock mux
+cell. ``test_mode`` is static in every mode, and the constraints disable
+the arc from the unselected clock.
 
-The block's port timing assumes the external budgets listed below, with a
-``BUFx2_ASAP7_75t_L`` driver and a 5 fF load at every port. Minimum delays
-are 0.
+The insertion delays and skews measured so far are listed below. They are
+of the flow before its last change, so the balance between the top and the
+slices is not yet that of the current flow.
 
-==================  ===========  ============  ====================
-Ports               Input delay  Output delay  Clock
-==================  ===========  ============  ====================
-``host_*``          0.56 ns      0.56 ns       ``clk``, 1.25 ns
-``dramK_*``         0.50 ns      0.50 ns       ``clk``, 1.25 ns
-``apb_*``           5.0 ns       5.0 ns        ``pclk``, 10 ns
-All, ``shift``      5.0 ns       5.0 ns        ``clk``, 10 ns
-==================  ===========  ============  ====================
+=================================================  =================  ================  =========================
+Figure                                             SS                 FF                Source
+=================================================  =================  ================  =========================
+Top registers, mean arrival from ``clk``           587.7 ps           299.9 ps          Top clock tree stage
+Top registers, clock arrival from ``clk``          579.5 ps           346.6 ps          Top sign-off, extracted
+``pclk`` registers, clock arrival from ``pclk``    190.9 ps           104.8 ps          Top sign-off, extracted
+Slice clock pins, arrival from ``clk``             197.3 to 221.0 ps  93.6 to 106.9 ps  Top clock tree stage
+Slice registers, mean arrival from the slice pin   424.9 ps           216.0 ps          Slice clock tree stage
+Slice registers, clock arrival from the slice pin  396.9 ps           243.8 ps          Slice sign-off, extracted
+SRAM clock pins ahead of the slice registers       49.3 to 63.7 ps    28.5 to 39.3 ps   Slice clock tree stage
+Clock skew, top                                    65.3 ps            not reported      Top sign-off
+Clock skew, slice                                  51.2 ps            not reported      Slice sign-off
+Top registers behind the slices' registers         about 150 ps       about 85 ps       Flat timing
+=================================================  =================  ================  =========================
 
-``test_mode``, ``scan_en`` and ``mbist_mode`` are static in each mode and
-are not timed.
+The flat timing run reads the slices' registers about 150 ps ahead of the
+top's at SS, because the slice's timing view then gave the latest register
+(380 ps with a weak driver on its clock port) where the slices' registers
+sat 270 ps behind their pins under the top's tree. The mean register
+latency of the current flow is the fix, and its figures are open.
 
-4 Power
+5 Resets
+========
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers, so they may be released at any time. They may come alone or
+together, in any order, and the clock of each must run while it is low. The
+chip must provide them as listed below. The minimum lengths are the
+interface specification's, section 12.1, where their terms are derived.
+
+===========  =====  =========================  ============================================
+Pin          Layer  Minimum low time           Clears
+===========  =====  =========================  ============================================
+``rst_n``    M3     32 ``clk`` cycles (40 ns,  Top core logic and slices. The subchannel
+                    4 ``pclk`` cycles)         controllers must be reset by the same signal
+``presetn``  M3     4 ``pclk`` cycles (40 ns)  APB registers, except the chunk push
+                                               handshake
+===========  =====  =========================  ============================================
+
+The ``rst_n`` minimum is set by the ``pclk`` side, which must see the core
+reset and withdraw its requests to the core before the core leaves reset.
+In ``test_mode`` the synchronizers pass ``rst_n`` and ``presetn`` straight
+to the flip-flops' synchronous resets, so the patterns control them like
+any other input. ``test_mode`` and ``mbist_mode`` change only while the
+block is idle (section 7). Outside scan, ``test_mode`` and ``scan_en`` are
+tied to 0.
+
+6 Power
 =======
 
-The static IR drop of the block is held to 3% of the supply on each rail,
-2.0% from the bumps to the slice pins and 1.0% inside the slices. For this
-analysis each rail, VDD and VSS, is fed at bumps on a 50 um pitch with
-16 um pads over the block's M9 mesh, at the nominal supply. The drop in the
-chip's package and grid ahead of the bumps is not part of the 3%. The chip
-must provide bumps at that pitch or closer over the whole outline except the
-notch.
+6.1 Supply pins and grid
+------------------------
 
-The SRAMs are counted at the specification's figures (3 mW for each 256x64
-and 64x256, 2 mW for each 256x32, 1 mW for each 64x28 at 800 MHz), which
-are estimates: 24 mW a slice and 96 mW for the block. The logic's power is
-measured on the final netlist from the workload run.
+The supply pins are the M9 straps of the block's mesh, vertical, 1.6 um
+wide at a pitch of 25 um for each net, over the whole height except the
+notch. The chip connects its own grid to them. The grid of each level is
+listed below, from the bottom layer up.
 
-5 Clocks, resets and test pins
-==============================
+===============  ======  ================================  ==========  =========  =================================
+Level            Layer   Use                               Width (um)  Pitch      Notes
+===============  ======  ================================  ==========  =========  =================================
+``cmc_slice``    M1, M2  Row rails                         0.018       Every row  Rows cut at the macros' 2 um halo
+``cmc_slice``    M5      Core straps                       0.120       5.4 um     VDD and VSS 0.072 um apart
+``cmc_slice``    M5      Straps over the SRAMs             0.120       1.8 um     Joined to the macros' M4 bars
+                                                                                  and to M6
+``cmc_slice``    M6      Straps, the slice's pins          0.288       5.4 um     VDD and VSS 0.096 um apart
+``fairway_cmc``  M1, M2  Row rails                         0.018       Every row  Rows cut at the slices' 2 um halo
+``fairway_cmc``  M7      Straps, vertical                  0.544       10.8 um    Cross the slices' M6 straps in
+                                                                                  every orientation
+``fairway_cmc``  M8      Mesh, horizontal                  1.6         25 um
+``fairway_cmc``  M9      Mesh, vertical, the block's pins  1.6         25 um
+===============  ======  ================================  ==========  =========  =================================
 
-The chip must provide the clocks and resets listed below.
+The rows are cut around the macros and the slices before the grid is
+drawn, so that the M1 and M2 rails stop at the halo instead of crossing the
+macros' and slices' M2 obstructions. Slice row pieces narrower than 6 um
+(the pair channels of the metadata macros) are removed, since no M5 strap
+crosses them. This is the change of the last flow commit. The M5 straps
+over the SRAMs at 1.8 um were added for the free-chunk buffer, whose M4
+bars reached a strap only every 5.4 um before.
 
-=============  ================================================================
-Pin            Requirement
-=============  ================================================================
-``clk``        1.25 ns in functional and MBIST use, 10 ns in scan. It must run
-               while ``rst_n`` is low
-``pclk``       10 ns, asynchronous to ``clk``. It must run while ``presetn`` is
-               low. It is not used in ``test_mode``
-``rst_n``      Active low, asserted asynchronously, released at any time (it
-               is synchronized inside). Low for at least 32 ``clk`` cycles
-               (40 ns). The subchannel controllers must be reset by the same
-               signal
-``presetn``    Active low, asserted asynchronously, released at any time. Low
-               for at least 4 ``pclk`` cycles
-=============  ================================================================
+6.2 IR drop
+-----------
 
-The resets may come alone or together, in any order. ``test_mode`` and
-``mbist_mode`` change only while the block is idle (section 7). Outside
-scan, ``test_mode`` and ``scan_en`` are tied to 0.
+The specification's 3% static drop on each rail is shared between the
+levels, since their drops add. The analysis is static at the typical
+corner (0.70 V), with every instance's power from the sign-off power check,
+and takes the block's M9 straps as ideal sources over their whole length.
+The shares and the figures of run ``frozen_rtl_signoff`` are listed below.
 
-6 Scan and BIST order
-=====================
+===============  =====  =====  ================================  ==========================
+Level            Share  Limit  Measured, VDD and VSS             Path
+===============  =====  =====  ================================  ==========================
+``cmc_slice``    1.0%   7 mV   2.59% (18.1 mV), 2.61% (18.3 mV)  Slice M6 pins to the cells
+``fairway_cmc``  2.0%   14 mV  0.83% (5.8 mV), 8.67% (60.7 mV)   M9 pins to the slice pins
+===============  =====  =====  ================================  ==========================
 
-6.1 Scan ports
---------------
+Both levels miss their shares in that run. The slice's worst drop was at
+the macro clock buffers in the pair channels, and the top's VSS drop is
+probably the fault that also gives the top's LVS short, the top rails
+reaching into each slice's M2 obstruction. The row cuts and the SRAM straps
+of section 6.1 are aimed at both, and their figures are open. Note that the
+top's analysis gives the four slices no power, so the top's figure leaves
+out the slices' current through the M7 to M9 grid.
 
-The 72 scan ports are assigned to chains as listed below. No chain holds
-more than 600 flip-flops. The chain lengths are known after scan stitching
-in the first full pass.
+6.3 What the chip must deliver
+------------------------------
 
-==============  =========================  ===========
-Scan ports      Chains                     Level
-==============  =========================  ===========
-0 to 7          Chains 0 to 7              Top
-8 to 23         Chains 0 to 15             ``u_slice0``
-24 to 39        Chains 0 to 15             ``u_slice1``
-40 to 55        Chains 0 to 15             ``u_slice2``
-56 to 71        Chains 0 to 15             ``u_slice3``
-==============  =========================  ===========
+The block's 3% starts at its M9 straps, so the chip must hold every M9
+strap of each rail at the nominal supply. The drop in the chip's bumps,
+package and grid ahead of the straps is the chip's own and is not part of
+the 3%. The power of run ``frozen_rtl_signoff`` from the sign-off power
+check is 64.6 mW for each slice and 10.9 mW for the top's own logic, about
+269 mW in all, or about 0.39 A on each rail at 0.70 V. The SRAM models have
+a typical view only, so this figure is an estimate.
 
-Shift runs with ``test_mode`` = 1 and ``scan_en`` = 1 at 10 ns, and capture
-with ``scan_en`` = 0. Every flip-flop is on ``clk`` in ``test_mode``, and the
-SRAMs are bypassed, so no SRAM needs a scan model.
+7 Test
+======
 
-6.2 BIST fail bits
-------------------
+7.1 Modes
+---------
 
-The MBIST result of slice k is read from MBIST_FAIL k at APB address
-0x040 + 4k, one sticky bit for each macro, in the order listed below.
+The test pins are static in each mode, as listed below. ``test_mode``,
+``scan_en`` and ``mbist_mode`` are not timed as signals, since the
+constraints set them by case analysis (``scan_en`` is left free in
+``shift``, so that shift and capture are both timed).
 
-===  =================================  ===================
-Bit  Macro of slice k                   Kit macro
-===  =================================  ===================
-0    Metadata data, way 0               ``fakeram_256x64``
-1    Metadata data, way 1               ``fakeram_256x64``
-2    Metadata data, way 2               ``fakeram_256x64``
-3    Metadata data, way 3               ``fakeram_256x64``
-4    Metadata tag, way 0                ``fakeram7_256x32``
-5    Metadata tag, way 1                ``fakeram7_256x32``
-6    Metadata tag, way 2                ``fakeram7_256x32``
-7    Metadata tag, way 3                ``fakeram7_256x32``
-8    Write buffer                       ``fakeram7_64x256``
-9    Free-chunk buffer                  ``fakeram7_64x28``
-===  =================================  ===================
+==============  =============  ===========  ==============  ==================
+Mode            ``test_mode``  ``scan_en``  ``mbist_mode``  ``clk``
+==============  =============  ===========  ==============  ==================
+Functional      0              0            0               1.25 ns
+MBIST           0              0            1               1.25 ns
+Scan shift      1              1            0               10 ns
+Scan capture    1              0            0               10 ns
+==============  =============  ===========  ==============  ==================
 
-7 Firmware sequences
+7.2 Scan
+--------
+
+The block has 72 chains, which the test pin order lists with their pins,
+lengths, first and last flip-flops and inversion. Scan ports 0 to 7 serve
+the top's chains and ports 8 + 16s to 23 + 16s the 16 chains of
+``u_slice<s>``. In run ``frozen_rtl_signoff`` the longest chain holds 521
+flip-flops (limit 600). Every scan stage is an ``SDFH`` flip-flop, whose
+only output is inverted. In ``test_mode`` every SRAM wrapper holds its
+macro idle and returns a registered copy of the macro's inputs, so no SRAM
+needs a scan model. The first stages of the synchronizers are on no chain.
+
+A pattern is applied as follows:
+
+1. Set ``test_mode`` = 1 and ``mbist_mode`` = 0, and hold ``rst_n`` and
+   ``presetn`` at 1 unless the pattern drives them.
+2. With ``scan_en`` = 1, clock ``clk`` at 10 ns for as many cycles as the
+   longest chain has flip-flops.
+3. Set ``scan_en`` = 0 and give one capture clock.
+4. Set ``scan_en`` = 1 and shift the result out while the next pattern is
+   shifted in.
+
+The project's scan check runs this sequence through every chain of the
+final netlists. In run ``frozen_rtl_signoff`` every chain shifted, but a
+capture loaded 4 unknown bits in the slice and 60 at the top from the idle
+SRAM collars. The collar flags hold in ``test_mode`` since an RTL change
+after the freeze, which removes them in the stitched slice, and the routed
+layouts of that RTL are still to be checked.
+
+Shift is timed at 10 ns, so its setup has ample margin, but its hold paths
+(``scan_en`` into every scan flip-flop, scan data into ``SI`` and the SRAM
+bypass) are timed in ``shift`` only. The flow of run
+``frozen_rtl_signoff`` repaired hold in ``func`` alone and left shift hold
+at -25.2 ps in the slice and -65.2 ps at the top. Since its last change
+the flow also repairs hold with the ``shift`` constraints, after the clock
+tree, after routing and in the ECO, and its figures are open.
+
+7.3 MBIST
+---------
+
+MBIST runs March C- on all 40 macros at once, from the top's controller,
+with a run of 2,560 operation cycles plus its pipeline and the crossings.
+On the final netlists of run ``frozen_rtl_signoff`` a run took 2,616
+``clk`` cycles from the start write to the done read over APB, with no
+failure (limit 4,000). Each slice's ten fail bits are read from MBIST_FAIL
+0 to 3, and the test pin order maps every macro instance to its bit. The
+registers named below are those of the interface specification, section
+9. MBIST destroys the contents of every SRAM, so it is entered only with
+the block idle and left through a core reset.
+
+1. Stop sending host requests, wait for every response, and write
+   CTRL.host_enable = 0.
+2. Wait until the subchannel controllers have carried out every queued
+   write, because the core reset at exit drops queued commands.
+3. Set ``mbist_mode`` = 1.
+4. Write CTRL.mbist_start = 1 and wait for STATUS.mbist_done = 1.
+5. Read STATUS.mbist_fail_any and MBIST_FAIL 0 to 3.
+6. Set ``mbist_mode`` = 0 and hold ``rst_n`` low for at least 32 ``clk``
+   cycles.
+7. Continue as after a core reset (section 8.2), then set
+   CTRL.host_enable = 1.
+
+8 Firmware sequences
 ====================
 
 The registers named below are those of the interface specification,
 section 9.
 
-7.1 Bring-up
+8.1 Bring-up
 ------------
 
 1. With both clocks running, hold ``rst_n`` low for at least 32 ``clk``
@@ -201,7 +347,7 @@ section 9.
 In operation, firmware keeps the buffers filled from CHUNK_COUNT k and
 STATUS.chunk_empty, and STATUS.chunk_wait shows a relocation that waits.
 
-7.2 After a core reset
+8.2 After a core reset
 ----------------------
 
 A core reset alone sets STATUS.core_reset_seen. Requests that had not been
@@ -216,7 +362,7 @@ firmware, and the host port reopens by itself if CTRL.host_enable is still
 2. Wait for STATUS.config_delivered = 1, then write 1 to
    STATUS.core_reset_seen. A write before that has no effect.
 
-7.3 After an APB reset
+8.3 After an APB reset
 ----------------------
 
 An APB reset alone returns every register to its reset value, so
@@ -232,21 +378,164 @@ are kept.
    slice and resume pushing.
 4. Set CTRL.host_enable = 1 and wait for STATUS.host_open = 1.
 
-7.4 MBIST
----------
+9 Port budgets
+==============
 
-MBIST destroys the contents of every SRAM, so it is entered only with the
-block idle and left through a core reset.
+The block's port timing assumes the external budgets listed below, with a
+``BUFx2_ASAP7_75t_L`` driver on every input and a 5 fF load on every
+output. Minimum delays are 0. Each delay is counted from the mean clock
+arrival at the block's registers of its clock (the constraints take a
+register at that arrival as the reference pin), so the chip's side of a
+port ends at the clock pin plus that insertion delay (section 4).
 
-1. Stop sending host requests, wait for every response, and write
-   CTRL.host_enable = 0.
-2. Wait until the subchannel controllers have carried out every queued
-   write, because the core reset at exit drops queued commands.
-3. Set ``mbist_mode`` = 1.
-4. Write CTRL.mbist_start = 1 and wait for STATUS.mbist_done = 1, about
-   2,600 ``clk`` cycles (the design plan, section 12).
-5. Read STATUS.mbist_fail_any and MBIST_FAIL 0 to 3.
-6. Set ``mbist_mode`` = 0 and hold ``rst_n`` low for at least 32 ``clk``
-   cycles.
-7. Continue as after a core reset (section 7.2), then set
-   CTRL.host_enable = 1.
+=========================  ===========  ============  ================
+Ports                      Input delay  Output delay  Clock
+=========================  ===========  ============  ================
+``host_*``                 0.56 ns      0.56 ns       ``clk``, 1.25 ns
+``dramK_*``                0.50 ns      0.50 ns       ``clk``, 1.25 ns
+``apb_*``                  5.0 ns       5.0 ns        ``pclk``, 10 ns
+``scan_in``, ``scan_out``  0.56 ns      0.56 ns       ``clk``, 1.25 ns
+All, in ``shift``          5.0 ns       5.0 ns        ``clk``, 10 ns
+=========================  ===========  ============  ================
+
+The scan ports carry data only in ``shift`` and take the host budget in
+the other modes, so that no path is left unconstrained. ``rst_n`` and
+``presetn`` are bounded by one period of the clock that they serve, with
+no hold check. The slice's own port budgets, which the top and the slice
+share inside the block, are given in the design plan, section 9.
+
+In the sign-off run of ``frozen_rtl_signoff`` the top's output setup on
+``host_rsp_data`` was -7.0 ps at SS and its input hold from
+``host_req_addr`` into the ingress slots -6.7 ps at FF. These are listed
+with the other misses in section 11.
+
+10 Views
+========
+
+10.1 Files
+----------
+
+Every view is built from a clean checkout by ``make views`` (a plain
+``make`` takes both levels only through global placement). The slice is
+built first, because the top is placed against the abstract and timing
+views of the slice's clock tree, and its clock tree, routing and final
+views against the routed slice's own views. The hand-off files under
+``build/fairway_cmc/views/`` are listed below with what writes them and
+from which database. ``flow/final.tcl`` runs one session for each kind of
+view.
+
+===============================  ====================================  ==================================  ================
+File                             Contents                              Made by, from                       Target
+===============================  ====================================  ==================================  ================
+``fairway_cmc.gds``              Layout with the four slices merged.   KLayout ``def2stream`` (session     ``make gds``
+                                 The kit's fakeram macros have no      ``gds``), from the top's
+                                 layout and stay empty cells           ``final.def``, the slice's
+                                                                       ``final.gds`` and the kit's GDS
+``fairway_cmc.lef``              Abstract: outline, every signal pin,  ``write_abstract_lef`` (session     ``make lef``
+                                 VDD and VSS on M9, obstructions       ``layout``), from the top's
+                                 (section 10.2)                        ``final.odb``
+``fairway_cmc_slow.lib``,        Timing models at SS, TT and FF in     ``write_timing_model``, one corner  ``make lib``
+``_typical.lib``, ``_fast.lib``  ``func``, without the base derate,    a session (session ``liberty``),
+                                 the SRAM arcs keeping their extra 5%  from ``final.odb`` with that
+                                                                       corner's SPEF
+``fairway_cmc_<corner>.clock``   Mean register clock arrival of the    The Liberty session of the corner   ``make lib``
+                                 corner, written since the last flow
+                                 change
+``fairway_cmc.v``,               Netlists of the top and the slice,    ``write_verilog`` (session          ``make netlist``
+``cmc_slice.v``                  scan stitched, with fill, decap and   ``layout``), from each level's
+                                 tap cells left out                    ``final.odb``
+``fairway_cmc_slow.spef``,       Parasitics of both levels, one file   ``extract_parasitics`` (session     ``make spef``
+``_typical.spef``,               for each corner                       ``layout``), from each level's
+``_fast.spef``, with                                                   ``final.odb``
+``cmc_slice_<corner>.spef``
+``fairway_cmc_func.sdc``,        Constraints of each mode, expanded    ``write_sdc``, one mode a session   ``make sdc``
+``_mbist.sdc``, ``_shift.sdc``   on the final layout                   (session ``timing``), from
+                                                                       ``final.odb`` with SPEF
+===============================  ====================================  ==================================  ================
+
+The test pin order is generated by ``make pin-order`` from the final
+database and netlist of each level. The copy in the repository was made
+from the databases of run ``frozen_rtl_signoff`` and is regenerated on the
+final databases.
+
+The Liberty and SPEF corners are those of the ASAP7 libraries, as listed
+below.
+
+==========  ===============  =======  ===========  ===========================
+Corner      Library corner   Supply   Temperature  Use
+==========  ===============  =======  ===========  ===========================
+slow        SS               0.63 V   100 C        Setup
+typical     TT               0.70 V   25 C         Power and IR drop
+fast        FF               0.77 V   0 C          Hold
+==========  ===============  =======  ===========  ===========================
+
+10.2 Limits of the views
+------------------------
+
+The views differ from what the hand-off asks for in the ways listed below.
+Each is also an open item.
+
+- The kit has one set of extraction rules, so the three SPEF files of a
+  level come from one extraction and are the same file under three names.
+- The Liberty views are made at SS, TT and FF for ``func`` only. No
+  ``shift`` view is made yet.
+- The SRAM macros have a typical view only, which serves every corner with
+  a derate, so the block's timing views are estimates until the SRAMs have
+  views of their own at each corner.
+- The abstract is written with every occupied layer blocked whole. In run
+  ``frozen_rtl_signoff`` its obstructions cover the whole 479.682 by
+  342.900 um rectangle on M1 to M9 and the threshold layers, the notch
+  included. The hand-off needs obstructions up to M7 only, M8 and M9 free
+  apart from the supply pins, and the notch left open (for instance with
+  an OVERLAP shape that follows the notched outline).
+- The supply pins are on M9 only. A chip grid that joins the block on M8
+  as well needs M8 pins, which the abstract does not carry.
+
+11 Open items
+=============
+
+The open items are listed below. The figures are those of run
+``frozen_rtl_signoff`` unless another run is named.
+
+=====================  =========================================================================
+Item                   State
+=====================  =========================================================================
+Sign-off               Both levels OPEN. The slice's run has mutants, routing, IR drop, slack,
+                       electrical and record open, the top's routing, IR drop, DRC, LVS, slack,
+                       electrical, levels and record
+Current RTL and flow   The two RTL changes after the freeze (one-hot job selection in the
+                       scheduler, collar flags held in ``test_mode``) and the last flow change
+                       (rows cut before the grids, M5 straps at 1.8 um over the SRAMs, hold
+                       repair in ``shift``, the top's tree balanced to the slice's mean register
+                       latency, collars selected by ``mbist_mode``) are not yet routed. The
+                       slice of the changed RTL reached +4.3 ps setup after its clock tree
+Setup at SS            Slice -69.6 ps, top -40.7 ps alone (-40.1 ps in sign-off), -121.3 ps in
+                       flat timing. Top output setup -7.0 ps on ``host_rsp_data`` in sign-off
+Hold                   Top -5.7 ps at FF (-6.7 ps in sign-off). In ``shift`` slice -25.2 ps,
+                       top -65.2 ps, flat -110.9 ps at SS
+SRAM input slack       19.9 ps in ``func`` at SS, where 40 ps is required
+Clock balance          Top registers about 150 ps behind the slices' registers at SS in flat
+                       timing (section 4)
+Static IR drop         Slice 2.59% and 2.61% (1.0% allowed), top VSS 8.67% (2.0% allowed). The
+                       top's analysis gives the slices no power
+Supply shorts and LVS  20 VDD shorts to the free-chunk buffer's M2 obstruction in the slice. At
+                       the top, 8 shorts of VDD and VSS to each slice's M2 obstruction and one
+                       LVS short joining VDD, VSS, ``bist_fail[0]`` and ``bist_fail[10]``
+DRC                    V1 spacing and width near the top's east edge (about 1.9 million
+                       markers) and V6 spacing in the top grid's via arrays (45,579)
+Slew and capacitance   346 slice pins and 130 top pins over the 0.32 ns slew limit at SS, one
+                       top pin over its capacitance limit
+ECO stage              Skipped (``ECO=none``), because its detailed route stopped on a pin
+                       access error (``DRT-1231``). The flow now reroutes such nets and tries
+                       again, which has not been run
+Scan capture           4 unknown bits in the slice and 60 at the top on the final netlists. The
+                       RTL fix passes on the stitched slice only
+Mutants                22 of 30 caught at the slice level (85% required)
+Views                  No ``shift`` Liberty, one extraction for all SPEF corners, typical SRAM
+                       views only, and an abstract that blocks M8, M9 and the notch and has
+                       its supply pins on M9 only (section 10.2)
+Test pin order         Generated from the databases of run ``frozen_rtl_signoff``, to be
+                       regenerated on the final databases
+Sign-off memory        The top's whole sign-off run reached 41.8 GB in its own process and
+                       completed only with swap added to the 47 GB machine by hand
+=====================  =========================================================================

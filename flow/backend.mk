@@ -94,9 +94,13 @@ $(2)/final.gds: $(2)/final.def $$(if $$(filter fairway_cmc,$(1)),$(SLICE)/final.
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=gds $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_gds)
 
 # One session a corner for the timing views and one a mode for the SDC.
+# The shift-mode views, at the slow and fast corners, are for chip
+# integration only.
 $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib) &: $(2)/final.def
 	$$(foreach corner,$(CORNERS),$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=liberty CORNER=$$(corner) \
 	  $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_liberty_$$(corner));)
+	$$(foreach corner,slow fast,$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=liberty CORNER=$$(corner) MODE=shift \
+	  $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_liberty_$$(corner)_shift);)
 
 $(foreach mode,$(MODES),$(2)/views/$(1)_$(mode).sdc) &: $(2)/final.def
 	$$(foreach mode,$(MODES),$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=timing MODE=$$(mode) \

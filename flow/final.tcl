@@ -73,6 +73,62 @@ foreach vt {L R SL} {
 # Layout, netlist, abstract and parasitics
 # ----------------------------------------------------------------------------
 
+# The top's abstract is chip integration's: its obstructions stop at M7,
+# where the supply mesh on M8 and M9 (its pins) begins, and leave the notch
+# free for the management controller. The abstract blocks every occupied
+# layer over the whole die, notch included, so its rectangles are replaced.
+proc hand_off_obstructions {text} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] / double($dbu)}]
+  set height [expr {[$die yMax] / double($dbu)}]
+  set notch {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == 0 && [$box xMin] > 0 && [$box xMax] < [$die xMax]} {
+      set notch [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+  }
+  if {![llength $notch]} {
+    error "no notch blockage on the south edge"
+  }
+  lassign $notch left bottom right top
+  set outline [list "0 0 $left $height" "$right 0 $width $height" "$left $top $right $height"]
+  set result {}
+  set in_obstructions 0
+  set skip 0
+  set replaced 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      set in_obstructions 0
+    } elseif {$in_obstructions && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set skip [expr {$layer in {V7 M8 V8 M9 V9 Pad}}]
+      if {$skip} {
+        continue
+      }
+    } elseif {$in_obstructions && $skip} {
+      continue
+    } elseif {$in_obstructions && [regexp {^(\s*)RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} \
+        $line -> indent x0 y0 x1 y1]} {
+      if {abs($x0) < 1e-3 && abs($y0) < 1e-3 && abs($x1 - $width) < 1e-3 && abs($y1 - $height) < 1e-3} {
+        foreach rectangle $outline {
+          lappend result "${indent}RECT  $rectangle ;"
+        }
+        incr replaced
+        continue
+      }
+    }
+    lappend result $line
+  }
+  if {$replaced == 0} {
+    error "no whole-die obstruction found in the abstract"
+  }
+  return [join $result \n]
+}
+
 if {$view eq "layout"} {
   foreach lib [concat $cell_libs(slow) $sram_libs $block_libs(slow)] {
     read_liberty $lib
@@ -92,6 +148,9 @@ if {$view eq "layout"} {
   set handle [open $view_dir/$level.lef.new]
   set fresh [read $handle]
   close $handle
+  if {$level eq "fairway_cmc"} {
+    set fresh [hand_off_obstructions $fresh]
+  }
   set previous ""
   if {[file exists $view_dir/$level.lef]} {
     set handle [open $view_dir/$level.lef]
@@ -121,6 +180,8 @@ if {$view eq "layout"} {
 # would count it into every arc.
 if {$view eq "liberty"} {
   set corner $::env(CORNER)
+  set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+  set suffix [expr {$mode eq "func" ? "" : "_$mode"}]
   foreach lib [concat $cell_libs($corner) $sram_libs $block_libs($corner)] {
     read_liberty $lib
   }
@@ -128,11 +189,11 @@ if {$view eq "liberty"} {
   rename set_driving_cell sdc_set_driving_cell
   proc set_driving_cell {args} {}
   set ::clock_tree_built 1
-  read_sdc constraints/${level}_func.sdc
+  read_sdc constraints/${level}_$mode.sdc
   read_spef $view_dir/${level}_$corner.spef
   set_propagated_clock [all_clocks]
   source flow/clock_latency.tcl
-  write_register_latency $view_dir/${level}_$corner.clock
+  write_register_latency $view_dir/${level}_$corner$suffix.clock
 
   # The level above derates these arcs as it derates its own cells, so the
   # base derate is taken off and the SRAMs keep only their extra 5%.
@@ -141,7 +202,8 @@ if {$view eq "liberty"} {
   set_timing_derate -early 0.95 -cell_delay [get_lib_cells -quiet */fakeram*]
   set_timing_derate -late  1.05 -cell_delay [get_lib_cells -quiet */fakeram*]
 
-  write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
+  write_timing_model -library_name ${level}_$corner$suffix -cell_name $level \
+      $view_dir/${level}_$corner$suffix.lib
   exit 0
 }
 

@@ -36,7 +36,9 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # M7 crosses the slices' M6 straps at right angles in every orientation.
 # The mesh above takes the bumps.
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+# The supply pins are the mesh straps on M8 and M9, so that the chip's grid
+# can join the block on either layer.
+define_pdn_grid -name core -voltage_domains CORE -pins [list M8 $supply_pin_layer]
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \

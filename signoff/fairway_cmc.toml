@@ -56,6 +56,13 @@ lef  = "build/cmc_slice/views/cmc_slice.lef"
 gds  = "build/cmc_slice/final.gds"
 lib  = { slow = "build/cmc_slice/views/cmc_slice_slow.lib", fast = "build/cmc_slice/views/cmc_slice_fast.lib", typical = "build/cmc_slice/views/cmc_slice_typical.lib" }
 
+# ---------------------------------------------------------------- power
+# Each slice draws the power that its own sign-off run measured in the
+# workload (power_mw of cmc_slice). Without it the top's drop analysis gave
+# the slices no current.
+[power]
+macro_mw.cmc_slice = 64.6
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

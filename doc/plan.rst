@@ -399,16 +399,20 @@ Spine-side band                                 42 um
 8 Power grid
 ============
 
-The slice grid has M1 and M2 rails along the rows, M5 straps over the
-macros (whose power pins are on M4) and M6 straps across the whole slice.
-The M6 straps are the slice's power pins. The slice routes signals on M1
-to M6.
+The slice grid has M1 and M2 rails along the rows, M5 straps at a 5.4 um
+pitch, M6 straps across the whole slice at the same pitch, and denser M5
+straps over the SRAMs. The M6 straps are the slice's power pins. The slice
+routes signals on M1 to M6. The rows are cut around every macro before the
+grid is drawn, so that no rail enters a macro's M1 or M2 obstruction, and
+row pieces narrower than 6 um are removed.
 
 The top connects the slices' M6 straps with vertical M7 straps, which cross
 the horizontal M6 straps in all four orientations, and feeds M7 from a mesh
-on M8 and M9. The top routes signals up to M7 and crosses the slices only on
-M7. Note that the kit's LEF gives M8 and M9 no resistance, so the mesh's own
-drop is not seen by the analysis.
+on M8 and M9, whose straps are the block's supply pins. Its rows are cut
+around the slices before the grid is drawn as well, so that the top draws
+no rail or via stack inside a slice below M7. The top routes signals up to
+M7 and crosses the slices only on M7. Note that the kit's LEF gives M8 and
+M9 no resistance, so the mesh's own drop is not seen by the analysis.
 
 The specification's 3% static IR drop is divided between the levels, since
 their drops add. The shares are listed below.
@@ -417,14 +421,64 @@ their drops add. The shares are listed below.
 Level                          Share  At 0.70 V typical  Path
 =============================  =====  =================  =====================
 ``cmc_slice``                  1.0%   7 mV               Slice M6 pins to cells
-``fairway_cmc``                2.0%   14 mV              Bumps to slice M6 pins
+``fairway_cmc``                2.0%   14 mV              Mesh pins to slice M6
+                                                         pins and top cells
 =============================  =====  =================  =====================
 
-For the top's analysis each rail enters at bumps on a 50 um pitch with
-16 um pads. The SRAMs count the specification's figures at 800 MHz (3 mW for
-each 256x64 and 64x256, 2 mW for each 256x32, 1 mW for each 64x28), which
-are estimates, so 24 mW a slice. The logic's power is measured from the
-workload run.
+8.1 Currents
+------------
+
+The SRAMs count the specification's figures at 800 MHz (3 mW for each
+256x64 and 64x256, 2 mW for each 256x32, 1 mW for each 64x28), which are
+estimates, so 24 mW a slice. The logic's power is measured from the
+workload run. The slice's sign-off run of the frozen RTL measured 64.6 mW,
+of which the clock tree took 7.6 mW, so each slice draws about 92 mA from
+each rail. The currents by region are listed below.
+
+========================  ========  ========  ==================================
+Region                    Power     Current   Spread over
+========================  ========  ========  ==================================
+Logic and clock tree      40.6 mW   58 mA     28,400 um2 of core, 2.0 uA/um2
+256x64 macro (each)       3 mW      4.3 mA    56 M4 bars, 16.7 um long
+64x256 macro              3 mW      4.3 mA    62 M4 bars, 33.3 um long
+256x32 macro (each)       2 mW      2.9 mA    56 M4 bars, 8.4 um long
+64x28 macro               1 mW      1.4 mA    8 M4 bars, 14.6 um long
+========================  ========  ========  ==================================
+
+8.2 Straps
+----------
+
+The platform's resistances are 70 ohm/um on an 18 nm M1 rail, 46 ohm/um on
+an M2 rail, 0.49 ohm a square on M4, 0.46 on M5 and 0.38 on M6. Between two
+M5 straps 5.4 um apart a row's M1 and M2 rails in parallel (28 ohm/um) carry
+0.54 uA/um of cell current and drop 0.54 uA/um x 28 ohm/um x 5.4^2/8 um2 =
+0.06 mV. A 0.12 um M5 strap (3.8 ohm/um) collects 10.8 uA/um from its
+5.4 um column and drops 0.15 mV between M6 straps 5.4 um apart. The core's
+own drop is therefore small, and the M6 straps, which are the pins, are the
+sources of the slice's analysis.
+
+The analysis draws a macro's whole current at one node of its supply pin,
+so the drop at a macro is its current through the M4 bar from that node to
+the nearest M5 strap. With straps 5.4 um apart the free-chunk buffer's
+1.4 mA crossed up to 2.7 um of a 0.096 um bar (5.1 ohm/um) in each
+direction and read 9.3 mV. With straps every 1.8 um over the macros the
+path is at most 0.9 um, which gives about a third of that.
+
+The 20 supply shorts of the frozen slice and its worst drop (18 mV) had one
+cause: the rails were drawn over full rows before the macros cut them. They
+ran through every macro's M1 and M2 obstruction, and the 2 um row pieces in
+the pair channels of the north macro row, which no M5 strap crosses, fed
+their macro clock buffers from the far ends of their rails. The rows are
+now cut and those pieces removed before the grid is drawn.
+
+The top's rails crossed the slices for the same reason. In the merged GDS
+they ran over the slices' own cells, which gave 1.9 million V1 markers, the
+VSS drop of 8.7% and the short that joined VDD, VSS and two ``bist_fail``
+nets. The stacks from the top's rails to M7 put their V6 cuts 66 nm apart
+by default (34 nm of space where the deck wants 45), so they now use an
+80 nm cut pitch.
+
+The measured drops before and after are given in section 12.
 
 9 Partition budgets of cmc_slice
 ================================

@@ -25,8 +25,6 @@ set_propagated_clock [all_clocks]
 source $rc_script
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-source flow/clock_latency.tcl
-write_register_latency $view_dir/$::env(LEVEL)_$corner.clock
 
 # The top derates the slice's arcs as it derates its own cells, so the view
 # is written without the base derate. The SRAMs keep the extra 5% that their
@@ -42,6 +40,15 @@ set_timing_derate -late  1.05 -cell_delay [get_lib_cells */fakeram*]
 
 write_timing_model -library_name $::env(LEVEL)_$corner -cell_name $::env(LEVEL) \
     $view_dir/$::env(LEVEL)_$corner.lib
+
+# The mean latency is measured with the mode's derates, after the model:
+# measured before it, the model kept the derated arcs.
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+source flow/clock_latency.tcl
+write_register_latency $view_dir/$::env(LEVEL)_$corner.clock
 
 # Every layer that the slice uses is blocked whole, so the top crosses it
 # on M7 only.

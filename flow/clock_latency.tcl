@@ -3,8 +3,8 @@
 # Mean register clock arrival of a hardened level
 # ============================================================================
 
-# The top balances its registers against the slice's by this mean, written
-# beside each timing view. The view's max_clock_tree_path is the latest
+# The top balances its registers against the slice's by this mean of the
+# registers on clk, written beside each timing view. The view's max_clock_tree_path is the latest
 # register, and with a weak driver on the clock port it read 380 ps where
 # the slices' registers, driven by the top's tree, sat 270 ps behind their
 # pins in flat timing.
@@ -12,8 +12,10 @@ proc write_register_latency {path} {
   set late 0.0
   set early 0.0
   set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]] ||
+        [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
       continue
     }
     set max [get_property $pin arrival_max_rise]
@@ -35,12 +37,12 @@ proc write_register_latency {path} {
   close $handle
 }
 
-# Mean late clock arrival at a level's own flip-flops, macros and blocks
-# left out
+# Mean late clock arrival at a level's own flip-flops on clk, macros and
+# blocks left out
 proc level_register_latency {} {
   set total 0.0
   set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }

@@ -192,8 +192,6 @@ if {$view eq "liberty"} {
   read_sdc constraints/${level}_$mode.sdc
   read_spef $view_dir/${level}_$corner.spef
   set_propagated_clock [all_clocks]
-  source flow/clock_latency.tcl
-  write_register_latency $view_dir/${level}_$corner$suffix.clock
 
   # The level above derates these arcs as it derates its own cells, so the
   # base derate is taken off and the SRAMs keep only their extra 5%.
@@ -204,6 +202,15 @@ if {$view eq "liberty"} {
 
   write_timing_model -library_name ${level}_$corner$suffix -cell_name $level \
       $view_dir/${level}_$corner$suffix.lib
+
+  # The mean latency is measured with the derates of the mode, after the
+  # model: measured before it, the model kept the derated arcs.
+  set_timing_derate -early 0.95 -cell_delay -net_delay
+  set_timing_derate -late  1.05 -cell_delay -net_delay
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells -quiet */fakeram*]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells -quiet */fakeram*]
+  source flow/clock_latency.tcl
+  write_register_latency $view_dir/${level}_$corner$suffix.clock
   exit 0
 }
 

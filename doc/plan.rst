@@ -534,8 +534,8 @@ fakeram models, which have only a typical view, are estimates.
 
 ``clk`` enters on the notch edge at the hub, next to the clock pins of the
 four slices, so the top's tree reaches them with little skew. The top's tree
-is balanced against the slices' own insertion delay, taken from their timing
-views.
+is balanced against the slices' own insertion delay, which each slice's
+timing view carries beside it as the mean clock latency of its registers.
 
 Inside a slice the SRAMs are clocked 50 to 100 ps ahead of the register
 tree. Their clock pins are taken off before the tree is built and joined to
@@ -546,6 +546,28 @@ and must still keep their 40 ps of slack.
 
 ``pclk`` has a small tree of its own in the APB block at the hub. In
 ``test_mode`` it is replaced by ``clk`` through ``cmc_clock_mux``.
+
+The top's register tree and the chains to the slices part at the clock
+port, so a path between the levels gets no reconvergence credit. The 5%
+derate then applies to the whole latency on both sides, which at 550 ps
+costs such a path about 2 x 5% x 550 = 55 ps at SS even when the two means
+agree.
+
+The balance is measured across both levels with SPEF by the clock skew
+check (``make clock-skew``), on the late arrival of the rising edge of
+``clk``. Registers are the flip-flops on ``clk``, and the SRAMs are counted
+apart. The check fails on any of the targets listed below, and on a
+register that no clock reaches.
+
+==========================================  ========  =====  =============
+Target                                      Corners   Modes  Limit
+==========================================  ========  =====  =============
+Mean register arrival of each slice less    SS, FF    All    -25 to +25 ps
+the mean register arrival of the top
+Mean register arrival of the top            SS        All    550 ps at most
+Clock arrival of each SRAM before the       SS        All    50 to 100 ps
+mean register arrival of its slice
+==========================================  ========  =====  =============
 
 12 Results at RTL freeze
 ========================

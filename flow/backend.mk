@@ -6,14 +6,15 @@
 # Included by the Makefile after its own stages, whose variables, the
 # .inputs rule and the run macro it uses.
 
-STA ?= sta
-ECO ?= repair
+STA    ?= sta
+PYTHON ?= python3
+ECO    ?= repair
 
 BACKEND_LEVELS := cmc_slice fairway_cmc
 CORNERS        := slow typical fast
 MODES          := func mbist shift
 
-.PHONY: gds lef lib netlist spef sdc views flat-timing \
+.PHONY: gds lef lib netlist spef sdc views flat-timing clock-skew model-check \
         $(foreach level,$(BACKEND_LEVELS),$(addprefix $(level)-,stitch cts route eco final views))
 
 # ----------------------------------------------------------------------------
@@ -147,3 +148,38 @@ $(TOP)/flat_timing.rpt: flow/flat_timing.tcl $(TOP)/final.def $(SLICE)/final.def
 	@grep -h '^FIGURE' $(foreach mode,$(MODES),$(foreach corner,slow fast,$(TOP)/logs/flat_timing_$(mode)_$(corner).log)) | tee $@
 
 flat-timing: $(TOP)/flat_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Clock arrival across both levels
+# ----------------------------------------------------------------------------
+
+# Every mode and corner is run, one sta session at a time, and the target
+# fails after the last run if any run failed or ended without CHECK PASS.
+$(TOP)/clock_skew.rpt: flow/clock_skew.tcl $(TOP)/final.def $(SLICE)/final.def $(TOP_SDC)
+	@mkdir -p $(TOP)/logs
+	@: > $@; failed=0; \
+	for mode in $(MODES); do for corner in slow fast; do \
+	  log=$(TOP)/logs/clock_skew_$${mode}_$$corner.log; \
+	  echo "== clock skew $$mode $$corner"; \
+	  MODE=$$mode CORNER=$$corner $(STA) -no_init -exit flow/clock_skew.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|NOTE|FAIL|CHECK) ' $$log | tee -a $@; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "CHECK PASS" ]; then \
+	    echo "clock skew $$mode $$corner failed (exit $$status), log in $$log"; failed=$$((failed + 1)); fi; \
+	done; done; \
+	echo "clock skew: $$failed of 6 runs failed"; [ $$failed -eq 0 ]
+
+clock-skew: $(TOP)/clock_skew.rpt
+
+# ----------------------------------------------------------------------------
+# Timing model check
+# ----------------------------------------------------------------------------
+
+# The top's Liberty view as a black box against flat timing, in func at both
+# corners, one sta session at a time. The generated table in doc/ is
+# committed, so the target runs every time it is asked for.
+MODEL_CHECK_VIEWS := $(foreach corner,slow fast,$(TOP)/views/fairway_cmc_$(corner).lib)
+
+model-check: $(TOP)/final.def $(SLICE)/final.def $(MODEL_CHECK_VIEWS)
+	$(foreach corner,slow fast,$(foreach view,model flat,$(call run,VIEW=$(view) CORNER=$(corner) \
+	  $(STA) -no_init -exit flow/model_check.tcl,$(TOP)/logs/model_check_$(view)_$(corner));))
+	$(PYTHON) flow/model_check.py --build $(BUILD) --out doc/timing_model_check.rst

@@ -80,14 +80,22 @@ check-reset-x:
 	  --netlist $(if $(filter rtl,$(NETLIST)),rtl,$(NETLIST) $(SLICE_NETLIST)) \
 	  --work $(CHECKS_OUT)/reset_xcheck,reset_xcheck)
 
-# The netlist and the chain order are both taken from the stitched
-# database, so they always agree.
+# The chain order comes from the stitched databases, and so does the
+# simulated netlist unless NETLIST is given on the command line. Then the
+# named netlists are simulated (SLICE_NETLIST alone for the slice), and a
+# netlist that disagrees with its database fails the shift.
+SCAN_NETLISTS = $(if $(filter command line,$(origin NETLIST)),--netlist $(if $(filter fairway_cmc,$(LEVEL)),$(NETLIST)) $(SLICE_NETLIST))
+
 check-scan-flush:
 	$(call run_check,OPENROAD=$(OPENROAD) $(PYTHON) checks/scan_flush.py --level $(LEVEL) --db $(DB) \
-	  $(if $(filter fairway_cmc,$(LEVEL)),--slice-db $(SLICE_DB)) --work $(CHECKS_OUT)/scan_flush,scan_flush)
+	  $(if $(filter fairway_cmc,$(LEVEL)),--slice-db $(SLICE_DB)) $(SCAN_NETLISTS) \
+	  --work $(CHECKS_OUT)/scan_flush,scan_flush)
+
+# The clean run and the planted-defect runs go in parallel.
+SIM_JOBS ?= 3
 
 check-mbist-gate:
 	$(call run_check,$(PYTHON) checks/mbist_gate.py --netlist $(NETLIST) $(SLICE_NETLIST) \
-	  --work $(CHECKS_OUT)/mbist_gate,mbist_gate)
+	  --jobs $(SIM_JOBS) --work $(CHECKS_OUT)/mbist_gate,mbist_gate)
 
 check-netlist: check-reset-x check-mbist-gate

@@ -13,7 +13,7 @@ module mbist_gate_tb;
   localparam int      ApbResetClocks  = 4;
   localparam int      SweepClocks     = 400;
   localparam int      CycleLimit      = 4000;
-  localparam int      Timeout         = 8000;
+  localparam int      Timeout         = 4400;
 
   localparam logic [11:0] CtrlAddress   = 12'h004;
   localparam logic [11:0] StatusAddress = 12'h008;
@@ -21,12 +21,7 @@ module mbist_gate_tb;
 
   `include "dut.svh"
 
-  // faults.svh gives set_faults(mask), which forces the read data of every
-  // macro whose bit is set in the 40-bit mask (slice k, bit 10k + index).
-  `include "faults.svh"
-
   int failures = 0;
-  int longest_run = 0;
   int core_clocks = 0;
 
   initial begin
@@ -93,9 +88,10 @@ module mbist_gate_tb;
   // One MBIST run
   // --------------------------------------------------------------------------
 
-  // A core reset precedes every run, as leaving MBIST needs one. The fail
-  // bits read back must equal the macros that were given a fault.
-  task automatic mbist_run(input string name, input logic [39:0] faulty);
+  // The run follows a core reset, as after leaving MBIST. The fail bits
+  // read back must equal the macros that hold a planted defect, given as
+  // a 40-bit mask with slice k at bits 10k to 10k + 9.
+  task automatic mbist_run(input string name, input logic [39:0] expected);
     logic [31:0] status;
     logic [31:0] word;
     logic [39:0] fail_bits;
@@ -106,7 +102,6 @@ module mbist_gate_tb;
     repeat (CoreResetClocks) @(posedge clk);
     @(negedge clk) rst_n = 1'b1;
     repeat (SweepClocks) @(posedge clk);
-    set_faults(faulty);
 
     apb_write(CtrlAddress, 32'h2);
     start = core_clocks;
@@ -118,8 +113,12 @@ module mbist_gate_tb;
       $display("FAIL %s: mbist_done not set after %0d cycles", name, cycles);
       failures++;
     end
-    longest_run = (cycles > longest_run) ? cycles : longest_run;
     $display("NOTE %s: done after %0d core cycles", name, cycles);
+    $display("FIGURE mbist_cycles %0d", cycles);
+    if (cycles > CycleLimit) begin
+      $display("FAIL %s: the run took %0d core cycles, over %0d", name, cycles, CycleLimit);
+      failures++;
+    end
 
     for (int part = 0; part < 4; part++) begin
       apb_read(FailAddress + 12'(4 * part), word);
@@ -129,35 +128,40 @@ module mbist_gate_tb;
       end
       fail_bits[10 * part +: 10] = word[9:0];
     end
-    if (fail_bits !== faulty) begin
-      $display("FAIL %s: fail bits %h, expected %h", name, fail_bits, faulty);
+    $display("NOTE %s: fail bits %h, expected %h", name, fail_bits, expected);
+    if (fail_bits !== expected) begin
+      $display("FAIL %s: fail bits %h differ from the expected %h in bits %h", name, fail_bits,
+               expected, fail_bits ^ expected);
       failures++;
     end
-    if (status[4] !== |faulty) begin
+    if (status[4] !== |expected) begin
       $display("FAIL %s: mbist_fail_any is %b", name, status[4]);
       failures++;
     end
-    set_faults('0);
   endtask
 
   // --------------------------------------------------------------------------
   // Sequence
   // --------------------------------------------------------------------------
 
+  // +case names the run and +expect_fail gives its fail mask in hex.
   initial begin
+    string name;
+    logic [39:0] expected;
+    if (!$value$plusargs("case=%s", name))
+      name = "unnamed";
+    if (!$value$plusargs("expect_fail=%h", expected)) begin
+      $display("FAIL %s: no +expect_fail given", name);
+      failures++;
+      expected = '0;
+    end
+
     repeat (ApbResetClocks) @(posedge pclk);
     @(negedge pclk) presetn = 1'b1;
     repeat (2) @(posedge pclk);
 
-    mbist_run("clean", '0);
-    mbist_run("faults on even macros", {20{2'b01}});
-    mbist_run("faults on odd macros", {20{2'b10}});
+    mbist_run(name, expected);
 
-    $display("FIGURE mbist_cycles %0d", longest_run);
-    if (longest_run > CycleLimit) begin
-      $display("FAIL a run took %0d core cycles, over %0d", longest_run, CycleLimit);
-      failures++;
-    end
     $display("FIGURE mbist_failures %0d", failures);
     $display("SIMULATION DONE");
     $finish;

@@ -17,6 +17,8 @@ TESTBENCH = os.path.join(HERE, "scan_flush_tb.sv")
 DRIVEN = {"clk", "test_mode", "scan_en", "mbist_mode", "rst_n", "scan_in"}
 SLICE_CHAINS = 16
 TOP_CHAINS = 8
+SLICES = 4
+MAX_CHAIN = 600
 
 
 def trace(level, database, work):
@@ -36,18 +38,46 @@ def trace(level, database, work):
 
 
 def read_order(path):
-    """chain index -> (length, inverts, end); output pin -> (port, inverts)."""
+    """chain index -> (length, inverts, end, flops from scan_in); output
+    pin -> (port, inverts)."""
     chains = {}
     outputs = {}
+    current = None
     for line in open(path):
         words = line.split()
-        if words and words[0] == "chain":
-            chains[int(words[1])] = (int(words[2]), int(words[3]), words[4])
-        elif words and words[0] == "output":
+        if not words:
+            continue
+        if words[0] == "chain":
+            current = []
+            chains[int(words[1])] = (int(words[2]), int(words[3]), words[4], current)
+        elif words[0] == "output":
             outputs[words[1]] = (words[2], int(words[3]))
+        elif line.startswith("  ") and current is not None:
+            current.append(words[0])
+        else:
+            raise gate_sim.CheckFailed(f"line not understood in {path}: {line.strip()}")
     if not chains:
         raise gate_sim.CheckFailed(f"no chain in {path}")
+    for index, (length, _, _, flops) in chains.items():
+        if len(flops) != length:
+            raise gate_sim.CheckFailed(f"chain {index} of {path} lists {len(flops)} flops, not {length}")
     return chains, outputs
+
+
+def unknown_sources(lines, flops):
+    """The flops whose captured value unloaded unknown. Unload step s of a
+    chain shows the flop s places from its scan_out end."""
+    failures = []
+    for line in lines:
+        if not line.startswith("UNKNOWN "):
+            continue
+        _, chain, step, value = line.split()
+        chain, step = int(chain), int(step)
+        order = flops[chain]
+        name = order[len(order) - 1 - step].replace("\\", "")
+        print(f"FAIL capture: scan_out[{chain}] unloads {value} at step {step}, captured by {name}")
+        failures.append(name)
+    return failures
 
 
 def main():
@@ -55,45 +85,61 @@ def main():
     parser.add_argument("--level", required=True, choices=("cmc_slice", "fairway_cmc"))
     parser.add_argument("--db", required=True, help="stitched database of the level")
     parser.add_argument("--slice-db", help="stitched slice database, for the top")
+    parser.add_argument("--netlist", nargs="+",
+                        help="netlists to simulate (the top's, then the slice's), in place of the databases' own")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
+    failures = []
 
-    # Chain lengths and inversions, from scan_in to scan_out
+    # Chain lengths, inversions and flops, from scan_in to scan_out
     (chains, outputs), netlist = trace(args.level, args.db, args.work)
     netlists = [netlist]
     lengths = {}
     inverts = {}
+    flops = {}
     if args.level == "cmc_slice":
-        for index, (length, invert, end) in chains.items():
+        for index, (length, invert, end, order) in chains.items():
             if end != f"scan_out[{index}]":
                 raise gate_sim.CheckFailed(f"chain {index} ends at {end}")
-            lengths[index], inverts[index] = length, invert
+            lengths[index], inverts[index], flops[index] = length, invert, order
+        expected_chains = SLICE_CHAINS
     else:
         if not args.slice_db:
             raise gate_sim.CheckFailed("the top needs the slice database too")
         (inner, _), slice_netlist = trace("cmc_slice", args.slice_db, args.work)
         netlists.append(slice_netlist)
-        for index, (length, invert, end) in chains.items():
+        for index, (length, invert, end, order) in chains.items():
             if index < TOP_CHAINS:
-                lengths[index], inverts[index] = length, invert
+                lengths[index], inverts[index], flops[index] = length, invert, order
                 continue
             part, pin = divmod(index - TOP_CHAINS, SLICE_CHAINS)
-            if end != f"u_slice{part}/scan_in[{pin}]":
+            instance, _, slice_pin = end.partition("/")
+            if slice_pin != f"scan_in[{pin}]" or not instance.endswith(str(part)):
                 raise gate_sim.CheckFailed(f"scan_in[{index}] reaches {end}")
-            port, out_invert = outputs[f"u_slice{part}/scan_out[{pin}]"]
+            port, out_invert = outputs[f"{instance}/scan_out[{pin}]"]
             if port != f"scan_out[{index}]":
-                raise gate_sim.CheckFailed(f"u_slice{part}/scan_out[{pin}] reaches {port}")
-            inner_length, inner_invert, _ = inner[pin]
+                raise gate_sim.CheckFailed(f"{instance}/scan_out[{pin}] reaches {port}")
+            inner_length, inner_invert, _, inner_order = inner[pin]
             lengths[index] = length + inner_length
             inverts[index] = (invert + inner_invert + out_invert) % 2
+            flops[index] = order + [f"{instance}/{name}" for name in inner_order]
+        expected_chains = TOP_CHAINS + SLICES * SLICE_CHAINS
 
     count = max(lengths) + 1
     if sorted(lengths) != list(range(count)):
         raise gate_sim.CheckFailed("chain indices are not contiguous")
     for index in range(count):
         print(f"chain {index:2d} {lengths[index]:4d} flops{' inverting' if inverts[index] else ''}")
+        if lengths[index] > MAX_CHAIN:
+            print(f"FAIL chain {index} holds {lengths[index]} flops, over {MAX_CHAIN}")
+            failures.append(index)
+    if count != expected_chains:
+        print(f"FAIL {count} chains, {args.level} needs {expected_chains}")
+        failures.append("chains")
+    print(f"FIGURE scan_flops {sum(lengths.values())}")
     with open(os.path.join(args.work, "chains.svh"), "w") as handle:
+        handle.write("// Generated by checks/scan_flush.py from the chain order of the databases\n")
         handle.write(f"localparam int NumChains = {count};\n")
         handle.write(f"localparam int LongestChain = {max(lengths.values())};\n")
         handle.write("int ChainLength [NumChains];\n")
@@ -104,12 +150,18 @@ def main():
             handle.write(f"  ChainInverts[{index}] = {inverts[index]};\n")
         handle.write("end\n")
 
-    # Simulation
+    # Simulation, of the databases' netlists unless others are named
+    if args.netlist:
+        if len(args.netlist) != len(netlists):
+            raise gate_sim.CheckFailed(f"{args.level} needs {len(netlists)} netlists, {len(args.netlist)} given")
+        netlists = args.netlist
+    print(f"simulating {' '.join(netlists)}")
     files, _ = gate_sim.design_files(netlists)
     ports = gate_sim.module_ports(files, args.level)
     gate_sim.write_dut(args.work, args.level, ports, DRIVEN, values={"presetn": "1'b1"}, unknown_data=False)
     lines = gate_sim.simulate(args.work, "scan_flush_tb", TESTBENCH, files, False)
-    return gate_sim.verdict_lines(lines)
+    failures += unknown_sources(lines, flops)
+    return failures + gate_sim.verdict_lines(lines)
 
 
 if __name__ == "__main__":

@@ -20,6 +20,7 @@ module scan_flush_tb;
   logic [NumChains-1:0] second  [ShiftClocks];
   int mismatches = 0;
   int unknown_captures = 0;
+  int unloaded_bits = 0;
   int checked_bits = 0;
 
   initial clk = 1'b0;
@@ -40,13 +41,13 @@ module scan_flush_tb;
   // Shift and compare
   // --------------------------------------------------------------------------
 
-  // Bit n of a chain's input appears at its output n + length clocks later,
-  // inverted when the chain holds an odd number of inversions. Before that
-  // the output unloads what the chain held, which must be known after a
-  // capture.
+  // Each step samples scan_out before its shift clock, so step 0 of an
+  // unload shows the captured value of the flop next to scan_out. Bit n of
+  // a chain's input appears at its output at step n + length, inverted when
+  // the chain holds an odd number of inversions. Before that the output
+  // unloads what the chain held, which must be known after a capture.
   task automatic shift(input string phase, input bit check_loaded);
     for (int step = 0; step < ShiftClocks; step++) begin
-      @(negedge clk);
       scan_in = (phase == "flush") ? pattern[step] : second[step];
       #1;
       for (int chain = 0; chain < NumChains; chain++) begin
@@ -61,12 +62,15 @@ module scan_flush_tb;
                        scan_out[chain], step, expected);
             mismatches++;
           end
-        end else if (check_loaded && $isunknown(scan_out[chain])) begin
-          if (unknown_captures < 20)
-            $display("FAIL capture: scan_out[%0d] unloads an unknown value at clock %0d", chain, step);
-          unknown_captures++;
+        end else if (check_loaded) begin
+          unloaded_bits++;
+          if ($isunknown(scan_out[chain])) begin
+            $display("UNKNOWN %0d %0d %b", chain, step, scan_out[chain]);
+            unknown_captures++;
+          end
         end
       end
+      @(negedge clk);
     end
   endtask
 
@@ -92,7 +96,6 @@ module scan_flush_tb;
 
     // One capture clock with the chains full, then the captured values are
     // unloaded while a second pattern goes in behind them.
-    @(negedge clk);
     scan_en = 1'b0;
     @(negedge clk);
     scan_en = 1'b1;
@@ -102,8 +105,9 @@ module scan_flush_tb;
     $display("FIGURE longest_chain %0d", LongestChain);
     $display("FIGURE checked_bits %0d", checked_bits);
     $display("FIGURE shift_mismatches %0d", mismatches);
+    $display("FIGURE unloaded_bits %0d", unloaded_bits);
     $display("FIGURE unknown_captures %0d", unknown_captures);
-    if (checked_bits == 0)
+    if (checked_bits == 0 || unloaded_bits == 0)
       $display("FAIL no bit was checked");
     $display("SIMULATION DONE");
     $finish;

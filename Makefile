@@ -190,8 +190,10 @@ SIGNOFF_STEPS := \
   "signoff run signoff/cmc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cmc_slice" \
   "signoff run signoff/fairway_cmc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fairway_cmc" \
   "$(MAKE) --no-print-directory flat-timing" \
-  "$(MAKE) --no-print-directory check-scan-flush LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
-  "$(MAKE) --no-print-directory check-scan-flush LEVEL=fairway_cmc DB=$(TOP)/final.odb SLICE_DB=$(SLICE)/final.odb" \
+  "$(MAKE) --no-print-directory clock-skew" \
+  "$(MAKE) --no-print-directory model-check" \
+  "$(MAKE) --no-print-directory check-scan-flush LEVEL=cmc_slice DB=$(SLICE)/final.odb $(FINAL_NETLISTS)" \
+  "$(MAKE) --no-print-directory check-scan-flush LEVEL=fairway_cmc DB=$(TOP)/final.odb SLICE_DB=$(SLICE)/final.odb $(FINAL_NETLISTS)" \
   "$(MAKE) --no-print-directory check-reset-x $(FINAL_NETLISTS)" \
   "$(MAKE) --no-print-directory check-mbist-gate $(FINAL_NETLISTS)" \
   "$(MAKE) --no-print-directory check-utilization LEVEL=cmc_slice DB=$(SLICE)/final.odb" \

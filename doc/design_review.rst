@@ -213,11 +213,16 @@ E2    The host outputs reach 0 one edge       Minor     Fixed in the specificati
 ====  ======================================  ========  ========================================  ==============================
 
 The cases for A2, A4, B1, B2 and E1 were written after the RTL already held
-the promised behaviour, so none of them has been seen to fail on a faulty
-design. A scratch copy of the RTL that released the way lock early was not
-caught by case B1, and one that dropped one of the two clears of the push
-handshake was not caught by case E1. These cases check the outcome only and
-are weaker than the others. Case D2 caught a copy that took writes without
+the promised behaviour. Each now fails on a faulty copy of the RTL, kept as
+a patch under ``tests/cases/`` and planted by the sign-off's faults check on
+every whole run: a demand counted from the command (A2), a read let in
+between the two reads of a straddling slot (A4), the way lock released
+before the entry write command is taken (B1), a stale entry written back
+(B2) and the push handshake kept through a core reset (E1). B1 now checks
+that every relocating write is answered only after its metadata write
+command is taken, A4 has the DRAM model fail any read between the two
+reads of a straddling slot, and E1 sweeps the core reset over 17 points
+around the push. Case D2 caught a copy that took writes without
 ``apb_pready``, and cases A1 and A3 failed on the eight-slot loop of the
 earlier arbiter (93.2 and 92.8 responses in 100 cycles).
 

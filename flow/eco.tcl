@@ -113,8 +113,12 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+# Clock nets stay on M4 and above, whose resistance (12 to 20 ohm/um) is
+# that of M5, on which the tree and its repairs were estimated. Left on M2
+# and up, the slice's clock wires went 90% onto M2 and M3 (36 to 46 ohm/um),
+# and the macro chains came 30 ps after the registers at FF.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_routing_layer-$max_routing_layer
+    -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
 global_route -start_incremental
 

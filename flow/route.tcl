@@ -41,8 +41,12 @@ set_dont_use $dont_use_cells
 # Global route
 # ----------------------------------------------------------------------------
 
+# Clock nets stay on M4 and above, whose resistance (12 to 20 ohm/um) is
+# that of M5, on which the tree and its repairs were estimated. Left on M2
+# and up, the slice's clock wires went 90% onto M2 and M3 (36 to 46 ohm/um),
+# and the macro chains came 30 ps after the registers at FF.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_routing_layer-$max_routing_layer
+    -clock M4-$max_routing_layer
 # The platform's reserve of 0.25 left the slice's first global route with
 # 408 overflows on M2 to M6 after every round (most on M2 and M4, at the
 # macro pin edges and the spine band), and a reserve graded from 0.35 on M2

@@ -187,8 +187,11 @@ if {[llength $blocks]} {
 
 # Slew and capacitance first: the routed wires left pins over the 0.32 ns
 # slew limit that the repair after global route had met.
+# No gate is cloned here: the clone's new net is timed without parasitics
+# until it is routed, and a buffer cloned on the slice's write-data enable
+# tree took 199.8 ps once routed, where the repair had counted on slack.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_shift_hold constraints/$::env(LEVEL)_func.sdc $hold_margin
 

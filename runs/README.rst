@@ -37,6 +37,10 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``frozen_rtl_signoff``             cmc_slice    final      -69.6     -2,244    +9.9       --     0    --
 ``frozen_rtl_signoff``             fairway_cmc  final      -40.7     -598      -5.7       --     0    --
 ``frozen_rtl_signoff``             cmc_slice    cts        +4.3      0         +10.0      --     --   --
+``closure_pass1``                  cmc_slice    grt        -23.8     -180      +7.6       0      --   --
+``closure_pass1``                  cmc_slice    final      -43.6     -322      -23.7      --     0    14,613
+``closure_pass1``                  fairway_cmc  cts        +20.3     0         +5.1       --     --   --
+``closure_pass1``                  fairway_cmc  grt        +1.3      0         +8.3       0      --   --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -48,7 +52,10 @@ RTL of commit 5086b5d and the top RTL of commit f33f427, except
 0d43017), ``review_fixes_placement`` and the two final rows of
 ``frozen_rtl_signoff`` (commit 1d792a3), and the clock-tree row of
 ``frozen_rtl_signoff``, which is the RTL after the freeze (design review,
-findings F1 and F2). The final rows are read like the routed row, with
+findings F1 and F2), and the rows of ``closure_pass1``, which are the RTL
+after the freeze with finding F3 (their grt figures are after the repair
+at global route, and the slice's final row is of its final views, where
+sign-off read -34.0 ps of setup). The final rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
 read after extraction, at the slow corner for setup and the worse of the
 slow and fast corners for hold, with propagated clocks.
@@ -59,6 +66,15 @@ slow and fast corners for hold, with propagated clocks.
 ``cmc_slice_place.png`` and ``fairway_cmc_place.png`` show the two levels
 after global placement (``make pictures``). ``cmc_slice_final.png`` and
 ``fairway_cmc_final.png`` show their routing metals, M2 to M9, from the
-final GDS of the frozen RTL (``make layout-pictures``). Macros and slices are green,
+final GDS (``make layout-pictures``): the slice of record ``closure_pass1``
+and the top of the frozen RTL (``frozen_rtl_signoff``). Macros and slices are green,
 flip-flops orange, other cells blue, taps grey, the notch dark grey and
 signal pins red.
+
+3 Records without a layout figure
+---------------------------------
+
+``slice_mutants`` gives the slice-level mutant runs and the planted faults
+of the bench, ``gate_level_checks`` the MBIST, scan and four-state checks
+on the frozen RTL's final netlists, and ``clock_skew_check`` the clock
+skew and timing model checks on the same build.

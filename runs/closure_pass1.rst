@@ -125,8 +125,18 @@ collars' BIST select no longer sits on the write buffer's data paths
 4 Sign-off of the slice
 -----------------------
 
-``signoff run signoff/cmc_slice.toml -j 4`` on the slice's final database.
-The checks that failed are listed below.
+``signoff run signoff/cmc_slice.toml -j 4`` on the slice's final database
+took 50 minutes. Its verdict line was:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cmc_slice (not signed off): 22 passed; failed: ir, lvs, parasitics, electrical; open: mutants, routing, slack, record; not applicable: frozen, antenna, rebuilt, levels
+
+IR drop and electrical failed only on their pending rows, which nothing
+failed under any more; the rows were removed. LVS and parasitics failed on
+the ``clk`` open below, which had no row; rows were added. Mutants caught
+24 of 30 (80%, at least 85%) and the four planted faults were caught. The
+checks that missed are listed below.
 
 ============  ==============================================================
 Check         Miss

@@ -137,11 +137,14 @@ Clock skew, slice                                  51.2 ps            not report
 Top registers behind the slices' registers         about 150 ps       about 85 ps       Flat timing
 =================================================  =================  ================  =========================
 
-The flat timing run reads the slices' registers about 150 ps ahead of the
-top's at SS, because the slice's timing view then gave the latest register
-(380 ps with a weak driver on its clock port) where the slices' registers
-sat 270 ps behind their pins under the top's tree. The mean register
-latency of the current flow is the fix, and its figures are open.
+The flat timing run of the frozen RTL reads the slices' registers about
+150 ps ahead of the top's at SS, of which 52 to 78 ps are a difference of
+the means (``make clock-skew``) and the rest the derate on both
+latencies. The slice's timing view then gave the latest register, with a
+weak driver on its clock port. Each view now carries the mean register
+latency on ``clk`` (316.5 ps at SS for the slice of ``closure_pass1``),
+the top's tree is built against it and the ECO evens the slices out
+against the routed slice. Those figures are open.
 
 5 Resets
 ========
@@ -199,9 +202,9 @@ The rows are cut around the macros and the slices before the grid is
 drawn, so that the M1 and M2 rails stop at the halo instead of crossing the
 macros' and slices' M2 obstructions. Slice row pieces narrower than 6 um
 (the pair channels of the metadata macros) are removed, since no M5 strap
-crosses them. This is the change of the last flow commit. The M5 straps
-over the SRAMs at 1.8 um were added for the free-chunk buffer, whose M4
-bars reached a strap only every 5.4 um before.
+crosses them. The M5 straps over the SRAMs at 1.8 um were added for the
+free-chunk buffer, whose M4 bars reached a strap only every 5.4 um
+before.
 
 6.2 IR drop
 -----------
@@ -210,22 +213,20 @@ The specification's 3% static drop on each rail is shared between the
 levels, since their drops add. The analysis is static at the typical
 corner (0.70 V), with every instance's power from the sign-off power check,
 and takes the block's M9 straps as ideal sources over their whole length.
-The shares and the figures of run ``frozen_rtl_signoff`` are listed below.
+The shares and the latest figures are listed below.
 
-===============  =====  =====  ================================  ==========================
-Level            Share  Limit  Measured, VDD and VSS             Path
-===============  =====  =====  ================================  ==========================
-``cmc_slice``    1.0%   7 mV   2.59% (18.1 mV), 2.61% (18.3 mV)  Slice M6 pins to the cells
-``fairway_cmc``  2.0%   14 mV  0.83% (5.8 mV), 8.67% (60.7 mV)   M9 pins to the slice pins
-===============  =====  =====  ================================  ==========================
+===============  =====  =====  ================================  ==========================  ========================
+Level            Share  Limit  Measured, VDD and VSS             Path                        Run
+===============  =====  =====  ================================  ==========================  ========================
+``cmc_slice``    1.0%   7 mV   0.70% (4.87 mV), 0.70% (4.87 mV)  Slice M6 pins to the cells  ``closure_pass1``
+``fairway_cmc``  2.0%   14 mV  0.83% (5.8 mV), 8.67% (60.7 mV)   M9 pins to the slice pins   ``frozen_rtl_signoff``
+===============  =====  =====  ================================  ==========================  ========================
 
-Both levels miss their shares in that run. The slice's worst drop was at
-the macro clock buffers in the pair channels, and the top's VSS drop is
-probably the fault that also gives the top's LVS short, the top rails
-reaching into each slice's M2 obstruction. The row cuts and the SRAM straps
-of section 6.1 are aimed at both, and their figures are open. Note that the
-top's analysis gives the four slices no power, so the top's figure leaves
-out the slices' current through the M7 to M9 grid.
+The slice meets its share, with its worst node at the free-chunk buffer.
+The top's figure is of the frozen RTL, whose rails reached into each
+slice's M2 obstruction, and its analysis then gave the four slices no
+power. The top's rails now stop at the slices, and each slice draws
+64.6 mW in the top's analysis, which has not yet been run.
 
 6.3 What the chip must deliver
 ------------------------------
@@ -291,9 +292,11 @@ Shift is timed at 10 ns, so its setup has ample margin, but its hold paths
 (``scan_en`` into every scan flip-flop, scan data into ``SI`` and the SRAM
 bypass) are timed in ``shift`` only. The flow of run
 ``frozen_rtl_signoff`` repaired hold in ``func`` alone and left shift hold
-at -25.2 ps in the slice and -65.2 ps at the top. Since its last change
-the flow also repairs hold with the ``shift`` constraints, after the clock
-tree, after routing and in the ECO, and its figures are open.
+at -25.2 ps in the slice and -65.2 ps at the top. The flow now also
+repairs hold with the ``shift`` constraints: in the slice after the clock
+tree, after routing and in the ECO, at the top in a session of its own
+after the clock tree (-95.7 to +5.0 ps). The slice's final shift hold
+(-23.7 ps at FF) is the path into a tag macro of section 4.
 
 7.3 MBIST
 ---------
@@ -432,12 +435,15 @@ File                             Contents                              Made by, 
                                  layout and stay empty cells           ``final.def``, the slice's
                                                                        ``final.gds`` and the kit's GDS
 ``fairway_cmc.lef``              Abstract: outline, every signal pin,  ``write_abstract_lef`` (session     ``make lef``
-                                 VDD and VSS on M9, obstructions       ``layout``), from the top's
-                                 (section 10.2)                        ``final.odb``
+                                 VDD and VSS on M8 and M9,             ``layout``), from the top's
+                                 obstructions up to M7 with the notch  ``final.odb``
+                                 left free (section 10.2)
 ``fairway_cmc_slow.lib``,        Timing models at SS, TT and FF in     ``write_timing_model``, one corner  ``make lib``
 ``_typical.lib``, ``_fast.lib``  ``func``, without the base derate,    a session (session ``liberty``),
                                  the SRAM arcs keeping their extra 5%  from ``final.odb`` with that
                                                                        corner's SPEF
+``fairway_cmc_slow_shift.lib``,  Timing models of ``shift`` at SS and  As above, with the ``shift`` SDC    ``make lib``
+``_fast_shift.lib``              FF
 ``fairway_cmc_<corner>.clock``   Mean register clock arrival of the    The Liberty session of the corner   ``make lib``
                                  corner, written since the last flow
                                  change
@@ -477,19 +483,19 @@ Each is also an open item.
 
 - The kit has one set of extraction rules, so the three SPEF files of a
   level come from one extraction and are the same file under three names.
-- The Liberty views are made at SS, TT and FF for ``func`` only. No
-  ``shift`` view is made yet.
 - The SRAM macros have a typical view only, which serves every corner with
   a derate, so the block's timing views are estimates until the SRAMs have
   views of their own at each corner.
-- The abstract is written with every occupied layer blocked whole. In run
-  ``frozen_rtl_signoff`` its obstructions cover the whole 479.682 by
-  342.900 um rectangle on M1 to M9 and the threshold layers, the notch
-  included. The hand-off needs obstructions up to M7 only, M8 and M9 free
-  apart from the supply pins, and the notch left open (for instance with
-  an OVERLAP shape that follows the notched outline).
-- The supply pins are on M9 only. A chip grid that joins the block on M8
-  as well needs M8 pins, which the abstract does not carry.
+- ``write_abstract_lef`` blocks every occupied layer over the whole die,
+  notch included. The layout session rewrites the top's obstructions: none
+  above M7, and on every layer up to M7 the die less the notch (three
+  rectangles). In run ``frozen_rtl_signoff``, before that change, the
+  abstract blocked M1 to M9 over the whole rectangle and had its supply
+  pins on M9 only; the supply pins are now the mesh straps of M8 and M9.
+  Neither change has yet been through a full top build; the obstruction
+  rewrite was run on that run's abstract.
+- The ``shift`` Liberty views are new in the flow and have not yet been
+  made from a final top database.
 
 11 Open items
 =============
@@ -500,42 +506,35 @@ The open items are listed below. The figures are those of run
 =====================  =========================================================================
 Item                   State
 =====================  =========================================================================
-Sign-off               Both levels OPEN. The slice's run has mutants, routing, IR drop, slack,
-                       electrical and record open, the top's routing, IR drop, DRC, LVS, slack,
-                       electrical, levels and record
-Current RTL and flow   The two RTL changes after the freeze (one-hot job selection in the
-                       scheduler, collar flags held in ``test_mode``) and the last flow change
-                       (rows cut before the grids, M5 straps at 1.8 um over the SRAMs, hold
-                       repair in ``shift``, the top's tree balanced to the slice's mean register
-                       latency, collars selected by ``mbist_mode``) are not yet routed. The
-                       slice of the changed RTL reached +4.3 ps setup after its clock tree
-Setup at SS            Slice -69.6 ps, top -40.7 ps alone (-40.1 ps in sign-off), -121.3 ps in
-                       flat timing. Top output setup -7.0 ps on ``host_rsp_data`` in sign-off
-Hold                   Top -5.7 ps at FF (-6.7 ps in sign-off). In ``shift`` slice -25.2 ps,
-                       top -65.2 ps, flat -110.9 ps at SS
-SRAM input slack       19.9 ps in ``func`` at SS, where 40 ps is required
-Clock balance          Top registers about 150 ps behind the slices' registers at SS in flat
-                       timing (section 4)
-Static IR drop         Slice 2.59% and 2.61% (1.0% allowed), top VSS 8.67% (2.0% allowed). The
-                       top's analysis gives the slices no power
-Supply shorts and LVS  20 VDD shorts to the free-chunk buffer's M2 obstruction in the slice. At
-                       the top, 8 shorts of VDD and VSS to each slice's M2 obstruction and one
-                       LVS short joining VDD, VSS, ``bist_fail[0]`` and ``bist_fail[10]``
-DRC                    V1 spacing and width near the top's east edge (about 1.9 million
-                       markers) and V6 spacing in the top grid's via arrays (45,579)
-Slew and capacitance   346 slice pins and 130 top pins over the 0.32 ns slew limit at SS, one
-                       top pin over its capacitance limit
-ECO stage              Skipped (``ECO=none``), because its detailed route stopped on a pin
-                       access error (``DRT-1231``). The flow now reroutes such nets and tries
-                       again, which has not been run
-Scan capture           4 unknown bits in the slice and 60 at the top on the final netlists. The
-                       RTL fix passes on the stitched slice only
-Mutants                22 of 30 caught at the slice level (85% required)
-Views                  No ``shift`` Liberty, one extraction for all SPEF corners, typical SRAM
-                       views only, and an abstract that blocks M8, M9 and the notch and has
-                       its supply pins on M9 only (section 10.2)
+Sign-off               Not signed off. The slice's run of the RTL after the freeze (record
+                       ``closure_pass1``) misses slack, a ``clk`` open after the ECO (routing,
+                       LVS, parasitics) and mutants. The top has no run of this RTL yet; its
+                       last run (``frozen_rtl_signoff``) was OPEN on routing, IR drop, DRC, LVS,
+                       slack, electrical, levels and record
+Top layout             Placed, clock tree built and globally routed (+1.3 ps setup, no
+                       overflow); its detailed route, ECO, views and sign-off are open
+Setup at SS            Slice -34.0 ps in sign-off (``dram_wready`` into the write-data
+                       register). Frozen RTL: top -40.1 ps in sign-off, -121.3 ps flat
+Hold                   Slice -23.7 ps at FF in every mode, into one tag macro whose routed clock
+                       came late (clock nets on M2 and M3, now routed on M4 and up). Shift-mode
+                       hold is now repaired at both levels
+Clock balance          Slices' register means 52 to 78 ps before the top's at SS on the frozen
+                       RTL's build (``make clock-skew``, record ``clock_skew_check``); the top is
+                       now balanced to the slice's mean and evened out again in the ECO, not
+                       yet measured
+Static IR drop         Slice 0.70% on each rail (1.0% allowed). Top: not yet run with the rails
+                       cut at the slices and with each slice drawing 64.6 mW
+Supply shorts, DRC     Slice: none. Top: the rail faults behind the 8 shorts a slice, the LVS
+                       short and the 1.9 million V1 markers are removed in the grid, and the V6
+                       cuts stand 80 nm apart; not yet confirmed by a top run
+ECO stage              Runs in ``make signoff``; at the slice it routed with no violation, but
+                       read 45 ps better than the final views and left the ``clk`` open
+Mutants                24 of 30 caught at the slice level (85% required)
+Views                  One extraction for all SPEF corners and typical SRAM views only (section
+                       10.2)
 Test pin order         Generated from the databases of run ``frozen_rtl_signoff``, to be
                        regenerated on the final databases
-Sign-off memory        The top's whole sign-off run reached 41.8 GB in its own process and
-                       completed only with swap added to the 47 GB machine by hand
+Sign-off memory        The top's whole run of the frozen RTL reached 41.8 GB in its own process
+                       and completed only with swap added by hand; not yet measured since the
+                       grid faults were removed
 =====================  =========================================================================

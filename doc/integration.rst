@@ -296,7 +296,7 @@ at -25.2 ps in the slice and -65.2 ps at the top. The flow now also
 repairs hold with the ``shift`` constraints: in the slice after the clock
 tree, after routing and in the ECO, at the top in a session of its own
 after the clock tree (-95.7 to +5.0 ps). The slice's final shift hold
-(-23.7 ps at FF) is the path into a tag macro of section 4.
+(-23.7 ps at FF) is the path into a tag macro listed in section 11.
 
 7.3 MBIST
 ---------

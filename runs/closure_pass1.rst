@@ -146,8 +146,10 @@ slack         setup -34.0 ps at SS (``dram_wready`` to ``dram_wdata[45]_reg``,
               the way-1 tag macro, 50 endpoints)
 routing, lvs  ``clk`` open: the port on M4 at (173.456, 19.164) um does not
               reach ``macro_clock_delay_156886/A``. The ECO's detailed route
-              changed the net's wire (978 to 944 wire items); whether
-              ``routed.odb`` already had the open was not checked
+              changed the net's wire (978 to 944 wire items) though no cell on
+              it changed; ``signoff run --only routing`` on ``routed.odb``
+              (a configuration of the session naming that database) passed
+              with no open, so the ECO's route made it
 parasitics    the same ``clk`` net has partial parasitics at every corner
 ============  ==============================================================
 

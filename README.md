@@ -16,8 +16,10 @@ and the three changes of doc/design_review.rst, section 4) has been
 routed at the slice through the ECO stage, filled, streamed and given its
 views, and the slice has a whole `signoff` run (record `closure_pass1`):
 SIGNOFF FAIL, with slack (setup -34.0 ps at SS, hold -23.7 ps at FF), an
-open on the `clk` net after the ECO (routing, LVS and parasitics) and
-mutants open. The slice's supply shorts, IR drop (0.70%), slew and SRAM
+open on the `clk` net made by the ECO's detailed route (routing, LVS and
+parasitics) and mutants open. Its IR drop and electrical checks failed
+only on pending rows that nothing failed under any more, which were
+removed, and the `clk` open has rows now. The slice's supply shorts, IR drop (0.70%), slew and SRAM
 path slack are now met, and all of the project's own checks on the slice
 pass. The top has been placed, given its clock tree and globally routed
 with this RTL (+1.3 ps setup after repair, no overflow). Its detailed

@@ -18,7 +18,10 @@ TOP   := $(BUILD)/fairway_cmc
 # final.def session writes the abstract, its view sessions the Liberty and
 # register latency of each corner).
 SLICE_VIEWS := $(foreach corner,slow typical fast,$(SLICE)/views/cmc_slice_$(corner).lib)
-SLICE_ABSTRACT := $(SLICE)/final.def $(SLICE_VIEWS)
+# The top's stages take these by content: views.sum is rewritten only when
+# a checksum changes, so a slice rebuilt to the same views rebuilds nothing
+# at the top.
+SLICE_ABSTRACT := $(SLICE)/views.sum
 
 .PHONY: all cmc_slice fairway_cmc ci ci-flow pictures clean model FORCE \
         $(foreach level,cmc_slice fairway_cmc,$(addprefix $(level)-,synth floorplan pdn scan place checks abstract))
@@ -60,6 +63,10 @@ $(BUILD)/%.inputs: FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 run = $(1) > $(2).log 2>&1 || { tail -40 $(2).log; exit 1; }
+
+$(SLICE)/views.sum: $(SLICE)/final.def $(SLICE_VIEWS)
+	@sha256sum $(SLICE)/final.def $(SLICE)/views/cmc_slice.lef $(SLICE_VIEWS) $(SLICE_VIEWS:.lib=.clock) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # ----------------------------------------------------------------------------
 # Slice

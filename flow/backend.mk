@@ -9,6 +9,7 @@
 STA    ?= sta
 PYTHON ?= python3
 ECO    ?= repair
+ECO_ROUNDS ?= 5
 
 BACKEND_LEVELS := cmc_slice fairway_cmc
 CORNERS        := slow typical fast
@@ -40,7 +41,7 @@ fairway_cmc_final  := flow/final.tcl flow/clock_latency.tcl $(TOP_SDC)
 # from the slice's clock tree, the top's tree was balanced to a slice
 # latency 54 ps over the routed one's. The ECO evens out the slices' clock
 # pins against the routed slice's mean register latency.
-fairway_cmc_final_views := $(SLICE_VIEWS)
+fairway_cmc_final_views := $(SLICE_ABSTRACT)
 cmc_slice_final_views   :=
 fairway_cmc_views_env   := SLICE_VIEW_DIR=$(abspath $(SLICE))/views
 cmc_slice_views_env     :=
@@ -85,7 +86,9 @@ $(2)/routed.odb: $(2)/droute.inputs $(2)/grt.odb
 	$$(call run,LEVEL=$(1) $$(OPENROAD) -no_init -exit flow/droute.tcl,$(2)/logs/droute)
 	@tail -n 4 $$(@D)/route_timing.rpt
 
-# Repair of the last misses on the routed database, from its own extraction.
+# Repair of the last misses on the routed database, from its own extraction,
+# in rounds: each round after the first repairs the one before it, and the
+# first round that finds nothing to repair ends the ECO (at most ECO_ROUNDS).
 # With ECO=none the routed database is taken as it is, and the report says
 # so. The ECO's detailed route needs about 28 GB at the slice. Decap and
 # filler cells are placed last, by flow/fill.py.
@@ -95,8 +98,13 @@ ifeq ($(ECO),none)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=keep $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)
 	@cat $$(@D)/eco_timing.rpt
 else
-	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=extract $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_extract)
-	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=repair $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)
+	rm -f $(2)/eco/round*.status
+	for round in $$$$(seq 1 $$(ECO_ROUNDS)); do \
+	  $$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=extract ROUND=$$$$round $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_extract_r$$$$round); \
+	  $$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=repair ROUND=$$$$round $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_r$$$$round); \
+	  grep -qx clean $(2)/eco/round$$$$round.status && break; \
+	  [ $$$$round -lt $$(ECO_ROUNDS) ] || echo "ECO: round $$$$round repaired and no round is left to check it" | tee -a $(2)/eco_timing.rpt; \
+	done; true
 	@cat $$(@D)/eco_timing.rpt | grep -v '^ *$$$$'
 endif
 	$$(call run,LEVEL=$(1) $$(OPENROAD) -python -exit flow/fill.py,$(2)/logs/fill)

@@ -1,23 +1,36 @@
 # ============================================================================
 # eco.tcl
-# Timing repair on the routed database
+# Timing repair on the routed database, in rounds
 # ============================================================================
 
-# Every step but extract writes eco.odb without fill; flow/fill.py then
-# fills it into final.odb.
+# Round 1 repairs the routed database; each later round repairs the one
+# before it, from its own extraction, and stops the ECO when it finds
+# nothing to repair. A round's new cells and nets are timed without wires
+# until they are routed (the top's slice clock delay buffer came 20 ps
+# slower once routed, and 22 pins that the round's buffers had repaired
+# went back over the slew limit), so only a round after them judges them.
+# Every step but extract writes eco/roundN.odb and eco.odb without fill;
+# flow/fill.py then fills eco.odb into final.odb. Each repair step writes
+# eco/roundN.status: "repaired", or "clean" when it found nothing to do.
 
 source flow/platform.tcl
 source flow/$::env(LEVEL).tcl
 set out_dir $::env(BUILD_DIR)/$::env(LEVEL)
 set eco_dir $out_dir/eco
 set step    $::env(STEP)
+set round   [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
 set_thread_count 4
 suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1140
 file mkdir $eco_dir
 
-read_db $out_dir/routed.odb
+if {$round == 1} {
+  set input_db $out_dir/routed.odb
+} else {
+  set input_db $eco_dir/round[expr {$round - 1}].odb
+}
+read_db $input_db
 
 # insert_buffer appends a number to the net name it is given, so a delay
 # buffer's output net can take the name of a later delay buffer. Verilog
@@ -137,13 +150,20 @@ proc route_once {report_path args} {
 }
 
 
+# Nets named after an instance (insert_buffer names the chains of the
+# top's clock tree so, macro_clock_0_1 and the rest) are renamed before
+# anything else. In SPEF, a net's inner node NAME:N reads as pin N of an
+# instance NAME when one exists: the top's first ECO read its extraction
+# with 648 such nodes dropped from the clock chains to the slices, and
+# placed the slices' clock pins 17 to 44 ps earlier than flat timing did.
+set renamed_first [rename_clashing_nets]
+
 # With ECO=none the routed database is kept, with the renames alone.
 if {$step eq "keep"} {
   remove_fillers
-  set renamed [rename_clashing_nets]
   set handle [open $out_dir/eco_timing.rpt w]
   puts $handle "ECO skipped (ECO=none): the final database is the routed one, fill aside"
-  puts $handle "nets renamed after an instance of the same name $renamed"
+  puts $handle "nets renamed after an instance of the same name $renamed_first"
   close $handle
   write_db $out_dir/eco.odb
   exit 0
@@ -158,7 +178,7 @@ if {$step eq "keep"} {
 if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $eco_dir/routed.spef
+  write_spef $eco_dir/round$round.spef
   exit 0
 }
 
@@ -166,8 +186,11 @@ if {$step eq "extract"} {
 # Corners, constraints and parasitics
 # ----------------------------------------------------------------------------
 
-define_corners slow fast
-foreach corner {slow fast} {
+# The typical corner is loaded for the clock-pin slew, which sign-off
+# holds to 60 ps there.
+set eco_corners {slow fast typical}
+define_corners {*}$eco_corners
+foreach corner $eco_corners {
   foreach lib [concat $cell_libs($corner) $sram_libs $block_libs($corner)] {
     read_liberty -corner $corner $lib
   }
@@ -177,14 +200,18 @@ read_sdc constraints/$::env(LEVEL)_func.sdc
 set_propagated_clock [all_clocks]
 source $rc_script
 set_dont_use $dont_use_cells
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco_dir/routed.spef
+foreach corner $eco_corners {
+  read_spef -corner $corner $eco_dir/round$round.spef
 }
 
-
 set report $out_dir/eco_timing.rpt
-file delete $report
-note $report "routed, extracted"
+if {$round == 1} {
+  file delete $report
+}
+note $report "round $round, extracted ([clock format [clock seconds] -format %H:%M -gmt 1] UTC)"
+if {$renamed_first} {
+  note $report "nets renamed after an instance of the same name, before extraction $renamed_first"
+}
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns              >> $report
@@ -193,11 +220,9 @@ report_tns              >> $report
 # inside a block a few ps worse than the block alone.
 set hold_margin [expr {$::env(LEVEL) eq "cmc_slice" ? 10 : 5}]
 source flow/shift_hold.tcl
+source flow/clock_latency.tcl
 
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
+# Cells as they came, against which new, resized and moved cells are found
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -220,65 +245,368 @@ global_route -start_incremental
 
 # The tree was balanced against the blocks' views from their clock tree.
 # Against the routed blocks' mean register latency, a block whose registers
-# now come early gets delay buffers at its clock pin, and if every block
-# comes late the level's own tree is delayed at its root.
-source flow/clock_latency.tcl
-# A BUFx4 of such a chain adds 25 ps by this session's estimate, which
-# leaves the new nets without wires, and 33.5 to 36.5 ps once routed and
-# extracted (flat timing of the four slices after 4 and 5 buffers each, at
-# SS): the step is the routed one.
+# come early gets delay buffers at its clock pin; a late block first loses
+# the delay buffers that an earlier round gave it, and if every block comes
+# late the level's own tree is delayed at its root. A BUFx4 of such a chain
+# adds 33.5 to 36.5 ps once routed and extracted (flat timing of the four
+# slices after 4 and 5 buffers each, at SS); the step is the routed one, and
+# the offsets after the changes are estimated by it, since the new nets have
+# no wires yet.
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step   35.0
-set blocks {}
+set clock_blocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $sram_masters &&
       [$inst findITerm clk] ne "NULL"} {
-    lappend blocks $inst
+    lappend clock_blocks $inst
   }
 }
-proc block_offsets {blocks insertion} {
+set block_insertion 0.0
+if {[llength $clock_blocks]} {
+  set block_insertion [block_register_latency [lindex $block_libs(slow) 0]]
+}
+proc block_offsets {} {
+  global clock_blocks block_insertion
   set registers [level_register_latency]
   set offsets {}
-  foreach inst $blocks {
+  foreach inst $clock_blocks {
     set pin [get_pins [$inst getName]/clk]
-    lappend offsets [expr {[get_property $pin arrival_max_rise] + $insertion - $registers}]
+    lappend offsets [expr {[get_property $pin arrival_max_rise] + $block_insertion - $registers}]
   }
   return $offsets
 }
-if {[llength $blocks]} {
-  set insertion [block_register_latency [lindex $block_libs(slow) 0]]
-  set offsets [block_offsets $blocks $insertion]
-  note $report "block registers against the level's, before (ps): [lmap value $offsets {format %.1f $value}]"
-  set late [tcl::mathfunc::min {*}$offsets]
-  if {$late > $delay_step / 2} {
-    set root [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
-    set tree_roots {}
-    foreach pin $root {
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {![string match macro_clock_* $name]} {
-        lappend tree_roots [get_full_name $pin]
+# The delay buffers of earlier rounds that drive a block's clock pin, the
+# one nearest the pin first
+proc pin_delay_buffers {inst} {
+  set found {}
+  set iterm [$inst findITerm clk]
+  while {1} {
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
       }
     }
-    if {[llength $tree_roots] != 1} {
-      error "no single root of the register tree: $tree_roots"
+    if {$driver eq "" || ![string match eco_clock_delay_* [[$driver getInst] getName]]} {
+      break
     }
+    lappend found [$driver getInst]
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $found
+}
+# Takes out a delay buffer whose output net drives only the next stage:
+# its load joins its input net, whose wiring is redone. The timer's own
+# netlist commands make the change, so that its graph follows it (a net
+# destroyed in the database alone crashed the fanout check).
+set freed_nets {}
+proc remove_delay_buffer {buffer} {
+  global freed_nets
+  set name    [$buffer getName]
+  set in_net  [[$buffer findITerm A] getNet]
+  set out_net [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$out_net getBTerms]]} {
+    error "delay buffer $name drives more than one pin"
+  }
+  set load [lindex $loads 0]
+  set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+  set in_name  [$in_net getName]
+  set out_name [$out_net getName]
+  disconnect_pin $out_name $load_pin
+  delete_instance [get_cells $name]
+  delete_net [get_nets $out_name]
+  connect_pin $in_name $load_pin
+  set in_net [[ord::get_db_block] findNet $in_name]
+  if {[$in_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$in_net getWire]
+  }
+  lappend freed_nets $in_net
+}
+# The inputs on the clock port's net other than the chains to the blocks:
+# the register tree's root and the root of the tree that the clock tree
+# builder gave the port's other sinks
+proc register_tree_roots {} {
+  set net [[[ord::get_db_block] findBTerm clk] getNet]
+  set tree_roots {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && ![string match macro_clock_* $name]} {
+      lappend tree_roots $name/[[$iterm getMTerm] getName]
+    }
+  }
+  if {![llength $tree_roots]} {
+    error "no register tree on the clock port"
+  }
+  return $tree_roots
+}
+
+set clock_changes 0
+if {[llength $clock_blocks]} {
+  set offsets [block_offsets]
+  note $report "block registers against the level's, measured (ps): [lmap value $offsets {format %.1f $value}]"
+  set tolerance [expr {$delay_step / 2}]
+  set estimate {}
+  foreach inst $clock_blocks offset $offsets {
+    if {$offset > $tolerance} {
+      set buffers [pin_delay_buffers $inst]
+      set count [expr {min([llength $buffers], int(round($offset / $delay_step)))}]
+      foreach buffer [lrange $buffers 0 [expr {$count - 1}]] {
+        note $report "delay buffer [$buffer getName] taken off [$inst getName]/clk"
+        remove_delay_buffer $buffer
+        incr clock_changes
+      }
+      set offset [expr {$offset - $count * $delay_step}]
+    }
+    lappend estimate $offset
+  }
+  set late [tcl::mathfunc::min {*}$estimate]
+  if {$late > $tolerance} {
     set count [expr {int(round($late / $delay_step))}]
-    for {set step 1} {$step <= $count} {incr step} {
-      insert_buffer -buffer_cell $delay_buffer -load_pins [lindex $tree_roots 0] \
-          -buffer_name eco_root_delay_$step -net_name eco_root_delay_$step
+    set tree_roots [register_tree_roots]
+    set tree 0
+    foreach root $tree_roots {
+      incr tree
+      for {set index 1} {$index <= $count} {incr index} {
+        insert_buffer -buffer_cell $delay_buffer -load_pins $root \
+            -buffer_name eco_root_delay_r${round}_${tree}_$index -net_name eco_root_delay_r${round}_${tree}_$index
+        incr clock_changes
+      }
     }
-    set offsets [block_offsets $blocks $insertion]
+    note $report "roots of the level's trees ([join $tree_roots {, }]) delayed by $count buffers each"
+    set estimate [lmap offset $estimate {expr {$offset - $count * $delay_step}}]
   }
-  foreach inst $blocks offset $offsets {
-    set count [expr {int(round(-$offset / $delay_step))}]
-    for {set step 1} {$step <= $count} {incr step} {
-      insert_buffer -buffer_cell $delay_buffer -load_pins [$inst getName]/clk \
-          -buffer_name eco_clock_delay_[$inst getName]_$step \
-          -net_name eco_clock_delay_[$inst getName]_$step
+  set final {}
+  foreach inst $clock_blocks offset $estimate {
+    if {$offset < -$tolerance} {
+      set count [expr {int(round(-$offset / $delay_step))}]
+      for {set index 1} {$index <= $count} {incr index} {
+        insert_buffer -buffer_cell $delay_buffer -load_pins [$inst getName]/clk \
+            -buffer_name eco_clock_delay_[$inst getName]_r${round}_$index \
+            -net_name eco_clock_delay_[$inst getName]_r${round}_$index
+        incr clock_changes
+      }
+      set offset [expr {$offset + $count * $delay_step}]
+    }
+    lappend final $offset
+  }
+  note $report "block registers against the level's, estimated after (ps): [lmap value $final {format %.1f $value}]"
+}
+
+# ----------------------------------------------------------------------------
+# Clock pins over the slew limit
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every clock pin to 60 ps at the typical corner. A driver
+# of a pin over 57 ps is sized up one step.
+set clock_slew_limit 57.0
+set clock_upsize {
+  BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx5 BUFx5 BUFx6f BUFx6f BUFx8 BUFx8 BUFx10
+  BUFx10 BUFx12 BUFx12 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24
+}
+proc clock_pins_over {limit} {
+  array set keys {-corner typical}
+  set scenes [sta::parse_scenes_or_all keys]
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set text [$vertex slew_scenes_string $edge $scenes max 0 3]
+        if {![regexp {^\s*(-?[0-9.]+)} $text -> slew]} {
+          error "no slew of [get_full_name $pin] at the typical corner: $text"
+        }
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > $limit} {
+      lappend over [get_full_name $pin] $worst
     }
   }
-  set offsets [block_offsets $blocks $insertion]
-  note $report "block registers against the level's, after (ps): [lmap value $offsets {format %.1f $value}]"
+  return $over
+}
+set slow_clock_pins [clock_pins_over $clock_slew_limit]
+set upsized {}
+foreach {name slew} $slow_clock_pins {
+  note $report [format "clock pin %s: %.1f ps at the typical corner" $name $slew]
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[dict exists $upsized [get_full_name $cell]]} {
+    continue
+  }
+  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix] ||
+      ![dict exists $clock_upsize $size]} {
+    note $report "  driver [get_full_name $cell] ($master) is not a buffer that can be sized up"
+    continue
+  }
+  set bigger [dict get $clock_upsize $size]$suffix
+  replace_cell $cell $bigger
+  dict set upsized [get_full_name $cell] $bigger
+  note $report "  driver [get_full_name $cell] $master -> $bigger"
+  incr clock_changes
+}
+
+# ----------------------------------------------------------------------------
+# Misses
+# ----------------------------------------------------------------------------
+
+# What this round finds before it repairs: slack in func (every corner), hold
+# in shift, slew and capacitance. Neither the cells' Liberty nor the SDC
+# sets a fanout limit, and the timer's fanout count crashed on this
+# database (signal 11 in CheckFanouts), so it is not asked. From the second round on, a round
+# that finds none of these and no clock pin to change writes the database
+# as it came and reports it clean.
+proc shift_hold_slack {func_sdc} {
+  set shift_sdc [string map {_func.sdc _shift.sdc} $func_sdc]
+  read_sdc $shift_sdc
+  unset_case_analysis [get_ports scan_en]
+  set_propagated_clock [all_clocks]
+  set slack [sta::worst_slack -min]
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  return $slack
+}
+set func_sdc constraints/$::env(LEVEL)_func.sdc
+set misses [dict create \
+  setup_ps      [format %.1f [sta::worst_slack -max]] \
+  hold_ps       [format %.1f [sta::worst_slack -min]] \
+  shift_hold_ps [format %.1f [shift_hold_slack $func_sdc]] \
+  slew          [sta::max_slew_violation_count] \
+  capacitance   [sta::max_capacitance_violation_count]]
+note $report "round $round finds: $misses, clock changes $clock_changes"
+set clean [expr {$clock_changes == 0 &&
+                 [dict get $misses setup_ps] >= 0 && [dict get $misses hold_ps] >= 0 &&
+                 [dict get $misses shift_hold_ps] >= 0 && [dict get $misses slew] == 0 &&
+                 [dict get $misses capacitance] == 0}]
+if {$round > 1 && $clean} {
+  note $report "round $round: nothing to repair; the database of round [expr {$round - 1}] is kept"
+  file copy -force $input_db $eco_dir/round$round.odb
+  file copy -force $input_db $out_dir/eco.odb
+  set handle [open $eco_dir/round$round.status w]
+  puts $handle clean
+  close $handle
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+
+# ----------------------------------------------------------------------------
+# Slew on routed wires
+# ----------------------------------------------------------------------------
+
+# repair_design times the nets that it builds without wires (EST-0027),
+# so by its estimate it met the slew limit in every round, while the
+# routed nets of the top's spine came back over it: a net of 36 loads on
+# M2 and M3 reached its farthest pin through 4.3 kOhm (355 ps at FF)
+# behind a BUFx10 whose own output slew was 19 ps. Each pin over the limit
+# by this round's extraction is repaired here from where its net's pins
+# lie: a driver over the limit is sized up if it is a buffer, and gets a
+# buffer beside it otherwise; a load over it gets the far half of its
+# net's loads (or, alone, the far half of its wire) behind a new buffer.
+set split_buffer BUFx6f_ASAP7_75t_L
+proc pin_named {name} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "no single pin named $name"
+  }
+  return $pin
+}
+proc pin_xy {pin} {
+  set object [sta::sta_to_db_pin $pin]
+  set box [$object getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      if {$name ni $pins} {
+        lappend pins $name
+      }
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "unparsed slew report line: $line"
+    }
+  }
+  return $pins
+}
+# Each net is repaired once a round, for the first of its pins in the
+# report (the worst), and the nets are all found before any is changed.
+set slew_nets {}
+foreach name [slew_violators] {
+  set net [get_nets -of_objects [pin_named $name]]
+  set net_name [get_full_name $net]
+  if {![dict exists $slew_nets $net_name]} {
+    dict set slew_nets $net_name [list $net $name]
+  }
+}
+set slew_index 0
+dict for {net_name entry} $slew_nets {
+  lassign $entry net name
+  set pin [pin_named $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set loads  [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $driver] != 1 || ![llength $loads]} {
+    note $report "slew: $name on $net_name has no single driver and a load in the level; left to repair_design"
+    continue
+  }
+  set driver_cell [get_cells -of_objects $driver]
+  set master [get_property $driver_cell ref_name]
+  incr slew_index
+  if {[get_full_name $pin] eq [get_full_name $driver]} {
+    if {[regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix] &&
+        [dict exists $clock_upsize $size] && $size ni {BUFx12f BUFx16f}} {
+      set bigger [dict get $clock_upsize $size]$suffix
+      replace_cell $driver_cell $bigger
+      note $report "slew: driver $name ($master) sized up to $bigger"
+    } else {
+      insert_buffer -buffer_cell $split_buffer -net $net_name -location [pin_xy $driver] \
+          -buffer_name eco_slew_r${round}_$slew_index -net_name eco_slew_r${round}_$slew_index
+      note $report "slew: driver $name ($master) gets a buffer beside it on $net_name"
+    }
+    continue
+  }
+  lassign [pin_xy $driver] dx dy
+  set ranked {}
+  foreach load $loads {
+    lassign [pin_xy $load] lx ly
+    lappend ranked [list [expr {abs($lx - $dx) + abs($ly - $dy)}] [get_full_name $load] $lx $ly]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  if {[llength $ranked] == 1} {
+    lassign [lindex $ranked 0] distance load lx ly
+    set far [list $load]
+    set location [list [expr {($lx + $dx) / 2.0}] [expr {($ly + $dy) / 2.0}]]
+  } else {
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach entry [lrange $ranked 0 [expr {([llength $ranked] + 1) / 2 - 1}]] {
+      lassign $entry distance load lx ly
+      lappend far $load
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+    }
+    set location [list [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]]
+  }
+  insert_buffer -buffer_cell $split_buffer -load_pins [lmap load $far {pin_named $load}] \
+      -location $location \
+      -buffer_name eco_slew_r${round}_$slew_index -net_name eco_slew_r${round}_$slew_index
+  note $report [format "slew: %s on %s (%d loads): %d far loads behind a buffer at (%.1f, %.1f)" \
+      $name $net_name [llength $loads] [llength $far] {*}$location]
 }
 
 # Slew and capacitance first: the routed wires left pins over the 0.32 ns
@@ -289,7 +617,7 @@ if {[llength $blocks]} {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-repair_shift_hold constraints/$::env(LEVEL)_func.sdc $hold_margin
+repair_shift_hold $func_sdc $hold_margin
 
 # New and resized cells move; every other cell is held where it is.
 set held {}
@@ -324,6 +652,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $freed_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -373,12 +704,12 @@ note $report "non-default rules taken off for the route: [expr {[llength $rules]
 # The database before the route, for a route tried again by hand.
 write_db $eco_dir/preroute.odb
 set_thread_count 8
-route_once $eco_dir/route_drc.rpt
+route_once $eco_dir/round${round}_route_drc.rpt
 set_thread_count 4
 foreach {net rule} $rules {
   $net setNonDefaultRule $rule
 }
-set drc_count [marker_count $eco_dir/route_drc.rpt]
+set drc_count [marker_count $eco_dir/round${round}_route_drc.rpt]
 note $report "detailed route violations $drc_count"
 
 # Without their rule the clock nets' wires are written back without the
@@ -409,4 +740,9 @@ close $hold_list
 # Fill (flow/fill.py) follows in a session of its own.
 report_design_area >> $report
 note $report "nets renamed after an instance of the same name [rename_clashing_nets]"
-write_db $out_dir/eco.odb
+note $report "round $round done ([clock format [clock seconds] -format %H:%M -gmt 1] UTC)"
+write_db $eco_dir/round$round.odb
+file copy -force $eco_dir/round$round.odb $out_dir/eco.odb
+set handle [open $eco_dir/round$round.status w]
+puts $handle repaired
+close $handle

@@ -235,7 +235,7 @@ budgets: $(TOP)/final.def $(SLICE)/final.def $(foreach mode,$(BUDGET_MODES),$(TO
 # Top grid study
 # ----------------------------------------------------------------------------
 
-# Static drop of the top's grid variants of doc/plan.rst section 8.3, on the
+# Static drop of the top's grid variants of the design plan, section 8.3, on the
 # top's final database with the instance powers of its sign-off run
 # (IR_POWERS). Each variant is one session; the figures are the analysis's
 # own "Percentage drop" lines.

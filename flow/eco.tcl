@@ -295,33 +295,35 @@ proc pin_delay_buffers {inst} {
   }
   return $found
 }
-# Takes out a delay buffer whose output net drives only the next stage:
-# its load joins its input net, whose wiring is redone. The timer's own
-# netlist commands make the change, so that its graph follows it (a net
-# destroyed in the database alone crashed the fanout check).
+# Takes a buffer out of a clock path: the loads of its output net join its
+# input net, whose wiring is redone. The timer's own netlist commands make
+# the change, so that its graph follows it (a net destroyed in the database
+# alone crashed the fanout check).
 set freed_nets {}
-proc remove_delay_buffer {buffer} {
+proc bypass_buffer {buffer} {
   global freed_nets
   set name    [$buffer getName]
   set in_net  [[$buffer findITerm A] getNet]
   set out_net [[$buffer findITerm Y] getNet]
-  set loads {}
+  if {[llength [$out_net getBTerms]]} {
+    error "buffer $name drives a port"
+  }
+  set load_pins {}
   foreach iterm [$out_net getITerms] {
     if {[$iterm getInst] ne $buffer} {
-      lappend loads $iterm
+      lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
   }
-  if {[llength $loads] != 1 || [llength [$out_net getBTerms]]} {
-    error "delay buffer $name drives more than one pin"
-  }
-  set load [lindex $loads 0]
-  set load_pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
   set in_name  [$in_net getName]
   set out_name [$out_net getName]
-  disconnect_pin $out_name $load_pin
+  foreach load_pin $load_pins {
+    disconnect_pin $out_name $load_pin
+  }
   delete_instance [get_cells $name]
   delete_net [get_nets $out_name]
-  connect_pin $in_name $load_pin
+  foreach load_pin $load_pins {
+    connect_pin $in_name $load_pin
+  }
   set in_net [[ord::get_db_block] findNet $in_name]
   if {[$in_net getWire] ne "NULL"} {
     odb::dbWire_destroy [$in_net getWire]
@@ -358,7 +360,7 @@ if {[llength $clock_blocks]} {
       set count [expr {min([llength $buffers], int(round($offset / $delay_step)))}]
       foreach buffer [lrange $buffers 0 [expr {$count - 1}]] {
         note $report "delay buffer [$buffer getName] taken off [$inst getName]/clk"
-        remove_delay_buffer $buffer
+        bypass_buffer $buffer
         incr clock_changes
       }
       set offset [expr {$offset - $count * $delay_step}]
@@ -396,6 +398,69 @@ if {[llength $clock_blocks]} {
     lappend final $offset
   }
   note $report "block registers against the level's, estimated after (ps): [lmap value $final {format %.1f $value}]"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# The design plan (section 11) clocks each SRAM 50 to 100 ps ahead of its
+# level's mean register arrival at SS. The clock tree stage feeds the SRAMs
+# by chains of buffers (macro_clock_*) from early points of the tree; an
+# SRAM that comes less than 50 ps ahead loses the last buffer of its chain,
+# with every SRAM that this buffer drives, if the lead gained keeps them
+# all within 100 ps. Record closure_pass3 measured the write buffer's SRAM
+# 29.6 ps ahead in every slice.
+set sram_lead_limits {50.0 100.0}
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters} {
+    lappend sram_pins [$inst getName]/clk
+  }
+}
+if {[llength $sram_pins]} {
+  lassign $sram_lead_limits lead_min lead_max
+  set registers [level_register_latency]
+  set leads {}
+  foreach odb_name $sram_pins {
+    set pin [get_pins $odb_name]
+    dict set leads [get_full_name $pin] [list $pin [expr {$registers - [get_property $pin arrival_max_rise]}]]
+  }
+  set bypassed {}
+  dict for {name entry} $leads {
+    lassign $entry pin lead
+    if {$lead >= $lead_min} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set stage [get_cells -of_objects $driver]
+    set stage_name [get_full_name $stage]
+    if {$stage_name in $bypassed} {
+      continue
+    }
+    if {![string match macro_clock_* $stage_name] || ![string match BUF* [get_property $stage ref_name]]} {
+      note $report [format "SRAM %s %.1f ps ahead; its driver %s is no chain buffer" $name $lead $stage_name]
+      continue
+    }
+    set gain [expr {[get_property [get_pins $stage_name/Y] arrival_max_rise] -
+                    [get_property [get_pins $stage_name/A] arrival_max_rise]}]
+    set fits 1
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+      set load_name [get_full_name $load]
+      if {![dict exists $leads $load_name] || [lindex [dict get $leads $load_name] 1] + $gain > $lead_max} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
+      note $report [format "SRAM %s %.1f ps ahead; taking off %s (%.1f ps) would put a pin of its net out of %.0f to %.0f ps" \
+          $name $lead $stage_name $gain $lead_min $lead_max]
+      continue
+    }
+    bypass_buffer [$block findInst $stage_name]
+    lappend bypassed $stage_name
+    incr clock_changes
+    note $report [format "SRAM %s %.1f ps ahead: chain buffer %s (%.1f ps) taken off" $name $lead $stage_name $gain]
+  }
 }
 
 # ----------------------------------------------------------------------------

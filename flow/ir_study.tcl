@@ -8,7 +8,7 @@
 # grid settings, and m7_offset). The powers of every instance, the slices'
 # included, and the layer resistances are those of a sign-off run of the
 # top (its ir/VDD.tcl, IR_POWERS). The net is fed over its M9 pins, as
-# sign-off feeds a block without sources. Figures: doc/plan.rst section 8.3.
+# sign-off feeds a block without sources. Figures: the design plan, section 8.3.
 
 source flow/platform.tcl
 source flow/fairway_cmc.tcl

@@ -73,7 +73,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # 10.8 um and the mesh at 25 um, the slices' 64.6 mW each gave 3.21% of
 # static drop at the slice (signoff's analysis, which draws each slice pin's
 # current at that pin's middle); the mesh at 12.5 um alone gave 2.12%,
-# M7 at 5.4 um alone 2.30%, both together 1.01% (doc/plan.rst, section 8).
+# M7 at 5.4 um alone 2.30%, both together 1.01% (the design plan, section 8).
 # Default via arrays break the deck's cut spacing on V6.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells cmc_slice \
     -halo {1.0 1.0 1.0 1.0}

@@ -52,7 +52,7 @@ cmc_slice_abstract  := flow/abstract.tcl flow/clock_latency.tcl $(SLICE_SDC)
 
 fairway_cmc_synth     := $(LIB_RTL) $(TOP_RTL) flow/synth.tcl
 fairway_cmc_floorplan := flow/floorplan_top.py flow/pins.py flow/outline.tcl
-fairway_cmc_pdn       := flow/pdn_top.tcl
+fairway_cmc_pdn       := flow/pdn_top.tcl flow/pdn_vias.tcl
 fairway_cmc_scan      := flow/scan_swap.py
 fairway_cmc_place     := flow/place.tcl $(TOP_SDC)
 fairway_cmc_checks    := flow/checks.tcl $(TOP_SDC)

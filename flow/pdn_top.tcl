@@ -83,4 +83,6 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
+source flow/pdn_vias.tcl
+puts "grid vias removed, cuts outside their metal: [remove_unenclosed_grid_vias]"
 write_db $out_dir/pdn.odb

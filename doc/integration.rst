@@ -118,35 +118,32 @@ shifts on ``clk``. The mux is plain logic, because ASAP7 has no clock mux
 cell. ``test_mode`` is static in every mode, and the constraints disable
 the arc from the unselected clock.
 
-The insertion delays and skews measured so far are listed below. They are
-of the flow before its last change, so the balance between the top and the
-slices is not yet that of the current flow.
+The insertion delays and offsets below are those of the clock arrival
+check (``make clock-skew``, late arrival of the rising edge, SPEF of both
+levels) on the layouts of record ``closure_pass4``, in ``func``.
 
-=================================================  =================  ================  =========================
-Figure                                             SS                 FF                Source
-=================================================  =================  ================  =========================
-Top registers, mean arrival from ``clk``           587.7 ps           299.9 ps          Top clock tree stage
-Top registers, clock arrival from ``clk``          579.5 ps           346.6 ps          Top sign-off, extracted
-``pclk`` registers, clock arrival from ``pclk``    190.9 ps           104.8 ps          Top sign-off, extracted
-Slice clock pins, arrival from ``clk``             197.3 to 221.0 ps  93.6 to 106.9 ps  Top clock tree stage
-Slice registers, mean arrival from the slice pin   424.9 ps           216.0 ps          Slice clock tree stage
-Slice registers, clock arrival from the slice pin  396.9 ps           243.8 ps          Slice sign-off, extracted
-SRAM clock pins ahead of the slice registers       49.3 to 63.7 ps    28.5 to 39.3 ps   Slice clock tree stage
-Clock skew, top                                    65.3 ps            not reported      Top sign-off
-Clock skew, slice                                  51.2 ps            not reported      Slice sign-off
-Top registers behind the slices' registers         about 150 ps       about 85 ps       Flat timing
-=================================================  =================  ================  =========================
+=================================================  =================  ================
+Figure                                             SS                 FF
+=================================================  =================  ================
+Top registers, mean arrival from ``clk``           549.9 ps           319.3 ps
+Top registers, least to greatest arrival           539.8 to 564.9 ps  313.2 to 330.9 ps
+Slice clock pins, arrival from ``clk``             188.0 to 211.5 ps  106.7 to 118.5 ps
+Slice registers, mean arrival from the slice pin   349.1 ps           216.0 ps
+Slice registers against the top's registers        -12.8 to +10.7 ps  +3.5 to +15.3 ps
+SRAM clock pins ahead of the slice registers       29.4 to 84.9 ps    18.2 to 52.6 ps
+=================================================  =================  ================
 
-The flat timing run of the frozen RTL read the slices' registers about
-150 ps ahead of the top's at SS. Each timing view now carries the mean
-register latency on ``clk``, and the top's ECO evens the slices out
-against it with delay buffers at their clock pins. In the build of record
-``closure_pass2`` the clock arrival check (``make clock-skew``) reads the
-top's register mean at 585.3 ps at SS and the slices' registers 32 to
-54 ps after it (the target is 25 ps either way), because the view's mean
-is measured with an ideal driver on the slice's clock port. Flat timing
-there reads -11.0 ps of setup and -17.8 ps of hold. These figures are open
-(section 11).
+The targets of the design plan (section 11) are 550 ps at most for the
+top's mean at SS, 25 ps either way between the slices' and the top's
+registers, and 50 to 100 ps of SRAM lead at SS. In ``shift`` the ``pclk``
+flip-flops join ``clk`` through the test clock mux, and the top's mean at
+SS is 561.4 ps, over its target; the slices lie -24.2 to -0.7 ps from it.
+The write buffer's SRAM leads by 29.4 to 29.6 ps in every slice, under
+its target (open items, section 11). The ECO evens the slices out against the top's
+registers from its own extraction in every round (record
+``closure_pass4``); flat timing on the same layouts reads +2.2 ps of setup
+at SS and +8.6 ps of hold at FF in ``func``, and +3.9 ps of hold in
+``shift``.
 
 5 Resets
 ========
@@ -225,7 +222,7 @@ The shares and the latest figures are listed below.
 Level            Share  Limit  Measured, VDD and VSS             Path                        Run
 ===============  =====  =====  ================================  ==========================  ========================
 ``cmc_slice``    1.0%   7 mV   0.70% (4.87 mV), 0.70% (4.87 mV)  Slice M6 pins to the cells  ``closure_pass2``
-``fairway_cmc``  2.0%   14 mV  1.01% (7.04 mV), 0.90% (6.27 mV)  M9 pins to the slice pins   ``closure_pass3``
+``fairway_cmc``  2.0%   14 mV  1.01% (7.04 mV), 0.90% (6.27 mV)  M9 pins to the slice pins   ``closure_pass4``
 ===============  =====  =====  ================================  ==========================  ========================
 
 The slice meets its share, with its worst node at the free-chunk buffer.
@@ -507,36 +504,35 @@ Each is also an open item.
 =============
 
 The open items are listed below. The figures are those of record
-``closure_pass3`` unless another run is named.
+``closure_pass4`` (the top) and ``closure_pass3`` (the slice) unless
+another run is named.
 
 =====================  =========================================================================
 Item                   State
 =====================  =========================================================================
-Sign-off               The slice is signed off (SIGNOFF PASS with ``--record``, record
-                       ``closure_pass3``). The top is not: its run without DRC fails on
-                       hold, slew, one clock pin's slew (2 fs over), one output's setup
-                       (0.35 ps) and record; DRC not run on this layout
-Setup at SS            Slice +7.9 ps; top -0.35 ps on ``host_rsp_data[90]``; flat -8.8 ps
-                       in ``func``
-Hold                   Slice +4.3 ps at FF. Top -18.1 ps at FF on slice 2's ``dram_wready``
-                       through the slice view, -2.1 ps in flat timing
-Clock balance          Top register mean 511.2 ps at SS (550 allowed). Slices' registers
-                       25.7 to 66.2 ps after the top's (25 allowed): the ECO's offsets add
-                       a view latency written with an ideal edge at the slice's clock port.
-                       Least SRAM lead 26.1 ps (50 wanted)
+Sign-off               Both levels pass: SIGNOFF PASS ``cmc_slice`` (commit bc4e523) and
+                       SIGNOFF PASS ``fairway_cmc`` (commit 9caef8c), each with ``--record``.
+                       Not yet rebuilt together by one ``make signoff`` from a clean
+                       checkout; no release yet
+Setup at SS            Slice +7.9 ps; top +4.2 ps; flat +2.2 ps in ``func``
+Hold                   Slice +4.3 ps at FF; top +7.0 ps at FF, +3.9 ps in ``shift``; flat
+                       +8.6 ps at FF in ``func``, +3.9 ps in ``shift``
+Clock balance          Slices' registers -24.2 to +15.3 ps from the top's (25 allowed); top
+                       register mean 549.9 ps at SS (550), 561.4 ps in ``shift``; least
+                       SRAM lead 29.4 ps (50 wanted), the write buffer's, in every slice
 Static IR drop         Slice 0.70%, top 1.01% on VDD and 0.90% on VSS; met
-Routing, LVS, DRC      Both levels' routing and LVS clean; slice DRC clean; top DRC not run
-                       on this layout
-Electrical             Top: 22 to 27 pins over the 0.32 ns slew limit after the ECO
-ECO stage              Runs in ``make signoff``; routes with the clock nets' non-default rule
-                       off and stops if an untouched clock net's geometry changes
+Routing, LVS, DRC      Both levels' routing, LVS and DRC pass sign-off; DRC at the top reads
+                       336 of its 1680 windows
+Electrical             Met at both levels
+ECO stage              Runs in rounds in ``make signoff``, each from its own extraction,
+                       until a round finds nothing to repair (at most five)
 Mutants                Slice 29 of 30 and 18 of 20, mutant 3 a listed miss; whole design
                        26 of 30 and 17 of 20
-Partition budgets      ``doc/partition_budgets.rst`` is regenerated by ``make budgets`` on
-                       each final build
+Partition budgets      ``doc/partition_budgets.rst``, generated on the layouts of record
+                       ``closure_pass4``
 Views                  One extraction for all SPEF corners and typical SRAM views only (section
                        10.2)
-Sign-off memory        The top's run without DRC peaked at 25 GB for the whole machine, with
-                       flat timing beside it, and its DRC run at 15 GB; the frozen RTL's whole
-                       run had reached 41.8 GB
+Sign-off memory        The top's run held 39 GB in its four largest processes at its peak
+                       (record ``closure_pass4``); the frozen RTL's whole run had reached
+                       41.8 GB
 =====================  =========================================================================

@@ -48,6 +48,7 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``closure_pass3``                  cmc_slice    final      +7.9      0         +4.3       --     0    14,582
 ``closure_pass3``                  fairway_cmc  grt        +16.1     0         +7.9       0      --   --
 ``closure_pass3``                  fairway_cmc  final      -0.4      0         -18.1      --     --   --
+``closure_pass4``                  fairway_cmc  final      +4.2      0         +7.0       --     0    --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -64,7 +65,8 @@ after the freeze with finding F3 (their grt figures are after the repair
 at global route, and the slice's final row is of its final views, where
 sign-off read -34.0 ps of setup), and those of ``closure_pass2``, which add
 the top's registered link selects (commit c8933b3) and are read the same
-way. The final rows are read like the routed row, with
+way, as is the row of ``closure_pass4`` (sign-off's figures; DRC there is
+sign-off's). The final rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
 read after extraction, at the slow corner for setup and the worse of the
 slow and fast corners for hold, with propagated clocks.
@@ -76,7 +78,7 @@ slow and fast corners for hold, with propagated clocks.
 after global placement (``make pictures``). ``cmc_slice_final.png`` and
 ``fairway_cmc_final.png`` show their routing metals, M2 to M9, from the
 final GDS (``make layout-pictures``): the slice of record ``closure_pass3``
-and the top of the same record. Macros and slices are green,
+and the top of record ``closure_pass4``. Macros and slices are green,
 flip-flops orange, other cells blue, taps grey, the notch dark grey and
 signal pins red.
 

@@ -11,44 +11,62 @@ with mirroring, and the top `fairway_cmc`.
 
 ## Status
 
-The design is not signed off as a whole. The slice's detailed ECO route
-no longer moves clock nets that the ECO did not touch (record
-`closure_pass3`, section 1): the router applied the clock tree's
-double-spacing rule to the clock nets' pin access when it read the routed
-slice afresh, and rerouted `clk` (losing its port connection) and the
-macro clock chains around markers that its own route had not had. The ECO
-now routes with that rule off and fails if any untouched clock net's
-geometry changes. The slice's whole `signoff` run at commit bc4e523 then
-passed every check apart from the stale pending rows of the previous pass
-(setup +7.9 ps at SS, hold +4.3 ps at FF, IR drop 0.70%, mutants 29 of
-30). With those rows removed, `signoff run signoff/cmc_slice.toml
---record` at commit bc4e523 gave **SIGNOFF PASS cmc_slice** (29 passed)
-and wrote `runs/signoff.csv` (record `closure_pass3`, section 5). The
-slice is signed off; the top is not.
+The slice is signed off: `signoff run signoff/cmc_slice.toml --record`
+at commit bc4e523 gave **SIGNOFF PASS cmc_slice** (29 passed) and wrote
+`runs/signoff.csv` (record `closure_pass3`).
 
-The top's grid over the slices now has M7 at 5.4 um and the M8 and M9
-mesh at 12.5 um, from a study of the sign-off analysis (doc/plan.rst
-section 8.3). The top was rebuilt from its floorplan with the routed
-slice's views and through the ECO, and its sign-off run without DRC (at
-commit bc4e523) measured 1.01% IR drop on VDD and 0.90% on VSS against
-the 2.0% share (was 3.21%), and passes routing, LVS, parasitics, power,
-gate-level simulation, crossings, clocks and SDC. It misses hold by
-18.1 ps at FF on slice 2's `dram_wready` pins, output setup by 0.35 ps on
-`host_rsp_data[90]`, and the slew limit on 22 to 27 pins after the ECO's
-82 slew buffers in the spine, whose detailed route ended with 161 of the
-router's own markers that sign-off's routing check does not find. One clock pin's
-slew is 2 fs over 60 ps at TT. DRC has not been run on this top. Flat
-timing in `func` reads -8.8 ps of setup and -2.1 ps of hold, and the
-clock-skew check finds the slices 25.7 to 66.2 ps after the top's
-registers (the top's mean, 511.2 ps, now meets 550 ps). Every miss stands
-in `signoff/pending`.
+The top's ECO now runs in rounds, each from the previous round's own
+extraction, until a round finds nothing to repair (record
+`closure_pass4`). Two causes of the top's last misses were found. The
+clock tree stage names the chains to the slices after their buffers, and
+the SPEF reader dropped 648 nodes of those nets, so the ECO placed the
+slices' clock pins 17 to 44 ps early, gave slice 2 a delay buffer and
+timed hold at its DRAM inputs wrongly; the nets are now renamed before
+extraction. And `repair_design` times the nets that it builds without
+wires, so its slew repairs of the spine came back over the limit once
+routed; pins over the limit in the extraction are now repaired from their
+nets' geometry. Rounds 2 to 5 on the top of record `closure_pass3` took
+slice 2's delay buffer off, delayed the top's tree roots by one buffer,
+added 34 hold buffers and split two nets; round 5 found nothing left. The
+top's DRC run found one rule beyond a stock block's, V7.AUX.1, on ten
+sliver vias that the grid stage made where a core M7 strap overlaps the
+ends of the M8 straps over slice 0 by 28 nm; the grid stage now removes
+supply vias whose cuts leave their own metal, and the ten were removed
+from this top's final database by the same procedure.
 
-The top's whole run on the frozen RTL needed more memory than the
-machine's 47 GB and completed only with a swap file added by hand. On
-this build the top's detailed route peaked at 21.9 GB, and the machine's
-memory in use stayed under 48 GB with the slice's ECO route (26 GB) beside
-it (1.7 GB of the swap file, which the repository does not set up); a
-whole `make signoff` in one go has not yet been timed.
+The top is signed off too: `signoff run signoff/fairway_cmc.toml
+--record` at commit 9caef8c gave **SIGNOFF PASS fairway_cmc** (30 passed,
+DRC and mutants included) and wrote the top's rows of `runs/signoff.csv`
+(record `closure_pass4`): setup +4.2 ps at SS, hold +7.0 ps at FF (+3.9 ps
+in `shift`), no pin over the slew limit, clock-pin slew 49.4 ps at TT, IR
+drop 1.01% on VDD and 0.90% on VSS. Both levels' sign-off runs pass, each
+on its own build: the slice's of commit bc4e523, the top's of this
+commit's flow with its rounds 2 to 5 and the via removal run by hand on
+the previous top. They have not yet been rebuilt by one `make signoff`.
+
+The project's own checks on these layouts (run by hand with the commands
+of `make signoff`'s list, since this top's rounds and via removal were
+run by hand) pass apart from the clock-arrival check: flat timing across
+both levels reads +2.2 ps of setup at SS and +8.6 ps of hold at FF in
+`func` and `mbist`, and +3.9 ps of hold in `shift`; the slices' registers
+lie -24.2 to +15.3 ps from the top's (25 allowed) and the top's mean is
+549.9 ps at SS (550); but the write buffer's SRAM leads its slice's
+registers by only 29.4 to 29.6 ps (50 wanted), and in `shift` the top's
+mean is 561.4 ps. The ECO now takes a chain buffer off an SRAM that leads
+by less than 50 ps (commit 783441a), which has not yet run on a slice.
+Scan flush with capture, MBIST at gate level with its planted defects,
+the four-state reset check, utilization, channels, SLVT share, hold-buffer
+area and SRAM path slack pass.
+
+Not done: a whole `make signoff` from a clean checkout in one go (a build
+of the slice in a clean clone reproduced the main build's placement and
+routed timing and had reached its ECO when this was written), and release
+1.0. At its largest, the top's sign-off run held 39 GB in its four
+largest processes (two Yosys proofs of 12.3 and 9.9 GB, an OpenROAD
+session of 9.8 GB, the command itself at 7.1 GB), while the clean clone's
+detailed route ran beside it, partly in the swap file that an earlier
+session added by hand (21.7 GB of swap in use); the repository sets up no
+swap.
 
 The table compares the specification's targets with the measured results.
 Bench figures come from `signoff run --only lock,design,bench` (logs under
@@ -57,29 +75,31 @@ Bench figures come from `signoff run --only lock,design,bench` (logs under
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice +7.9 ps (sign-off); top -0.35 ps on one output (sign-off); flat -8.8 ps in func | `closure_pass3` | met at the slice, top open |
-| hold at SS and FF, 8 ps uncertainty | slack 0 | slice +4.3 ps at FF, +25.6 ps at SS; top -18.1 ps at FF (slice 2 dram_wready, through the slice view); flat -2.1 ps at FF in func | `closure_pass3` | met at the slice, top open |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice +7.9 ps (`closure_pass3`); top +4.2 ps (`closure_pass4`); flat +2.2 ps in func and mbist | sign-off runs, flat timing | met |
+| hold at SS and FF, 8 ps uncertainty | slack 0 | slice +4.3 ps at FF (`closure_pass3`); top +7.0 ps at FF, +3.9 ps in shift (`closure_pass4`); flat +8.6 ps at FF in func, +3.9 ps in shift | sign-off runs, flat timing | met |
 | SRAM path setup slack in func | 40 ps | 231.9 ps into and 254.5 ps out of the SRAMs, routed and extracted | `closure_pass3` | met at the slice |
-| SLVT share of cells | 28% or less | slice 10.3%; top 4.1% (`closure_pass2`) | `closure_pass3` | met |
-| hold buffers | under 10% of cell area | slice 2.79%; top 1.02% (`closure_pass2`) | `closure_pass3` | met |
+| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | slices -24.2 to +15.3 ps; top mean 549.9 ps (561.4 ps in shift); SRAMs 29.4 to 84.9 ps ahead | `make clock-skew`, record `closure_pass4` | open: SRAM lead, top mean in shift |
+| DRC, LVS, routing | clean | both levels pass sign-off's DRC (no rule beyond a stock block's), LVS and routing checks | `closure_pass3` (slice), `closure_pass4` (top) | met |
+| SLVT share of cells | 28% or less | slice 10.3%; top 3.9% | `closure_pass4` | met |
+| hold buffers | under 10% of cell area | slice 2.79%; top 1.84% | `closure_pass4` | met |
 | partition utilization | 53% | 52.7% planned, 51.3% routed | `closure_pass3` | met |
 | channels between partitions | 12 um or less | 10.2 um | `closure_pass2` | met |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.70% on each rail; top 1.01% VDD, 0.90% VSS | `closure_pass3` | met at each level |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.70% on each rail (`closure_pass3`); top 1.01% VDD, 0.90% VSS (`closure_pass4`) | sign-off runs | met at each level |
 | host acceptance, mixed workload | 95% | 98.09% | bench `test=workload` | met on RTL |
 | DRAM burst share, read backlog | 95% | 100.0% | bench `test=workload` | met on RTL |
 | write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% and 50.0% | bench `test=workload` | met on RTL |
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
-| MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate`, record `closure_pass2` | met |
+| MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate`, record `closure_pass4` | met |
 | coverage, lines and branches | 90% | 99.4% and 98.9% | `signoff run --only coverage` | met |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design 26 of 30 and 17 of 20 (RTL of commit c8933b3); slice level 29 of 30 and 18 of 20 (28 and 17 without the slice's BIST-bus bench) | record `slice_mutants` (commit aefa770) | met |
-| scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush`, record `closure_pass2` | met |
+| scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush`, record `closure_pass4` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | `review_fixes_placement`, `frozen_rtl_signoff` | declared at RTL freeze |
 
-Open items beyond the table: the top's hold on slice 2's `dram_wready`
-pins, its slew after the ECO, and its one output setup miss; DRC, flat
-timing and the clock-skew check on the top of this pass; a whole `make
-signoff` of both levels in one go on this build.
+Open items beyond the table: one `make signoff` of both levels from a
+clean checkout, timed, and release 1.0 from it (not made; there is no
+release yet); the SRAM lead and the top's mean in `shift` (row above,
+in `signoff/pending`); DRC at the top reads 336 of its 1680 windows.
 The whole design's mutants run of this RTL leaves survivors 5 (MBIST
 address clear), 17 (`mbist_mode` in the collar enable), 19 (chunk-buffer
 pop grant) and 20 (write credits behind queue credits), and 91, 92 and
@@ -88,7 +108,7 @@ listed miss without a proof.
 
 ![cmc_slice, routed (record closure_pass3)](runs/cmc_slice_final.png)
 
-![fairway_cmc, routed (record closure_pass3)](runs/fairway_cmc_final.png)
+![fairway_cmc, routed (record closure_pass4)](runs/fairway_cmc_final.png)
 
 ## Building
 
@@ -109,9 +129,9 @@ installed, under `$FLOW_HOME/platforms/asap7`.
 | `make flat-timing`, `make clock-skew` | timing and clock arrival across both levels with their SPEF |
 | `make model-check` | the top's Liberty view against flat timing, into `doc/timing_model_check.rst` |
 | `make budgets` | the top's and the slices' shares of every port budget, flat, into `doc/partition_budgets.rst` |
-| `make ir-study` | the top grid variants of doc/plan.rst section 8.3, analysed as the sign-off run analyses the top |
+| `make ir-study` | the top grid variants of the design plan (section 8.3), analysed as the sign-off run analyses the top |
 | `make pin-order` | the scan and MBIST pin order of the final databases, into `doc/pin_order.rst` |
-| `make unit-cells` | cells of every unit from a hierarchical synthesis (doc/plan.rst, section 12) |
+| `make unit-cells` | cells of every unit from a hierarchical synthesis (the design plan, section 12) |
 
 `build/` holds every result and is rebuilt from the committed files.
 

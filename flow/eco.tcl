@@ -401,69 +401,6 @@ if {[llength $clock_blocks]} {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock lead
-# ----------------------------------------------------------------------------
-
-# The design plan (section 11) clocks each SRAM 50 to 100 ps ahead of its
-# level's mean register arrival at SS. The clock tree stage feeds the SRAMs
-# by chains of buffers (macro_clock_*) from early points of the tree; an
-# SRAM that comes less than 50 ps ahead loses the last buffer of its chain,
-# with every SRAM that this buffer drives, if the lead gained keeps them
-# all within 100 ps. Record closure_pass3 measured the write buffer's SRAM
-# 29.6 ps ahead in every slice.
-set sram_lead_limits {50.0 100.0}
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $sram_masters} {
-    lappend sram_pins [$inst getName]/clk
-  }
-}
-if {[llength $sram_pins]} {
-  lassign $sram_lead_limits lead_min lead_max
-  set registers [level_register_latency]
-  set leads {}
-  foreach odb_name $sram_pins {
-    set pin [get_pins $odb_name]
-    dict set leads [get_full_name $pin] [list $pin [expr {$registers - [get_property $pin arrival_max_rise]}]]
-  }
-  set bypassed {}
-  dict for {name entry} $leads {
-    lassign $entry pin lead
-    if {$lead >= $lead_min} {
-      continue
-    }
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set stage [get_cells -of_objects $driver]
-    set stage_name [get_full_name $stage]
-    if {$stage_name in $bypassed} {
-      continue
-    }
-    if {![string match macro_clock_* $stage_name] || ![string match BUF* [get_property $stage ref_name]]} {
-      note $report [format "SRAM %s %.1f ps ahead; its driver %s is no chain buffer" $name $lead $stage_name]
-      continue
-    }
-    set gain [expr {[get_property [get_pins $stage_name/Y] arrival_max_rise] -
-                    [get_property [get_pins $stage_name/A] arrival_max_rise]}]
-    set fits 1
-    foreach load [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
-      set load_name [get_full_name $load]
-      if {![dict exists $leads $load_name] || [lindex [dict get $leads $load_name] 1] + $gain > $lead_max} {
-        set fits 0
-      }
-    }
-    if {!$fits} {
-      note $report [format "SRAM %s %.1f ps ahead; taking off %s (%.1f ps) would put a pin of its net out of %.0f to %.0f ps" \
-          $name $lead $stage_name $gain $lead_min $lead_max]
-      continue
-    }
-    bypass_buffer [$block findInst $stage_name]
-    lappend bypassed $stage_name
-    incr clock_changes
-    note $report [format "SRAM %s %.1f ps ahead: chain buffer %s (%.1f ps) taken off" $name $lead $stage_name $gain]
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Clock pins over the slew limit
 # ----------------------------------------------------------------------------
 

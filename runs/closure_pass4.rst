@@ -81,8 +81,9 @@ Rounds 2 to 5 ran on ``closure_pass3``'s ECO result (its round 1) in the
 main build, each round's two sessions started by hand with the commands of
 the ``make`` recipe (``STEP=extract`` and ``STEP=repair`` with ``ROUND``).
 Rounds 2 and 3 ran the ECO script of commit ba65b7c without its slew step
-(written during round 3), rounds 4 and 5 that of commit ba65b7c; the SRAM
-step of commit 783441a does nothing at the top, which has no SRAM. The
+(written during round 3), rounds 4 and 5 that of commit ba65b7c (the
+SRAM step that commit 783441a added and commit a86fa40 took out again does
+nothing at the top, which has no SRAM). The
 figures are the ECO's own timing at the start of each round (SS, FF and TT
 loaded, the slice's views, each round's extraction).
 
@@ -206,12 +207,21 @@ registers (50 to 100 ps), a property of the slice's database of record
 ``closure_pass3``; and in ``shift``, where the ``pclk`` flip-flops join
 ``clk`` through the test clock mux, on the top's mean of 561.4 ps (550).
 The slices' registers lie -24.2 to +15.3 ps from the top's in every mode
-at SS and FF (25 either way). The ECO's SRAM step (commit 783441a), tried
-as a round on that slice without its route, took off the last chain
-buffer before the write buffer's SRAM (24.4 ps ahead in the slice alone,
-a buffer of 47.1 ps) and before the chunk buffer's (48.6 ps, 49.1 ps), and
-kept way 1's (44.2 and 46.5 ps), whose buffer of 57.8 ps would take it
-past 100 ps; it has not run through a route.
+at SS and FF (25 either way).
+
+An ECO step for the SRAM lead (commit 783441a) took off the last buffer of
+the chain before an SRAM that led by less than 50 ps, where the lead it
+gained (the buffer's arrival from input to output) kept every SRAM on that
+buffer within 100 ps. In the clean build of section 8, its round 1 took
+off the buffers before the write buffer's SRAM (24.1 ps ahead, the buffer
+counted 47.1 ps) and the chunk buffer's (48.6 ps, 49.0 ps), and kept way
+1's (43.9 and 46.3 ps, whose buffer of 57.8 ps would take it past
+100 ps). Routed, round 2 measured the two SRAMs 25.8 and 44.6 ps ahead:
+the stage before now drives the removed buffer's wire as well, so the
+lead hardly moved, and the round started at -7.1 ps of setup and -12.0 ps
+of hold. The step was taken out again (commit a86fa40) and that build's
+ECO was started afresh; the lead needs an earlier tap of the tree at the
+clock tree stage.
 
 The other checks pass: the model check (``doc/timing_model_check.rst``,
 generated), scan flush with capture on both levels (72 chains, at most 524
@@ -235,7 +245,9 @@ routed (both together need more than the machine's memory), and the clone
 was brought to commit 9caef8c before it reached the ECO, so that its ECO
 runs in rounds. Its detailed route ended after 3 h 0 min (64 min in the main
 build's first route on a quiet machine) with the same routed timing as the
-main build's slice; its ECO was running at the end of this pass. A whole ``make signoff`` from a clean
+main build's slice. Its ECO ran rounds 1 and 2 with the SRAM step of
+section 7, was stopped, and was started again at commit a86fa40; it was
+running at the end of this pass. A whole ``make signoff`` from a clean
 checkout has not yet been run or timed; on one machine the slice and the
 top run one after the other (the top's stages take the routed slice's
 views), so it takes longer than one working session.
@@ -247,7 +259,8 @@ views), so it takes longer than one working session.
   from it. On this machine the two levels run one after the other, since
   the top's stages take the routed slice's views.
 - The write buffer's SRAM leads its slice's registers by 29.4 to 29.6 ps
-  (50 to 100): the ECO's SRAM step has not run through a route on a slice.
+  (50 to 100); shortening its chain in the ECO did not help (section 7),
+  and the clock tree stage's tap for it is to be moved earlier.
 - In ``shift`` the top's register mean is 561.4 ps at SS (550), with the
   ``pclk`` flip-flops on ``clk`` through the test clock mux.
 - The top of this pass was made by hand from ``closure_pass3``'s round 1

@@ -52,15 +52,18 @@ both levels reads +2.2 ps of setup at SS and +8.6 ps of hold at FF in
 lie -24.2 to +15.3 ps from the top's (25 allowed) and the top's mean is
 549.9 ps at SS (550); but the write buffer's SRAM leads its slice's
 registers by only 29.4 to 29.6 ps (50 wanted), and in `shift` the top's
-mean is 561.4 ps. The ECO now takes a chain buffer off an SRAM that leads
-by less than 50 ps (commit 783441a), which has not yet run on a slice.
+mean is 561.4 ps. An ECO step that took the last chain buffer off such an
+SRAM (commit 783441a) gained no lead once routed in a clean build of the
+slice, since the stage before then drives the removed buffer's wire, and
+was taken out again (commit a86fa40); the lead needs an earlier tap at the
+clock tree stage.
 Scan flush with capture, MBIST at gate level with its planted defects,
 the four-state reset check, utilization, channels, SLVT share, hold-buffer
 area and SRAM path slack pass.
 
 Not done: a whole `make signoff` from a clean checkout in one go (a build
 of the slice in a clean clone reproduced the main build's placement and
-routed timing and had reached its ECO when this was written), and release
+routed timing and was running its ECO again when this was written), and release
 1.0. At its largest, the top's sign-off run held 39 GB in its four
 largest processes (two Yosys proofs of 12.3 and 9.9 GB, an OpenROAD
 session of 9.8 GB, the command itself at 7.1 GB), while the clean clone's

@@ -252,6 +252,10 @@ checkout has not yet been run or timed; on one machine the slice and the
 top run one after the other (the top's stages take the routed slice's
 views), so it takes longer than one working session.
 
+CI (``.ci/run`` in a fresh clone with an empty HOME, on two cores beside
+these runs) passed at commit 9caef8c (53 min) and at commit cb130cb: 7
+passed, 0 failed.
+
 9 Open
 ------
 

@@ -401,6 +401,104 @@ if {[llength $clock_blocks]} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+
+# The design plan (section 11) clocks each SRAM 50 to 100 ps ahead of its
+# level's mean register arrival at SS. The tree stage sets the lead with
+# delay buffers at the head of each SRAM group's repeater chain, beside the
+# clock port. A chain whose earliest SRAM leads by less than 50 ps here
+# loses head delay buffers, the fewest that bring that SRAM to 55 ps (5 ps
+# for the estimate), and none that would take the chain's latest SRAM past
+# 95 ps. A buffer's removal gains its own delay from input to output, as
+# routed and extracted: the head buffers stand together beside the port,
+# so the wire that the buffer before it then drives hardly grows. Taking
+# off the chain's last repeater instead gained nothing once routed (record
+# closure_pass4, section 7): the stage before it then drove the long wire
+# to the SRAM. The tree stage had given the write buffer's chain six head
+# buffers at an estimated 25 ps each, which came 25 ps late at the tree's
+# estimate and 29.5 ps ahead once routed.
+set sram_lead_min 50.0
+set sram_lead_max 100.0
+set sram_lead_aim 55.0
+set sram_lead_room 5.0
+# The head delay buffers of the chain that clocks an SRAM, the one nearest
+# the chain first, found by walking back from the SRAM's clock pin.
+proc sram_head_buffers {inst} {
+  set iterm [$inst findITerm clk]
+  set found {}
+  while {1} {
+    set driver {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match macro_clock_delay_* [$cell getName]]} {
+      lappend found $cell
+    } elseif {[llength $found]} {
+      break
+    }
+    set iterm [$cell findITerm A]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return $found
+}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $sram_masters && [$inst findITerm clk] ne "NULL"} {
+    lappend sram_clock_pins $inst
+  }
+}
+if {[llength $sram_clock_pins]} {
+  set registers [level_register_latency]
+  set chains [dict create]
+  foreach inst $sram_clock_pins {
+    set lead [expr {$registers - [get_property [get_pins [$inst getName]/clk] arrival_max_rise]}]
+    set buffers [sram_head_buffers $inst]
+    set key [expr {[llength $buffers] ? [[lindex $buffers 0] getName] : "none"}]
+    dict lappend chains $key [list $inst $lead $buffers]
+  }
+  dict for {key members} $chains {
+    set leads [lmap member $members {lindex $member 1}]
+    set least [tcl::mathfunc::min {*}$leads]
+    set most  [tcl::mathfunc::max {*}$leads]
+    set names [join [lmap member $members {[lindex $member 0] getName}] {, }]
+    note $report [format "SRAM lead: %s %.1f to %.1f ps ahead (%d head delay buffers)" \
+        $names $least $most [llength [lindex $members 0 2]]]
+    if {$least >= $sram_lead_min} {
+      continue
+    }
+    set gained 0.0
+    foreach buffer [lindex $members 0 2] {
+      if {$least + $gained >= $sram_lead_aim} {
+        break
+      }
+      set name  [$buffer getName]
+      set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] -
+                       [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {$most + $gained + $delay > $sram_lead_max - $sram_lead_room} {
+        note $report [format "  %s (%.1f ps) stays: the latest SRAM would lead by %.1f ps" \
+            $name $delay [expr {$most + $gained + $delay}]]
+        break
+      }
+      note $report [format "  head delay buffer %s taken off (%.1f ps)" $name $delay]
+      bypass_buffer $buffer
+      set gained [expr {$gained + $delay}]
+      incr clock_changes
+    }
+    note $report [format "  estimated after: %.1f to %.1f ps ahead" \
+        [expr {$least + $gained}] [expr {$most + $gained}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Clock pins over the slew limit
 # ----------------------------------------------------------------------------
 

@@ -698,10 +698,18 @@ tree. Their clock pins are taken off before the tree is built and joined to
 an early point of it afterwards. The early clock gives the tag compare path
 time after the read, and gives the macros' 50 ps input hold time margin
 without many hold buffers. The paths into the macros lose the same amount
-and must still keep their 40 ps of slack.
+and must still keep their 40 ps of slack. The tree stage sets the lead with
+delay buffers at the head of each SRAM group's repeater chain, beside the
+clock port; routing moves it by up to 25 ps, so the ECO takes head delay
+buffers off a chain whose SRAM leads by less than 50 ps, measured on its own
+extraction (``flow/eco.tcl``, SRAM clock lead).
 
 ``pclk`` has a small tree of its own in the APB block at the hub. In
-``test_mode`` it is replaced by ``clk`` through ``cmc_clock_mux``.
+``test_mode`` it is replaced by ``clk`` through ``cmc_clock_mux``. The
+mux's ``clk`` input is tapped from the clock port behind delay buffers, so
+that in ``shift`` the APB flip-flops meet the mean of the top's other
+registers (``flow/test_clock.tcl``); hung on a branch of the register tree,
+as the tree builder left it, they came about 150 ps after the others.
 
 The top's register tree and the chains to the slices part at the clock
 port, so a path between the levels gets no reconvergence credit. The 5%

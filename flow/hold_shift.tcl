@@ -31,6 +31,8 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
+source flow/test_clock.tcl
+
 set block [ord::get_db_block]
 set instances_before {}
 foreach inst [$block getInsts] {

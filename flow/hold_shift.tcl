@@ -31,6 +31,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
+source flow/tree_balance.tcl
 source flow/test_clock.tcl
 
 set block [ord::get_db_block]

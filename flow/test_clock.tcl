@@ -155,8 +155,35 @@ puts [format "test clock: %d APB flip-flops at %.1f ps, %d other registers at %.
 # first buffer gives the delay of one (28.7 ps, where 25 ps had been
 # counted on, so that nine buffers came 45 ps late); the second pass falls
 # short by up to a buffer, and the third rounds to the nearest.
+set old_net [$tap getNet]
 $tap disconnect
 $tap connect $clk_net
+# The tree builder gave the mux input a branch of its own (13 buffers from
+# delaybuf_0_clk), which now drives nothing: its buffers are taken out,
+# from the mux's end back to the first net with other loads.
+set net $old_net
+set dropped 0
+while {[llength [$net getBTerms]] == 0} {
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    break
+  }
+  set in_net [[$driver findITerm A] getNet]
+  set net_name [$net getName]
+  delete_instance [get_cells [$driver getName]]
+  delete_net [get_nets $net_name]
+  incr dropped
+  set net $in_net
+}
+puts "test clock: $dropped buffers of the mux input's old branch taken out"
 estimate_parasitics -placement
 set step  0.0
 set added 0

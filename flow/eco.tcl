@@ -852,13 +852,13 @@ dict for {name geometry} $held_geometry {
   if {![dict exists $now $name]} {
     lappend moved_clock $name
   } elseif {[dict get $now $name] ne $geometry} {
-    set before [def_wire_length $geometry]
-    set after  [def_wire_length [dict get $now $name]]
-    if {$after > 0 && abs($after - $before) <= $detour_limit} {
+    set wire_before [def_wire_length $geometry]
+    set wire_after  [def_wire_length [dict get $now $name]]
+    if {$wire_after > 0 && abs($wire_after - $wire_before) <= $detour_limit} {
       incr detours
       note $report [format "clock net %s rerouted locally: %.2f um of wire, %.2f um before" \
-          $name [expr {double($after) / [$block getDbUnitsPerMicron]}] \
-          [expr {double($before) / [$block getDbUnitsPerMicron]}]]
+          $name [expr {double($wire_after) / [$block getDbUnitsPerMicron]}] \
+          [expr {double($wire_before) / [$block getDbUnitsPerMicron]}]]
     } else {
       lappend moved_clock $name
     }

@@ -555,6 +555,19 @@ proc clock_pins_over {limit} {
   }
   return $over
 }
+# Sizing stops at BUFx12f: in a clean build's top, one APB clock pin's
+# slew came from its wire (the pin 64 um from its driver), and BUFx16f and
+# BUFx24 loaded the net before them so that the pin went from 57.5 to
+# 81.7 ps. Past that size the net is split instead.
+set clock_upsize_last {BUFx12f BUFx16f BUFx24}
+set clock_split_buffer BUFx12_ASAP7_75t_L
+set clock_split_index 0
+proc clock_pin_xy {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
 set slow_clock_pins [clock_pins_over $clock_slew_limit]
 set upsized {}
 foreach {name slew} $slow_clock_pins {
@@ -565,15 +578,53 @@ foreach {name slew} $slow_clock_pins {
   if {[dict exists $upsized [get_full_name $cell]]} {
     continue
   }
-  if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix] ||
-      ![dict exists $clock_upsize $size]} {
-    note $report "  driver [get_full_name $cell] ($master) is not a buffer that can be sized up"
+  if {[regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_.*)$} $master -> size suffix] &&
+      [dict exists $clock_upsize $size] && $size ni $clock_upsize_last} {
+    set bigger [dict get $clock_upsize $size]$suffix
+    replace_cell $cell $bigger
+    dict set upsized [get_full_name $cell] $bigger
+    note $report "  driver [get_full_name $cell] $master -> $bigger"
+    incr clock_changes
     continue
   }
-  set bigger [dict get $clock_upsize $size]$suffix
-  replace_cell $cell $bigger
-  dict set upsized [get_full_name $cell] $bigger
-  note $report "  driver [get_full_name $cell] $master -> $bigger"
+  # The driver is as large as it goes: the far half of the net's loads go
+  # behind a new clock buffer at their centroid.
+  set net   [get_nets -of_objects [get_pins $name]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  lassign [clock_pin_xy $driver] dx dy
+  set ranked {}
+  foreach load $loads {
+    lassign [clock_pin_xy $load] lx ly
+    lappend ranked [list [expr {abs($lx - $dx) + abs($ly - $dy)}] $load $lx $ly]
+  }
+  set ranked [lsort -real -decreasing -index 0 $ranked]
+  set far {}
+  set sx 0.0
+  set sy 0.0
+  foreach entry [lrange $ranked 0 [expr {max(0, [llength $ranked] / 2 - 1)}]] {
+    lassign $entry distance load lx ly
+    lappend far $load
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+  }
+  incr clock_split_index
+  set split_name eco_clock_split_r${round}_$clock_split_index
+  insert_buffer -buffer_cell $clock_split_buffer -load_pins $far \
+      -location [list [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]] \
+      -buffer_name $split_name -net_name $split_name
+  # insert_buffer may number the names it is given, so the new net is
+  # found from a load that it now drives.
+  set split_net [[sta::sta_to_db_pin [lindex $far 0]] getNet]
+  $split_net setSigType CLOCK
+  set split_driver ""
+  foreach iterm [$split_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set split_driver [[$iterm getInst] getName]
+    }
+  }
+  dict set upsized [get_full_name $cell] split
+  note $report [format "  driver [get_full_name $cell] ($master) is as large as it goes: %d far loads of %d behind %s at (%.1f, %.1f)" \
+      [llength $far] [llength $loads] $split_driver [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]]
   incr clock_changes
 }
 

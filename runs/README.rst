@@ -86,6 +86,7 @@ signal pins red.
 ---------------------------------
 
 ``slice_mutants`` gives the slice-level mutant runs and the planted faults
-of the bench, ``gate_level_checks`` the MBIST, scan and four-state checks
+of the bench, ``top_mutants`` the survivors of the whole design's mutants
+run, ``gate_level_checks`` the MBIST, scan and four-state checks
 on the frozen RTL's final netlists, and ``clock_skew_check`` the clock
 skew and timing model checks on the same build.

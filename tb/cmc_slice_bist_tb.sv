@@ -1,6 +1,6 @@
 // ============================================================================
 // cmc_slice_bist_tb.sv
-// BIST bus operations at the slice ports
+// BIST bus and credit return at the slice ports
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -10,6 +10,8 @@ module cmc_slice_bist_tb;
   localparam int RESET_CYCLES = 32;
   localparam int SWEEP_LIMIT  = 400;
   localparam int CYCLE_LIMIT  = 4000;
+  localparam int QUEUE_DEPTH  = 24;
+  localparam int WRITE_LINES  = 32;
 
   // Fail bits of the 256-word macros (data and tag ways) and of all ten
   localparam logic [9:0] FULL_DEPTH = 10'h0FF;
@@ -175,6 +177,39 @@ module cmc_slice_bist_tb;
   endfunction
 
   // ==========================================================================
+  // Credit pulses
+  // ==========================================================================
+
+  // No request is sent, so every pulse after a reset is one of the credits
+  // that the slice hands out during its tag sweep.
+  int queue_credits;
+  int write_credits;
+
+  initial begin
+    queue_credits = 0;
+    write_credits = 0;
+    #1;
+    forever begin
+      @(negedge clk);
+      if (!rst_n) begin
+        queue_credits = 0;
+        write_credits = 0;
+      end else begin
+        queue_credits += int'(req_credit);
+        write_credits += int'(req_wcredit);
+      end
+    end
+  end
+
+  task automatic expect_credits(string what);
+    if (queue_credits != QUEUE_DEPTH || write_credits != WRITE_LINES)
+      fail($sformatf("%s: %0d queue and %0d write-buffer credits, expected %0d and %0d", what, queue_credits,
+                     write_credits, QUEUE_DEPTH, WRITE_LINES));
+    else
+      $display("bench: %s: %0d queue and %0d write-buffer credits", what, queue_credits, write_credits);
+  endtask
+
+  // ==========================================================================
   // BIST bus
   // ==========================================================================
 
@@ -270,6 +305,7 @@ module cmc_slice_bist_tb;
       cycles(1);
     if (!cfg_ready)
       fail("cfg_ready never rose after the reset");
+    expect_credits("tag sweep");
     expect_fail('0, "after the reset");
 
     // MBIST owns the macros
@@ -310,7 +346,16 @@ module cmc_slice_bist_tb;
     rst_n = 1'b0;
     cycles(RESET_CYCLES);
     expect_fail('0, "during a core reset");
+
+    // Leave MBIST in the reset, then every credit again
+    mbist_mode = 1'b0;
+    cycles(2);
     rst_n = 1'b1;
+    for (int n = 0; n < SWEEP_LIMIT && !cfg_ready; n++)
+      cycles(1);
+    if (!cfg_ready)
+      fail("cfg_ready never rose after the second reset");
+    expect_credits("tag sweep after the second reset");
     cycles(8);
 
     $display("bench: test=bist_bus cycles=%0d errors=%0d", cycle, errors);

@@ -2637,6 +2637,8 @@ module fairway_cmc_tb;
     miss_beside_chunk_wait(lines);
     phase = "waiting lookups";
     waiting_lookups_quiet(lines);
+    phase = "relocation across entries";
+    relocation_across_indices(lines);
 
     phase = "";
     final_checks(lines);
@@ -3150,6 +3152,72 @@ module fairway_cmc_tb;
         for (int b = 0; b < 2; b++)
           for (int i = 0; i < 2; i++)
             void'(traffic.read(host_address(2'(slice), {20'(20'h0_0340 + 4 * slice + b), 8'h62}, 3'(i))));
+      wait_until_idle();
+    end
+  endtask
+
+  // A relocation reads its entry again, and writes it back, in the way that
+  // its lookup found, several cycles after that lookup. Four new blocks fill
+  // one set after a core reset, so the last three sit in ways that the first
+  // fill of an empty set does not take. With commands held, reads of a
+  // filler block take the entries below an outgrowing write to one of the
+  // three, so that every slice starts a relocation from each entry from 0 to
+  // 23. The relocated line and a line of the first block are read back after
+  // each round.
+  task automatic relocation_across_indices(ref logic [32:0] lines [$]);
+    logic [27:0] set_block [4][4];
+    logic [27:0] filler [4];
+    logic [27:0] target;
+    logic [2:0]  line;
+    longint      first;
+
+    wait_until_idle();
+    core_reset(RST_MIN_CYCLES);
+    wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after the reset");
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int b = 0; b < 4; b++) begin
+        set_block[slice][b] = {20'(20'h0_0D80 + 4 * slice + b), 8'hB6};
+        void'(traffic.make_block(2'(slice), set_block[slice][b], 32'h1111_1111, 0));
+        traffic.add_lines(lines, 2'(slice), set_block[slice][b], 8'hFF);
+      end
+      filler[slice] = {20'(20'h0_0DA0 + slice), 8'hB7};
+      void'(traffic.make_block(2'(slice), filler[slice], 32'h1111_1111, 0));
+      traffic.add_lines(lines, 2'(slice), filler[slice], 8'hFF);
+      push_chunks(slice, 24);
+    end
+
+    // One fill at a time, in block order
+    for (int b = 0; b < 4; b++) begin
+      for (int slice = 0; slice < 4; slice++)
+        void'(traffic.read(host_address(2'(slice), set_block[slice][b], 3'd0)));
+      wait_until_idle();
+    end
+    for (int slice = 0; slice < 4; slice++)
+      void'(traffic.read(host_address(2'(slice), filler[slice], 3'd0)));
+    wait_until_idle();
+
+    for (int index = 0; index < 24; index++) begin
+      line = 3'(index / 3);
+      for (int port = 0; port < 4; port++)
+        dram_hold_commands[port] = 1'b1;
+      first = accepted_count;
+      for (int n = 0; n < index; n++)
+        for (int slice = 0; slice < 4; slice++)
+          void'(traffic.read(host_address(2'(slice), filler[slice], 3'(n % 8))));
+      for (int slice = 0; slice < 4; slice++)
+        void'(traffic.write(host_address(2'(slice), set_block[slice][1 + index % 3], line), 2));
+      wait_accepted(first + 4 * (index + 1));
+      cycles(60);
+      for (int port = 0; port < 4; port++)
+        dram_hold_commands[port] = 1'b0;
+      wait_until_idle();
+
+      for (int slice = 0; slice < 4; slice++) begin
+        target = set_block[slice][1 + index % 3];
+        void'(traffic.read(host_address(2'(slice), target, line)));
+        void'(traffic.read(host_address(2'(slice), set_block[slice][0], line)));
+      end
       wait_until_idle();
     end
   endtask

@@ -11,65 +11,41 @@ with mirroring, and the top `fairway_cmc`.
 
 ## Status
 
-The slice is signed off: `signoff run signoff/cmc_slice.toml --record`
-at commit bc4e523 gave **SIGNOFF PASS cmc_slice** (29 passed) and wrote
-`runs/signoff.csv` (record `closure_pass3`).
+Both levels are signed off on their builds of record. The slice's
+`signoff run signoff/cmc_slice.toml --record` at commit bc4e523 gave
+**SIGNOFF PASS cmc_slice** (29 passed, record `closure_pass3`), and the
+top's at commit 9caef8c gave **SIGNOFF PASS fairway_cmc** (30 passed, DRC
+and mutants included, record `closure_pass4`): setup +4.2 ps at SS, hold
++7.0 ps at FF (+3.9 ps in `shift`), no pin over the slew limit,
+clock-pin slew 49.4 ps at TT, IR drop 1.01% on VDD and 0.90% on VSS.
+`runs/signoff.csv` holds both. The top of that record was finished by
+hand (its ECO rounds 2 to 5 and a via removal), so it is not what one
+`make signoff` rebuilds.
 
-The top's ECO now runs in rounds, each from the previous round's own
-extraction, until a round finds nothing to repair (record
-`closure_pass4`). Two causes of the top's last misses were found. The
-clock tree stage names the chains to the slices after their buffers, and
-the SPEF reader dropped 648 nodes of those nets, so the ECO placed the
-slices' clock pins 17 to 44 ps early, gave slice 2 a delay buffer and
-timed hold at its DRAM inputs wrongly; the nets are now renamed before
-extraction. And `repair_design` times the nets that it builds without
-wires, so its slew repairs of the spine came back over the limit once
-routed; pins over the limit in the extraction are now repaired from their
-nets' geometry. Rounds 2 to 5 on the top of record `closure_pass3` took
-slice 2's delay buffer off, delayed the top's tree roots by one buffer,
-added 34 hold buffers and split two nets; round 5 found nothing left. The
-top's DRC run found one rule beyond a stock block's, V7.AUX.1, on ten
-sliver vias that the grid stage made where a core M7 strap overlaps the
-ends of the M8 straps over slice 0 by 28 nm; the grid stage now removes
-supply vias whose cuts leave their own metal, and the ten were removed
-from this top's final database by the same procedure.
+On those layouts the project's clock-arrival check missed two targets of
+the design plan (section 11): the write buffer's SRAM led its slice's
+registers by 29.4 ps (50 to 100 wanted), and in `shift` the top's mean
+register arrival was 561.4 ps (550). Record `closure_pass5` found the
+causes and fixed them in the stages where they arise. The tree stage's
+first pass over-counts the SRAM chains' head delay buffers, so the slice's
+ECO now takes head buffers off a chain that routing left less than 50 ps
+ahead (every SRAM then 60.6 to 79.3 ps ahead). The top's tree root was
+balanced against a register mean that counted the `pclk` flip-flops, so
+it is now trimmed against the top's own `clk` registers. And the test
+clock mux's `clk` input, which the tree builder hung on a branch of the
+register tree 150 ps late, is now tapped from the clock port behind delay
+buffers, which also cut the top's shift hold buffers at the tree stage
+from 1,037 to 283. The top's ECO needed three more fixes on the way
+(a route guard that refused a 0.1 um detour of two clock nets, a variable
+clash in it, and clock-pin sizing that made one APB clock pin worse).
 
-The top is signed off too: `signoff run signoff/fairway_cmc.toml
---record` at commit 9caef8c gave **SIGNOFF PASS fairway_cmc** (30 passed,
-DRC and mutants included) and wrote the top's rows of `runs/signoff.csv`
-(record `closure_pass4`): setup +4.2 ps at SS, hold +7.0 ps at FF (+3.9 ps
-in `shift`), no pin over the slew limit, clock-pin slew 49.4 ps at TT, IR
-drop 1.01% on VDD and 0.90% on VSS. Both levels' sign-off runs pass, each
-on its own build: the slice's of commit bc4e523, the top's of this
-commit's flow with its rounds 2 to 5 and the via removal run by hand on
-the previous top. They have not yet been rebuilt by one `make signoff`.
-
-The project's own checks on these layouts (run by hand with the commands
-of `make signoff`'s list, since this top's rounds and via removal were
-run by hand) pass apart from the clock-arrival check: flat timing across
-both levels reads +2.2 ps of setup at SS and +8.6 ps of hold at FF in
-`func` and `mbist`, and +3.9 ps of hold in `shift`; the slices' registers
-lie -24.2 to +15.3 ps from the top's (25 allowed) and the top's mean is
-549.9 ps at SS (550); but the write buffer's SRAM leads its slice's
-registers by only 29.4 to 29.6 ps (50 wanted), and in `shift` the top's
-mean is 561.4 ps. An ECO step that took the last chain buffer off such an
-SRAM (commit 783441a) gained no lead once routed in a clean build of the
-slice, since the stage before then drives the removed buffer's wire, and
-was taken out again (commit a86fa40); the lead needs an earlier tap at the
-clock tree stage.
-Scan flush with capture, MBIST at gate level with its planted defects,
-the four-state reset check, utilization, channels, SLVT share, hold-buffer
-area and SRAM path slack pass.
-
-Not done: a whole `make signoff` from a clean checkout in one go (a build
-of the slice in a clean clone reproduced the main build's placement and
-routed timing and was running its ECO again when this was written), and release
-1.0. At its largest, the top's sign-off run held 39 GB in its four
-largest processes (two Yosys proofs of 12.3 and 9.9 GB, an OpenROAD
-session of 9.8 GB, the command itself at 7.1 GB), while the clean clone's
-detailed route ran beside it, partly in the swap file that an earlier
-session added by hand (21.7 GB of swap in use); the repository sets up no
-swap.
+With these changes both levels are being built from a clean checkout in
+a clone of the repository. Its slice signs off: **SIGNOFF PASS
+cmc_slice** (29 passed, setup +7.9 ps at SS, hold +11.3 ps at FF, in
+43 minutes). Its top was in its ECO when this was written: routed, the
+slices stood -14.0 to +0.3 ps against the top's registers, and the second
+round read +6.4 ps of setup and +5.5 ps of hold. The top's sign-off run,
+the project's own checks and release 1.0 on this build are not yet done.
 
 The table compares the specification's targets with the measured results.
 Bench figures come from `signoff run --only lock,design,bench` (logs under
@@ -81,7 +57,7 @@ Bench figures come from `signoff run --only lock,design,bench` (logs under
 | core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice +7.9 ps (`closure_pass3`); top +4.2 ps (`closure_pass4`); flat +2.2 ps in func and mbist | sign-off runs, flat timing | met |
 | hold at SS and FF, 8 ps uncertainty | slack 0 | slice +4.3 ps at FF (`closure_pass3`); top +7.0 ps at FF, +3.9 ps in shift (`closure_pass4`); flat +8.6 ps at FF in func, +3.9 ps in shift | sign-off runs, flat timing | met |
 | SRAM path setup slack in func | 40 ps | 231.9 ps into and 254.5 ps out of the SRAMs, routed and extracted | `closure_pass3` | met at the slice |
-| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | slices -24.2 to +15.3 ps; top mean 549.9 ps (561.4 ps in shift); SRAMs 29.4 to 84.9 ps ahead | `make clock-skew`, record `closure_pass4` | open: SRAM lead, top mean in shift |
+| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | slices -24.2 to +15.3 ps; top mean 549.9 ps (561.4 ps in shift); SRAMs 29.4 to 84.9 ps ahead (`closure_pass4`). Clean build of `closure_pass5`: every SRAM 60.6 to 79.3 ps ahead by the slice ECO's extraction; slices -14.0 to +0.3 ps by the top ECO's; the check itself not yet run there | `make clock-skew` | open until the check passes on the new build |
 | DRC, LVS, routing | clean | both levels pass sign-off's DRC (no rule beyond a stock block's), LVS and routing checks | `closure_pass3` (slice), `closure_pass4` (top) | met |
 | SLVT share of cells | 28% or less | slice 10.3%; top 3.9% | `closure_pass4` | met |
 | hold buffers | under 10% of cell area | slice 2.79%; top 1.84% | `closure_pass4` | met |
@@ -99,15 +75,19 @@ Bench figures come from `signoff run --only lock,design,bench` (logs under
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | `review_fixes_placement`, `frozen_rtl_signoff` | declared at RTL freeze |
 
-Open items beyond the table: one `make signoff` of both levels from a
-clean checkout, timed, and release 1.0 from it (not made; there is no
-release yet); the SRAM lead and the top's mean in `shift` (row above,
-in `signoff/pending`); DRC at the top reads 336 of its 1680 windows.
-The whole design's mutants run of this RTL leaves survivors 5 (MBIST
-address clear), 17 (`mbist_mode` in the collar enable), 19 (chunk-buffer
-pop grant) and 20 (write credits behind queue credits), and 91, 92 and
-108 in control, which no test catches yet, and slice mutant 3 stays a
-listed miss without a proof.
+Open items beyond the table: one whole `make signoff` of both levels
+from a clean checkout, timed, and release 1.0 from it (there is no release
+yet); the clock-arrival check on the new build (row above, in
+`signoff/pending` until it passes); DRC at the top reads 336 of its 1680
+windows. The whole design's mutants run of this RTL left survivors 5,
+17, 19 and 20, and 91, 92 and 108 in control. A new bench case
+(`relocation across entries`) catches 91 on a copy of the RTL mutated by
+hand; the other six change no port of the top in the operations that the
+bench drives and stay listed misses without a proof (record
+`top_mutants`), as does slice mutant 3. The mutants check has not been
+run again since. The ECO's clock-pin repair splits a
+net only once its driver is a BUFx12f, so a pin whose slew comes from its
+wire costs a round of sizing first.
 
 ![cmc_slice, routed (record closure_pass3)](runs/cmc_slice_final.png)
 

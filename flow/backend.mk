@@ -172,11 +172,20 @@ views: gds lef lib netlist spef sdc
 # Flat timing across both levels
 # ----------------------------------------------------------------------------
 
+# Every mode and corner is run, and the target fails after the last run if
+# any run failed or ended without CHECK PASS (negative slack fails a run).
 $(TOP)/flat_timing.rpt: flow/flat_timing.tcl $(TOP)/final.def $(SLICE)/final.def \
                         $(foreach mode,$(MODES),$(TOP)/views/fairway_cmc_$(mode).sdc) $(TOP_SDC)
-	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call run,MODE=$(mode) CORNER=$(corner) \
-	  $(STA) -no_init -exit flow/flat_timing.tcl,$(TOP)/logs/flat_timing_$(mode)_$(corner));))
-	@grep -h '^FIGURE' $(foreach mode,$(MODES),$(foreach corner,slow fast,$(TOP)/logs/flat_timing_$(mode)_$(corner).log)) | tee $@
+	@mkdir -p $(TOP)/logs
+	@: > $@; failed=0; \
+	for mode in $(MODES); do for corner in slow fast; do \
+	  log=$(TOP)/logs/flat_timing_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner $(STA) -no_init -exit flow/flat_timing.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(FIGURE|FAIL|CHECK) ' $$log | tee -a $@; \
+	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "CHECK PASS" ]; then \
+	    echo "flat timing $$mode $$corner failed (exit $$status), log in $$log"; failed=$$((failed + 1)); fi; \
+	done; done; \
+	echo "flat timing: $$failed of 6 runs failed"; [ $$failed -eq 0 ]
 
 flat-timing: $(TOP)/flat_timing.rpt
 

@@ -103,14 +103,26 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
+set misses {}
 foreach corner $corners {
   foreach {side check} {max setup min hold} {
     set paths [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
     set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "INF"}]
     set level [expr {[dict exists $own $corner,$check] ? [format %.1f [dict get $own $corner,$check]] : "none"}]
     puts [format "FIGURE flat_%s_slack_%s_%s_ps %8s   top alone %8s" $check $mode $corner $slack $level]
+    if {$slack ne "INF" && $slack < 0} {
+      lappend misses "$check $slack ps at $corner"
+    }
   }
 }
 
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
+
+# Negative slack across both levels fails the check.
+if {[llength $misses]} {
+  puts "FAIL flat timing in $mode: [join $misses {, }]"
+  puts "CHECK FAIL"
+  exit 1
+}
+puts "CHECK PASS

@@ -92,6 +92,12 @@ set_timing_derate -late  1.05 -cell_delay -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The cells' Liberty limits transition only at their input pins, so a weak
+# gate driving a long wire into a slice's input pin went unchecked (737 ps
+# at the pin in record closure_pass5). The specification's 320 ps is set
+# on the whole design, so that the repairs hold those nets to it too.
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 

@@ -126,30 +126,28 @@ flip-flops at the mean of the top's other registers in ``shift``.
 
 The insertion delays and offsets below are those of the clock arrival
 check (``make clock-skew``, late arrival of the rising edge, SPEF of both
-levels) on the layouts of record ``closure_pass4``, in ``func``.
+levels) on the layouts of record ``closure_pass5`` (the build from a clean
+checkout), in ``func``.
 
 =================================================  =================  ================
 Figure                                             SS                 FF
 =================================================  =================  ================
-Top registers, mean arrival from ``clk``           549.9 ps           319.3 ps
-Top registers, least to greatest arrival           539.8 to 564.9 ps  313.2 to 330.9 ps
-Slice clock pins, arrival from ``clk``             188.0 to 211.5 ps  106.7 to 118.5 ps
-Slice registers, mean arrival from the slice pin   349.1 ps           216.0 ps
-Slice registers against the top's registers        -12.8 to +10.7 ps  +3.5 to +15.3 ps
-SRAM clock pins ahead of the slice registers       29.4 to 84.9 ps    18.2 to 52.6 ps
+Top registers, mean arrival from ``clk``           534.8 ps           312.0 ps
+Top registers, least to greatest arrival           527.0 to 545.3 ps  307.2 to 319.8 ps
+Slice clock pins, arrival from ``clk``             171.3 to 185.5 ps  98.2 to 107.3 ps
+Slice registers, mean arrival from the slice pin   349.1 ps           216.1 ps
+Slice registers against the top's registers        -14.4 to -0.2 ps   +2.2 to +11.3 ps
+SRAM clock pins ahead of the slice registers       65.9 to 84.9 ps    34.7 to 52.6 ps
 =================================================  =================  ================
 
 The targets of the design plan (section 11) are 550 ps at most for the
 top's mean at SS, 25 ps either way between the slices' and the top's
-registers, and 50 to 100 ps of SRAM lead at SS. In ``shift`` the ``pclk``
-flip-flops join ``clk`` through the test clock mux, and the top's mean at
-SS is 561.4 ps, over its target; the slices lie -24.2 to -0.7 ps from it.
-The write buffer's SRAM leads by 29.4 to 29.6 ps in every slice, under
-its target (open items, section 11). The ECO evens the slices out against the top's
-registers from its own extraction in every round (record
-``closure_pass4``); flat timing on the same layouts reads +2.2 ps of setup
-at SS and +8.6 ps of hold at FF in ``func``, and +3.9 ps of hold in
-``shift``.
+registers, and 50 to 100 ps of SRAM lead at SS. All are met in every mode:
+in ``shift``, where the ``pclk`` flip-flops join ``clk`` through the test
+clock mux, the top's mean at SS is 534.7 ps. Flat timing on the same
+layouts reads -29.7 ps of setup at SS in ``func`` and ``mbist`` on one
+path into slice 3 (open items, section 11), +4.4 ps of hold at FF in
+``func`` and +3.7 ps in ``shift``.
 
 5 Resets
 ========
@@ -510,35 +508,40 @@ Each is also an open item.
 =============
 
 The open items are listed below. The figures are those of record
-``closure_pass4`` (the top) and ``closure_pass3`` (the slice) unless
-another run is named.
+``closure_pass5`` (both levels built from a clean checkout) unless another
+run is named.
 
 =====================  =========================================================================
 Item                   State
 =====================  =========================================================================
-Sign-off               Both levels pass: SIGNOFF PASS ``cmc_slice`` (commit bc4e523) and
+Sign-off               Records of sign-off: SIGNOFF PASS ``cmc_slice`` (commit bc4e523) and
                        SIGNOFF PASS ``fairway_cmc`` (commit 9caef8c), each with ``--record``.
-                       Not yet rebuilt together by one ``make signoff`` from a clean
-                       checkout; no release yet
-Setup at SS            Slice +7.9 ps; top +4.2 ps; flat +2.2 ps in ``func``
-Hold                   Slice +4.3 ps at FF; top +7.0 ps at FF, +3.9 ps in ``shift``; flat
-                       +8.6 ps at FF in ``func``, +3.9 ps in ``shift``
-Clock balance          Slices' registers -24.2 to +15.3 ps from the top's (25 allowed); top
-                       register mean 549.9 ps at SS (550), 561.4 ps in ``shift``; least
-                       SRAM lead 29.4 ps (50 wanted), the write buffer's, in every slice
-Static IR drop         Slice 0.70%, top 1.01% on VDD and 0.90% on VSS; met
+                       On the clean build the slice passes (SIGNOFF PASS, 29 passed) and
+                       the top passes every check but ``record``, whose excepted endpoints
+                       moved from the recorded 1,628 to 1,644; no ``--record`` run on it
+                       yet, and no release
+Setup at SS            Slice +7.9 ps; top +5.2 ps; flat -29.7 ps on one path into slice 3,
+                       whose input pin sees 737 ps of transition (the top's SDC now sets
+                       320 ps on the whole design, not yet built)
+Hold                   Slice +11.3 ps at FF; top +4.4 ps at FF, +4.1 ps in ``shift``; flat
+                       +4.4 ps at FF in ``func``, +3.7 ps in ``shift``
+Clock balance          Met: slices -14.4 to +11.3 ps from the top's registers; top mean
+                       534.8 ps at SS (534.7 ps in ``shift``); SRAMs 65.9 to 84.9 ps ahead
+Static IR drop         Slice 0.70%, top 1.01%; met
 Routing, LVS, DRC      Both levels' routing, LVS and DRC pass sign-off; DRC at the top reads
-                       336 of its 1680 windows
-Electrical             Met at both levels
+                       336 of its 1680 windows (record ``closure_pass4``)
+Electrical             Met at both levels by sign-off; the slices' input pins had no
+                       transition limit at the top (see setup)
 ECO stage              Runs in rounds in ``make signoff``, each from its own extraction,
                        until a round finds nothing to repair (at most five)
 Mutants                Slice 29 of 30 and 18 of 20, mutant 3 a listed miss; whole design
-                       26 of 30 and 17 of 20
+                       26 of 30 and 17 of 20 (86.7% and 85.0% on the clean build); a new
+                       case catches mutant 91 by hand (record ``top_mutants``)
 Partition budgets      ``doc/partition_budgets.rst``, generated on the layouts of record
                        ``closure_pass4``
 Views                  One extraction for all SPEF corners and typical SRAM views only (section
                        10.2)
-Sign-off memory        The top's run held 39 GB in its four largest processes at its peak
-                       (record ``closure_pass4``); the frozen RTL's whole run had reached
-                       41.8 GB
+Sign-off memory        On the clean build the machine's used memory peaked at 44.4 GB of
+                       47 GB during the top's run, with two Yosys proofs of 12.6 and 12.5 GB
+                       at once (no swap in use); no other run of this build was active then
 =====================  =========================================================================

@@ -49,6 +49,9 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``closure_pass3``                  fairway_cmc  grt        +16.1     0         +7.9       0      --   --
 ``closure_pass3``                  fairway_cmc  final      -0.4      0         -18.1      --     --   --
 ``closure_pass4``                  fairway_cmc  final      +4.2      0         +7.0       --     0    --
+``closure_pass5``                  cmc_slice    final      +7.9      0         +11.3      --     0    --
+``closure_pass5``                  fairway_cmc  grt        +15.4     0         +9.5       0      --   --
+``closure_pass5``                  fairway_cmc  final      +5.2      0         +4.4       --     0    --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -65,8 +68,10 @@ after the freeze with finding F3 (their grt figures are after the repair
 at global route, and the slice's final row is of its final views, where
 sign-off read -34.0 ps of setup), and those of ``closure_pass2``, which add
 the top's registered link selects (commit c8933b3) and are read the same
-way, as is the row of ``closure_pass4`` (sign-off's figures; DRC there is
-sign-off's). The final rows are read like the routed row, with
+way, as are the rows of ``closure_pass4`` and the final rows of
+``closure_pass5`` (sign-off's figures; DRC there is sign-off's; the
+latter from a build in a clean checkout, whose flat timing misses setup
+by 29.7 ps). The final rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
 read after extraction, at the slow corner for setup and the worse of the
 slow and fast corners for hold, with propagated clocks.
@@ -77,8 +82,8 @@ slow and fast corners for hold, with propagated clocks.
 ``cmc_slice_place.png`` and ``fairway_cmc_place.png`` show the two levels
 after global placement (``make pictures``). ``cmc_slice_final.png`` and
 ``fairway_cmc_final.png`` show their routing metals, M2 to M9, from the
-final GDS (``make layout-pictures``): the slice of record ``closure_pass3``
-and the top of record ``closure_pass4``. Macros and slices are green,
+final GDS (``make layout-pictures``): both levels of record
+``closure_pass5``, from its build in a clean checkout. Macros and slices are green,
 flip-flops orange, other cells blue, taps grey, the notch dark grey and
 signal pins red.
 

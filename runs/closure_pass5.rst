@@ -174,22 +174,91 @@ To finish the top without rebuilding the slice's ECO, whose stamp the
 ECO's later commits changed (they alter nothing the slice's rounds ran
 through, since a slice has no block clock pins and its rounds met neither
 the route guard's detour nor a clock pin to split), this build's ``make``
-runs with ``-o build/cmc_slice/final.odb``. A whole ``make signoff`` from a
-clean checkout of the last commit, which reruns the slice's ECO, is still
-to be run.
+ran with ``-o build/cmc_slice/final.odb``. The top's ECO then ended in
+three rounds (round 1 18 minutes, setup -16.4 to +6.4 ps, hold +4.4 ps
+at the last), and its fill, final layout and views took 20 minutes.
 
-CI (``.ci/run`` in a fresh clone of commit e125f41 with an empty HOME, on
-three cores beside the top's route) passed: 7 passed, 0 failed, in 44
-minutes.
+The top's sign-off run (commit 7c93827, ``-j 4``, 1 h 29 min) passed every
+check but one::
+
+    FAIL  record       33 of 34 items passed, 0 s
+            fail excepted_endpoints: 1644, recorded as 1628 (within 0.02)
+    SIGNOFF FAIL fairway_cmc (not signed off): 29 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt
+
+``record`` compares the run's figures with the recorded run of
+``runs/signoff.csv`` (record ``closure_pass4``), and the count of
+endpoints under a timing exception moved by 16 with the new clock tree;
+a run with ``--record`` on this build writes the new figure. The other
+figures: setup +5.2 ps at SS, hold +4.4 ps at FF in ``func`` and +4.1 ps
+in ``shift``, clock-pin slew 56.6 ps at TT (60), IR drop 1.01%, power
+269.2 mW, DRC and routing clean, mutants 86.7% and 85.0%. The machine's
+used memory peaked at 44.4 GB of 47 GB in that run, with two Yosys proofs
+of 12.6 and 12.5 GB at once; no other run of this build was active then.
+
+The project's own checks ran on the same layouts with the commands of
+``make signoff``'s list (15 steps, 75 minutes, beside the sign-off run).
+They are listed below.
+
+=======================  ===================================================  ======
+Check                    Figures                                              Result
+=======================  ===================================================  ======
+Flat timing              setup -29.7 ps at SS in ``func`` and ``mbist``; hold  fails
+                         +4.4 ps at FF, +3.7 ps in ``shift``
+Clock arrival            top mean 534.8 ps at SS (534.7 in ``shift``); slices  pass
+                         -14.4 to +11.3 ps; SRAMs 65.9 to 84.9 ps ahead
+Timing model             ``doc/timing_model_check.rst``, generated             pass
+Scan flush, slice        16 chains, longest 524, no unknown capture            pass
+Scan flush, top          72 chains with the slices', no unknown bit            pass
+Four-state reset         no control output unknown                             pass
+MBIST at gate level      2,616 cycles, 8 planted defects each on its own bit   pass
+Utilization              slice 51.3%                                           pass
+Floorplans               both levels                                           pass
+SLVT share               slice 10.3%, top 4.0%                                 pass
+Hold buffers             slice 2.79% (3,293), top 0.60% (381)                  pass
+SRAM path slack          186.3 ps in, 254.1 ps out                             pass
+=======================  ===================================================  ======
+
+The flat timing step of that commit wrote its figures without failing on
+negative slack; it now fails on them (commit 93033b4), and run by hand on
+these layouts it ends ``FAIL flat timing in func: setup -29.7 ps at slow``
+and ``CHECK FAIL``. The missing path is the top's link select
+``u_ingress.g_link[3].half_select[0]_reg`` into slice 3's
+``beat_data[111]`` (top port ``req_data[111]`` of the slice)::
+
+    188.9 1255.9 ^ _41316_/Y (NAND2x1_ASAP7_75t_R)
+    291.6 1547.6 ^ u_slice3/hold9199/Y (BUFx2_ASAP7_75t_R)
+          -29.7   slack (VIOLATED)
+
+The NAND2x1 stands about 150 um from the slice's pin, on 32 fF of wire,
+and the pin sees 737 ps of transition at SS. The cells' Liberty limits
+transition only at their own input pins, so neither that driver's output
+(548 ps) nor the slice's pin was held to any limit, and 1,187 of the
+2,544 slice inputs stood over 150 ps, while the slice was closed with a
+BUFx2 driving each input. The top alone (with the slice's view) and the
+slice alone both pass, because the view's setup and hold values are
+scalars, written at the drive of the slice's own SDC, so the top times the
+pin as if that drive were there. A BUFx4 beside each far slice input, tried on the tree
+stage's database, left the worst pin at 619 ps by the placement estimate,
+which is not yet understood, and was not kept. The top's SDC now sets the
+specification's 320 ps on the whole design (commit 6c95543), which on
+that database flags 995 pins (555 slice inputs) for the repairs to hold.
+The top is being rebuilt from its placement with it.
 
 6 Open
 ------
 
-- The top's ECO, final views and sign-off run on the clean build, the
-  project's own checks on it (the clock-arrival check above all), and a
-  whole ``make signoff`` of the last commit, timed, with release 1.0 from
-  it.
+- Flat timing: setup -29.7 ps at SS on one path into slice 3 (section 5),
+  in ``signoff/pending``. The top's rebuild with the transition limit is
+  to close it; the slice's own SDC also leaves its drivers' outputs
+  without a limit.
+- A ``--record`` run of the top on the clean build, and a whole ``make
+  signoff`` of the last commit from a clean checkout, timed, with release
+  1.0 from it.
+- The top's sign-off run peaked at 44.4 GB of the machine's 47 GB.
 - The tree stage's first pass over-counts the SRAM chains' delay
   buffers; the ECO corrects the lead after route.
 - The ECO's clock-pin repair sizes a driver up to BUFx12f before it
   splits the net, which costs a round where the slew comes from the wire.
+- The whole design's mutant survivors 5, 17, 19, 20, 92 and 108 stay
+  listed misses without a proof (record ``top_mutants``); the mutants
+  check has not been run with the new case for 91.

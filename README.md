@@ -9,6 +9,8 @@ registers and the MBIST controller. The design is built in ASAP7 at 800 MHz
 as two levels: the partition `cmc_slice`, hardened once and placed four times
 with mirroring, and the top `fairway_cmc`.
 
+<img src="runs/fairway_cmc_final.png" alt="fairway_cmc, routed" width="360">
+
 ## Status
 
 Both levels are signed off on their builds of record. The slice's
@@ -39,13 +41,24 @@ from 1,037 to 283. The top's ECO needed three more fixes on the way
 (a route guard that refused a 0.1 um detour of two clock nets, a variable
 clash in it, and clock-pin sizing that made one APB clock pin worse).
 
-With these changes both levels are being built from a clean checkout in
-a clone of the repository. Its slice signs off: **SIGNOFF PASS
-cmc_slice** (29 passed, setup +7.9 ps at SS, hold +11.3 ps at FF, in
-43 minutes). Its top was in its ECO when this was written: routed, the
-slices stood -14.0 to +0.3 ps against the top's registers, and the second
-round read +6.4 ps of setup and +5.5 ps of hold. The top's sign-off run,
-the project's own checks and release 1.0 on this build are not yet done.
+With these changes both levels were built from a clean checkout in a
+clone of the repository (record `closure_pass5`). Its slice signs off:
+**SIGNOFF PASS cmc_slice** (29 passed, setup +7.9 ps at SS, hold
++11.3 ps at FF). Its top passed every check of its sign-off run but
+`record`, because one recorded figure moved with the new clock tree
+(endpoints under a timing exception, 1,628 recorded, 1,644 now), so it
+needs a `--record` run: setup +5.2 ps at SS, hold +4.4 ps at FF (+4.1 ps
+in `shift`), clock-pin slew 56.6 ps at TT, IR drop 1.01%, DRC clean. The
+clock-arrival check now passes in every mode (top mean 534.8 ps, slices
+-14.4 to +11.3 ps, SRAMs 65.9 to 84.9 ps ahead), and so do the other own
+checks but one: flat timing across both levels misses setup by 29.7 ps
+at SS on one path into slice 3, whose input pin sees 737 ps of
+transition from a weak top driver 150 um away. No limit of the top
+applied at a hardened block's input pin, and the slice's view times its
+inputs at the drive the slice was closed for, so neither level alone saw
+it. The top's SDC now sets the specification's 320 ps on the whole design,
+and the top is being rebuilt with it. The design is therefore not signed
+off on one build yet, and there is no release.
 
 The table compares the specification's targets with the measured results.
 Bench figures come from `signoff run --only lock,design,bench` (logs under
@@ -54,13 +67,13 @@ Bench figures come from `signoff run --only lock,design,bench` (logs under
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice +7.9 ps (`closure_pass3`); top +4.2 ps (`closure_pass4`); flat +2.2 ps in func and mbist | sign-off runs, flat timing | met |
-| hold at SS and FF, 8 ps uncertainty | slack 0 | slice +4.3 ps at FF (`closure_pass3`); top +7.0 ps at FF, +3.9 ps in shift (`closure_pass4`); flat +8.6 ps at FF in func, +3.9 ps in shift | sign-off runs, flat timing | met |
-| SRAM path setup slack in func | 40 ps | 231.9 ps into and 254.5 ps out of the SRAMs, routed and extracted | `closure_pass3` | met at the slice |
-| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | slices -24.2 to +15.3 ps; top mean 549.9 ps (561.4 ps in shift); SRAMs 29.4 to 84.9 ps ahead (`closure_pass4`). Clean build of `closure_pass5`: every SRAM 60.6 to 79.3 ps ahead by the slice ECO's extraction; slices -14.0 to +0.3 ps by the top ECO's; the check itself not yet run there | `make clock-skew` | open until the check passes on the new build |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice +7.9 ps (`closure_pass3`; +7.9 ps again on the clean build of `closure_pass5`); top +4.2 ps (`closure_pass4`), +5.2 ps on the clean build; flat +2.2 ps (`closure_pass4`), -29.7 ps on the clean build | sign-off runs, flat timing | open: flat on the clean build |
+| hold at SS and FF, 8 ps uncertainty | slack 0 | slice +4.3 ps at FF (`closure_pass3`), +11.3 ps on the clean build; top +7.0 ps at FF, +3.9 ps in shift (`closure_pass4`), +4.4 and +4.1 ps on the clean build; flat +4.4 ps at FF, +3.7 ps in shift on the clean build | sign-off runs, flat timing | met |
+| SRAM path setup slack in func | 40 ps | 186.3 ps into and 254.1 ps out of the SRAMs, routed and extracted | `closure_pass5` | met at the slice |
+| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | slices -14.4 to +11.3 ps; top mean 534.8 ps (534.7 ps in shift); SRAMs 65.9 to 84.9 ps ahead | `make clock-skew`, clean build of `closure_pass5` | met |
 | DRC, LVS, routing | clean | both levels pass sign-off's DRC (no rule beyond a stock block's), LVS and routing checks | `closure_pass3` (slice), `closure_pass4` (top) | met |
-| SLVT share of cells | 28% or less | slice 10.3%; top 3.9% | `closure_pass4` | met |
-| hold buffers | under 10% of cell area | slice 2.79%; top 1.84% | `closure_pass4` | met |
+| SLVT share of cells | 28% or less | slice 10.3%; top 4.0% | `closure_pass5` | met |
+| hold buffers | under 10% of cell area | slice 2.79%; top 0.60% | `closure_pass5` | met |
 | partition utilization | 53% | 52.7% planned, 51.3% routed | `closure_pass3` | met |
 | channels between partitions | 12 um or less | 10.2 um | `closure_pass2` | met |
 | static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.70% on each rail (`closure_pass3`); top 1.01% VDD, 0.90% VSS (`closure_pass4`) | sign-off runs | met at each level |
@@ -75,11 +88,13 @@ Bench figures come from `signoff run --only lock,design,bench` (logs under
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | `review_fixes_placement`, `frozen_rtl_signoff` | declared at RTL freeze |
 
-Open items beyond the table: one whole `make signoff` of both levels
-from a clean checkout, timed, and release 1.0 from it (there is no release
-yet); the clock-arrival check on the new build (row above, in
-`signoff/pending` until it passes); DRC at the top reads 336 of its 1680
-windows. The whole design's mutants run of this RTL left survivors 5,
+Open items beyond the table: flat timing on the clean build (row above,
+in `signoff/pending`), a `--record` run of its top, one whole `make
+signoff` of the last commit from a clean checkout, timed, and release 1.0
+from it (there is no release yet); DRC at the top reads 336 of its 1680
+windows. The top's sign-off run on the clean build brought the machine's
+used memory to 44.4 GB of 47 GB (two Yosys proofs at once).
+The whole design's mutants run of this RTL left survivors 5,
 17, 19 and 20, and 91, 92 and 108 in control. A new bench case
 (`relocation across entries`) catches 91 on a copy of the RTL mutated by
 hand; the other six change no port of the top in the operations that the
@@ -89,9 +104,9 @@ run again since. The ECO's clock-pin repair splits a
 net only once its driver is a BUFx12f, so a pin whose slew comes from its
 wire costs a round of sizing first.
 
-![cmc_slice, routed (record closure_pass3)](runs/cmc_slice_final.png)
+![cmc_slice, routed (record closure_pass5)](runs/cmc_slice_final.png)
 
-![fairway_cmc, routed (record closure_pass4)](runs/fairway_cmc_final.png)
+![fairway_cmc, routed (record closure_pass5)](runs/fairway_cmc_final.png)
 
 ## Building
 

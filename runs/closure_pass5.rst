@@ -242,7 +242,13 @@ stage's database, left the worst pin at 619 ps by the placement estimate,
 which is not yet understood, and was not kept. The top's SDC now sets the
 specification's 320 ps on the whole design (commit 6c95543), which on
 that database flags 995 pins (555 slice inputs) for the repairs to hold.
-The top is being rebuilt from its placement with it.
+The top is being rebuilt from its placement with it (commit 6c95543, the
+slice as before). Its placement repaired 1,205 slew violations (2,076
+buffers in 1,438 nets), and by the global route stage's own parasitics no
+slice input stands over 320 ps (worst 273.0 ps, 418 over 150 ps;
+slice 3's ``req_data[111]`` at 202.5 ps), with setup +15.2 ps and hold
++9.7 ps after the stage's repair. Its detailed route was running at the
+end of this pass; flat timing is to be judged on its final layout.
 
 6 Open
 ------

@@ -250,6 +250,11 @@ slice 3's ``req_data[111]`` at 202.5 ps), with setup +15.2 ps and hold
 +9.7 ps after the stage's repair. Its detailed route was running at the
 end of this pass; flat timing is to be judged on its final layout.
 
+CI (``.ci/run`` in a fresh clone with an empty HOME, on three cores
+beside the top's route) passed at commit e125f41 (44 minutes) and at
+commit ee63e71, with the new bench case and the top's transition limit
+(46 minutes): 7 passed, 0 failed.
+
 6 Open
 ------
 

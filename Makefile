@@ -195,13 +195,16 @@ ci:
 
 # The sign-off command on each level, then the project's own checks of what
 # it does not measure, all on the final databases and netlists. Every step
-# runs, and the last line counts the failed ones.
-SIGNOFF_OUT  := $(BUILD)/signoff
-SIGNOFF_JOBS ?= 4
+# runs, and the last line counts the failed ones. SIGNOFF_FLAGS passes
+# options to both sign-off runs, such as --record (write runs/signoff.csv)
+# and --release (the release bars).
+SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 FINAL_NETLISTS := NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v
 SIGNOFF_STEPS := \
-  "signoff run signoff/cmc_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/cmc_slice" \
-  "signoff run signoff/fairway_cmc.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/fairway_cmc" \
+  "signoff run signoff/cmc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cmc_slice" \
+  "signoff run signoff/fairway_cmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fairway_cmc" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory clock-skew" \
   "$(MAKE) --no-print-directory model-check" \

@@ -125,4 +125,4 @@ if {[llength $misses]} {
   puts "CHECK FAIL"
   exit 1
 }
-puts "CHECK PASS
+puts "CHECK PASS"

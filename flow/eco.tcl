@@ -208,6 +208,45 @@ if {$step eq "extract"} {
 }
 
 # ----------------------------------------------------------------------------
+# Shift-mode hold from the shift constraints alone
+# ----------------------------------------------------------------------------
+
+# The repair step times shift mode by reading the shift constraints over the
+# functional ones (flow/shift_hold.tcl), where every port but scan_en keeps
+# its functional delay and the APB flops stay on pclk. The top's APB inputs,
+# which shift mode times against clk's mean arrival into the APB flops that
+# the test clock mux hands to clk, were therefore never timed as sign-off
+# times them: the top of a clean build missed hold by 3.5 ps at SS in shift
+# (apb_pwdata[25] into push_chunk[25]_reg, flat timing -1.3 ps). This step
+# times shift mode at one corner, in a session of its own with the shift
+# constraints alone, as sign-off does, from the round's extraction, and
+# lists the worst hold slack and every endpoint under the margin for the
+# repair step.
+set shift_alone_margin 3
+if {$step eq "shift"} {
+  set corner $::env(CORNER)
+  foreach lib [concat $cell_libs($corner) $sram_libs $block_libs($corner)] {
+    read_liberty $lib
+  }
+  set ::clock_tree_built 1
+  read_sdc constraints/$::env(LEVEL)_shift.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $eco_dir/round$round.spef
+  # The worst slack is read first: a later timing query leaves the paths
+  # that find_timing_paths returned dangling (a crash in get_property).
+  set worst [sta::worst_slack -min]
+  set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                 -slack_max $shift_alone_margin -sort_by_slack]
+  set handle [open $eco_dir/round${round}_shift_$corner.txt w]
+  puts $handle "worst [format %.2f $worst]"
+  foreach path $paths {
+    puts $handle "[get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]"
+  }
+  close $handle
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
 # Corners, constraints and parasitics
 # ----------------------------------------------------------------------------
 
@@ -649,17 +688,45 @@ proc shift_hold_slack {func_sdc} {
   return $slack
 }
 set func_sdc constraints/$::env(LEVEL)_func.sdc
+# The shift step's lists, one a corner: the worst slack, then each endpoint
+# under the margin with its slack.
+set shift_alone_ps ""
+set shift_alone_pins {}
+foreach corner $eco_corners {
+  set path $eco_dir/round${round}_shift_$corner.txt
+  if {![file exists $path]} {
+    error "no shift-mode timing of round $round at $corner ($path)"
+  }
+  set handle [open $path]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  if {![regexp {^worst (\S+)$} [lindex $lines 0] -> worst] || ![string is double -strict $worst]} {
+    error "unparsed first line of $path: [lindex $lines 0]"
+  }
+  if {$shift_alone_ps eq "" || $worst < $shift_alone_ps} {
+    set shift_alone_ps $worst
+  }
+  foreach line [lrange $lines 1 end] {
+    if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+      error "unparsed line of $path: $line"
+    }
+    if {![dict exists $shift_alone_pins $name $corner] || $slack < [dict get $shift_alone_pins $name $corner]} {
+      dict set shift_alone_pins $name $corner $slack
+    }
+  }
+}
 set misses [dict create \
-  setup_ps      [format %.1f [sta::worst_slack -max]] \
-  hold_ps       [format %.1f [sta::worst_slack -min]] \
-  shift_hold_ps [format %.1f [shift_hold_slack $func_sdc]] \
-  slew          [sta::max_slew_violation_count] \
-  capacitance   [sta::max_capacitance_violation_count]]
+  setup_ps       [format %.1f [sta::worst_slack -max]] \
+  hold_ps        [format %.1f [sta::worst_slack -min]] \
+  shift_hold_ps  [format %.1f [shift_hold_slack $func_sdc]] \
+  shift_alone_ps [format %.1f $shift_alone_ps] \
+  slew           [sta::max_slew_violation_count] \
+  capacitance    [sta::max_capacitance_violation_count]]
 note $report "round $round finds: $misses, clock changes $clock_changes"
 set clean [expr {$clock_changes == 0 &&
                  [dict get $misses setup_ps] >= 0 && [dict get $misses hold_ps] >= 0 &&
-                 [dict get $misses shift_hold_ps] >= 0 && [dict get $misses slew] == 0 &&
-                 [dict get $misses capacitance] == 0}]
+                 [dict get $misses shift_hold_ps] >= 0 && [dict get $misses shift_alone_ps] >= 0 &&
+                 [dict get $misses slew] == 0 && [dict get $misses capacitance] == 0}]
 if {$round > 1 && $clean} {
   note $report "round $round: nothing to repair; the database of round [expr {$round - 1}] is kept"
   file copy -force $input_db $eco_dir/round$round.odb
@@ -794,6 +861,35 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_shift_hold $func_sdc $hold_margin
+
+# Shift-mode hold that only the shift constraints alone show (the shift
+# step's lists): each endpoint under the margin gets delay buffers at its
+# pin, as many as its worst corner needs at the smallest delay that a
+# buffer gave there, where its functional setup slack leaves room for them.
+set shift_buffer BUFx2_ASAP7_75t_R
+set shift_buffer_ps {slow 15.0 typical 10.0 fast 7.0}
+set shift_room_ps 60.0
+set shift_index 0
+dict for {name corners} $shift_alone_pins {
+  set pin [pin_named $name]
+  set count 0
+  dict for {corner slack} $corners {
+    set need [expr {int(ceil(($shift_alone_margin - $slack) / [dict get $shift_buffer_ps $corner]))}]
+    set count [expr {max($count, $need)}]
+  }
+  set room [get_property $pin slack_max]
+  if {$room < $shift_room_ps + 20.0 * $count} {
+    note $report [format "shift hold: %s (%s) left alone, functional setup slack %.1f ps" $name $corners $room]
+    continue
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    incr shift_index
+    insert_buffer -buffer_cell $shift_buffer -load_pins [list $pin] -location [pin_xy $pin] \
+        -buffer_name hold_shift_r${round}_$shift_index -net_name hold_shift_r${round}_${shift_index}_n
+  }
+  note $report [format "shift hold: %s (%s) gets %d delay buffers, functional setup slack %.1f ps" \
+      $name $corners $count $room]
+}
 
 # New and resized cells move; every other cell is held where it is.
 set held {}

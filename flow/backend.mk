@@ -100,7 +100,7 @@ ifeq ($(ECO),none)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=keep $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)
 	@cat $$(@D)/eco_timing.rpt
 else
-	rm -f $(2)/eco/round*.status
+	rm -f $(2)/eco/round*.status $(2)/eco/round*_shift_*.txt
 	for round in $$$$(seq 1 $$(ECO_ROUNDS)); do \
 	  $$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=extract ROUND=$$$$round $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_extract_r$$$$round); \
 	  printf '%s\n' slow typical fast | xargs -P 3 -I {} sh -c 'LEVEL=$(1) $$($(1)_views_env) STEP=shift CORNER={} ROUND='$$$$round' $$(OPENROAD) -no_init -exit flow/eco.tcl > $(2)/logs/eco_shift_r'$$$$round'_{}.log 2>&1 || { tail -40 $(2)/logs/eco_shift_r'$$$$round'_{}.log; exit 1; }' || exit 1; \

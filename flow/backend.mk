@@ -169,7 +169,9 @@ spef: $(TOP)/final.def $(SLICE)/final.def
 
 sdc: $(foreach mode,$(MODES),$(TOP)/views/fairway_cmc_$(mode).sdc)
 
-views: gds lef lib netlist spef sdc
+# The slice's own set (its Liberty of each corner and the SDC of each mode)
+# comes with the top's.
+views: gds lef lib netlist spef sdc cmc_slice-views
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
@@ -236,7 +238,8 @@ model-check: $(TOP)/final.def $(SLICE)/final.def $(MODEL_CHECK_VIEWS)
 # doc/ is committed, so the target runs every time it is asked for.
 BUDGET_MODES ?= func mbist shift
 
-budgets: $(TOP)/final.def $(SLICE)/final.def $(foreach mode,$(BUDGET_MODES),$(TOP)/views/fairway_cmc_$(mode).sdc)
+budgets: $(TOP)/final.def $(SLICE)/final.def $(foreach mode,$(BUDGET_MODES),$(TOP)/views/fairway_cmc_$(mode).sdc \
+         $(SLICE)/views/cmc_slice_$(mode).sdc)
 	@mkdir -p $(TOP)/logs
 	$(foreach mode,$(BUDGET_MODES),$(foreach corner,slow fast,$(call run,MODE=$(mode) CORNER=$(corner) \
 	  $(STA) -no_init -exit flow/budgets.tcl,$(TOP)/logs/budgets_$(mode)_$(corner));))

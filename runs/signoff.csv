@@ -47,17 +47,17 @@ fairway_cmc,bench_workload_start_ns,420.37
 fairway_cmc,bench_write_burst_pct,100
 fairway_cmc,bench_write_full_burst_pct,50
 fairway_cmc,bench_writes_answered_with_data_held,2
-fairway_cmc,cell_area_um2,4696.2
+fairway_cmc,cell_area_um2,4721.38
 fairway_cmc,core_area_um2,163670
 fairway_cmc,die_area_um2,164483
 fairway_cmc,die_aspect,1.3989
 fairway_cmc,excepted_endpoints,1628
 fairway_cmc,exceptions,17
-fairway_cmc,hold_slack_ns,0.003903
+fairway_cmc,hold_slack_ns,0.005085
 fairway_cmc,max_delays_ns,11.25
 fairway_cmc,period_ns,1.25
-fairway_cmc,power_mw,269.276
-fairway_cmc,setup_slack_ns,0.004206
+fairway_cmc,power_mw,269.214
+fairway_cmc,setup_slack_ns,0.006094
 fairway_cmc,synth_cells,28507
 fairway_cmc,timed_endpoints,41981
-fairway_cmc,wire_length_um,612698
+fairway_cmc,wire_length_um,612910

@@ -150,6 +150,12 @@ if {$view eq "layout"} {
   close $handle
   if {$level eq "fairway_cmc"} {
     set fresh [hand_off_obstructions $fresh]
+    # The rewritten abstract is what the file must hold: the rewrite was
+    # once kept in memory only, and the hand-off LEF of the first full
+    # build still blocked M1 to Pad over the whole die, notch included.
+    set handle [open $view_dir/$level.lef.new w]
+    puts -nonewline $handle $fresh
+    close $handle
   }
   set previous ""
   if {[file exists $view_dir/$level.lef]} {

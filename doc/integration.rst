@@ -24,12 +24,14 @@ Instance      Place       Orientation  Box (um)                           DRAM e
 ``u_slice3``  south-east  R180         299.700 0.564 473.256 166.344      east
 ============  ==========  ===========  =================================  =========
 
-The block is not signed off. Every layout figure in these notes comes from
-the run named beside it, and unless stated otherwise that is the run
-``frozen_rtl_signoff``: the frozen RTL (commit 1d792a3), routed, with the
-ECO stage skipped and the final stages of the flow at commit 4c1e8e6. The
-RTL and the flow have changed since (section 11), so those figures are of
-that run and not of the release.
+The block is signed off at release 1.0 (record ``release_1_0``): both
+levels give SIGNOFF PASS with the release bars on one build from a clean
+checkout, and the project's own checks pass on the same layouts. Every
+layout figure in these notes names the run it comes from. Figures of run
+``frozen_rtl_signoff`` (the frozen RTL, commit 1d792a3, routed with the
+ECO stage skipped) are kept where the release changed nothing that they
+describe, such as pin positions; they are of that run and not of the
+release.
 
 2 Pins
 ======
@@ -126,28 +128,28 @@ flip-flops at the mean of the top's other registers in ``shift``.
 
 The insertion delays and offsets below are those of the clock arrival
 check (``make clock-skew``, late arrival of the rising edge, SPEF of both
-levels) on the layouts of record ``closure_pass5`` (the build from a clean
-checkout), in ``func``.
+levels) on the layouts of release 1.0 (record ``release_1_0``, the build
+from a clean checkout), in ``func``.
 
 =================================================  =================  ================
 Figure                                             SS                 FF
 =================================================  =================  ================
-Top registers, mean arrival from ``clk``           534.8 ps           312.0 ps
-Top registers, least to greatest arrival           527.0 to 545.3 ps  307.2 to 319.8 ps
-Slice clock pins, arrival from ``clk``             171.3 to 185.5 ps  98.2 to 107.3 ps
-Slice registers, mean arrival from the slice pin   349.1 ps           216.1 ps
-Slice registers against the top's registers        -14.4 to -0.2 ps   +2.2 to +11.3 ps
-SRAM clock pins ahead of the slice registers       65.9 to 84.9 ps    34.7 to 52.6 ps
+Top registers, mean arrival from ``clk``           533.8 ps           311.3 ps
+Top registers, least to greatest arrival           525.8 to 543.9 ps  307.0 to 319.4 ps
+Slice clock pins, arrival from ``clk``             175.5 to 187.2 ps  102.6 to 106.7 ps
+Slice registers, mean arrival from the slice pin   349.1 ps           216.0 ps
+Slice registers against the top's registers        -9.2 to +2.7 ps    +7.3 to +11.6 ps
+SRAM clock pins ahead of the slice registers       65.9 to 84.9 ps    34.8 to 52.6 ps
 =================================================  =================  ================
 
 The targets of the design plan (section 11) are 550 ps at most for the
 top's mean at SS, 25 ps either way between the slices' and the top's
 registers, and 50 to 100 ps of SRAM lead at SS. All are met in every mode:
 in ``shift``, where the ``pclk`` flip-flops join ``clk`` through the test
-clock mux, the top's mean at SS is 534.7 ps. Flat timing on the same
-layouts reads -29.7 ps of setup at SS in ``func`` and ``mbist`` on one
-path into slice 3 (open items, section 11), +4.4 ps of hold at FF in
-``func`` and +3.7 ps in ``shift``.
+clock mux, the top's mean at SS is 534.0 ps and the slices stand -9.4 to
++13.0 ps from it. Flat timing on the same layouts reads +3.5 ps of setup
+at SS in ``func`` and ``mbist``, and +8.7 ps of hold at FF in ``func``,
++2.4 ps at SS and +5.1 ps at FF in ``shift``.
 
 5 Resets
 ========
@@ -225,8 +227,8 @@ The shares and the latest figures are listed below.
 ===============  =====  =====  ================================  ==========================  ========================
 Level            Share  Limit  Measured, VDD and VSS             Path                        Run
 ===============  =====  =====  ================================  ==========================  ========================
-``cmc_slice``    1.0%   7 mV   0.70% (4.87 mV), 0.70% (4.87 mV)  Slice M6 pins to the cells  ``closure_pass2``
-``fairway_cmc``  2.0%   14 mV  1.01% (7.04 mV), 0.90% (6.27 mV)  M9 pins to the slice pins   ``closure_pass4``
+``cmc_slice``    1.0%   7 mV   0.70% (4.87 mV), 0.70% (4.87 mV)  Slice M6 pins to the cells  ``release_1_0``
+``fairway_cmc``  2.0%   14 mV  1.01% (7.04 mV), 0.90% (6.27 mV)  M9 pins to the slice pins   ``release_1_0``
 ===============  =====  =====  ================================  ==========================  ========================
 
 The slice meets its share, with its worst node at the free-chunk buffer.
@@ -272,8 +274,8 @@ Scan capture    1              0            0               10 ns
 The block has 72 chains, which the test pin order lists with their pins,
 lengths, first and last flip-flops and inversion. Scan ports 0 to 7 serve
 the top's chains and ports 8 + 16s to 23 + 16s the 16 chains of
-``u_slice<s>``. In run ``frozen_rtl_signoff`` the longest chain holds 521
-flip-flops (limit 600). Every scan stage is an ``SDFH`` flip-flop, whose
+``u_slice<s>``. On the final netlists of release 1.0 the slices' chains
+hold 524 flip-flops and the top's 508 or 509 (limit 600). Every scan stage is an ``SDFH`` flip-flop, whose
 only output is inverted. In ``test_mode`` every SRAM wrapper holds its
 macro idle and returns a registered copy of the macro's inputs, so no SRAM
 needs a scan model. The first stages of the synchronizers are on no chain.
@@ -289,11 +291,11 @@ A pattern is applied as follows:
    shifted in.
 
 The project's scan check runs this sequence through every chain of the
-final netlists. In run ``frozen_rtl_signoff`` every chain shifted, but a
-capture loaded 4 unknown bits in the slice and 60 at the top from the idle
-SRAM collars. The collar flags hold in ``test_mode`` since an RTL change
-after the freeze, which removes them in the stitched slice, and the routed
-layouts of that RTL are still to be checked.
+final netlists. On those of release 1.0 every chain of both levels
+shifts the flush pattern, and a capture and unload leave no unknown bit.
+In run ``frozen_rtl_signoff`` a capture had loaded 4 unknown bits in the
+slice and 60 at the top from the idle SRAM collars, whose flags now hold
+in ``test_mode``.
 
 Shift is timed at 10 ns, so its setup has ample margin, but its hold paths
 (``scan_en`` into every scan flip-flop, scan data into ``SI`` and the SRAM
@@ -302,17 +304,20 @@ bypass) are timed in ``shift`` only. The flow of run
 at -25.2 ps in the slice and -65.2 ps at the top. The flow now also
 repairs hold with the ``shift`` constraints: in the slice after the clock
 tree, after routing and in the ECO, at the top in a session of its own
-after the clock tree (-95.7 to +5.0 ps). The slice's final shift hold
-(-23.7 ps at FF) is the path into a tag macro listed in section 11.
+after the clock tree. The ECO also times ``shift`` from its own
+constraints at each corner in every round, which covers the top's APB
+inputs that the test clock mux hands to ``clk``. In release 1.0 shift hold
+is +11.3 ps at FF in the slice and +5.8 ps at SS and +5.1 ps at FF at the
+top (sign-off), +2.4 ps at SS flat.
 
 7.3 MBIST
 ---------
 
 MBIST runs March C- on all 40 macros at once, from the top's controller,
 with a run of 2,560 operation cycles plus its pipeline and the crossings.
-On the final netlists of run ``frozen_rtl_signoff`` a run took 2,616
-``clk`` cycles from the start write to the done read over APB, with no
-failure (limit 4,000). Each slice's ten fail bits are read from MBIST_FAIL
+On the final netlists of release 1.0 a run took 2,616 ``clk`` cycles from
+the start write to the done read over APB, with no failure (limit 4,000),
+and each of 8 planted SRAM defects set exactly its macro's fail bit. Each slice's ten fail bits are read from MBIST_FAIL
 0 to 3, and the test pin order maps every macro instance to its bit. The
 registers named below are those of the interface specification, section
 9. MBIST destroys the contents of every SRAM, so it is entered only with
@@ -416,8 +421,8 @@ share inside the block, are given in the design plan, section 9.
 
 In the sign-off run of ``frozen_rtl_signoff`` the top's output setup on
 ``host_rsp_data`` was -7.0 ps at SS and its input hold from
-``host_req_addr`` into the ingress slots -6.7 ps at FF. These are listed
-with the other misses in section 11.
+``host_req_addr`` into the ingress slots -6.7 ps at FF. Both are met in
+release 1.0, whose port budgets are in ``doc/partition_budgets.rst``.
 
 10 Views
 ========
@@ -466,10 +471,16 @@ File                             Contents                              Made by, 
                                                                        ``final.odb`` with SPEF
 ===============================  ====================================  ==================================  ================
 
-The test pin order is generated by ``make pin-order`` from the final
-database and netlist of each level. The copy in the repository was made
-from the databases of run ``frozen_rtl_signoff`` and is regenerated on the
-final databases.
+The slice's own set under ``build/cmc_slice/views/`` (``cmc_slice.gds``,
+``cmc_slice.lef``, ``cmc_slice.v``, its Liberty models and ``.clock``
+files of each corner and of ``shift`` at SS and FF, its SPEF of each
+corner, and its SDC of each mode) is made the same way from the slice's
+``final.odb`` and ``final.def``; ``make views`` builds it with the top's.
+
+The test pin order (``doc/pin_order.rst``) is generated by ``make
+pin-order`` from the final database and netlist of each level; the copy
+in the repository was made from the databases of release 1.0 (record
+``release_1_0``).
 
 The Liberty and SPEF corners are those of the ASAP7 libraries, as listed
 below.
@@ -501,47 +512,45 @@ Each is also an open item.
   pins on M9 only; the supply pins are now the mesh straps of M8 and M9.
   Neither change has yet been through a full top build; the obstruction
   rewrite was run on that run's abstract.
-- The ``shift`` Liberty views are new in the flow and have not yet been
-  made from a final top database.
+- The ``shift`` Liberty views were made from the final databases of
+  release 1.0; the timing model check (``doc/timing_model_check.rst``)
+  compares the ``func`` views with flat timing, not the ``shift`` views.
 
 11 Open items
 =============
 
-The open items are listed below. The figures are those of record
-``closure_pass5`` (both levels built from a clean checkout) unless another
-run is named.
+The figures below are those of release 1.0 (record ``release_1_0``, both
+levels built from a clean checkout, sign-off runs with ``--release``)
+unless another run is named.
 
 =====================  =========================================================================
 Item                   State
 =====================  =========================================================================
-Sign-off               Records of sign-off: SIGNOFF PASS ``cmc_slice`` (commit bc4e523) and
-                       SIGNOFF PASS ``fairway_cmc`` (commit 9caef8c), each with ``--record``.
-                       On the clean build the slice passes (SIGNOFF PASS, 29 passed) and
-                       the top passes every check but ``record``, whose excepted endpoints
-                       moved from the recorded 1,628 to 1,644; no ``--record`` run on it
-                       yet, and no release
-Setup at SS            Slice +7.9 ps; top +5.2 ps; flat -29.7 ps on one path into slice 3,
-                       whose input pin sees 737 ps of transition (the top's SDC now sets
-                       320 ps on the whole design, not yet built)
-Hold                   Slice +11.3 ps at FF; top +4.4 ps at FF, +4.1 ps in ``shift``; flat
-                       +4.4 ps at FF in ``func``, +3.7 ps in ``shift``
-Clock balance          Met: slices -14.4 to +11.3 ps from the top's registers; top mean
-                       534.8 ps at SS (534.7 ps in ``shift``); SRAMs 65.9 to 84.9 ps ahead
+Sign-off               SIGNOFF PASS ``cmc_slice`` (29 passed) and SIGNOFF PASS ``fairway_cmc``
+                       (30 passed), both with the release bars; ``signoff/pending`` is empty
+Setup at SS            Slice +7.9 ps; top +6.1 ps; flat +3.5 ps; met
+Hold                   Slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at
+                       FF in ``shift``; flat +8.7 ps at FF, +2.4 ps at SS in ``shift``; met
+Clock balance          Met: slices -9.4 to +13.0 ps from the top's registers; top mean
+                       533.8 ps at SS (534.0 ps in ``shift``); SRAMs 65.9 to 84.9 ps ahead
 Static IR drop         Slice 0.70%, top 1.01%; met
 Routing, LVS, DRC      Both levels' routing, LVS and DRC pass sign-off; DRC at the top reads
-                       336 of its 1680 windows (record ``closure_pass4``)
-Electrical             Met at both levels by sign-off; the slices' input pins had no
-                       transition limit at the top (see setup)
+                       336 of its 1680 windows (sign-off samples them)
+Electrical             Met at both levels; the top's SDC sets 320 ps on the whole design, so
+                       the slices' input pins are held to it too
 ECO stage              Runs in rounds in ``make signoff``, each from its own extraction,
-                       until a round finds nothing to repair (at most five)
-Mutants                Slice 29 of 30 and 18 of 20, mutant 3 a listed miss; whole design
-                       26 of 30 and 17 of 20 (86.7% and 85.0% on the clean build); a new
-                       case catches mutant 91 by hand (record ``top_mutants``)
-Partition budgets      ``doc/partition_budgets.rst``, generated on the layouts of record
-                       ``closure_pass4``
+                       until a round finds nothing to repair (at most five); shift mode is
+                       timed from its own constraints at each corner in every round
+Mutants                Release bars (the design's own bench): slice 28 of 30 and 17 of 20
+                       (survivors 3, 10, 93, 102, 109; the extra bench ``test=bist_bus``
+                       catches 10 and 93); whole design 26 of 30 and 18 of 20 (survivors
+                       5, 17, 19, 20, 92, 108); all listed misses without a proof
+Partition budgets      ``doc/partition_budgets.rst``, generated on the layouts of release 1.0
 Views                  One extraction for all SPEF corners and typical SRAM views only (section
                        10.2)
-Sign-off memory        On the clean build the machine's used memory peaked at 44.4 GB of
-                       47 GB during the top's run, with two Yosys proofs of 12.6 and 12.5 GB
-                       at once (no swap in use); no other run of this build was active then
+Build and memory       The release build was made over three resumed ``make`` runs, not one
+                       ``make signoff`` from an empty build folder, so one whole run's time
+                       and memory are not measured. The top's release run peaked at 32.6 GB
+                       of machine memory; a whole run of the top in record ``closure_pass5``
+                       reached 44.4 GB of 47 GB with two Yosys proofs at once (no swap in use)
 =====================  =========================================================================

@@ -52,6 +52,8 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``closure_pass5``                  cmc_slice    final      +7.9      0         +11.3      --     0    --
 ``closure_pass5``                  fairway_cmc  grt        +15.4     0         +9.5       0      --   --
 ``closure_pass5``                  fairway_cmc  final      +5.2      0         +4.4       --     0    --
+``release_1_0``                    cmc_slice    final      +7.9      0         +11.3      --     0    --
+``release_1_0``                    fairway_cmc  final      +6.1      0         +7.8       --     0    --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -71,7 +73,9 @@ the top's registered link selects (commit c8933b3) and are read the same
 way, as are the rows of ``closure_pass4`` and the final rows of
 ``closure_pass5`` (sign-off's figures; DRC there is sign-off's; the
 latter from a build in a clean checkout, whose flat timing misses setup
-by 29.7 ps). The final rows are read like the routed row, with
+by 29.7 ps), and those of ``release_1_0`` (sign-off's figures of the
+release runs, commits 57acc8c and 1529992; flat timing met). The final
+rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
 read after extraction, at the slow corner for setup and the worse of the
 slow and fast corners for hold, with propagated clocks.
@@ -82,8 +86,9 @@ slow and fast corners for hold, with propagated clocks.
 ``cmc_slice_place.png`` and ``fairway_cmc_place.png`` show the two levels
 after global placement (``make pictures``). ``cmc_slice_final.png`` and
 ``fairway_cmc_final.png`` show their routing metals, M2 to M9, from the
-final GDS (``make layout-pictures``): both levels of record
-``closure_pass5``, from its build in a clean checkout. Macros and slices are green,
+final GDS (``make layout-pictures``): both levels of release 1.0 (record
+``release_1_0``, the slice unchanged from record ``closure_pass5``), from
+the build in a clean checkout. Macros and slices are green,
 flip-flops orange, other cells blue, taps grey, the notch dark grey and
 signal pins red.
 
@@ -94,4 +99,6 @@ signal pins red.
 of the bench, ``top_mutants`` the survivors of the whole design's mutants
 run, ``gate_level_checks`` the MBIST, scan and four-state checks
 on the frozen RTL's final netlists, and ``clock_skew_check`` the clock
-skew and timing model checks on the same build.
+skew and timing model checks on the same build. ``release_1_0`` gives
+the build, the runs with the release bars and the own checks of release
+1.0.

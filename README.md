@@ -13,7 +13,7 @@ with mirroring, and the top `fairway_cmc`.
 
 ## Status
 
-Release 1.0 is the commit that adds `runs/release_1_0.rst` (record `release_1_0`, and the
+Release 1.0 is commit 1e252df (record `release_1_0`, and the
 release section below). Both levels are signed off with the
 release bars on one build from a clean checkout:
 `signoff run signoff/cmc_slice.toml --release` gave **SIGNOFF PASS
@@ -101,7 +101,7 @@ transition limit (its cells' Liberty limits hold at every input pin).
 
 | release | commit | verdicts | record |
 |---|---|---|---|
-| 1.0 | the commit that adds `runs/release_1_0.rst` | SIGNOFF PASS `cmc_slice` and SIGNOFF PASS `fairway_cmc` with `--release`; 15 of 15 own checks pass | `runs/release_1_0.rst` |
+| 1.0 | 1e252df | SIGNOFF PASS `cmc_slice` and SIGNOFF PASS `fairway_cmc` with `--release`; 15 of 15 own checks pass | `runs/release_1_0.rst` |
 
 The release's sign-off runs were made at commits 57acc8c (slice) and
 1529992 (top) on a build whose layouts the later commits up to the

@@ -227,6 +227,10 @@ fixed after the release runs:
   ``set_timing_derate`` lines, which changes between two runs of the same
   session (sorted, the files are equal).
 
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at commit
+4fa5596 (36 minutes) and at commit 598378a, which names the release in
+the README (36 minutes): 7 passed, 0 failed.
+
 6 What failed or went unchecked
 -------------------------------
 

@@ -109,7 +109,9 @@ release commit do not change: they add the slice's SDC views to `make
 views`, write the top's LEF abstract with its notch free (the final
 stage of both levels was run again, with equal DEF, netlists and
 Liberty views), and the records. Chip integration takes the views of
-`make views` (`doc/integration.rst`, section 10).
+`make views` (`doc/integration.rst`, section 10). CI (`.ci/run`, `make ci`) passed in a
+fresh clone with an empty HOME at commit 598378a, which names the
+release here.
 
 ## Building
 

@@ -193,43 +193,98 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The sign-off command on each level, then the project's own checks of what
-# it does not measure, all on the final databases and netlists. Every step
-# runs, and the last line counts the failed ones. SIGNOFF_FLAGS passes
-# options to both sign-off runs, such as --record (write runs/signoff.csv)
-# and --release (the release bars).
-SIGNOFF_OUT   := $(BUILD)/signoff
-SIGNOFF_JOBS  ?= 4
-SIGNOFF_FLAGS ?=
+# make signoff builds both levels and their hand-off views, runs the
+# sign-off command on each level and the project's own checks of what it
+# does not measure, on the final databases and netlists. A sub-make runs
+# four streams side by side (SIGNOFF_PARALLEL jobs, 3 by default):
+#   - the flow, the slice's stages and then the top's, and the views;
+#   - the slice's sign-off run, then the slice's own checks, beside the
+#     top's stages;
+#   - the top's sign-off run, once the top's GDS is streamed;
+#   - the top's Liberty and SDC views, then the top's own checks, beside
+#     the top's sign-off run.
+# Each stream runs all its steps, writes each step's output to
+# $(SIGNOFF_OUT)/STREAM.log and its result to STREAM.status. The last
+# lines count the passed and failed steps of all streams; a stage of the
+# flow that fails, or a step that did not run, fails the target.
+# SIGNOFF_FLAGS passes options to both sign-off runs, such as --record
+# (write runs/signoff.csv) and --release (the release bars).
+#
+# Memory: one stream of the flow holds at most one detailed route (about
+# 26 GB at the top, 25 GB in the slice's ECO), and the sign-off runs took
+# up to 16 GB (slice) and 33 to 44 GB (top, four jobs); the streams are
+# ordered so that the slice's run meets the top's stages and the top's run
+# meets only the light views and own checks (record signoff_from_empty).
+SIGNOFF_OUT      := $(BUILD)/signoff
+SIGNOFF_JOBS     ?= 4
+SIGNOFF_FLAGS    ?=
+SIGNOFF_PARALLEL ?= 3
 FINAL_NETLISTS := NETLIST=$(TOP)/final.v SLICE_NETLIST=$(SLICE)/final.v
-SIGNOFF_STEPS := \
-  "signoff run signoff/cmc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cmc_slice" \
-  "signoff run signoff/fairway_cmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fairway_cmc" \
+
+slice_signoff_steps := \
+  "signoff run signoff/cmc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/cmc_slice"
+slice_checks_steps := \
+  "$(MAKE) --no-print-directory check-scan-flush LEVEL=cmc_slice DB=$(SLICE)/final.odb $(FINAL_NETLISTS)" \
+  "$(MAKE) --no-print-directory check-utilization LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
+  "$(MAKE) --no-print-directory check-floorplan LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
+  "$(MAKE) --no-print-directory check-vt-share LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
+  "$(MAKE) --no-print-directory check-hold-buffers LEVEL=cmc_slice DB=$(SLICE)/final.odb HOLD_LIST=$(SLICE)/hold_buffers.txt" \
+  "$(MAKE) --no-print-directory check-sram-slack LEVEL=cmc_slice DB=$(SLICE)/final.odb SPEF=$(SLICE)/views/cmc_slice_slow.spef"
+top_signoff_steps := \
+  "signoff run signoff/fairway_cmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fairway_cmc"
+top_checks_steps := \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory clock-skew" \
   "$(MAKE) --no-print-directory model-check" \
-  "$(MAKE) --no-print-directory check-scan-flush LEVEL=cmc_slice DB=$(SLICE)/final.odb $(FINAL_NETLISTS)" \
   "$(MAKE) --no-print-directory check-scan-flush LEVEL=fairway_cmc DB=$(TOP)/final.odb SLICE_DB=$(SLICE)/final.odb $(FINAL_NETLISTS)" \
   "$(MAKE) --no-print-directory check-reset-x $(FINAL_NETLISTS)" \
   "$(MAKE) --no-print-directory check-mbist-gate $(FINAL_NETLISTS)" \
-  "$(MAKE) --no-print-directory check-utilization LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
-  "$(MAKE) --no-print-directory check-floorplan LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
   "$(MAKE) --no-print-directory check-floorplan LEVEL=fairway_cmc DB=$(TOP)/final.odb" \
-  "$(MAKE) --no-print-directory check-vt-share LEVEL=cmc_slice DB=$(SLICE)/final.odb" \
   "$(MAKE) --no-print-directory check-vt-share LEVEL=fairway_cmc DB=$(TOP)/final.odb" \
-  "$(MAKE) --no-print-directory check-hold-buffers LEVEL=cmc_slice DB=$(SLICE)/final.odb HOLD_LIST=$(SLICE)/hold_buffers.txt" \
-  "$(MAKE) --no-print-directory check-hold-buffers LEVEL=fairway_cmc DB=$(TOP)/final.odb HOLD_LIST=$(TOP)/hold_buffers.txt" \
-  "$(MAKE) --no-print-directory check-sram-slack LEVEL=cmc_slice DB=$(SLICE)/final.odb SPEF=$(SLICE)/views/cmc_slice_slow.spef"
+  "$(MAKE) --no-print-directory check-hold-buffers LEVEL=fairway_cmc DB=$(TOP)/final.odb HOLD_LIST=$(TOP)/hold_buffers.txt"
+SIGNOFF_STREAMS := slice_signoff slice_checks top_signoff top_checks
+SIGNOFF_STEP_COUNT := $(words $(filter "%,$(foreach stream,$(SIGNOFF_STREAMS),$($(stream)_steps))))
 
-.PHONY: signoff
-signoff: views
-	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+# $(1) stream: runs its steps one after another; a step passes when its
+# command exits 0. A sign-off run's verdict line is printed as it ends.
+define signoff_stream
+$(SIGNOFF_OUT)/$(1).status: FORCE
+	@mkdir -p $(SIGNOFF_OUT); : > $$@.new; : > $(SIGNOFF_OUT)/$(1).log; \
+	for step in $$($(1)_steps); do \
+	  echo "== $(1): $$$$step (started $$$$(date -u +%T))"; \
+	  echo "== $$$$step" >> $(SIGNOFF_OUT)/$(1).log; \
+	  if $$$$step >> $(SIGNOFF_OUT)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
+	  echo "$$$$result: $$$$step" >> $$@.new; \
+	  echo "$(1): $$$$result at $$$$(date -u +%T): $$$$step"; \
+	  grep -E '^SIGNOFF ' $(SIGNOFF_OUT)/$(1).log | tail -n 1; \
+	done; mv $$@.new $$@
+endef
+$(foreach stream,$(SIGNOFF_STREAMS),$(eval $(call signoff_stream,$(stream))))
+
+# What each stream waits for (the slice's views, the top's GDS, all views).
+SIGNOFF_SLICE_VIEWS ?= cmc_slice-views
+SIGNOFF_TOP_GDS     ?= $(TOP)/final.gds
+SIGNOFF_VIEWS       ?= views
+$(SIGNOFF_OUT)/slice_signoff.status: $(SIGNOFF_SLICE_VIEWS)
+$(SIGNOFF_OUT)/slice_checks.status:  $(SIGNOFF_SLICE_VIEWS) | $(SIGNOFF_OUT)/slice_signoff.status
+$(SIGNOFF_OUT)/top_signoff.status:   $(SIGNOFF_TOP_GDS) $(SIGNOFF_SLICE_VIEWS)
+$(SIGNOFF_OUT)/top_checks.status:    $(SIGNOFF_VIEWS)
+
+.PHONY: signoff signoff-streams
+signoff-streams: $(SIGNOFF_VIEWS) $(foreach stream,$(SIGNOFF_STREAMS),$(SIGNOFF_OUT)/$(stream).status)
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/*.status
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-streams; build=$$?; \
+	passed=$$(cat $(SIGNOFF_OUT)/*.status 2>/dev/null | grep -c '^passed:'); \
+	failed=$$(cat $(SIGNOFF_OUT)/*.status 2>/dev/null | grep -c '^failed:'); \
+	grep -h '^failed:' $(SIGNOFF_OUT)/*.status 2>/dev/null | sed 's/^/step /'; \
+	missing=$$(( $(SIGNOFF_STEP_COUNT) - passed - failed )); \
+	[ $$build -eq 0 ] || echo "the build or a stream stopped (make exit $$build)"; \
+	[ $$missing -eq 0 ] || echo "$$missing of $(SIGNOFF_STEP_COUNT) steps did not run"; \
+	echo "$$passed passed, $$failed failed, $$missing not run, in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	[ $$build -eq 0 ] && [ $$failed -eq 0 ] && [ $$missing -eq 0 ]
 
 pictures: runs/cmc_slice_place.png runs/fairway_cmc_place.png
 

@@ -466,9 +466,10 @@ File                             Contents                              Made by, 
 ``_typical.spef``,               for each corner                       ``layout``), from each level's
 ``_fast.spef``, with                                                   ``final.odb``
 ``cmc_slice_<corner>.spef``
-``fairway_cmc_func.sdc``,        Constraints of each mode, expanded    ``write_sdc``, one mode a session   ``make sdc``
-``_mbist.sdc``, ``_shift.sdc``   on the final layout                   (session ``timing``), from
-                                                                       ``final.odb`` with SPEF
+``fairway_cmc_func.sdc``,        Constraints of each mode, expanded    ``write_sdc``, one mode and corner  ``make sdc``
+``_mbist.sdc``, ``_shift.sdc``   on the final layout; input delays     a session (session ``timing``),
+                                 count from the register at clk's      written from the slow session's
+                                 mean arrival at SS                    ``final.odb`` with SPEF
 ===============================  ====================================  ==================================  ================
 
 The slice's own set under ``build/cmc_slice/views/`` (``cmc_slice.gds``,

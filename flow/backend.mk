@@ -121,9 +121,11 @@ $(2)/final.def: $(2)/final.inputs $(2)/final.odb $$($(1)_final_views)
 $(2)/final.gds: $(2)/final.def $$(if $$(filter fairway_cmc,$(1)),$(SLICE)/final.gds)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=gds $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_gds)
 
-# One session a corner for the timing views and one a mode for the SDC.
-# The shift-mode views, at the slow and fast corners, are for chip
-# integration only.
+# One session a corner for the timing views, and one a mode and corner for
+# the timing report and the SDC (written at the slow corner). The reports
+# of a mode's two corners are joined into final_timing_MODE.rpt. The
+# shift-mode views, at the slow and fast corners, are for chip integration
+# only.
 $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib) &: $(2)/final.def
 	$$(foreach corner,$(CORNERS),$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=liberty CORNER=$$(corner) \
 	  $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_liberty_$$(corner));)
@@ -131,8 +133,9 @@ $(foreach corner,$(CORNERS),$(2)/views/$(1)_$(corner).lib) &: $(2)/final.def
 	  $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_liberty_$$(corner)_shift);)
 
 $(foreach mode,$(MODES),$(2)/views/$(1)_$(mode).sdc) &: $(2)/final.def
-	$$(foreach mode,$(MODES),$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=timing MODE=$$(mode) \
-	  $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_timing_$$(mode));)
+	$$(foreach mode,$(MODES),$$(foreach corner,slow fast,$$(call run,LEVEL=$(1) $$($(1)_views_env) VIEW=timing \
+	  MODE=$$(mode) CORNER=$$(corner) $$(OPENROAD) -no_init -exit flow/final.tcl,$(2)/logs/final_timing_$$(mode)_$$(corner));) \
+	  cat $(2)/final_timing_$$(mode)_slow.rpt $(2)/final_timing_$$(mode)_fast.rpt > $(2)/final_timing_$$(mode).rpt;)
 	@grep -h '^FIGURE' $$(foreach mode,$(MODES),$(2)/final_timing_$$(mode).rpt)
 
 $(1)-stitch: $(2)/stitched.odb

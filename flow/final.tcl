@@ -224,30 +224,30 @@ if {$view eq "liberty"} {
 # Timing of one mode and its SDC
 # ----------------------------------------------------------------------------
 
+# One corner a session, as sign-off times them: with both corners loaded,
+# the reference pin that at_mean_arrival gives the input delays is chosen
+# with both, and the top's shift-mode hold at SS read 0.1 ps there against
+# 4.8 ps one corner a session (record signoff_from_empty). The
+# SDC of the mode is written from the slow session, so its reference pins
+# are those of clk's mean arrival at SS.
 if {$view eq "timing"} {
   set mode $::env(MODE)
-  define_corners slow fast
-  foreach corner {slow fast} {
-    foreach lib [concat $cell_libs($corner) $sram_libs $block_libs($corner)] {
-      read_liberty -corner $corner $lib
-    }
+  set corner $::env(CORNER)
+  foreach lib [concat $cell_libs($corner) $sram_libs $block_libs($corner)] {
+    read_liberty $lib
   }
   source $rc_script
   set ::clock_tree_built 1
   read_sdc constraints/${level}_$mode.sdc
-  foreach corner {slow fast} {
-    read_spef -corner $corner $view_dir/${level}_$corner.spef
-  }
+  read_spef $view_dir/${level}_$corner.spef
   set_propagated_clock [all_clocks]
 
-  set report $out_dir/final_timing_$mode.rpt
+  set report $out_dir/final_timing_${mode}_$corner.rpt
   set handle [open $report w]
-  foreach corner {slow fast} {
-    foreach {side label} {max setup min hold} {
-      set path [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
-      set slack [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "INF"}]
-      puts $handle [format "FIGURE %-6s %-5s %-5s %10s ps" $mode $corner $label $slack]
-    }
+  foreach {side label} {max setup min hold} {
+    set path [find_timing_paths -path_delay $side -sort_by_slack]
+    set slack [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "INF"}]
+    puts $handle [format "FIGURE %-6s %-5s %-5s %10s ps" $mode $corner $label $slack]
   }
   close $handle
   report_tns -digits 1 >> $report
@@ -255,7 +255,9 @@ if {$view eq "timing"} {
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-  write_sdc -no_timestamp $view_dir/${level}_$mode.sdc
+  if {$corner eq "slow"} {
+    write_sdc -no_timestamp $view_dir/${level}_$mode.sdc
+  }
   exit 0
 }
 

@@ -200,9 +200,8 @@ ci:
 #   - the flow, the slice's stages and then the top's, and the views;
 #   - the slice's sign-off run, then the slice's own checks, beside the
 #     top's stages;
-#   - the top's sign-off run, once the top's GDS is streamed;
-#   - the top's Liberty and SDC views, then the top's own checks, beside
-#     the top's sign-off run.
+#   - the top's sign-off run, once every view is made;
+#   - the top's own checks, after the top's sign-off run.
 # Each stream runs all its steps, writes each step's output to
 # $(SIGNOFF_OUT)/STREAM.log and its result to STREAM.status. The last
 # lines count the passed and failed steps of all streams; a stage of the
@@ -210,11 +209,12 @@ ci:
 # SIGNOFF_FLAGS passes options to both sign-off runs, such as --record
 # (write runs/signoff.csv) and --release (the release bars).
 #
-# Memory: one stream of the flow holds at most one detailed route (about
-# 26 GB at the top, 25 GB in the slice's ECO), and the sign-off runs took
-# up to 16 GB (slice) and 33 to 44 GB (top, four jobs); the streams are
-# ordered so that the slice's run meets the top's stages and the top's run
-# meets only the light views and own checks (record signoff_from_empty).
+# Memory: the flow holds at most one detailed route at a time (about 24 GB
+# in the slice's, 21 GB in the top's), and the slice's sign-off run took
+# up to 16 GB beside the top's stages (42.1 GB in all). The top's sign-off
+# run took up to 43.4 GB alone, two proofs of 12.6 and 11.2 GB at once,
+# and 46.2 GB of the machine's 47.2 GB with the flat timing check beside
+# it, so nothing else runs beside it (record signoff_from_empty).
 SIGNOFF_OUT      := $(BUILD)/signoff
 SIGNOFF_JOBS     ?= 4
 SIGNOFF_FLAGS    ?=
@@ -267,8 +267,9 @@ SIGNOFF_TOP_GDS     ?= $(TOP)/final.gds
 SIGNOFF_VIEWS       ?= views
 $(SIGNOFF_OUT)/slice_signoff.status: $(SIGNOFF_SLICE_VIEWS)
 $(SIGNOFF_OUT)/slice_checks.status:  $(SIGNOFF_SLICE_VIEWS) | $(SIGNOFF_OUT)/slice_signoff.status
-$(SIGNOFF_OUT)/top_signoff.status:   $(SIGNOFF_TOP_GDS) $(SIGNOFF_SLICE_VIEWS)
-$(SIGNOFF_OUT)/top_checks.status:    $(SIGNOFF_VIEWS)
+$(SIGNOFF_OUT)/top_signoff.status:   $(SIGNOFF_TOP_GDS) $(SIGNOFF_SLICE_VIEWS) $(SIGNOFF_VIEWS) \
+                                     | $(SIGNOFF_OUT)/slice_checks.status
+$(SIGNOFF_OUT)/top_checks.status:    $(SIGNOFF_VIEWS) | $(SIGNOFF_OUT)/top_signoff.status
 
 .PHONY: signoff signoff-streams
 signoff-streams: $(SIGNOFF_VIEWS) $(foreach stream,$(SIGNOFF_STREAMS),$(SIGNOFF_OUT)/$(stream).status)

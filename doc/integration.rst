@@ -549,9 +549,10 @@ Mutants                Release bars (the design's own bench): slice 28 of 30 and
 Partition budgets      ``doc/partition_budgets.rst``, generated on the layouts of release 1.0
 Views                  One extraction for all SPEF corners and typical SRAM views only (section
                        10.2)
-Build and memory       The release build was made over three resumed ``make`` runs, not one
-                       ``make signoff`` from an empty build folder, so one whole run's time
-                       and memory are not measured. The top's release run peaked at 32.6 GB
-                       of machine memory; a whole run of the top in record ``closure_pass5``
-                       reached 44.4 GB of 47 GB with two Yosys proofs at once (no swap in use)
+Build and memory       One ``make signoff`` from an empty build folder (commit 610811d) took
+                       5 h 2 min and rebuilt the release's layouts exactly (record
+                       ``signoff_from_empty``). Its machine memory peaked at 46.2 GB of
+                       47.2 GB, the top's sign-off run (43.4 GB by itself, two Yosys proofs
+                       at once) beside a flat timing check; ``make signoff`` now runs nothing
+                       of its own beside that run. A swap file was on; 1 MB of it was used
 =====================  =========================================================================

@@ -54,6 +54,8 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``closure_pass5``                  fairway_cmc  final      +5.2      0         +4.4       --     0    --
 ``release_1_0``                    cmc_slice    final      +7.9      0         +11.3      --     0    --
 ``release_1_0``                    fairway_cmc  final      +6.1      0         +7.8       --     0    --
+``signoff_from_empty``             cmc_slice    final      +7.9      0         +11.3      --     0    --
+``signoff_from_empty``             fairway_cmc  final      +6.1      0         +7.8       --     0    --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -74,7 +76,10 @@ way, as are the rows of ``closure_pass4`` and the final rows of
 ``closure_pass5`` (sign-off's figures; DRC there is sign-off's; the
 latter from a build in a clean checkout, whose flat timing misses setup
 by 29.7 ps), and those of ``release_1_0`` (sign-off's figures of the
-release runs, commits 57acc8c and 1529992; flat timing met). The final
+release runs, commits 57acc8c and 1529992; flat timing met), and those of
+``signoff_from_empty`` (sign-off's figures of one ``make signoff`` from an
+empty build folder at commit 610811d, which rebuilt the release's
+layouts exactly). The final
 rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
 read after extraction, at the slow corner for setup and the worse of the
@@ -101,4 +106,6 @@ run, ``gate_level_checks`` the MBIST, scan and four-state checks
 on the frozen RTL's final netlists, and ``clock_skew_check`` the clock
 skew and timing model checks on the same build. ``release_1_0`` gives
 the build, the runs with the release bars and the own checks of release
-1.0.
+1.0. ``signoff_from_empty`` gives one whole ``make signoff`` from an
+empty build folder: its time, memory and verdicts, and the trace of the
+top's final report in ``shift``.

@@ -17,18 +17,18 @@ cmc_slice,bench_workload_start_ns,420.37
 cmc_slice,bench_write_burst_pct,100
 cmc_slice,bench_write_full_burst_pct,50
 cmc_slice,bench_writes_answered_with_data_held,2
-cmc_slice,cell_area_um2,8620.63
+cmc_slice,cell_area_um2,8620.51
 cmc_slice,core_area_um2,28442.4
 cmc_slice,die_area_um2,28772.1
 cmc_slice,excepted_endpoints,0
 cmc_slice,exceptions,8
-cmc_slice,hold_slack_ns,0.004334
+cmc_slice,hold_slack_ns,0.011317
 cmc_slice,period_ns,1.25
-cmc_slice,power_mw,64.6175
-cmc_slice,setup_slack_ns,0.007882
+cmc_slice,power_mw,64.6099
+cmc_slice,setup_slack_ns,0.007885
 cmc_slice,synth_cells,60868
 cmc_slice,timed_endpoints,62725
-cmc_slice,wire_length_um,626385
+cmc_slice,wire_length_um,626404
 fairway_cmc,bench_apb_push_retries,124
 fairway_cmc,bench_config_transfer_cycles,72
 fairway_cmc,bench_dram_burst_pct,100

@@ -22,11 +22,6 @@ signoff/fairway_cmc.toml --release` gave **SIGNOFF PASS fairway_cmc** (30
 passed, DRC and mutants included, commit 1529992), and all 15 of the
 project's own checks pass on the same layouts, flat timing across both
 levels at SS and FF in every mode included. `signoff/pending` is empty.
-`runs/signoff.csv` holds the top's layout and timing figures from an
-`--only ... --record` run of that build and its bench, coverage and size
-figures from record `closure_pass4` (same RTL), which the release run
-compared within 2%; the slice's figures are those of record
-`closure_pass3`, which its release run matched (32 of 32).
 
 On the way, the top of record `closure_pass5` had missed flat setup by
 29.7 ps on a slice input that a weak top driver fed over 150 um (737 ps
@@ -39,23 +34,29 @@ them. The ECO now times shift mode from its own constraints at each corner
 in every round and puts delay buffers at the endpoints under 3 ps (three
 here); flat hold in `shift` at SS is now +2.4 ps, sign-off's +5.8 ps.
 
-The release build was made by `make` in a clone of the repository over
-three runs, each resumed where the one before stopped, not by one `make
-signoff` from an empty build folder (record `release_1_0`, section 1), so
-the time and peak memory of one whole run on a fresh machine are not
-measured. The slice's ECO, whose stamp later commits changed, was run
-again in a second clone, and its database and DEF came out byte for byte
-equal. The top's
-release run took 1 h 27 min on four jobs, with the machine's used memory
-at most 32.6 GB of 47 GB (largest process 13.9 GB) while other checks ran
-beside it; an earlier whole run of the top reached 44.4 GB with two Yosys
-proofs at once.
+One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, in
+a fresh clone at commit 610811d, rebuilt both levels from the RTL to GDS
+with the ECO stage and gave **SIGNOFF PASS cmc_slice** and
+**SIGNOFF PASS fairway_cmc**, with all 15 of the project's own checks passing,
+in 5 h 2 min (record `signoff_from_empty`). Every database, netlist, DEF,
+LEF and Liberty view of both levels came out byte for byte equal to the
+release build's, and the GDS equal by `strmcmp`, so the release figures
+are reproduced from the committed files; `runs/signoff.csv` is that
+run's. The machine's used memory peaked at 46.2 GB of 47.2 GB, with the
+top's sign-off run (43.4 GB by itself, two Yosys proofs at once) beside
+the flat timing check; a swap file was on and at most 1 MB of it was
+used. `make signoff` now runs nothing of its own beside the top's
+sign-off run (commit cb9b904), and no other set-up is needed on a
+machine of this size. The run was made with `--record`; the release
+bars were applied to the same layouts in record `release_1_0`.
 
 The table compares the specification's targets with the measured results.
 Layout figures are those of release 1.0 (record `release_1_0`: sign-off
 runs at commits 57acc8c and 1529992, own checks at 57acc8c and 1529992 on
 the same build) unless another record is named; bench figures come from
-the bench checks of the same sign-off runs.
+the bench checks of the same sign-off runs. The run of record
+`signoff_from_empty` (commit 610811d, from an empty build folder) gave
+the same layout, timing, power, IR and own-check figures.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -92,6 +93,12 @@ tree stage's first pass over-counts the SRAM chains' delay buffers (the
 ECO corrects the lead), the ECO's clock-pin repair sizes a driver up to
 BUFx12f before it splits a net, and the slice's SDC sets no design-wide
 transition limit (its cells' Liberty limits hold at every input pin).
+The final timing report and SDC views of the builds of release 1.0 and
+record `signoff_from_empty` come from a session with both corners
+loaded, whose input delays count from another register than sign-off's
+(the top's `shift` hold read +0.1 ps there against +4.8 ps one corner a
+session); commit fb5d0cb times one corner a session and was not yet
+run as part of a whole `make signoff`.
 
 ![cmc_slice, routed (release 1.0, record release_1_0)](runs/cmc_slice_final.png)
 
@@ -111,7 +118,7 @@ stage of both levels was run again, with equal DEF, netlists and
 Liberty views), and the records. Chip integration takes the views of
 `make views` (`doc/integration.rst`, section 10). CI (`.ci/run`, `make ci`) passed in a
 fresh clone with an empty HOME at commit 598378a, which names the
-release here.
+release here, and again at commit fb5d0cb (7 passed, 0 failed, 34 min).
 
 ## Building
 
@@ -127,7 +134,7 @@ installed, under `$FLOW_HOME/platforms/asap7`.
 | `make cmc_slice`, `make fairway_cmc` | one level through global placement |
 | `make model` | the two protocol models (outside CI) |
 | `make views` | the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | the sign-off command on both levels, flat timing and the project's own checks on the final layouts |
+| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each level, and the project's own checks on the final layouts, with each level's run and checks beside the other level's work where memory allows; 5 h 2 min from an empty build folder, within the 47 GB of a machine of this size (record `signoff_from_empty`) |
 | `make layout-pictures` | pictures of both routed levels from their GDS |
 | `make flat-timing`, `make clock-skew` | timing and clock arrival across both levels with their SPEF |
 | `make model-check` | the top's Liberty view against flat timing, into `doc/timing_model_check.rst` |

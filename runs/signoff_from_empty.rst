@@ -203,6 +203,22 @@ build, run so into a scratch folder, it gave hold +4.8 ps at SS and
 the delay values, which did not change. Flat timing's ``top alone``
 column reads the final report, so it gave +0.1 ps there in this run.
 
+After the run, the clone was brought to commit 4094239 and ``make views``
+was run on its build (17 minutes): the final stage of both levels ran
+again, since ``flow/final.tcl`` is one of its inputs. Both levels'
+``final.def``, ``final.v``, LEF, Liberty views and ``.clock`` files came
+out byte for byte equal, the SPEF equal but for the ``*DATE`` line, and
+the GDS equal by ``strmcmp``. The new final reports read, one corner a
+session::
+
+    fairway_cmc  func   setup +3.8 ps at SS   hold +6.9 ps at FF
+    fairway_cmc  shift  hold  +4.8 ps at SS   +5.1 ps at FF
+    cmc_slice    func   setup +7.9 ps at SS   hold +11.3 ps at FF
+
+and all 7,286 input and output delays of the top's ``shift`` SDC count
+from ``cfg_data[16]_reg/CLK``. Flat timing and the sign-off runs were not
+run again there.
+
 6 What was not run or stays open
 --------------------------------
 
@@ -211,9 +227,8 @@ column reads the final report, so it gave +0.1 ps there in this run.
   same layouts in record ``release_1_0``.
 - The run's commit is 610811d. The later commits change the order of the
   streams (commit cb9b904) and the final timing session (commit fb5d0cb,
-  an input of both levels' final stage, so that ``make`` at those commits
-  runs the final stage of both levels again on this build); neither was
-  run as one whole ``make signoff``.
+  an input of both levels' final stage, whose rerun on this build is in
+  section 5); neither was run as one whole ``make signoff``.
 - The swap file was on during the run (at most 1 MB used); a machine
   without one was not tried.
 - The open items of record ``release_1_0`` (section 6) stand: mutant

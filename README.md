@@ -97,8 +97,10 @@ The final timing report and SDC views of the builds of release 1.0 and
 record `signoff_from_empty` come from a session with both corners
 loaded, whose input delays count from another register than sign-off's
 (the top's `shift` hold read +0.1 ps there against +4.8 ps one corner a
-session); commit fb5d0cb times one corner a session and was not yet
-run as part of a whole `make signoff`.
+session); commit fb5d0cb times one corner a session, and `make views`
+at commit 4094239 on the build of that record remade both levels' final
+stage with equal layouts and views and the new reports (+4.8 ps), but
+not as part of a whole `make signoff`.
 
 ![cmc_slice, routed (release 1.0, record release_1_0)](runs/cmc_slice_final.png)
 

@@ -46,8 +46,10 @@ run's. The machine's used memory peaked at 46.2 GB of 47.2 GB, with the
 top's sign-off run (43.4 GB by itself, two Yosys proofs at once) beside
 the flat timing check; a swap file was on and at most 1 MB of it was
 used. `make signoff` now runs nothing of its own beside the top's
-sign-off run (commit cb9b904), and no other set-up is needed on a
-machine of this size. The run was made with `--record`; the release
+sign-off run (commit cb9b904), so that its largest measured load, 43.4 GB,
+leaves about 4 GB of a machine of this size free; the repository needs no
+other set-up (no swap file), but that order was not yet run as one whole
+`make signoff`. The run was made with `--record`; the release
 bars were applied to the same layouts in record `release_1_0`.
 
 The table compares the specification's targets with the measured results.

@@ -201,7 +201,9 @@ ci:
 #   - the slice's sign-off run, then the slice's own checks, beside the
 #     top's stages;
 #   - the top's sign-off run, once every view is made;
-#   - the top's own checks, after the top's sign-off run.
+#   - the top's own checks, after the top's sign-off run, in two streams
+#     side by side: the timing checks (flat timing, skew, timing model) and
+#     the rest (gate-level simulations and layout checks).
 # Each stream runs all its steps, writes each step's output to
 # $(SIGNOFF_OUT)/STREAM.log and its result to STREAM.status. The last
 # lines count the passed and failed steps of all streams; a stage of the
@@ -232,17 +234,18 @@ slice_checks_steps := \
   "$(MAKE) --no-print-directory check-sram-slack LEVEL=cmc_slice DB=$(SLICE)/final.odb SPEF=$(SLICE)/views/cmc_slice_slow.spef"
 top_signoff_steps := \
   "signoff run signoff/fairway_cmc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/fairway_cmc"
-top_checks_steps := \
+top_timing_steps := \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory clock-skew" \
-  "$(MAKE) --no-print-directory model-check" \
+  "$(MAKE) --no-print-directory model-check"
+top_checks_steps := \
   "$(MAKE) --no-print-directory check-scan-flush LEVEL=fairway_cmc DB=$(TOP)/final.odb SLICE_DB=$(SLICE)/final.odb $(FINAL_NETLISTS)" \
   "$(MAKE) --no-print-directory check-reset-x $(FINAL_NETLISTS)" \
   "$(MAKE) --no-print-directory check-mbist-gate $(FINAL_NETLISTS)" \
   "$(MAKE) --no-print-directory check-floorplan LEVEL=fairway_cmc DB=$(TOP)/final.odb" \
   "$(MAKE) --no-print-directory check-vt-share LEVEL=fairway_cmc DB=$(TOP)/final.odb" \
   "$(MAKE) --no-print-directory check-hold-buffers LEVEL=fairway_cmc DB=$(TOP)/final.odb HOLD_LIST=$(TOP)/hold_buffers.txt"
-SIGNOFF_STREAMS := slice_signoff slice_checks top_signoff top_checks
+SIGNOFF_STREAMS := slice_signoff slice_checks top_signoff top_timing top_checks
 SIGNOFF_STEP_COUNT := $(words $(filter "%,$(foreach stream,$(SIGNOFF_STREAMS),$($(stream)_steps))))
 
 # $(1) stream: runs its steps one after another; a step passes when its
@@ -269,6 +272,7 @@ $(SIGNOFF_OUT)/slice_signoff.status: $(SIGNOFF_SLICE_VIEWS)
 $(SIGNOFF_OUT)/slice_checks.status:  $(SIGNOFF_SLICE_VIEWS) | $(SIGNOFF_OUT)/slice_signoff.status
 $(SIGNOFF_OUT)/top_signoff.status:   $(SIGNOFF_TOP_GDS) $(SIGNOFF_SLICE_VIEWS) $(SIGNOFF_VIEWS) \
                                      | $(SIGNOFF_OUT)/slice_checks.status
+$(SIGNOFF_OUT)/top_timing.status:    $(SIGNOFF_VIEWS) | $(SIGNOFF_OUT)/top_signoff.status
 $(SIGNOFF_OUT)/top_checks.status:    $(SIGNOFF_VIEWS) | $(SIGNOFF_OUT)/top_signoff.status
 
 .PHONY: signoff signoff-streams

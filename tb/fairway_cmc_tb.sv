@@ -992,6 +992,12 @@ module fairway_cmc_tb;
     end
     figure("write_burst_pct", lowest);
 
+    // The write rates are stated without a margin, so the read backlog's
+    // 95% of the stated rate is taken for both.
+    if (lowest < 95.0)
+      fail($sformatf("a write backlog of two-sector lines moved a burst in %0.1f%% of slots, the specification asks one every two cycles",
+                     lowest));
+
     // Write backlog, full lines
     lowest = 1000.0;
     for (int pair = 0; pair < 2; pair++) begin
@@ -1001,6 +1007,9 @@ module fairway_cmc_tb;
       backlog_window(pair_lines, 120, 1'b1, 4, 4'b0011 << (2 * pair), lowest, "full-line write backlog");
     end
     figure("write_full_burst_pct", lowest);
+    if (lowest < 47.5)
+      fail($sformatf("a write backlog of full lines moved a burst in %0.1f%% of slots, the specification asks one every four cycles",
+                     lowest));
 
     // Same-block stream of full-line writes
     pair_lines.delete();

@@ -948,7 +948,11 @@ module fairway_cmc_tb;
     figure("host_accept_pct", pct);
     if (pct < 95.0)
       fail($sformatf("host accepted %0.1f%% of offered requests, the specification asks 95%%", pct));
-    figure("metadata_hit_pct", 100.0 - 100.0 * real'(meta_reads_total() - start_meta) / real'(requests));
+    pct = 100.0 - 100.0 * real'(meta_reads_total() - start_meta) / real'(requests);
+    figure("metadata_hit_pct", pct);
+    if (pct < 90.0)
+      fail($sformatf("the mixed workload hit the metadata cache on %0.1f%% of requests, the specification's workload has 90%% or more",
+                     pct));
     figure("workload_cycles", real'(core_cycle - start_cycle));
 
     // Backlog lines: two-sector slots that straddle two bursts
@@ -992,9 +996,9 @@ module fairway_cmc_tb;
     end
     figure("write_burst_pct", lowest);
 
-    // The write rates are stated without a margin, so the read backlog's
-    // 95% of the stated rate is taken for both.
-    if (lowest < 95.0)
+    // The write rates are stated without a margin, so one lost slot in a
+    // window fails the run.
+    if (lowest < 100.0)
       fail($sformatf("a write backlog of two-sector lines moved a burst in %0.1f%% of slots, the specification asks one every two cycles",
                      lowest));
 
@@ -1007,7 +1011,7 @@ module fairway_cmc_tb;
       backlog_window(pair_lines, 120, 1'b1, 4, 4'b0011 << (2 * pair), lowest, "full-line write backlog");
     end
     figure("write_full_burst_pct", lowest);
-    if (lowest < 47.5)
+    if (lowest < 50.0)
       fail($sformatf("a write backlog of full lines moved a burst in %0.1f%% of slots, the specification asks one every four cycles",
                      lowest));
 

@@ -56,6 +56,8 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``release_1_0``                    fairway_cmc  final      +6.1      0         +7.8       --     0    --
 ``signoff_from_empty``             cmc_slice    final      +7.9      0         +11.3      --     0    --
 ``signoff_from_empty``             fairway_cmc  final      +6.1      0         +7.8       --     0    --
+``bench_figures``                  cmc_slice    bench      --        --        --         --     --   --
+``bench_figures``                  fairway_cmc  bench      --        --        --         --     --   --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -79,7 +81,8 @@ by 29.7 ps), and those of ``release_1_0`` (sign-off's figures of the
 release runs, commits 57acc8c and 1529992; flat timing met), and those of
 ``signoff_from_empty`` (sign-off's figures of one ``make signoff`` from an
 empty build folder at commit 610811d, which rebuilt the release's
-layouts exactly). The final
+layouts exactly). The rows of ``bench_figures`` are bench runs on the RTL
+of release 1.0 and reach no layout stage. The final
 rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
 read after extraction, at the slow corner for setup and the worse of the
@@ -108,4 +111,7 @@ skew and timing model checks on the same build. ``release_1_0`` gives
 the build, the runs with the release bars and the own checks of release
 1.0. ``signoff_from_empty`` gives one whole ``make signoff`` from an
 empty build folder: its time, memory and verdicts, and the trace of the
-top's final report in ``shift``.
+top's final report in ``shift``. ``bench_figures`` gives every figure of
+the top-level bench with the bound that the documents state for it, and
+the bars that the bench checks before and after the metadata hit rate and
+the write backlogs were held to the stated figures.

@@ -30,7 +30,7 @@ HOLD_STAGE = $(if $(filter %floorplan.odb %pdn.odb %scan.odb %placed.odb,$(DB)),
 
 .PHONY: check-floorplan check-utilization check-vt-share check-hold-buffers \
         check-sram-slack check-reset-x check-scan-flush check-mbist-gate \
-        check-layout check-netlist
+        check-layout check-netlist mutant-proofs
 
 # Each check prints FIGURE, NOTE and FAIL lines and ends on CHECK PASS or
 # CHECK FAIL. A run that exits cleanly without CHECK PASS has crashed.
@@ -99,3 +99,15 @@ check-mbist-gate:
 	  --jobs $(SIM_JOBS) --work $(CHECKS_OUT)/mbist_gate,mbist_gate)
 
 check-netlist: check-reset-x check-mbist-gate
+
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+# Equivalence proofs of the mutants that survive the bench, each with a
+# negative case that must fail. They read only the RTL.
+mutant-proofs: LEVEL = fairway_cmc
+
+mutant-proofs:
+	$(call run_check,$(PYTHON) checks/mutant_proofs/run.py \
+	  --work $(CHECKS_OUT)/mutant_proofs,mutant_proofs)

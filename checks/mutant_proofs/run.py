@@ -37,6 +37,21 @@ PROOFS = {
             ]),
         },
     },
+    "slice3": {
+        "rtl": ["rtl/lib/cmc_sram.sv", "rtl/slice/cmc_adder.sv", "rtl/slice/cmc_write_beat.sv",
+                "rtl/slice/cmc_dram_port.sv", "rtl/slice/cmc_write_buffer.sv"],
+        "copies": {
+            "cmc_sram_mutant.sv": ("rtl/lib/cmc_sram.sv", [
+                RENAME_SRAM,
+                ("assign bist_access = (bist_read | bist_write) & bist_in_range;",
+                 "assign bist_access = 1'b1 & bist_in_range;"),
+            ]),
+            "cmc_write_buffer_mutant.sv": ("rtl/slice/cmc_write_buffer.sv", [
+                ("module cmc_write_buffer (", "module cmc_write_buffer_mutant ("),
+                ("  cmc_sram #(", "  cmc_sram_mutant #("),
+            ]),
+        },
+    },
     "top5": {
         "rtl": ["rtl/lib/cmc_sram.sv", "rtl/top/cmc_mbist.sv"],
         "copies": {

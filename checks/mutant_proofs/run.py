@@ -23,7 +23,8 @@ import verdict
 
 # Each copy is an RTL file with exact text replaced. Every old text must
 # occur exactly once, so that a changed RTL file stops the proof instead of
-# proving something else.
+# proving something else. The mutants check reads the RTL without its
+# assertions, and so do the proofs (read_slang takes no implication).
 RENAME_SRAM = ("module cmc_sram #(", "module cmc_sram_mutant #(")
 
 PROOFS = {
@@ -79,11 +80,31 @@ PROOFS = {
             ]),
         },
     },
+    "top20": {
+        "rtl": ["rtl/slice/cmc_credit_counter.sv"],
+        "copies": {
+            "cmc_host_ingress.sv": ("rtl/top/cmc_host_ingress.sv", [
+                ("  slot_for_request: assert property (@(posedge clk) disable iff (!rst_n) accept |-> ~(&keep));\n",
+                 ""),
+            ]),
+            "cmc_credit_counter_mutant.sv": ("rtl/slice/cmc_credit_counter.sv", [
+                ("module cmc_credit_counter #(", "module cmc_credit_counter_mutant #("),
+                ("assign send  = (total != '0);",
+                 "assign send  = ({total[WIDTH-1:3], 1'b0, total[1:0]} != '0);"),
+            ]),
+            "cmc_credit_counter_held.sv": ("rtl/slice/cmc_credit_counter.sv", [
+                ("module cmc_credit_counter #(", "module cmc_credit_counter_mutant #("),
+                ("assign send  = (total != '0);",
+                 "assign send  = ({total[WIDTH-1:6], 1'b0, total[4:0]} != '0);"),
+            ]),
+        },
+    },
 }
 
 # What each task of a proof must report: the proof a pass, the negative case
 # a failure with a counterexample.
 EXPECTED = {"proof": "PASS", "negative": "FAIL"}
+TASKS = {"top20": {"credits": "PASS", "proof": "PASS", "negative": "FAIL", "depth": "FAIL"}}
 
 
 def copy_with_changes(source, target, changes):
@@ -148,7 +169,7 @@ def run_proof(check, name, work, limit):
         check.fail(f"{name}: sby did not finish within {limit} s")
         return
 
-    for task, expected in EXPECTED.items():
+    for task, expected in TASKS.get(name, EXPECTED).items():
         status, lines = task_result(folder, name, task)
         design_log = os.path.join(folder, f"{name}_{task}", "model", "design.log")
         if status == "ERROR" and os.path.isfile(design_log):

@@ -102,7 +102,9 @@ signal pins red.
 
 ``slice_mutants`` gives the slice-level mutant runs and the planted faults
 of the bench, ``top_mutants`` the survivors of the whole design's mutants
-run, ``gate_level_checks`` the MBIST, scan and four-state checks
+run, ``slice_survivors`` the slice's last survivors, ``mutant_proofs`` the
+equivalence proofs of the survivors that no port shows (``make
+mutant-proofs``), ``gate_level_checks`` the MBIST, scan and four-state checks
 on the frozen RTL's final netlists, and ``clock_skew_check`` the clock
 skew and timing model checks on the same build. ``release_1_0`` gives
 the build, the runs with the release bars and the own checks of release

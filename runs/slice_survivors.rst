@@ -8,17 +8,17 @@ Untraced slice mutant survivors
 At the release bars, where only the design's own bench ``fairway_cmc_tb``
 counts, the slice's mutants check of record ``slice_mutants`` (section 1.3)
 left three survivors that had not been traced: mutant 3 of the ``all``
-draw and mutants 102 and 109 of the control draw. Mutant 3 is answered by
-an equivalence proof outside this record. The other two and their outcome
-are listed below.
+draw and mutants 102 and 109 of the control draw. Mutant 3 is traced and
+proved equivalent in record ``mutant_proofs`` (section 3.2). The other two
+and their outcome are listed below.
 
 ====  ============================================  ===================================
 No.   Mutant as drawn                               Outcome
 ====  ============================================  ===================================
 102   ``test_mode`` stuck at 1 as the load enable   No legal input sequence shows it at
-      of ``bypass_q`` in                            a port (section 3). A proof is
-      ``u_meta_cache.g_way[0].u_data``              described and was not run
-      (``cmc_sram.sv``, line 116)
+      of ``bypass_q`` in                            a port (section 3). Proved
+      ``u_meta_cache.g_way[0].u_data``              equivalent within each mode in
+      (``cmc_sram.sv``, line 116)                   record ``mutant_proofs``
 109   The update value of ``next_base`` stuck at    Caught by a new check of the write
       0 in ``u_dram_port`` (``cmc_dram_port.sv``,   backlog in ``test=workload``
       line 692)                                     (section 2)
@@ -214,6 +214,14 @@ beat of its response), which is the integration notes' idle block. It needs
 a further invariant that ties that count to an empty request queue and a
 metadata port that made no read at the last edge.
 
+The first form was run on the wrapper alone, with its macro cut out and
+both outputs (``rdata`` and ``bist_fail``) compared in every cycle, since
+with ``test_mode`` held nothing else in the slice can differ (record
+``mutant_proofs``, section 3.1). It passes, and it fails as it must when
+``test_mode`` may change. The stronger form was not written, so a change
+of ``test_mode`` with a lookup in flight is still covered only by the
+argument of section 3.2.
+
 4 Result
 ========
 
@@ -301,8 +309,10 @@ Figure                                      Before      After
 
 The following failed or went unchecked.
 
-- No equivalence proof was run for mutant 102. The case of section 3.4 is
-  a description only, and the scratch experiment covers one seed.
+- The proof of section 3.4 was run in its first form only (record
+  ``mutant_proofs``, section 3.1). The stronger form, with ``test_mode``
+  changing while the block is idle, was not written, and the scratch
+  experiment covers one seed.
 - In the top's mutants check the step that sets aside survivors whose
   differences no output uses did not run. Its Yosys process was stopped
   by the machine's out-of-memory killer at 10.9 GB while other jobs held
@@ -311,4 +321,5 @@ The following failed or went unchecked.
   counts are not affected.
 - The bars of section 2.2 are checked on the bench's one seed, in windows
   of 160 and 120 writes on each pair of ports.
-- Mutant 3 was not traced here.
+- Mutant 3 was not traced here. Record ``mutant_proofs`` (section 3.2)
+  traces it and proves it equivalent within each mode.

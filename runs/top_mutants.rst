@@ -30,15 +30,16 @@ No.   Mutant                                        Finding
 5     Address clear of the MBIST sequencer moved    The address is cleared in IDLE and held in
       from CLEAR to IDLE (``cmc_mbist.sv``)         CLEAR. A run starts only from IDLE, so the
                                                     first operation is at address 0 either way.
-                                                    Not observed; no proof (section 3)
+                                                    Proved equivalent (section 3)
 17    ``mbist_mode`` inverted in the collar enable  March C- does not reach the macros of slice 1.
       of slice 1 (``cmc_slice.sv``)                 Seen only with a faulty macro (section 3)
 19    ``~empty`` stuck at 1 in the chunk pop grant  The relocation engine asks for a chunk only
-      of slice 0 (``cmc_chunk_buffer.sv``)          when the buffer holds one. Not observed;
-                                                    no proof (section 3)
+      of slice 0 (``cmc_chunk_buffer.sv``)          when the buffer holds one. Proved
+                                                    equivalent (section 3)
 20    ``total[2]`` stuck at 0 in the send flag of   Slice 0 keeps four write-buffer credits. The
       the write-buffer credits of slice 0           queue credits always run out first, so no
-      (``cmc_credit_counter.sv``)                   port of the top changes (section 3)
+      (``cmc_credit_counter.sv``)                   port of the top changes. Proved equivalent
+                                                    at a queue depth of 24 (section 3)
 92    ``~macro_block`` stuck at 1 in the tag        Tag macros of slice 0 are enabled by the
       enable of slice 0 (``cmc_meta_cache.sv``)     functional port while MBIST owns them. No
                                                     legal sequence reaches a port (section 3)
@@ -105,8 +106,11 @@ The case adds 13,817 cycles, 1,572 requests and 96 relocations to
 ==============================
 
 The other six survivors change no port of ``fairway_cmc`` in any operation
-that the interface specification allows. They stay listed misses. No
-equivalence proof was run for any of them. Each was applied by hand to its
+that the interface specification allows. Record ``mutant_proofs`` proves
+mutants 5, 19 and 20 equivalent to the RTL with ``test_mode`` held within
+a mode, each over the group of modules that its argument below needs.
+Mutants 17, 92 and 108 stay listed misses, since their proofs need macros
+that hold their contents, and none was written. Each was applied by hand to its
 own instance, and all eleven runs of the bench passed on each copy, as
 they did in the mutants check. ``test=model_cases`` of the changed bench
 also passes on the check's mutated netlist with each of them switched on. A monitor bound into the testbench of a
@@ -133,10 +137,12 @@ state to IDLE, and only while ``mbist_mode`` is high. A start is taken only
 in IDLE, where the mutant clears the address on the same edge, so element 1
 begins at address 0 in both designs. The address differs only in IDLE and
 CLEAR, where ``bist_write`` and ``bist_read`` are 0, and ``cmc_sram``
-enables its macro, and loads its collar, only for one of them. A proof
-needs a miter of the two sequencers that holds ``bist_addr`` equal whenever
-``bist_write`` or ``bist_read`` is 1 and every other output equal, with the
-invariant that the addresses agree in RUN and DRAIN.
+enables its macro, and loads its collar, only for one of them. The proof
+of record ``mutant_proofs`` (section 3.3) takes the sequencer with the
+slice's BIST entry registers and one collar of each macro size, with the
+invariant that the addresses agree in RUN and DRAIN. It passes when
+``test_mode`` and ``mbist_mode`` are never 1 together, and fails when
+they are, since the bypass registers then capture the BIST address.
 
 Mutants 17 and 108 keep March C- away from macros or collars of one
 slice, so only a fail bit can show them, and with fault-free macro models
@@ -149,15 +155,17 @@ reads with the wrong background and fails on both mutations applied to the
 slice alone (``bist_fail 000`` and ``37f``, expected ``3ff``), but the top's
 configuration runs no extra bench. A proof needs the macros modelled as
 fault-free memories and an argument that the collar then never mismatches,
-so that the fail bits are 0 in both designs.
+so that the fail bits are 0 in both designs. No such proof was written,
+and both stay listed misses.
 
 Mutant 19 removes ``~empty`` from the chunk pop grant. The relocation
 engine raises ``pop_request`` only in R_POP, which it enters from R_IDLE
 only when the buffer is not empty. The count falls only by a pop grant,
 which also ends R_POP, so the count is at least 1 whenever
-``pop_request`` is 1 and the term is redundant. A proof is an induction on
-``cmc_relocation`` and ``cmc_chunk_buffer`` with the invariant that R_POP
-implies a count above zero.
+``pop_request`` is 1 and the term is redundant. Record ``mutant_proofs``
+(section 3.4) proves this on ``cmc_relocation`` and ``cmc_chunk_buffer``
+from a core reset, with the invariant that R_POP implies a count above
+zero.
 
 Mutant 20 stops the write-buffer credit counter of slice 0 from sending
 when exactly four credits are pending. After a reset the slice then pulses
@@ -173,9 +181,12 @@ must be 24 queue credits and 32 write-buffer credits by the end of the tag
 sweep. It passes on the slice and fails on the mutation applied to the
 slice alone (``tag sweep: 24 queue and 28 write-buffer credits, expected
 24 and 32``), which covers such mutants in the slice's own mutants check
-but not in the top's. A proof at the top needs an invariant over the top's
-two credit counts, the pending counts of both slice counters and the queue
-occupancy.
+but not in the top's. Record ``mutant_proofs`` (section 3.5) proves the
+mutant equivalent at the top with such an invariant over the top's two
+credit counts, the pending counts of both slice counters and the queue
+occupancy. With ``QUEUE_DEPTH`` at 29, which the interface specification
+allows, the invariant fails in the mutant, so the margin of the depth of
+24 is what hides it.
 
 Mutant 92 enables the tag macros of slice 0 from the functional port while
 ``macro_block`` is high. During a run the collars take the BIST side and
@@ -188,7 +199,10 @@ which the original skips and the mutant makes. The sweep otherwise pauses
 while ``macro_block`` is high and the host port stays closed, and the core
 reset that must follow MBIST sweeps every set again. A proof needs the
 mode rules as assumptions: ``mbist_mode`` rises only with no request
-outstanding and falls only into a core reset.
+outstanding and falls only into a core reset. It also needs the tag
+contents of the set that only the mutant sweeps, so the macros cannot be
+cut out as in the other proofs. It was not written, and mutant 92 stays a
+listed miss.
 
 4 Result
 ========

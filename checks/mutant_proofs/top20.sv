@@ -331,13 +331,16 @@ module top20 (
 
   // The credit task proves this on each design alone. Taking it here in
   // every cycle is sound because every state that the miter reaches before
-  // its first failing assertion is one that each design reaches alone.
+  // its first failing assertion is one that each design reaches alone. The
+  // negative case leaves it out.
+`ifndef OUTPUTS_ONLY
   always_comb begin
     if (settled) begin
       assume (gold.enough_credits);
       assume (gate.enough_credits);
     end
   end
+`endif
 
   // --------------------------------------------------------------------------
   // Request payload
@@ -364,6 +367,7 @@ module top20 (
 
   // Every register agrees but the write credits of slice 0 at the top and
   // in the slice's counter.
+`ifndef OUTPUTS_ONLY
   always_comb begin
     assert (`SAME(u_ingress.slot_valid) && `SAME(u_ingress.slot_second) && `SAME(u_ingress.slot_oldest));
     assert (`SAME(u_ingress.host_req_ready) && `SAME(u_ingress.link_select_q) && `SAME(u_ingress.pick_q));
@@ -371,6 +375,7 @@ module top20 (
     assert (`SAME(slice_rst_n) && `SAME(slice_reset_n) && `SAME(held) && `SAME(held_writes));
     assert (`SAME(u_queue_credit.pending) && `SAME(u_queue_credit.pulse));
   end
+`endif
 
 `endif
 

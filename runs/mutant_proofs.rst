@@ -15,24 +15,24 @@ needs. The proofs are in ``checks/mutant_proofs/``, one miter (``.sv``)
 and one SymbiYosys file (``.sby``) for each, and ``make mutant-proofs``
 runs them all.
 
-The results of the run of ``make mutant-proofs`` at commit 2c5dde2 are
+The results of the run of ``make mutant-proofs`` at commit 7c8e617 are
 listed below. Every proof passed and every negative case failed, as they
 must.
 
 ======  ==========================  =====================================  ============  ========
 Mutant  Group in the proof          Assumptions (interface specification)  Result        Time (s)
 ======  ==========================  =====================================  ============  ========
-102     ``cmc_sram`` 256x64         ``test_mode`` static (2.1, 8.1, 11)    proved (abc   0.8
+102     ``cmc_sram`` 256x64         ``test_mode`` static (2.1, 8.1, 11)    proved (abc   0.7
         (metadata data way 0)                                              pdr)
-3       ``cmc_write_buffer`` and    ``test_mode`` static                   proved (abc   140.6
+3       ``cmc_write_buffer`` and    ``test_mode`` static                   proved (abc   123.5
         its reader                                                         pdr)
         ``cmc_dram_port``
-5       ``cmc_mbist``, the slice's  ``test_mode`` static, and              proved (abc   26.7
+5       ``cmc_mbist``, the slice's  ``test_mode`` static, and              proved (abc   19.2
         BIST entry registers, one   ``test_mode`` and ``mbist_mode``       pdr)
         wrapper of each macro size  never both 1 (2.1, 11)
-19      ``cmc_relocation`` and      ``test_mode`` static                   proved (abc   35.3
+19      ``cmc_relocation`` and      ``test_mode`` static                   proved (abc   18.0
         ``cmc_chunk_buffer``                                               pdr)
-20      ``cmc_host_ingress``, both  core reset at least 32 cycles          proved        54.8
+20      ``cmc_host_ingress``, both  core reset at least 32 cycles          proved        96.7
         credit counters of slice    (12.1), an entry freed only after      (smtbmc z3,
         0, the reset path to the    it was taken, and no more credits      k-induction)
         slice                       than entries (8.2)
@@ -41,25 +41,27 @@ Mutant  Group in the proof          Assumptions (interface specification)  Resul
 108     not run                     needs macros that hold contents        listed miss   --
 ======  ==========================  =====================================  ============  ========
 
-The command and its totals were as follows, with 24 GB of the machine in
-use by a sign-off run beside it, on three cores.
+The command and its totals were as follows, with 22 GB of the machine in
+use by a sign-off run beside it, on three cores. The time of a proof
+covers all its tasks, which SymbiYosys runs side by side.
 
 ::
 
     /usr/bin/time -v make mutant-proofs
 
-    FIGURE mutant_proof_slice102_seconds 0.800
-    FIGURE mutant_proof_slice3_seconds 140.600
-    FIGURE mutant_proof_top5_seconds 26.700
-    FIGURE mutant_proof_top19_seconds 35.300
-    FIGURE mutant_proof_top20_seconds 54.800
-    FIGURE mutant_proofs_peak_mb 214
+    FIGURE mutant_proof_slice102_seconds 0.700
+    FIGURE mutant_proof_slice3_seconds 123.500
+    FIGURE mutant_proof_top5_seconds 19.200
+    FIGURE mutant_proof_top19_seconds 18.000
+    FIGURE mutant_proof_top20_seconds 96.700
+    FIGURE mutant_proofs_peak_mb 524
     CHECK PASS
-    Elapsed (wall clock) time (h:mm:ss or m:ss): 4:18.35
-    Maximum resident set size (kbytes): 219096
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 4:18.29
+    Maximum resident set size (kbytes): 536516
 
-The times vary with the load of the machine. Slice mutant 3 took 88 s
-alone and 141 s in this run.
+The times vary with the load of the machine. The proof of slice mutant 3
+took 88 s alone and 123 s in this run. The largest process is the Z3
+search of the negative case of mutant 20.
 
 2 Terms common to all proofs
 ============================
@@ -139,7 +141,9 @@ assertion fails:
 Most miters also assert an invariant beside the outputs (registers equal,
 counts in range). Those assertions are proved with the outputs and guide
 the solver. The negative cases leave them out, so that only an output can
-fail there.
+fail there. The proofs run on abc pdr, or by k-induction on Z3 for mutant
+20. Each negative case is a bounded model check on Z3 (12 cycles, 40 for
+mutant 20), except the depth case of mutant 20 (70 cycles on Yices).
 
 3 Results
 =========
@@ -162,7 +166,7 @@ property of the whole slice, which the proof does not cover.
 ::
 
     slice102 proof: engine_0 (abc pdr) returned PASS
-    slice102 negative: engine_0 (abc pdr) returned FAIL
+    slice102 negative: engine_0 (smtbmc z3) returned FAIL
     slice102 negative: failed assertion slice102._witness_.check_182 at slice102.sv:112.5-112.39 step 1
 
 3.2 Slice mutant 3, write buffer read in idle BIST cycles
@@ -186,7 +190,7 @@ register two cycles later.
 ::
 
     slice3 proof: engine_0 (abc pdr) returned PASS
-    slice3 negative: engine_0 (abc pdr) returned FAIL
+    slice3 negative: engine_0 (smtbmc z3) returned FAIL
     slice3 negative: failed assertion slice3._witness_.check_2560 at slice3.sv:307.7-307.47 step 5
 
 3.3 Top mutant 5, MBIST address cleared in IDLE
@@ -211,7 +215,7 @@ addresses.
 ::
 
     top5 proof: engine_0 (abc pdr) returned PASS
-    top5 negative: engine_0 (abc pdr) returned FAIL
+    top5 negative: engine_0 (smtbmc z3) returned FAIL
     top5 negative: failed assertion top5._witness_.check_1213 at top5.sv:312.7-312.55 step 10
 
 3.4 Top mutant 19, chunk pop grant without the empty term
@@ -229,7 +233,7 @@ mutant pops the empty buffer and its count wraps to 127.
 ::
 
     top19 proof: engine_0 (abc pdr) returned PASS
-    top19 negative: engine_0 (abc pdr) returned FAIL
+    top19 negative: engine_0 (smtbmc z3) returned FAIL
     top19 negative: failed assertion top19._witness_.check_1335 at top19.sv:228.7-228.47 step 4
 
 During development the same miter, started without the test_mode rule,
@@ -254,17 +258,22 @@ takes that invariant as given and compares every output of the host port
 and the four request links, with every register equal but the write
 credits of slice 0.
 
-The first negative case runs task ``credits`` on a counter with
-``total[5]`` taken as 0, which holds all 32 write credits. It fails at
-step 35, just after the 32-cycle reset. The second (task ``depth``) runs
+The negative case runs the miter without the credit invariant on a
+counter with ``total[5]`` taken as 0, which holds all 32 write credits. It
+fails at step 36, just after the 32-cycle reset, at the outputs: the
+original sends a write to slice 0 on its first write credit, and the
+mutated design holds none. The depth case (task ``depth``) runs
 mutant 20 with ``QUEUE_DEPTH`` at 29, which section 8.1 allows. It fails
 at step 63: with 27 writes held and one taken, the top of the mutant still
 holds a queue credit for slice 0 but predicts no write credit, so the next
-write to slice 0 would wait in the mutant and not in the original. Mutant
-20 is therefore equivalent only because ``QUEUE_DEPTH`` is 28 or less,
-and it becomes a real difference at 29 to 32. The bench cannot set the
-parameter (it does not override parameters), and with the depth at 24 no
-test can show the mutant.
+write to slice 0 would wait in the mutant and not in the original. That
+last step is inferred, since the depth case was not run on the miter.
+Mutant 20 is therefore equivalent only because ``QUEUE_DEPTH`` is 28 or
+less, and it becomes a real difference at 29 to 32. At such a depth a
+bench case that keeps 29 writes to one slice outstanding (its
+``dram_cmd_ready`` held low) and checks that the 29th is taken would catch
+it. The bench cannot set the parameter (it does not override
+parameters), and with the depth at 24 no test can show the mutant.
 
 ::
 
@@ -272,8 +281,8 @@ test can show the mutant.
     top20 credits: engine_0 (smtbmc z3) returned pass for induction
     top20 proof: engine_0 (smtbmc z3) returned pass for basecase
     top20 proof: engine_0 (smtbmc z3) returned pass for induction
-    top20 negative: engine_0 (smtbmc yices) returned FAIL
-    top20 negative: failed assertion top20._witness_.check_1409 at top20.sv:309.7-309.36 step 35
+    top20 negative: engine_0 (smtbmc z3) returned FAIL
+    top20 negative: failed assertion top20._witness_.check_1420 at top20.sv:364.5-364.45 step 36
     top20 depth: engine_0 (smtbmc yices) returned FAIL
     top20 depth: failed assertion top20._witness_.check_1409 at top20.sv:309.7-309.36 step 63
 

@@ -15,33 +15,33 @@ needs. The proofs are in ``checks/mutant_proofs/``, one miter (``.sv``)
 and one SymbiYosys file (``.sby``) for each, and ``make mutant-proofs``
 runs them all.
 
-The results of the run of ``make mutant-proofs`` at commit 7c8e617 are
+The results of the run of ``make mutant-proofs`` at commit 0a850da are
 listed below. Every proof passed and every negative case failed, as they
 must.
 
 ======  ==========================  =====================================  ============  ========
 Mutant  Group in the proof          Assumptions (interface specification)  Result        Time (s)
 ======  ==========================  =====================================  ============  ========
-102     ``cmc_sram`` 256x64         ``test_mode`` static (2.1, 8.1, 11)    proved (abc   0.7
+102     ``cmc_sram`` 256x64         ``test_mode`` static (2.1, 8.1, 11)    proved (abc   0.8
         (metadata data way 0)                                              pdr)
-3       ``cmc_write_buffer`` and    ``test_mode`` static                   proved (abc   123.5
-        its reader                                                         pdr)
-        ``cmc_dram_port``
-5       ``cmc_mbist``, the slice's  ``test_mode`` static, and              proved (abc   19.2
+3       ``cmc_write_buffer`` and    ``test_mode`` static                   proved        136.0
+        its reader                                                         (smtbmc z3,
+        ``cmc_dram_port``                                                  k-induction)
+5       ``cmc_mbist``, the slice's  ``test_mode`` static, and              proved (abc   72.4
         BIST entry registers, one   ``test_mode`` and ``mbist_mode``       pdr)
         wrapper of each macro size  never both 1 (2.1, 11)
-19      ``cmc_relocation`` and      ``test_mode`` static                   proved (abc   18.0
+19      ``cmc_relocation`` and      ``test_mode`` static                   proved (abc   28.0
         ``cmc_chunk_buffer``                                               pdr)
-20      ``cmc_host_ingress``, both  core reset at least 32 cycles          proved        96.7
+20      ``cmc_host_ingress``, both  core reset at least 32 cycles          proved        109.6
         credit counters of slice    (12.1), an entry freed only after      (smtbmc z3,
         0, the reset path to the    it was taken, and no more credits      k-induction)
         slice                       than entries (8.2)
 17      not run                     needs macros that hold contents        listed miss   --
 92      not run                     needs the tag macro contents           listed miss   --
-108     not run                     needs macros that hold contents        listed miss   --
+108     draft only (section 5)      needs macros that hold contents        listed miss   --
 ======  ==========================  =====================================  ============  ========
 
-The command and its totals were as follows, with 22 GB of the machine in
+The command and its totals were as follows, with 25 GB of the machine in
 use by a sign-off run beside it, on three cores. The time of a proof
 covers all its tasks, which SymbiYosys runs side by side.
 
@@ -49,19 +49,18 @@ covers all its tasks, which SymbiYosys runs side by side.
 
     /usr/bin/time -v make mutant-proofs
 
-    FIGURE mutant_proof_slice102_seconds 0.700
-    FIGURE mutant_proof_slice3_seconds 123.500
-    FIGURE mutant_proof_top5_seconds 19.200
-    FIGURE mutant_proof_top19_seconds 18.000
-    FIGURE mutant_proof_top20_seconds 96.700
+    FIGURE mutant_proof_slice102_seconds 0.800
+    FIGURE mutant_proof_slice3_seconds 136.000
+    FIGURE mutant_proof_top5_seconds 72.400
+    FIGURE mutant_proof_top19_seconds 28.000
+    FIGURE mutant_proof_top20_seconds 109.600
     FIGURE mutant_proofs_peak_mb 524
     CHECK PASS
-    Elapsed (wall clock) time (h:mm:ss or m:ss): 4:18.29
-    Maximum resident set size (kbytes): 536516
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 5:47.06
+    Maximum resident set size (kbytes): 536288
 
-The times vary with the load of the machine. The proof of slice mutant 3
-took 88 s alone and 123 s in this run. The largest process is the Z3
-search of the negative case of mutant 20.
+The times vary with the load of the machine. The largest process is the
+Z3 search of the negative case of mutant 20.
 
 2 Terms common to all proofs
 ============================
@@ -106,7 +105,9 @@ Every input is free and common to both designs. Unknown values of the RTL
 ----------
 
 The kit macros are cut out. A stand-in of each has its read port left
-undriven, which the proof script turns into a free input of every cycle.
+undriven, which the proof script turns into a free input of every cycle
+and counts (``select -assert-count``), so that a script that ties the
+ports to a constant stops.
 The module ``macro_pair`` then asserts that both designs write their
 macro alike (enable, address and data), which keeps the two contents
 equal, and takes the two read words as equal after an equal access at the
@@ -141,8 +142,8 @@ assertion fails:
 Most miters also assert an invariant beside the outputs (registers equal,
 counts in range). Those assertions are proved with the outputs and guide
 the solver. The negative cases leave them out, so that only an output can
-fail there. The proofs run on abc pdr, or by k-induction on Z3 for mutant
-20. Each negative case is a bounded model check on Z3 (12 cycles, 40 for
+fail there. The proofs run on abc pdr, or by k-induction on Z3 for
+mutants 3 and 20. Each negative case is a bounded model check on Z3 (12 cycles, 40 for
 mutant 20), except the depth case of mutant 20 (70 cycles on Yices).
 
 3 Results
@@ -189,7 +190,8 @@ register two cycles later.
 
 ::
 
-    slice3 proof: engine_0 (abc pdr) returned PASS
+    slice3 proof: engine_0 (smtbmc z3) returned pass for basecase
+    slice3 proof: engine_0 (smtbmc z3) returned pass for induction
     slice3 negative: engine_0 (smtbmc z3) returned FAIL
     slice3 negative: failed assertion slice3._witness_.check_2560 at slice3.sv:307.7-307.47 step 5
 
@@ -306,7 +308,20 @@ follows:
 - the first form of proof 20 timed out (``top20 proof: TIMEOUT, a pass
   was expected``, ``CHECK FAIL``);
 - a scratch copy of the repository with ``cmc_sram.sv`` line 116 changed
-  stopped the runner (``text to change found 0 times``, ``CHECK FAIL``).
+  stopped the runner (``text to change found 0 times``, ``CHECK FAIL``);
+- a scratch copy with the line that frees the read ports removed from
+  ``slice102.sby`` stopped both tasks (``selection contains 0 elements
+  instead of the asserted 2``, ``CHECK FAIL``).
+
+Until commit 0a850da every macro read 0 in the proofs. read_slang drives
+an undriven output with x, and the script's first ``setundef -zero``
+turned that into 0 before the read ports were made free. The fault was
+found when the negative case of a draft proof of mutant 108 (a planted
+defect in one word) passed, since no read could then mismatch. After the
+fix the proofs of mutants 102, 5, 19 and 20 pass as before, the proof of
+mutant 3 timed out on abc pdr (300 s) and now runs by k-induction, and the
+runs before it do not count. The proof of mutant 102 fails, as it must,
+when ``macro_pair`` no longer ties the two read words.
 
 5 What stays open
 =================
@@ -347,8 +362,12 @@ The following failed or went unchecked.
 - Unknown values are taken as 0 in both designs, so a difference that
   rests only on an unknown value would not be seen.
 - Mutants 17 and 108 need macros that hold their contents and an
-  argument that a fault-free collar never mismatches. Mutant 92 needs the
-  tag contents of one set (a sweep write that only the mutant makes) and
-  two mode rules as assumptions: ``mbist_mode`` rises only with no request
-  outstanding and falls only into a core reset. None of the three was
-  written.
+  argument that a fault-free collar never mismatches. A draft proof of
+  mutant 108 held one word of the tag macro exactly (at an address free
+  but fixed over the trace) and took every other read as matching its
+  March C- background. With free read data it did not finish in 300 s on
+  abc pdr, either as proof or as negative case, and it is not part of the
+  check. Mutant 92 needs the tag contents of one set (a sweep write that
+  only the mutant makes) and two mode rules as assumptions: ``mbist_mode``
+  rises only with no request outstanding and falls only into a core
+  reset. Neither was written.

@@ -110,7 +110,7 @@ that the interface specification allows. Record ``mutant_proofs`` proves
 mutants 5, 19 and 20 equivalent to the RTL with ``test_mode`` held within
 a mode, each over the group of modules that its argument below needs.
 Mutants 17, 92 and 108 stay listed misses, since their proofs need macros
-that hold their contents, and none was written. Each was applied by hand to its
+that hold their contents, and none was completed. Each was applied by hand to its
 own instance, and all eleven runs of the bench passed on each copy, as
 they did in the mutants check. ``test=model_cases`` of the changed bench
 also passes on the check's mutated netlist with each of them switched on. A monitor bound into the testbench of a
@@ -155,8 +155,9 @@ reads with the wrong background and fails on both mutations applied to the
 slice alone (``bist_fail 000`` and ``37f``, expected ``3ff``), but the top's
 configuration runs no extra bench. A proof needs the macros modelled as
 fault-free memories and an argument that the collar then never mismatches,
-so that the fail bits are 0 in both designs. No such proof was written,
-and both stay listed misses.
+so that the fail bits are 0 in both designs. A draft for mutant 108 did
+not finish in 300 s (record ``mutant_proofs``, section 5), none was
+written for mutant 17, and both stay listed misses.
 
 Mutant 19 removes ``~empty`` from the chunk pop grant. The relocation
 engine raises ``pop_request`` only in R_POP, which it enters from R_IDLE

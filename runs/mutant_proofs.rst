@@ -107,8 +107,7 @@ Every input is free and common to both designs. Unknown values of the RTL
 The kit macros are cut out. A stand-in of each has its read port left
 undriven, which the proof script turns into a free input of every cycle
 and counts (``select -assert-count``), so that a script that ties the
-ports to a constant stops.
-The module ``macro_pair`` then asserts that both designs write their
+ports to a constant stops. The module ``macro_pair`` then asserts that both designs write their
 macro alike (enable, address and data), which keeps the two contents
 equal, and takes the two read words as equal after an equal access at the
 last edge, both idle included. After any other access the two words are
@@ -132,7 +131,7 @@ because the state it names stays equal until the first cycle in which an
 assertion fails:
 
 - the read words of ``macro_pair`` (section 2.2);
-- in proof 20, the payload registers of the two request slots (1,130
+- in proof 20, the payload registers of the two request slots (1,122
   flip-flops) are taken as equal, with their capture flags asserted
   equal;
 - in proof 20, the credit invariant of section 3.5 is proved on each
@@ -143,8 +142,9 @@ Most miters also assert an invariant beside the outputs (registers equal,
 counts in range). Those assertions are proved with the outputs and guide
 the solver. The negative cases leave them out, so that only an output can
 fail there. The proofs run on abc pdr, or by k-induction on Z3 for
-mutants 3 and 20. Each negative case is a bounded model check on Z3 (12 cycles, 40 for
-mutant 20), except the depth case of mutant 20 (70 cycles on Yices).
+mutants 3 and 20. Each negative case is a bounded model check on Z3 (12
+cycles, 40 for mutant 20), except the depth case of mutant 20 (70 cycles
+on Yices).
 
 3 Results
 =========
@@ -318,10 +318,11 @@ an undriven output with x, and the script's first ``setundef -zero``
 turned that into 0 before the read ports were made free. The fault was
 found when the negative case of a draft proof of mutant 108 (a planted
 defect in one word) passed, since no read could then mismatch. After the
-fix the proofs of mutants 102, 5, 19 and 20 pass as before, the proof of
-mutant 3 timed out on abc pdr (300 s) and now runs by k-induction, and the
-runs before it do not count. The proof of mutant 102 fails, as it must,
-when ``macro_pair`` no longer ties the two read words.
+fix the proofs of mutants 102, 5 and 19 pass as before (proof 20 has no
+macro), the proof of mutant 3 timed out on abc pdr (300 s) and now runs by
+k-induction, and no figure of an earlier run is used in this record. The
+proof of mutant 102 fails, as it must, when ``macro_pair`` no longer ties
+the two read words.
 
 5 What stays open
 =================

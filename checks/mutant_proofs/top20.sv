@@ -209,10 +209,8 @@ module top20 (
       assume (`SAME(u_queue_credit.pending) && `SAME(u_queue_credit.pulse));
       assume (`SAME(g_buffer_credit.u_buffer_credit.pending) && `SAME(g_buffer_credit.u_buffer_credit.pulse));
     end
-`ifndef SHORT_RESET
     if (reset_cycles != 6'd0 && reset_cycles < 6'd32)
       assume (!core_rst_n);
-`endif
   end
 
   // The first reset has reached the top and the slice once settled is set,
@@ -350,7 +348,7 @@ module top20 (
   // capture flag is set. The flags are asserted equal below, so from an
   // equal start the payloads stay equal until the first cycle in which an
   // assertion fails. Taking them as equal therefore hides no failure, and it
-  // spares the solver 1,130 register pairs.
+  // spares the solver 1,122 register pairs.
   always_comb begin
     assume (`SAME(u_ingress.slot_addr) && `SAME(u_ingress.slot_tag) && `SAME(u_ingress.slot_op));
     assume (`SAME(u_ingress.slot_sectors) && `SAME(u_ingress.slot_data));

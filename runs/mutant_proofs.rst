@@ -15,24 +15,24 @@ needs. The proofs are in ``checks/mutant_proofs/``, one miter (``.sv``)
 and one SymbiYosys file (``.sby``) for each, and ``make mutant-proofs``
 runs them all.
 
-The results of the run of ``make mutant-proofs`` at commit 0a850da are
+The results of the run of ``make mutant-proofs`` at commit 437ecdc are
 listed below. Every proof passed and every negative case failed, as they
 must.
 
 ======  ==========================  =====================================  ============  ========
 Mutant  Group in the proof          Assumptions (interface specification)  Result        Time (s)
 ======  ==========================  =====================================  ============  ========
-102     ``cmc_sram`` 256x64         ``test_mode`` static (2.1, 8.1, 11)    proved (abc   0.8
+102     ``cmc_sram`` 256x64         ``test_mode`` static (2.1, 8.1, 11)    proved (abc   0.7
         (metadata data way 0)                                              pdr)
-3       ``cmc_write_buffer`` and    ``test_mode`` static                   proved        136.0
+3       ``cmc_write_buffer`` and    ``test_mode`` static                   proved        151.2
         its reader                                                         (smtbmc z3,
         ``cmc_dram_port``                                                  k-induction)
-5       ``cmc_mbist``, the slice's  ``test_mode`` static, and              proved (abc   72.4
+5       ``cmc_mbist``, the slice's  ``test_mode`` static, and              proved (abc   69.9
         BIST entry registers, one   ``test_mode`` and ``mbist_mode``       pdr)
         wrapper of each macro size  never both 1 (2.1, 11)
-19      ``cmc_relocation`` and      ``test_mode`` static                   proved (abc   28.0
+19      ``cmc_relocation`` and      ``test_mode`` static                   proved (abc   22.4
         ``cmc_chunk_buffer``                                               pdr)
-20      ``cmc_host_ingress``, both  core reset at least 32 cycles          proved        109.6
+20      ``cmc_host_ingress``, both  core reset at least 32 cycles          proved        108.7
         credit counters of slice    (12.1), an entry freed only after      (smtbmc z3,
         0, the reset path to the    it was taken, and no more credits      k-induction)
         slice                       than entries (8.2)
@@ -41,7 +41,7 @@ Mutant  Group in the proof          Assumptions (interface specification)  Resul
 108     draft only (section 5)      needs macros that hold contents        listed miss   --
 ======  ==========================  =====================================  ============  ========
 
-The command and its totals were as follows, with 25 GB of the machine in
+The command and its totals were as follows, with 26 GB of the machine in
 use by a sign-off run beside it, on three cores. The time of a proof
 covers all its tasks, which SymbiYosys runs side by side.
 
@@ -49,15 +49,15 @@ covers all its tasks, which SymbiYosys runs side by side.
 
     /usr/bin/time -v make mutant-proofs
 
-    FIGURE mutant_proof_slice102_seconds 0.800
-    FIGURE mutant_proof_slice3_seconds 136.000
-    FIGURE mutant_proof_top5_seconds 72.400
-    FIGURE mutant_proof_top19_seconds 28.000
-    FIGURE mutant_proof_top20_seconds 109.600
-    FIGURE mutant_proofs_peak_mb 524
+    FIGURE mutant_proof_slice102_seconds 0.700
+    FIGURE mutant_proof_slice3_seconds 151.200
+    FIGURE mutant_proof_top5_seconds 69.900
+    FIGURE mutant_proof_top19_seconds 22.400
+    FIGURE mutant_proof_top20_seconds 108.700
+    FIGURE mutant_proofs_peak_mb 523
     CHECK PASS
-    Elapsed (wall clock) time (h:mm:ss or m:ss): 5:47.06
-    Maximum resident set size (kbytes): 536288
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 5:53.07
+    Maximum resident set size (kbytes): 535780
 
 The times vary with the load of the machine. The largest process is the
 Z3 search of the negative case of mutant 20.
@@ -284,9 +284,9 @@ parameters), and with the depth at 24 no test can show the mutant.
     top20 proof: engine_0 (smtbmc z3) returned pass for basecase
     top20 proof: engine_0 (smtbmc z3) returned pass for induction
     top20 negative: engine_0 (smtbmc z3) returned FAIL
-    top20 negative: failed assertion top20._witness_.check_1420 at top20.sv:364.5-364.45 step 36
+    top20 negative: failed assertion top20._witness_.check_1420 at top20.sv:362.5-362.45 step 36
     top20 depth: engine_0 (smtbmc yices) returned FAIL
-    top20 depth: failed assertion top20._witness_.check_1409 at top20.sv:309.7-309.36 step 63
+    top20 depth: failed assertion top20._witness_.check_1409 at top20.sv:307.7-307.36 step 63
 
 A first form of this proof, a single miter under abc pdr, did not finish
 in 300 s (``TIMEOUT``), and the runner failed it.

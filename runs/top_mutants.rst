@@ -107,10 +107,11 @@ The case adds 13,817 cycles, 1,572 requests and 96 relocations to
 
 The other six survivors change no port of ``fairway_cmc`` in any operation
 that the interface specification allows. Record ``mutant_proofs`` proves
-mutants 5, 19 and 20 equivalent to the RTL with ``test_mode`` held within
-a mode, each over the group of modules that its argument below needs.
-Mutants 17, 92 and 108 stay listed misses, since their proofs need macros
-that hold their contents, and none was completed. Each was applied by hand to its
+mutants 5, 19 and 20 equivalent to the RTL, each over the group of modules
+that its argument below needs and under the specification's rules
+(``test_mode`` held within a mode for 5 and 19). Mutants 17, 92 and 108
+stay listed misses, since their proofs need macros that hold their
+contents, and none was completed. Each was applied by hand to its
 own instance, and all eleven runs of the bench passed on each copy, as
 they did in the mutants check. ``test=model_cases`` of the changed bench
 also passes on the check's mutated netlist with each of them switched on. A monitor bound into the testbench of a

@@ -311,7 +311,9 @@ follows:
   stopped the runner (``text to change found 0 times``, ``CHECK FAIL``);
 - a scratch copy with the line that frees the read ports removed from
   ``slice102.sby`` stopped both tasks (``selection contains 0 elements
-  instead of the asserted 2``, ``CHECK FAIL``).
+  instead of the asserted 2``, ``CHECK FAIL``);
+- ``run.py --only top19 --limit 5`` stopped sby and its solvers after 5 s
+  (``top19: sby did not finish within 5 s``, ``CHECK FAIL``).
 
 Until commit 0a850da every macro read 0 in the proofs. read_slang drives
 an undriven output with x, and the script's first ``setundef -zero``

@@ -8,6 +8,7 @@ import argparse
 import os
 import resource
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -156,13 +157,18 @@ def run_proof(check, name, work, limit):
     spec = PROOFS[name]
     folder = stage(name, spec, work)
     start = time.monotonic()
-    log = open(os.path.join(folder, "sby.log"), "w")
-    try:
-        result = subprocess.run(["sby", "-f", f"{name}.sby"], cwd=folder, stdout=log,
-                                stderr=subprocess.STDOUT, timeout=limit)
-        returncode = result.returncode
-    except subprocess.TimeoutExpired:
-        returncode = None
+
+    # sby runs in a process group of its own, so that a run past the limit
+    # is stopped with its solvers.
+    with open(os.path.join(folder, "sby.log"), "w") as log:
+        process = subprocess.Popen(["sby", "-f", f"{name}.sby"], cwd=folder, stdout=log,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            returncode = process.wait(timeout=limit)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            returncode = None
     seconds = time.monotonic() - start
     check.figure(f"mutant_proof_{name}_seconds", round(seconds, 1))
     if returncode is None:

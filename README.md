@@ -74,7 +74,8 @@ the same layout, timing, power, IR and own-check figures.
 | static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.70%; top 1.01% | release sign-off runs | met at each level |
 | host acceptance, mixed workload | 95% | 98.09% | bench `test=workload` | met on RTL |
 | DRAM burst share, read backlog | 95% | 100.0% | bench `test=workload` | met on RTL |
-| write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% and 50.0% | bench `test=workload` | met on RTL |
+| write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% and 50.0%; the bench fails below exactly those rates (record `bench_figures`) | bench `test=workload` | met on RTL |
+| metadata hit rate of the mixed workload, on which the host rate is stated | plan: 90% or more | 93.6% | bench `test=workload` (record `bench_figures`) | met on RTL |
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
 | coverage, lines and branches | 90% | 99.8% and 99.5% (top run) | release sign-off run of the top | met |
@@ -83,12 +84,19 @@ the same layout, timing, power, IR and own-check figures.
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses: the whole design's mutant survivors 5,
-17, 19, 20, 92 and 108 stay listed misses without a proof (record
-`top_mutants`; the new bench case now catches 91 in the release run), and
-so do the slice's 3, 10, 93, 102 and 109 at the release bars, which count
-the design's own bench alone (the extra bench `test=bist_bus` catches 10
-and 93; record `slice_mutants`). The top's DRC is sampled by sign-off (336
+Open items and listed weaknesses: the mutants checks leave survivors
+that no port shows, at the top 5, 17, 19, 20, 92 and 108 (record
+`top_mutants`) and at the slice 3 and 102 at the release bars, which
+count the design's own bench alone (record `slice_survivors`). Of these,
+slice 3 and 102 and top 5, 19 and 20 are proved equivalent to the RTL
+under the interface specification's rules, with `test_mode` held within a
+mode (`make mutant-proofs`, record `mutant_proofs`); the mutants check
+still counts them as survivors. Top 20 is equivalent only while
+`QUEUE_DEPTH` is 28 or less, since at 29 to 32, which the specification
+allows, a slice's write credits would run out before its queue credits.
+Top 17, 92 and 108 stay listed misses without a proof (they need macro
+models that hold their contents), and no proof covers a change of
+`test_mode` while the block is busy. The top's DRC is sampled by sign-off (336
 of 1,680 windows). The three SPEF corners come from one extraction and the
 SRAMs have typical views only (`doc/integration.rst`, section 10.2). The
 tree stage's first pass over-counts the SRAM chains' delay buffers (the
@@ -127,7 +135,8 @@ release here, and again at commit fb5d0cb (7 passed, 0 failed, 34 min).
 ## Building
 
 The flow needs the installed tools: Yosys, OpenROAD, Verilator, Icarus
-Verilog, KLayout, rumur (for `make model`, from Debian's packages) and the
+Verilog, KLayout, SymbiYosys with Yices and Z3 (for `make mutant-proofs`),
+rumur (for `make model`, from Debian's packages) and the
 sign-off command `signoff`, which is the project's sign-off: only its
 SIGNOFF PASS counts as signed off. The ASAP7 platform is used where it is
 installed, under `$FLOW_HOME/platforms/asap7`.
@@ -137,6 +146,7 @@ installed, under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: lock, design and bench checks of both levels, the slice through global placement, the early sign-off runs and the floorplan check |
 | `make cmc_slice`, `make fairway_cmc` | one level through global placement |
 | `make model` | the two protocol models (outside CI) |
+| `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each with a negative case that must fail (outside CI; about 6 min on three cores) |
 | `make views` | the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each level, and the project's own checks on the final layouts, with each level's run and checks beside the other level's work where memory allows; 5 h 2 min from an empty build folder, within the 47 GB of a machine of this size (record `signoff_from_empty`) |
 | `make layout-pictures` | pictures of both routed levels from their GDS |

@@ -81,6 +81,16 @@ PROOFS = {
             ]),
         },
     },
+    "top108": {
+        "rtl": ["rtl/lib/cmc_sram.sv", "rtl/top/cmc_mbist.sv"],
+        "copies": {
+            "cmc_sram_mutant.sv": ("rtl/lib/cmc_sram.sv", [
+                RENAME_SRAM,
+                ("read_issued  <= bist_enable & bist_read & bist_in_range & ~test_mode;",
+                 "read_issued  <= bist_enable & bist_read & bist_in_range & test_mode;"),
+            ]),
+        },
+    },
     "top20": {
         "rtl": ["rtl/slice/cmc_credit_counter.sv"],
         "copies": {

@@ -91,6 +91,16 @@ PROOFS = {
             ]),
         },
     },
+    "top92": {
+        "rtl": ["rtl/lib/cmc_sram.sv", "rtl/top/cmc_mbist.sv", "rtl/slice/cmc_meta_cache.sv"],
+        "copies": {
+            "cmc_meta_cache_mutant.sv": ("rtl/slice/cmc_meta_cache.sv", [
+                ("module cmc_meta_cache #(", "module cmc_meta_cache_mutant #("),
+                ("tag_ce[w]  = (port_read | tag_we[w]) & ~macro_block;",
+                 "tag_ce[w]  = (port_read | tag_we[w]) & 1'b1;"),
+            ]),
+        },
+    },
     "top20": {
         "rtl": ["rtl/slice/cmc_credit_counter.sv"],
         "copies": {

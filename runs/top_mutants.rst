@@ -32,7 +32,8 @@ No.   Mutant                                        Finding
                                                     first operation is at address 0 either way.
                                                     Proved equivalent (section 3)
 17    ``mbist_mode`` inverted in the collar enable  March C- does not reach the macros of slice 1.
-      of slice 1 (``cmc_slice.sv``)                 Seen only with a faulty macro (section 3)
+      of slice 1 (``cmc_slice.sv``)                 Seen only with a faulty macro. Listed miss
+                                                    (section 3)
 19    ``~empty`` stuck at 1 in the chunk pop grant  The relocation engine asks for a chunk only
       of slice 0 (``cmc_chunk_buffer.sv``)          when the buffer holds one. Proved
                                                     equivalent (section 3)
@@ -42,10 +43,14 @@ No.   Mutant                                        Finding
                                                     at a queue depth of 24 (section 3)
 92    ``~macro_block`` stuck at 1 in the tag        Tag macros of slice 0 are enabled by the
       enable of slice 0 (``cmc_meta_cache.sv``)     functional port while MBIST owns them. No
-                                                    legal sequence reaches a port (section 3)
+                                                    legal sequence reaches a port. Proved
+                                                    equivalent under the MBIST entry and exit
+                                                    rules (section 3)
 108   ``test_mode`` inverted in the read flag of    The collar of that macro loads only in
       the collar of tag way 3 in slice 0            ``test_mode``, so its fail bit cannot set.
-      (``cmc_sram.sv``)                             Seen only with a faulty macro (section 3)
+      (``cmc_sram.sv``)                             Seen only with a faulty macro. Proved
+                                                    equivalent with fault-free macros
+                                                    (section 3)
 ====  ============================================  =============================================
 
 2 Relocation across queue entries
@@ -107,12 +112,12 @@ The case adds 13,817 cycles, 1,572 requests and 96 relocations to
 
 The other six survivors change no port of ``fairway_cmc`` in any operation
 that the interface specification allows. Record ``mutant_proofs`` proves
-mutants 5, 19 and 20 equivalent to the RTL, each over the group of modules
-that its argument below needs and under the specification's rules
-(``test_mode`` held within a mode for 5 and 19). Mutants 17, 92 and 108
-stay listed misses, since their proofs need macros that hold their
-contents, and none was completed. Each was applied by hand to its
-own instance, and all eleven runs of the bench passed on each copy, as
+mutants 5, 19, 20, 92 and 108 equivalent to the RTL, each over the group of
+modules that its argument below needs and under the specification's rules
+(``test_mode`` held within a mode for 5 and 19, the MBIST entry and exit
+rules for 92 and 108). Mutant 17 stays a listed miss, since the macro
+contents that it changes reach every unit of slice 1. Each was applied by
+hand to its own instance, and all eleven runs of the bench passed on each copy, as
 they did in the mutants check. ``test=model_cases`` of the changed bench
 also passes on the check's mutated netlist with each of them switched on. A monitor bound into the testbench of a
 scratch build, outside the repository, counted the internal conditions
@@ -154,11 +159,15 @@ sweep rewrites every tag, and data, write-buffer and chunk words are always
 written before they are read. The slice's extra bench ``cmc_slice_bist_tb``
 reads with the wrong background and fails on both mutations applied to the
 slice alone (``bist_fail 000`` and ``37f``, expected ``3ff``), but the top's
-configuration runs no extra bench. A proof needs the macros modelled as
-fault-free memories and an argument that the collar then never mismatches,
-so that the fail bits are 0 in both designs. A draft for mutant 108 did
-not finish in 300 s (record ``mutant_proofs``, section 5), none was
-written for mutant 17, and both stay listed misses.
+configuration runs no extra bench. Record ``mutant_proofs`` (section 3.6)
+proves mutant 108 with the tag macro modelled as a fault-free memory at
+one free address, so that the original's collar never mismatches, and
+argues from there to every address. Mutant 17 also changes what slice 1's
+macros hold after MBIST, since March C- never writes them, and the ports
+agree only because every unit of the slice writes a word before it reads
+it after the core reset that follows. That is a property of the whole
+slice, no proof was written, and mutant 17 stays a listed miss (record
+``mutant_proofs``, section 5.1).
 
 Mutant 19 removes ``~empty`` from the chunk pop grant. The relocation
 engine raises ``pop_request`` only in R_POP, which it enters from R_IDLE
@@ -199,12 +208,13 @@ entered with the host port idle, or for one operation registered on the
 edge at which it rises. That can be a tag sweep write after a core reset,
 which the original skips and the mutant makes. The sweep otherwise pauses
 while ``macro_block`` is high and the host port stays closed, and the core
-reset that must follow MBIST sweeps every set again. A proof needs the
-mode rules as assumptions: ``mbist_mode`` rises only with no request
-outstanding and falls only into a core reset. It also needs the tag
-contents of the set that only the mutant sweeps, so the macros cannot be
-cut out as in the other proofs. It was not written, and mutant 92 stays a
-listed miss.
+reset that must follow MBIST sweeps every set again. Record
+``mutant_proofs`` (section 3.7) proves this over the metadata cache and
+the sequencer, with the mode rules as assumptions (``mbist_mode`` rises
+only with no request outstanding and falls only into a core reset) and
+the tag words of one free set held in both designs. The proof compares the
+cache's result fields only with ``result_valid``, and that the slice takes
+them only then is argued there from the RTL.
 
 4 Result
 ========
@@ -232,7 +242,8 @@ section 3.
 
 The mutants check was not run again for this record. With mutant 91
 caught, the whole design is expected to reach 26 of 30 and 18 of 20, with
-survivors 5, 17, 19, 20, 92 and 108 as listed misses. The changed bench
+survivors 5, 17, 19, 20, 92 and 108, of which record ``mutant_proofs``
+proves all but 17 equivalent. The changed bench
 was also built on the mutated netlist of that run and run alone with
 ``+signoff_mutant=91``. ``test=model_cases`` fails there with the same
 first lines as on the copy mutated by hand, and passes with no mutant

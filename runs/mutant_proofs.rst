@@ -630,4 +630,7 @@ free-chunk buffer on its pointers. These are properties of the whole
 slice. No group small enough for the time limit of a proof was found, and
 no proof was written. The collar enable is also in ``cmc_slice.sv``, which
 no proof reads, so the mutation could not be copied from the RTL as in the
-other proofs.
+other proofs. Closing it would take a proof for each kind of macro that
+the slice writes a word before it reads it after a core reset, and a
+proof of the fail bits as in section 3.6 on a group that reads the collar
+enable from ``cmc_slice.sv``.

@@ -545,7 +545,9 @@ ECO stage              Runs in rounds in ``make signoff``, each from its own ext
 Mutants                Release bars (the design's own bench): slice 28 of 30 and 17 of 20
                        (survivors 3, 10, 93, 102, 109; the extra bench ``test=bist_bus``
                        catches 10 and 93); whole design 26 of 30 and 18 of 20 (survivors
-                       5, 17, 19, 20, 92, 108); all listed misses without a proof
+                       5, 17, 19, 20, 92, 108); slice 3 and 102 and top 5, 19, 20, 92
+                       and 108 proved equivalent under the interface rules, 92 and 108
+                       with argued steps (``make mutant-proofs``); 17 a listed miss
 Partition budgets      ``doc/partition_budgets.rst``, generated on the layouts of release 1.0
 Views                  One extraction for all SPEF corners and typical SRAM views only (section
                        10.2)

@@ -87,16 +87,22 @@ the same layout, timing, power, IR and own-check figures.
 Open items and listed weaknesses: the mutants checks leave survivors
 that no port shows, at the top 5, 17, 19, 20, 92 and 108 (record
 `top_mutants`) and at the slice 3 and 102 at the release bars, which
-count the design's own bench alone (record `slice_survivors`). Of these,
-slice 3 and 102 and top 5, 19 and 20 are proved equivalent to the RTL
-under the interface specification's rules, with `test_mode` held within a
-mode (`make mutant-proofs`, record `mutant_proofs`); the mutants check
-still counts them as survivors. Top 20 is equivalent only while
-`QUEUE_DEPTH` is 28 or less, since at 29 to 32, which the specification
-allows, a slice's write credits would run out before its queue credits.
-Top 17, 92 and 108 stay listed misses without a proof (they need macro
-models that hold their contents), and no proof covers a change of
-`test_mode` while the block is busy. The top's DRC is sampled by sign-off (336
+count the design's own bench alone (record `slice_survivors`). The
+mutants check still counts them all as survivors. Slice 3 and 102 and top
+5, 19 and 20 are proved equivalent to the RTL under the interface
+specification's rules, with `test_mode` held within a mode, and top 108
+and 92 likewise with steps that are argued and not proved: 108 with a
+fault-free tag macro tracked at one address and an argument to every
+address, 92 at the metadata cache's outputs with the slice's use of the
+result fields argued from the RTL (`make mutant-proofs`, record
+`mutant_proofs`). Top 20 is equivalent only while `QUEUE_DEPTH` is 28 or
+less, since at 29 to 32, which the specification allows, a slice's write
+credits would run out before its queue credits. Top 17 stays a listed
+miss without a proof: it leaves every macro of slice 1 unwritten by
+March C-, and equivalence rests on the whole slice writing each word
+before reading it after the core reset. No proof covers a change of
+`test_mode` while the block is busy, and the miters of 5, 92 and 108
+copy the slice's BIST entry logic by hand. The top's DRC is sampled by sign-off (336
 of 1,680 windows). The three SPEF corners come from one extraction and the
 SRAMs have typical views only (`doc/integration.rst`, section 10.2). The
 tree stage's first pass over-counts the SRAM chains' delay buffers (the
@@ -146,7 +152,7 @@ installed, under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: lock, design and bench checks of both levels, the slice through global placement, the early sign-off runs and the floorplan check |
 | `make cmc_slice`, `make fairway_cmc` | one level through global placement |
 | `make model` | the two protocol models (outside CI) |
-| `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each with a negative case that must fail (outside CI; about 6 min on three cores) |
+| `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each with a negative case that must fail (outside CI; 11 min 39 s on three cores, record `mutant_proofs`) |
 | `make views` | the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each level, and the project's own checks on the final layouts, with each level's run and checks beside the other level's work where memory allows; 5 h 2 min from an empty build folder, within the 47 GB of a machine of this size (record `signoff_from_empty`) |
 | `make layout-pictures` | pictures of both routed levels from their GDS |

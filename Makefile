@@ -213,10 +213,11 @@ ci:
 #
 # Memory: the flow holds at most one detailed route at a time (about 24 GB
 # in the slice's, 21 GB in the top's), and the slice's sign-off run took
-# up to 16 GB beside the top's stages (42.1 GB in all). The top's sign-off
-# run took up to 43.4 GB alone, two proofs of 12.6 and 11.2 GB at once,
-# and 46.2 GB of the machine's 47.2 GB with the flat timing check beside
-# it, so nothing else runs beside it (record signoff_from_empty).
+# up to 16 GB beside the top's stages (44.1 GB in all, the largest load of
+# the run). The top's sign-off run took up to 43.4 GB alone, two proofs of
+# 12.6 and 11.2 GB at once, and 46.2 GB of the machine's 47.2 GB with the
+# flat timing check beside it, so nothing else runs beside it (records
+# signoff_from_empty and signoff_fresh_machine).
 SIGNOFF_OUT      := $(BUILD)/signoff
 SIGNOFF_JOBS     ?= 4
 SIGNOFF_FLAGS    ?=

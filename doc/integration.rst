@@ -542,8 +542,8 @@ Electrical             Met at both levels; the top's SDC sets 320 ps on the whol
 ECO stage              Runs in rounds in ``make signoff``, each from its own extraction,
                        until a round finds nothing to repair (at most five); shift mode is
                        timed from its own constraints at each corner in every round
-Mutants                Release bars (the design's own bench): slice 28 of 30 and 17 of 20
-                       (survivors 3, 10, 93, 102, 109; the extra bench ``test=bist_bus``
+Mutants                Release bars (the design's own bench): slice 28 of 30 and 18 of 20
+                       (survivors 3, 10, 93, 102; the extra bench ``test=bist_bus``
                        catches 10 and 93); whole design 26 of 30 and 18 of 20 (survivors
                        5, 17, 19, 20, 92, 108); slice 3 and 102 and top 5, 19, 20, 92
                        and 108 proved equivalent under the interface rules, 92 and 108
@@ -551,10 +551,11 @@ Mutants                Release bars (the design's own bench): slice 28 of 30 and
 Partition budgets      ``doc/partition_budgets.rst``, generated on the layouts of release 1.0
 Views                  One extraction for all SPEF corners and typical SRAM views only (section
                        10.2)
-Build and memory       One ``make signoff`` from an empty build folder (commit 610811d) took
-                       5 h 2 min and rebuilt the release's layouts exactly (record
-                       ``signoff_from_empty``). Its machine memory peaked at 46.2 GB of
-                       47.2 GB, the top's sign-off run (43.4 GB by itself, two Yosys proofs
-                       at once) beside a flat timing check; ``make signoff`` now runs nothing
-                       of its own beside that run. A swap file was on; 1 MB of it was used
+Build and memory       One ``make signoff`` from an empty build folder at commit 5353855, on a
+                       fresh machine of 15 cores and 47.2 GB with no swap, took {TOTAL}
+                       and gave both verdicts and every own check as release 1.0 (record
+                       ``signoff_fresh_machine``). Its memory peaked at 44.1 GB, the top's
+                       detailed route beside the slice's sign-off run; the top's sign-off
+                       run, alone, reached 39.8 GB (43.4 GB in record
+                       ``signoff_from_empty``). The repository needs no other set-up
 =====================  =========================================================================

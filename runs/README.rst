@@ -56,6 +56,8 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``release_1_0``                    fairway_cmc  final      +6.1      0         +7.8       --     0    --
 ``signoff_from_empty``             cmc_slice    final      +7.9      0         +11.3      --     0    --
 ``signoff_from_empty``             fairway_cmc  final      +6.1      0         +7.8       --     0    --
+``signoff_fresh_machine``          cmc_slice    final      +7.9      0         +11.3      --     0    --
+``signoff_fresh_machine``          fairway_cmc  final      +6.1      0         +7.8       --     0    --
 ``bench_figures``                  cmc_slice    bench      --        --        --         --     --   --
 ``bench_figures``                  fairway_cmc  bench      --        --        --         --     --   --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
@@ -81,7 +83,8 @@ by 29.7 ps), and those of ``release_1_0`` (sign-off's figures of the
 release runs, commits 57acc8c and 1529992; flat timing met), and those of
 ``signoff_from_empty`` (sign-off's figures of one ``make signoff`` from an
 empty build folder at commit 610811d, which rebuilt the release's
-layouts exactly). The rows of ``bench_figures`` are bench runs on the RTL
+layouts exactly), and those of ``signoff_fresh_machine`` (the same at
+commit 5353855, on a fresh machine with no swap). The rows of ``bench_figures`` are bench runs on the RTL
 of release 1.0 and reach no layout stage. The final
 rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
@@ -113,7 +116,9 @@ skew and timing model checks on the same build. ``release_1_0`` gives
 the build, the runs with the release bars and the own checks of release
 1.0. ``signoff_from_empty`` gives one whole ``make signoff`` from an
 empty build folder: its time, memory and verdicts, and the trace of the
-top's final report in ``shift``. ``bench_figures`` gives every figure of
+top's final report in ``shift``. ``signoff_fresh_machine`` gives the
+same for one whole run on a fresh machine of the project's size with no
+swap. ``bench_figures`` gives every figure of
 the top-level bench with the bound that the documents state for it, and
 the bars that the bench checks before and after the metadata hit rate and
 the write backlogs were held to the stated figures.

@@ -34,8 +34,8 @@ share, hold buffers). This is the first whole run of that order.
 Beside the run, and outside it, the project's bench runs and equivalence
 proofs were made in other clones, each at the lowest priority on three
 cores (at most 2.0 GB, a Verilator build, in the memory log). The run
-began at 03:13:00 UTC; its top's own checks were still running at
-10:05 UTC, when this version of the record was written. The times of
+began at 03:13:00 UTC. Its last step, the timing model check, was still
+running at 10:42 UTC (7 h 29 min in), when this record was written. The times of
 its parts, from the logs and the streams' lines, are listed below.
 
 ==============================================  ===============  ========
@@ -55,8 +55,8 @@ Top fill, final layout, GDS and views           07:54:53         6
 Slice sign-off run (beside the top's stages)    06:49:04         55
 Slice own checks (6 steps)                      06:53:56         5
 Top sign-off run                                09:42:23         107
-Top timing checks (3 steps)                     running          --
-Top other checks (6 steps, beside them)         running          --
+Top timing checks (3 steps)                     running         --
+Top other checks (6 steps, beside them)         10:10:56         28
 ==============================================  ===============  ========
 
 The top's floorplan stage waited for the slice's views, as the flow
@@ -80,7 +80,7 @@ Top detailed route beside the slice's sign-off  44.1       route 19.7, sign-off 
 run                                                        tool 5.7, DRC windows 0.4 each
 Top sign-off run, alone                         39.8       two Yosys proofs 12.8 and 9.8, its
                                                            timing tool 8.9
-Top's own checks, to 10:05                       5.3        flat timing 2.7, simulation 1.8
+Top's own checks                                5.3        flat timing 2.7, simulation 1.8
 ==============================================  =========  ========================================
 
 The machine's used memory therefore peaked at 44.1 GB of 47.2 GB, at
@@ -141,9 +141,31 @@ Hold buffers             2.79% (3,293)                                         p
 SRAM path slack          186.3 ps in, 254.1 ps out                             pass
 =======================  ====================================================  ======
 
-The top's nine steps were still running when this version of the record
-was written; the first, the scan flush of the top with the slices'
-chains, passed at 10:00:45.
+Eight of the top's nine steps had passed when this record was written,
+with the figures of record ``release_1_0`` (section 4), as listed below.
+The timing model check, the last step, was still running, so the last
+line of ``make signoff`` (the count of passed steps) is not in this
+record.
+
+=======================  ====================================================  ======
+Check                    Figures                                               Result
+=======================  ====================================================  ======
+Flat timing              setup +3.5 ps at SS in ``func`` and ``mbist``; hold   pass
+                         +8.7 ps at FF in ``func``, +2.4 ps at SS and
+                         +5.1 ps at FF in ``shift`` (6 of 6 runs)
+Clock arrival            top mean 533.8 ps at SS (534.0 in ``shift``);         pass
+                         slices -9.4 to +13.0 ps; SRAMs 65.9 to 84.9 ps
+                         ahead at SS
+Timing model             started at 10:32:48, still running when this       --
+                         record was written
+Scan flush, top          72 chains with the slices', longest 524 (top 509),    pass
+                         no unknown capture
+Four-state reset         no control output unknown                             pass
+MBIST at gate level      2,616 cycles, 8 planted defects each on its own bit   pass
+Floorplan                channels 10.2 um west and east                        pass
+SLVT share               3.1%                                                  pass
+Hold buffers             0.61% (393)                                           pass
+=======================  ====================================================  ======
 
 5 The build against release 1.0
 ================================
@@ -190,6 +212,8 @@ File                   ``cmc_slice``       ``fairway_cmc``
   lock,design,bench`` (record ``bench_figures``), but the gate-level
   simulations, coverage and mutants of the sign-off runs were not run with
   its bars.
+- The timing model check had not ended when this record was written,
+  so its result, the run's end and its total time are not recorded here.
 - Jobs of the project ran beside the run (section 1), so the stage times
   are not those of an otherwise idle machine.
 - The open items of record ``release_1_0`` (section 6) stand, with the

@@ -34,31 +34,32 @@ them. The ECO now times shift mode from its own constraints at each corner
 in every round and puts delay buffers at the endpoints under 3 ps (three
 here); flat hold in `shift` at SS is now +2.4 ps, sign-off's +5.8 ps.
 
-One `make signoff SIGNOFF_FLAGS=--record` from an empty build folder, in
-a fresh clone at commit 610811d, rebuilt both levels from the RTL to GDS
-with the ECO stage and gave **SIGNOFF PASS cmc_slice** and
-**SIGNOFF PASS fairway_cmc**, with all 15 of the project's own checks passing,
-in 5 h 2 min (record `signoff_from_empty`). Every database, netlist, DEF,
-LEF and Liberty view of both levels came out byte for byte equal to the
-release build's, and the GDS equal by `strmcmp`, so the release figures
-are reproduced from the committed files; `runs/signoff.csv` is that
-run's. The machine's used memory peaked at 46.2 GB of 47.2 GB, with the
-top's sign-off run (43.4 GB by itself, two Yosys proofs at once) beside
-the flat timing check; a swap file was on and at most 1 MB of it was
-used. `make signoff` now runs nothing of its own beside the top's
-sign-off run (commit cb9b904), so that its largest measured load, 43.4 GB,
-leaves about 4 GB of a machine of this size free; the repository needs no
-other set-up (no swap file), but that order was not yet run as one whole
-`make signoff`. The run was made with `--record`; the release
-bars were applied to the same layouts in record `release_1_0`.
+One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit
+5353855, with an empty build folder, on a machine of this size that had
+just been set up and had no swap, rebuilt both levels from the RTL to GDS
+with the ECO stage and gave **SIGNOFF PASS cmc_slice** and **SIGNOFF PASS
+fairway_cmc**, and 14 of the project's 15 own checks had passed when the
+record was written, 7 h 29 min in, with the timing model check still
+running (record `signoff_fresh_machine`). The machine's used memory
+peaked at 44.1 GB of 47.2 GB, the top's detailed route beside the slice's
+sign-off run; the top's sign-off run, with nothing beside it, reached
+39.8 GB. The repository needs no other set-up. The `runs/signoff.csv`
+that it wrote and the layout pictures drawn from its GDS are byte for byte
+equal to the committed ones, so the release figures are reproduced from
+the committed files. An earlier run from an empty build folder, at commit
+610811d, had rebuilt every database and view of release 1.0 byte for byte
+(record `signoff_from_empty`). Both runs were made with `--record`; the
+release bars were applied to the same layouts in record `release_1_0`.
 
 The table compares the specification's targets with the measured results.
 Layout figures are those of release 1.0 (record `release_1_0`: sign-off
 runs at commits 57acc8c and 1529992, own checks at 57acc8c and 1529992 on
 the same build) unless another record is named; bench figures come from
-the bench checks of the same sign-off runs. The run of record
-`signoff_from_empty` (commit 610811d, from an empty build folder) gave
-the same layout, timing, power, IR and own-check figures.
+the bench checks of the same sign-off runs. The runs of records
+`signoff_from_empty` (commit 610811d) and `signoff_fresh_machine` (commit
+5353855), each from an empty build folder, gave the same layout, timing,
+power, IR and own-check figures (the second's timing model check had not
+ended when its record was written).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -79,15 +80,16 @@ the same layout, timing, power, IR and own-check figures.
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
 | coverage, lines and branches | 90% | 99.8% and 99.5% (top run) | release sign-off run of the top | met |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design 26 of 30 and 18 of 20; slice level 28 of 30 and 17 of 20 | release sign-off runs | met |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design 26 of 30 and 18 of 20; slice level 28 of 30 and 18 of 20 by the design's own bench (29 of 30 and 19 of 20 with the extra bench) | release sign-off runs; slice from record `signoff_fresh_machine` | met |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
 Open items and listed weaknesses: the mutants checks leave survivors
 that no port shows, at the top 5, 17, 19, 20, 92 and 108 (record
-`top_mutants`) and at the slice 3 and 102 at the release bars, which
-count the design's own bench alone (record `slice_survivors`). The
+`top_mutants`) and at the slice 3 and 102 (record `slice_survivors`),
+with 10 and 93 too at the release bars, which count the design's own bench
+alone (the extra bench `test=bist_bus` catches them). The
 mutants check still counts them all as survivors. Slice 3 and 102 and top
 5, 19 and 20 are proved equivalent to the RTL under the interface
 specification's rules, with `test_mode` held within a mode, and top 108
@@ -154,7 +156,7 @@ installed, under `$FLOW_HOME/platforms/asap7`.
 | `make model` | the two protocol models (outside CI) |
 | `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each with a negative case that must fail (outside CI; 11 min 39 s on three cores, record `mutant_proofs`) |
 | `make views` | the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each level, and the project's own checks on the final layouts, with each level's run and checks beside the other level's work where memory allows; 5 h 2 min from an empty build folder, within the 47 GB of a machine of this size (record `signoff_from_empty`) |
+| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each level, and the project's own checks on the final layouts, with each level's run and checks beside the other level's work where memory allows; about 7.5 h from an empty build folder on a fresh machine of this size with no swap, peak 44.1 GB of 47.2 GB (record `signoff_fresh_machine`) |
 | `make layout-pictures` | pictures of both routed levels from their GDS |
 | `make flat-timing`, `make clock-skew` | timing and clock arrival across both levels with their SPEF |
 | `make model-check` | the top's Liberty view against flat timing, into `doc/timing_model_check.rst` |

@@ -552,8 +552,9 @@ Partition budgets      ``doc/partition_budgets.rst``, generated on the layouts o
 Views                  One extraction for all SPEF corners and typical SRAM views only (section
                        10.2)
 Build and memory       One ``make signoff`` from an empty build folder at commit 5353855, on a
-                       fresh machine of 15 cores and 47.2 GB with no swap, gave both
-                       verdicts and figures as release 1.0 (record
+                       fresh machine of 15 cores and 47.2 GB with no swap, took 7 h 31 min
+                       and gave both verdicts, every own check and the figures of release
+                       1.0 (record
                        ``signoff_fresh_machine``). Its memory peaked at 44.1 GB, the top's
                        detailed route beside the slice's sign-off run; the top's sign-off
                        run, alone, reached 39.8 GB (43.4 GB in record

@@ -34,8 +34,7 @@ share, hold buffers). This is the first whole run of that order.
 Beside the run, and outside it, the project's bench runs and equivalence
 proofs were made in other clones, each at the lowest priority on three
 cores (at most 2.0 GB, a Verilator build, in the memory log). The run
-began at 03:13:00 UTC. Its last step, the timing model check, was still
-running at 10:42 UTC (7 h 29 min in), when this record was written. The times of
+began at 03:13:00 UTC and ended at 10:43:36 UTC (7 h 31 min). The times of
 its parts, from the logs and the streams' lines, are listed below.
 
 ==============================================  ===============  ========
@@ -55,7 +54,7 @@ Top fill, final layout, GDS and views           07:54:53         6
 Slice sign-off run (beside the top's stages)    06:49:04         55
 Slice own checks (6 steps)                      06:53:56         5
 Top sign-off run                                09:42:23         107
-Top timing checks (3 steps)                     running         --
+Top timing checks (3 steps)                     10:43:36         61
 Top other checks (6 steps, beside them)         10:10:56         28
 ==============================================  ===============  ========
 
@@ -141,11 +140,11 @@ Hold buffers             2.79% (3,293)                                         p
 SRAM path slack          186.3 ps in, 254.1 ps out                             pass
 =======================  ====================================================  ======
 
-Eight of the top's nine steps had passed when this record was written,
-with the figures of record ``release_1_0`` (section 4), as listed below.
-The timing model check, the last step, was still running, so the last
-line of ``make signoff`` (the count of passed steps) is not in this
-record.
+The top's nine steps passed, the timing checks in one stream and the
+others beside them, with the figures of record ``release_1_0``
+(section 4), as listed below. The last line of ``make signoff`` was::
+
+    17 passed, 0 failed, 0 not run, in 450 min
 
 =======================  ====================================================  ======
 Check                    Figures                                               Result
@@ -156,8 +155,11 @@ Flat timing              setup +3.5 ps at SS in ``func`` and ``mbist``; hold   p
 Clock arrival            top mean 533.8 ps at SS (534.0 in ``shift``);         pass
                          slices -9.4 to +13.0 ps; SRAMs 65.9 to 84.9 ps
                          ahead at SS
-Timing model             started at 10:32:48, still running when this       --
-                         record was written
+Timing model             ``doc/timing_model_check.rst`` written again; the     pass
+                         SHA-256 sums of its inputs (both levels'
+                         ``final.def``, the top's Liberty views) equal
+                         those of the committed copy, only their dates
+                         changed
 Scan flush, top          72 chains with the slices', longest 524 (top 509),    pass
                          no unknown capture
 Four-state reset         no control output unknown                             pass
@@ -187,6 +189,11 @@ release 1.0, and ``runs/signoff.csv`` is equal too (section 3), so the
 release's layouts and figures are reproduced from the committed files on
 this machine.
 
+The timing model check of this run wrote ``doc/timing_model_check.rst``
+again with the same SHA-256 sums of both levels' ``final.def`` and of the
+top's Liberty views as the committed copy, which was written on the build
+of record ``signoff_from_empty``, itself equal to the release build.
+
 The SHA-256 sums of this build's final files, for a later run to compare
 with, are listed below (first 16 digits).
 
@@ -212,8 +219,6 @@ File                   ``cmc_slice``       ``fairway_cmc``
   lock,design,bench`` (record ``bench_figures``), but the gate-level
   simulations, coverage and mutants of the sign-off runs were not run with
   its bars.
-- The timing model check had not ended when this record was written,
-  so its result, the run's end and its total time are not recorded here.
 - Jobs of the project ran beside the run (section 1), so the stage times
   are not those of an otherwise idle machine.
 - The open items of record ``release_1_0`` (section 6) stand, with the

@@ -38,9 +38,8 @@ One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone at commit
 5353855, with an empty build folder, on a machine of this size that had
 just been set up and had no swap, rebuilt both levels from the RTL to GDS
 with the ECO stage and gave **SIGNOFF PASS cmc_slice** and **SIGNOFF PASS
-fairway_cmc**, and 14 of the project's 15 own checks had passed when the
-record was written, 7 h 29 min in, with the timing model check still
-running (record `signoff_fresh_machine`). The machine's used memory
+fairway_cmc**, with all 15 of the project's own checks passing, in 7 h
+31 min (record `signoff_fresh_machine`). The machine's used memory
 peaked at 44.1 GB of 47.2 GB, the top's detailed route beside the slice's
 sign-off run; the top's sign-off run, with nothing beside it, reached
 39.8 GB. The repository needs no other set-up. The `runs/signoff.csv`
@@ -58,8 +57,7 @@ the same build) unless another record is named; bench figures come from
 the bench checks of the same sign-off runs. The runs of records
 `signoff_from_empty` (commit 610811d) and `signoff_fresh_machine` (commit
 5353855), each from an empty build folder, gave the same layout, timing,
-power, IR and own-check figures (the second's timing model check had not
-ended when its record was written).
+power, IR and own-check figures.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -156,7 +154,7 @@ installed, under `$FLOW_HOME/platforms/asap7`.
 | `make model` | the two protocol models (outside CI) |
 | `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each with a negative case that must fail (outside CI; 11 min 39 s on three cores, record `mutant_proofs`) |
 | `make views` | the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each level, and the project's own checks on the final layouts, with each level's run and checks beside the other level's work where memory allows; about 7.5 h from an empty build folder on a fresh machine of this size with no swap, peak 44.1 GB of 47.2 GB (record `signoff_fresh_machine`) |
+| `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each level, and the project's own checks on the final layouts, with each level's run and checks beside the other level's work where memory allows; 7 h 31 min from an empty build folder on a fresh machine of this size with no swap, peak 44.1 GB of 47.2 GB (record `signoff_fresh_machine`) |
 | `make layout-pictures` | pictures of both routed levels from their GDS |
 | `make flat-timing`, `make clock-skew` | timing and clock arrival across both levels with their SPEF |
 | `make model-check` | the top's Liberty view against flat timing, into `doc/timing_model_check.rst` |

@@ -375,7 +375,7 @@ firmware, and the host port reopens by itself if CTRL.host_enable is still
 1. For each slice k, refill the free-chunk buffer with chunk numbers never
    pushed before. Every chunk pushed before the reset counts as used.
 2. Wait for STATUS.config_delivered = 1, then write 1 to
-   STATUS.core_reset_seen. A write before that has no effect.
+   STATUS.core_reset_seen. A write before that may be ignored.
 
 8.3 After an APB reset
 ----------------------

@@ -307,7 +307,8 @@ a write fits, and every DRAM address of the request are taken from the entry
 as it stands at lookup. Requests that wait are looked up again once the change they wait
 for has been made. A request to a relocated line has issued all of its DRAM
 commands only when its chunk access has been issued, since the chunk number
-comes from its pointer read.
+comes from its pointer read, and it is issued once the beat that holds the
+pointer sector is in.
 
 A lookup that misses reads the entry's metadata burst (a fill) and installs
 the entry in a way of its set chosen by a 3-bit tree pseudo-LRU. Ways locked
@@ -468,8 +469,10 @@ The slice keeps these rules:
 - a write command is issued only when both of its data beats can follow at
   once. Beat 0 is presented no earlier than the cycle after its command first
   appears, which can be before the command is taken, and at the latest in the
-  cycle after the command is taken. Beat 1 follows in the cycle after beat 0
-  is taken;
+  cycle after the command is taken. While the beats of an earlier write wait
+  for ``dramK_wready``, beat 0 follows at the latest in the cycle after that
+  write's beat 1 is taken. Beat 1 follows in the cycle after beat 0 is
+  taken;
 - every write command has two beats, even where one carries no strobe;
 - the two read commands of a slot that straddles two bursts are sent with no
   other read command between them. Write commands may come between;
@@ -653,8 +656,10 @@ pulse or a core reset. Reads that a 64-word macro ignored are never checked in t
 ----------------
 
 The APB registers are 32 bits wide, in the ``pclk`` domain, and are reset by
-``presetn`` only. A register is selected by ``apb_paddr[11:2]``, and
-``apb_paddr[1:0]`` are ignored. The map is listed below.
+``presetn`` only, except mbist_done (section 9.2). A register is selected by
+``apb_paddr[11:2]``. An access with ``apb_paddr[1:0]`` not 0 writes nothing
+and completes with ``apb_pslverr`` = 1, and its read data is not defined.
+The map is listed below.
 
 =======  ================  ======  ===========  ==============================
 Address  Name              Access  Reset        Fields
@@ -681,7 +686,8 @@ Address  Name              Access  Reset        Fields
 
 Unlisted bits read 0. An access to an unlisted address reads 0, writes
 nothing and completes with ``apb_pslverr`` = 1. A write to a read-only
-register and a read of CHUNK_PUSH do nothing and complete without error.
+register does nothing, a read of CHUNK_PUSH reads 0, and both complete
+without error.
 Outside the APB reset (section 12.3) every access completes without a wait
 state.
 
@@ -707,7 +713,8 @@ STATUS     [1]      config_delivered     0       The values in CAPACITY and
                                                  core side
 STATUS     [2]      host_open            live    The host port is open
 STATUS     [3]      mbist_done           0       The last MBIST run has
-                                                 ended
+                                                 ended. A core reset
+                                                 clears it
 STATUS     [4]      mbist_fail_any       0       Some fail bit of that run is
                                                  set
 STATUS     [11:8]   chunk_empty          live    Per slice, free-chunk buffer
@@ -720,7 +727,10 @@ STATUS     [16]     push_busy            kept    A chunk push is in flight
 
 STATUS.core_reset_seen is set in every ``pclk`` cycle from the cycle in
 which the ``pclk`` side sees a core reset until the core side has its
-configuration again, and a write of 1 has no effect in that time. Once
+configuration again, and a write of 1 has no effect in that time. The core
+side has its configuration up to four ``pclk`` cycles before
+STATUS.config_delivered reads 1, and a write of 1 in those cycles may clear
+the flag. Once
 STATUS.config_delivered reads 1 after the reset, a write of 1 clears the
 flag. ``presetn`` clears it. A core reset that overlaps ``presetn`` still
 sets it after ``presetn``, until the delivery that follows has been

@@ -108,7 +108,9 @@ set core_outside [at_mean_arrival clk]
 # rst_n and presetn are asynchronous to every clock. They are launched at
 # the edge of the clock that they serve, and their paths into the reset
 # synchronizers, and in shift mode through the bypass to the flops, are
-# bounded by one period of that clock with no hold check.
+# bounded by one period of that clock with no hold check. Every scan
+# pattern holds both resets at 1 through shift and capture, so the bypass
+# carries no transition in test mode.
 if {$sdc_mode eq "shift"} {
   set apb_reset_clock clk
 } else {

@@ -172,8 +172,8 @@ Pin          Layer  Minimum low time           Clears
 The ``rst_n`` minimum is set by the ``pclk`` side, which must see the core
 reset and withdraw its requests to the core before the core leaves reset.
 In ``test_mode`` the synchronizers pass ``rst_n`` and ``presetn`` straight
-to the flip-flops' synchronous resets, so the patterns control them like
-any other input. ``test_mode`` and ``mbist_mode`` change only while the
+to the flip-flops' synchronous resets. Their paths have no hold check in
+scan, so every pattern holds both at 1 (section 7.2). ``test_mode`` and ``mbist_mode`` change only while the
 block is idle (section 7). Outside scan, ``test_mode`` and ``scan_en`` are
 tied to 0.
 
@@ -283,7 +283,7 @@ needs a scan model. The first stages of the synchronizers are on no chain.
 A pattern is applied as follows:
 
 1. Set ``test_mode`` = 1 and ``mbist_mode`` = 0, and hold ``rst_n`` and
-   ``presetn`` at 1 unless the pattern drives them.
+   ``presetn`` at 1 through shift and capture.
 2. With ``scan_en`` = 1, clock ``clk`` at 10 ns for as many cycles as the
    longest chain has flip-flops.
 3. Set ``scan_en`` = 0 and give one capture clock.

@@ -841,7 +841,8 @@ Scan capture    1              0            0               10 ns
 
 In ``test_mode`` every flip-flop runs on ``clk``, the ``pclk`` flip-flops
 included, and the reset synchronizers pass ``rst_n`` and ``presetn``
-straight through. Each SRAM wrapper then holds its macro idle and returns a
+straight through. Both resets have no hold check in scan, so every pattern
+holds them at 1 in shift and capture. Each SRAM wrapper then holds its macro idle and returns a
 registered copy of the macro's inputs as read data, so the flip-flops ahead
 of a macro are observed and those behind it are controlled. The first
 stages of the synchronizers are not on a chain.

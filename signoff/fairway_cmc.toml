@@ -131,7 +131,7 @@ reason = "asynchronous APB reset, asserted at once and released through u_apb_re
 scheme = "other"
 from   = ["rst_n", "presetn"]
 modes  = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed so that the tester controls every flop's reset directly; both resets are held inactive during shift"
+reason = "in test mode the reset synchronizers are bypassed, and every scan pattern holds both resets at 1 through shift and capture (integration notes, section 7.2), so they launch no transition that a flop could catch"
 
 # Some top-level chains end on pclk flops of the APB block, which ones
 # depending on the stitch order of the placement.

@@ -103,6 +103,10 @@ set_input_delay  {*}$outside -min 0   $spine_inputs
 set_output_delay {*}$outside -max 850 $spine_outputs
 set_output_delay {*}$outside -min 0   $spine_outputs
 
+# rsp_valid and rsp_last feed the top's response slots and pickers, which
+# take 950 ps of the cycle behind these two pins.
+set_output_delay {*}$outside -max 950 [get_ports {rsp_valid rsp_last}]
+
 # ----------------------------------------------------------------------------
 # DRAM port
 # ----------------------------------------------------------------------------

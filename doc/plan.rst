@@ -540,8 +540,10 @@ arrival at its registers. The top's flip-flop and up to 200 um of spine wire
 take 0.85 ns of the 1.25 ns cycle, which leaves the slice 0.40 ns less the
 35 ps uncertainty for its port buffer and capture flip-flop. On the DRAM port
 the specification's 0.50 ns at the top's pins grows by 0.05 ns through the
-top's port buffer and the 6 um strip. The budgets in ``func`` and ``mbist``
-are listed below.
+top's port buffer and the 6 um strip. ``rsp_valid`` and ``rsp_last`` feed the
+top's response slots and pickers, so the top takes 0.95 ns behind those two pins
+and the slice 0.30 ns. The budgets in ``func`` and ``mbist`` are listed
+below.
 
 ==================  ==============  ==============  ===========================
 Group               Input max/min   Output max/min  Slice ports
@@ -550,10 +552,13 @@ Link inputs         0.85 / 0.00 ns                  ``req_*``, ``rsp_credit``,
                                                     ``cfg_*`` and ``bist_*``
                                                     inputs
 Link outputs                        0.85 / 0.00 ns  ``req_credit``,
-                                                    ``req_wcredit``, ``rsp_*``,
+                                                    ``req_wcredit``, other
+                                                    ``rsp_*``,
                                                     ``cfg_ready``,
                                                     ``cfg_chunk_*``,
                                                     ``bist_fail``
+Response enables                    0.95 / 0.00 ns  ``rsp_valid``,
+                                                    ``rsp_last``
 DRAM inputs         0.55 / 0.00 ns                  ``dram_*`` inputs
 DRAM outputs                        0.55 / 0.00 ns  ``dram_*`` outputs
 Reset               0.60 / 0.00 ns                  ``rst_n``
@@ -565,7 +570,8 @@ Test                Static                          ``test_mode``, ``scan_en``,
 
 Seen from the top, a path from a top flip-flop to a slice pin, or from a
 slice pin to a top flip-flop, must fit in 1.25 - 0.40 = 0.85 ns less the
-35 ps uncertainty. Because every slice port path starts or ends at a
+35 ps uncertainty, and one from ``rsp_valid`` or ``rsp_last`` in 0.95 ns less
+the uncertainty. Because every slice port path starts or ends at a
 flip-flop next to the port, the 0.40 ns allowance is the budget that the
 slice must meet. ``dram_wready`` is the exception inside the DRAM input
 budget, since it fans out to the load enables of the whole write-data

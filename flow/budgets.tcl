@@ -208,7 +208,8 @@ set slice_groups {
   req_in          input   {req_*}
   req_credit      output  {req_*}
   rsp_credit      input   {rsp_*}
-  rsp_out         output  {rsp_*}
+  rsp_enable      output  {rsp_valid rsp_last}
+  rsp_out         output  {rsp_demand* rsp_tag* rsp_status* rsp_sectors* rsp_data*}
   cfg_in          input   {cfg_*}
   cfg_out         output  {cfg_*}
   bist_in         input   {bist_*}

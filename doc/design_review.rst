@@ -165,9 +165,9 @@ A4    A two-beat read whose second burst      Serious   Both fixes of the row ho
       their data, ``dram_rready`` stays low             all its DRAM data is in the slice. The
       and the port deadlocks.                           interface specification, section 7, now
                                                         states both rules.
-A5    With more than one port backlogged      Minor     The bench backlogs one pair of ports at   ``test=workload``
-      with reads the host port limits each              a time, which the plan states.
-      port to 50 percent.
+A5    With more than one port backlogged      Minor     The bench backlogs one port and one pair  ``test=workload``
+      with reads the host port limits each              of ports at a time, on every line size
+      port to 50 percent.                               and slot layout.
 A6    The longest link is about 307 um at     Minor     The budgets of the frozen build put the   ``make budgets``
       the measured outline, over the plan's             longest request link's top share at       (doc/partition_budgets.rst),
       200 um, and the slots add a 4:1 mux               1032 ps against 815, of which about 700   flat timing
@@ -230,11 +230,6 @@ reads of a straddling slot, and E1 sweeps the core reset over 17 points
 around the push. Case D2 caught a copy that took writes without
 ``apb_pready``, and cases A1 and A3 failed on the eight-slot loop of the
 earlier arbiter (93.2 and 92.8 responses in 100 cycles).
-
-A single port backlogged alone with four-sector reads moved a burst in 66.7
-percent of its slots in a bench probe, which fits the cap of four beats on
-one slice's ``rsp_demand``. The specification's burst figure is measured with
-two-sector lines and a pair of ports, so this case is not judged by it.
 
 4 Findings of the project's own runs
 ====================================

@@ -785,8 +785,9 @@ follows:
 1. With the host port idle, set ``mbist_mode`` to 1. This closes the host
    port.
 2. Write CTRL.mbist_start = 1. A start clears the fail bits, mbist_done and
-   mbist_fail_any. A start while ``mbist_mode`` is 0 or while a run is in
-   progress is ignored.
+   mbist_fail_any. A start while a run is in progress is ignored. A start
+   while ``mbist_mode`` is 0 starts no run, and the results read 0 for up to
+   three ``pclk`` cycles after it.
 3. Poll STATUS.mbist_done. The run takes 2,560 operation cycles plus its
    pipeline and the synchronizers, within 4,000 ``clk`` cycles.
 4. Read STATUS.mbist_fail_any and MBIST_FAIL 0 to 3. They hold until the
@@ -933,4 +934,6 @@ host_enable is 0 and the host port closes once that has been synchronized.
 Requests already taken are carried out with the configuration they were
 taken under, because the core side keeps its copy and nothing is delivered
 until firmware writes CAPACITY or RELOC_BASE. The free-chunk buffers and
-everything else in the core domain are unchanged.
+everything else in the core domain are unchanged. An MBIST run that is in
+progress at ``presetn`` goes on, but its results are not shown, and a start
+is ignored until it has ended.

@@ -254,8 +254,8 @@ Term                                                         ``clk`` cycles
 Operations, 256 addresses x 10                               2,560
 Start through the ``pclk`` to ``clk`` synchronizer           3
 Controller to slice, macro read, collar, fail bit, capture   6
-Done through the ``clk`` to ``pclk`` synchronizer            up to 24 (3 ``pclk``)
-Total, estimate                                              about 2,593
+Done through the ``clk`` to ``pclk`` synchronizer            up to 32 (4 ``pclk``)
+Total, estimate                                              about 2,601
 ===========================================================  ===================
 
 This leaves about 1,400 cycles to the specification's 4,000. The bench's
@@ -754,7 +754,7 @@ Hit latency, host to command  6 edges         8 edges        ``test=review_cases
 Write backlog, 1-2 sectors    100% of slots   100.0%         ``test=workload``
 Write backlog, 3-4 sectors    50% of slots    50.0%          ``test=workload``
 Host acceptance               95%             98.09%         ``test=workload``
-MBIST run                     about 2,593     2,616 cycles   ``test=mbist``
+MBIST run                     about 2,601     2,616 cycles   ``test=mbist``
 Slice cells                   25,000          62,848         synthesis
 Slice flip-flops              8,600 or fewer  8,328          synthesis
 Slice SLVT share              28% or less     12.9%          synthesis

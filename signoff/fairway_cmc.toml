@@ -89,14 +89,14 @@ reason = "the widest writable APB register is the 30-bit relocation base, so wri
 scheme = "synchroniser"
 from   = ["command_request_reg", "push_request_reg", "host_enable_reg",
           "command_ack_reg", "push_ack_reg", "core_active_reg", "config_missing_reg",
-          "host_open_reg", "mbist_done_reg", "chunk_count_gray[*]_reg",
+          "host_open_reg", "mbist_ready_reg", "mbist_done_reg", "chunk_count_gray[*]_reg",
           "u_slice*.cfg_chunk_empty", "u_slice*.cfg_chunk_wait"]
-reason = "request/acknowledge handshakes of the command and chunk-push channels, status levels of the core and the slices, and the Gray-coded chunk counts, each into a two-flop synchronizer of the other clock"
+reason = "request/acknowledge handshakes of the command and chunk-push channels, status levels of the core, the MBIST controller and the slices, and the Gray-coded chunk counts, which change in at most one bit a clk cycle, core resets included, each into a two-flop synchronizer of the other clock"
 
 # Data held steady across a handshake: loaded in the clk domain only on
 # the synchronized request's rising edge (request_rise, push_rise or a
-# push waiting for the cfg bus), and in the pclk domain only while the
-# synchronized mbist_done is high.
+# push waiting for the cfg bus), and in the pclk domain once an MBIST run,
+# when the synchronized mbist_done is high after it has been seen low.
 [[crossing]]
 scheme = "qualified"
 from   = ["command_mbist_reg", "command_reloc_base[*]_reg", "command_capacity[*]_reg"]
@@ -111,7 +111,7 @@ reason = "chunk-push fields, held by the APB block from push_request until push_
 scheme = "qualified"
 from   = ["mbist_fail[*]_reg"]
 to     = ["u_apb.mbist_fail_held[*]_reg"]
-reason = "MBIST fail bits are stable while mbist_done is high; the APB block loads them only while its synchronized mbist_done is high"
+reason = "the MBIST controller loads its fail bits on the edge at which its done rises and holds them until the next run ends; the APB block loads them once a run, when its synchronized mbist_done is high after it has been seen low since the start was taken"
 
 # Resets: each raw reset reaches only its reset synchronizer in the modes
 # that use them.

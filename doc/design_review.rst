@@ -153,10 +153,10 @@ A2    ``rsp_demand`` counts a read from its   Serious   Fixed. A read line is co
       through a whole DRAM round trip, and              burst (interface specification, section
       two slices can hold all eight slots               8.3).
       empty.
-A3    With ``rsp_demand`` registered at the   Serious   Fixed. ``rsp_demand`` drops on the edge   ``test=review_cases`` case A3
-      top and allowed to drop only at                   at which the beat is loaded onto
-      capture, the top grants a spare slot              ``rsp_valid``, and the top compares it
-      each time a slice's demand drains.                without a register.
+A3    With ``rsp_demand`` registered at the   Serious   Fixed. ``rsp_demand`` drops a beat on     ``test=review_cases`` case A3
+      top and allowed to drop only at                   the edge at which the top writes it into
+      capture, the top grants a spare slot              its slot and drops it from h_k, and the
+      each time a slice's demand drains.                top compares it without a register.
 A4    A two-beat read whose second burst      Serious   Both fixes of the row hold in the RTL,    ``test=review_cases`` case A4
       lies in the next bank can be answered             which needed no change. The port sends
       with beat 0 while up to 31 other reads            the two read commands of a straddling

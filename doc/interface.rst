@@ -595,8 +595,9 @@ cycle.
 up to 4. A read line is counted from the first beat of the first DRAM burst
 that carries its data, so slots are requested while the rest of the line is
 still coming in. The pointer burst of a relocated line is never counted,
-only its chunk burst. A beat leaves the count on the edge at which it is
-loaded onto ``rsp_valid``.
+only its chunk burst. A beat leaves the count on the edge after it is loaded
+onto ``rsp_valid``, at which the top writes it into its slot and drops it
+from h_k, so a slice can take a credit in every cycle.
 
 A slice sends each beat against one credit it holds, and sends its responses
 in its own order. A two-beat response (a read of three or four sectors)

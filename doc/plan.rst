@@ -140,7 +140,9 @@ The loop stretches in practice, because the host port takes one response a
 cycle and the grants are limited to two a cycle and one for each slice.
 Eight slots give a ceiling of 1.41 responses a cycle, which leaves that
 stretch a margin of 48%. If every read returned two beats, as a relocated
-line does, the ceiling would still be 8 / 7.33 = 1.09. A ninth slot would
+line does, the ceiling would be 8 / 9 = 0.89 responses a cycle. A pair of
+ports backlogged with reads of three or four sectors in one burst needs one
+response a cycle, so it is held below 89% of its slots (section 12). A ninth slot would
 cost about 276 flip-flops and take the top's 4,096 flip-flops after
 synthesis past the budget of 4,300 (section 10). With eight slots the bench
 measures 97.9% host acceptance (section 12).

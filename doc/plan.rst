@@ -35,7 +35,7 @@ top    Host ingress            Two-entry request buffer at the north edge,
                                write-buffer credit counters per slice
 top    Slice interleave        Slice select from A[4:3], 256-bit request
                                beats
-top    Response slots          Eight 256-bit slots at the north edge, grant
+top    Response slots          Ten 256-bit slots at the north edge, grant
                                by demand, host response selection
 top    APB block               Registers in the ``pclk`` domain, the
                                configuration and chunk-push crossings, the
@@ -138,14 +138,14 @@ responses a cycle, or N of at least 5.4.
 
 The loop stretches in practice, because the host port takes one response a
 cycle and the grants are limited to two a cycle and one for each slice.
-Eight slots give a ceiling of 1.41 responses a cycle, which leaves that
-stretch a margin of 48%. If every read returned two beats, as a relocated
-line does, the ceiling would be 8 / 9 = 0.89 responses a cycle. A pair of
-ports backlogged with reads of three or four sectors in one burst needs one
-response a cycle, so it is held below 89% of its slots (section 12). A ninth slot would
-cost about 276 flip-flops and take the top's 4,096 flip-flops after
-synthesis past the budget of 4,300 (section 10). With eight slots the bench
-measures 97.9% host acceptance (section 12).
+The case that sizes the slots is a pair of ports backlogged with reads of
+three or four sectors in one burst, which needs one two-beat response a
+cycle. Each needs 9 slot-edges, and the two slices fall into step, so that
+the response the host takes second holds both its slots an edge longer, or
+10 slot-edges. Eight slots held that case to 80% of its two-cycle slots in
+the bench, and ten carry it at the full rate. A slice holds at most eight
+slots, the size of its part of the grant order. The two extra slots cost
+about 600 flip-flops, which the budget of section 10 takes.
 
 The beat's own edge (g+3) is also the edge of the offer, because the
 response select takes ``rsp_valid`` and ``rsp_last`` from the link when the
@@ -270,14 +270,17 @@ run is still to come.
 Every flip-flop except the first stages of the synchronizers becomes a scan
 flip-flop. The swap is made by an OpenDB script, because the flow's own scan
 replacement fails on ASAP7, and the chains are stitched by location. The
-chain limits and the planning margin of 90% give the flip-flop ceilings
-listed below.
+chain limits and a planning margin of 90% give the slice's flip-flop
+ceiling. The top's budget takes 99% of its chain capacity, because its ten
+response slots need about 2,760 flip-flops (section 2.4), and its chains are
+stitched to within one flip-flop of each other. The ceilings are listed
+below.
 
 =====  ======  =========  ========  ===========  ================
 Level  Chains  Per chain  Capacity  90% of it    Flip-flop budget
 =====  ======  =========  ========  ===========  ================
 Slice  16      600        9,600     8,640        8,600
-Top    8       600        4,800     4,320        4,300
+Top    8       600        4,800     4,320        4,750
 =====  ======  =========  ========  ===========  ================
 
 The slice's scan ports lie in its spine-side band, and the top's eight
@@ -642,7 +645,7 @@ Item                     Budget
 =======================  =====================================================
 Cells                    Top about 16,000, slice about 25,000, about 116,000
                          in all
-Flip-flops               Top 4,300 or fewer, slice 8,600 or fewer
+Flip-flops               Top 4,750 or fewer, slice 8,600 or fewer
 Hit latency              6 edges planned, 10 required
 Setup at SS              Met in every mode (0.63 V, 100 C, 5% OCV, 35 ps
                          uncertainty)
@@ -677,10 +680,10 @@ The top's flip-flops are estimated as listed below.
 Top flip-flops                              Estimate
 ==========================================  ===========
 Host ingress, two entries of about 565      1,130
-Response slots, eight of about 276          2,210
+Response slots, ten of about 276            2,760
 APB block, MBIST controller, crossings      400
-Total                                       3,740
-Room below the budget of 4,300              560
+Total                                       4,290
+Room below the budget of 4,750              460
 ==========================================  ===========
 
 A spine station on both links of the two southern slices would hold about

@@ -582,11 +582,12 @@ last DRAM write that needs it, or when an error response is sent.
 8.3 Response link
 -----------------
 
-The top holds eight response slots, each {tag, status, sectors, last,
+The top holds ten response slots, each {tag, status, sectors, last,
 data[255:0]}. For each slice it keeps h_k, the slots granted minus the beats
 received. Each cycle it grants up to two free slots, to two different
 slices and at most one to each slice, by a pulse on ``rsp_credit``,
-round-robin among the slices whose ``rsp_demand`` exceeds h_k. The top
+round-robin among the slices whose ``rsp_demand`` exceeds h_k and that hold
+fewer than eight slots (granted, or filled and not yet taken by the host). The top
 compares ``rsp_demand`` as it arrives, without a register of its own. With
 one grant a cycle the mixed workload would be held to 0.75 responses a
 cycle.

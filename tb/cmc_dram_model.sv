@@ -10,12 +10,16 @@ module cmc_dram_model (
   input  logic         rst_n,
   input  logic [1:0]   port,
   input  logic [7:0]   stall_pct,
+  input  logic [7:0]   read_latency,
   input  logic [7:0]   latency_extra,
   input  logic         hold_writes,
   input  logic         hold_commands,
   input  logic [29:0]  slow_low,
   input  logic [29:0]  slow_high,
   input  logic [15:0]  slow_extra,
+  input  logic [7:0]   wready_low,
+  input  logic [7:0]   wready_high,
+  input  logic         wready_random,
   input  logic         cmd_valid,
   output logic         cmd_ready,
   input  logic         cmd_write,
@@ -31,7 +35,6 @@ module cmc_dram_model (
   input  logic         rready
 );
 
-  localparam int           READ_LATENCY = 16;
   localparam int           RESET_GRACE  = 3;
   localparam logic [255:0] IDLE_DATA    = {8{32'hBAD0_DA7A}};
 
@@ -69,6 +72,8 @@ module cmc_dram_model (
   bit           wdata_held;
   logic [287:0] wdata_held_value;
   longint       last_ready_cycle;
+  bit           wready_open;
+  int           wready_left;
 
   function automatic void report(string message);
     state.errors++;
@@ -106,7 +111,7 @@ module cmc_dram_model (
         state.count_read(head.burst);
         if (head.burst >= cmc_ref_pkg::META_BASE)
           state.meta_reads++;
-        ready_cycle = head.cycle + longint'(READ_LATENCY);
+        ready_cycle = head.cycle + longint'(read_latency);
         if (latency_extra != 0)
           ready_cycle += longint'($urandom_range(int'(latency_extra)));
         if (slow_extra != 0 && head.burst >= slow_low && head.burst <= slow_high)
@@ -138,6 +143,8 @@ module cmc_dram_model (
     wdata_held          = 1'b0;
     wdata_held_value    = '0;
     last_ready_cycle    = 0;
+    wready_open         = 1'b1;
+    wready_left         = 0;
     cmd_ready           = 1'b0;
     wready              = 1'b0;
     rvalid              = 1'b0;
@@ -220,7 +227,23 @@ module cmc_dram_model (
         report("write data does not follow its command at once");
       if (cmd_valid && cmd_ready && cmd_write)
         owed_beats += 2;
-      wready = !stall() && !hold_writes && owed_beats != 0;
+
+      // Free-running wready pattern: wready_low cycles low (1 to wready_low
+      // at random), then wready_high cycles high
+      if (wready_low == 0) begin
+        wready_open = 1'b1;
+        wready_left = 1;
+      end else if (wready_left == 0) begin
+        wready_open = !wready_open;
+        if (wready_open)
+          wready_left = int'(wready_high);
+        else if (wready_random)
+          wready_left = $urandom_range(int'(wready_low), 1);
+        else
+          wready_left = int'(wready_low);
+      end
+      wready_left--;
+      wready = !stall() && !hold_writes && owed_beats != 0 && wready_open;
       if (wvalid) begin
         if (owed_beats == 0) begin
           if (!(cmd_valid && cmd_write))

@@ -80,12 +80,16 @@ module fairway_cmc_tb;
   logic         dram_rvalid    [4];
   logic         dram_rready    [4];
   logic [7:0]   dram_stall         [4];
+  logic [7:0]   dram_read_latency  [4];
   logic [7:0]   dram_latency       [4];
   logic         dram_hold          [4];
   logic         dram_hold_commands [4];
   logic [29:0]  dram_slow_low      [4];
   logic [29:0]  dram_slow_high     [4];
   logic [15:0]  dram_slow_extra    [4];
+  logic [7:0]   dram_wready_low    [4];
+  logic [7:0]   dram_wready_high   [4];
+  logic         dram_wready_random [4];
 
   logic         apb_psel;
   logic         apb_penable;
@@ -195,9 +199,10 @@ module fairway_cmc_tb;
 
   cmc_dram_model u_dram0 (
     .clk (clk), .rst_n (rst_n), .port (2'd0),
-    .stall_pct (dram_stall[0]), .latency_extra (dram_latency[0]), .hold_writes (dram_hold[0]),
-    .hold_commands (dram_hold_commands[0]), .slow_low (dram_slow_low[0]), .slow_high (dram_slow_high[0]),
-    .slow_extra (dram_slow_extra[0]),
+    .stall_pct (dram_stall[0]), .read_latency (dram_read_latency[0]), .latency_extra (dram_latency[0]),
+    .hold_writes (dram_hold[0]), .hold_commands (dram_hold_commands[0]), .slow_low (dram_slow_low[0]),
+    .slow_high (dram_slow_high[0]), .slow_extra (dram_slow_extra[0]), .wready_low (dram_wready_low[0]),
+    .wready_high (dram_wready_high[0]), .wready_random (dram_wready_random[0]),
     .cmd_valid (dram_cmd_valid[0]), .cmd_ready (dram_cmd_ready[0]), .cmd_write (dram_cmd_write[0]),
     .cmd_bank (dram_cmd_bank[0]), .cmd_row (dram_cmd_row[0]), .cmd_col (dram_cmd_col[0]),
     .wdata (dram_wdata[0]), .wstrb (dram_wstrb[0]), .wvalid (dram_wvalid[0]), .wready (dram_wready[0]),
@@ -206,9 +211,10 @@ module fairway_cmc_tb;
 
   cmc_dram_model u_dram1 (
     .clk (clk), .rst_n (rst_n), .port (2'd1),
-    .stall_pct (dram_stall[1]), .latency_extra (dram_latency[1]), .hold_writes (dram_hold[1]),
-    .hold_commands (dram_hold_commands[1]), .slow_low (dram_slow_low[1]), .slow_high (dram_slow_high[1]),
-    .slow_extra (dram_slow_extra[1]),
+    .stall_pct (dram_stall[1]), .read_latency (dram_read_latency[1]), .latency_extra (dram_latency[1]),
+    .hold_writes (dram_hold[1]), .hold_commands (dram_hold_commands[1]), .slow_low (dram_slow_low[1]),
+    .slow_high (dram_slow_high[1]), .slow_extra (dram_slow_extra[1]), .wready_low (dram_wready_low[1]),
+    .wready_high (dram_wready_high[1]), .wready_random (dram_wready_random[1]),
     .cmd_valid (dram_cmd_valid[1]), .cmd_ready (dram_cmd_ready[1]), .cmd_write (dram_cmd_write[1]),
     .cmd_bank (dram_cmd_bank[1]), .cmd_row (dram_cmd_row[1]), .cmd_col (dram_cmd_col[1]),
     .wdata (dram_wdata[1]), .wstrb (dram_wstrb[1]), .wvalid (dram_wvalid[1]), .wready (dram_wready[1]),
@@ -217,9 +223,10 @@ module fairway_cmc_tb;
 
   cmc_dram_model u_dram2 (
     .clk (clk), .rst_n (rst_n), .port (2'd2),
-    .stall_pct (dram_stall[2]), .latency_extra (dram_latency[2]), .hold_writes (dram_hold[2]),
-    .hold_commands (dram_hold_commands[2]), .slow_low (dram_slow_low[2]), .slow_high (dram_slow_high[2]),
-    .slow_extra (dram_slow_extra[2]),
+    .stall_pct (dram_stall[2]), .read_latency (dram_read_latency[2]), .latency_extra (dram_latency[2]),
+    .hold_writes (dram_hold[2]), .hold_commands (dram_hold_commands[2]), .slow_low (dram_slow_low[2]),
+    .slow_high (dram_slow_high[2]), .slow_extra (dram_slow_extra[2]), .wready_low (dram_wready_low[2]),
+    .wready_high (dram_wready_high[2]), .wready_random (dram_wready_random[2]),
     .cmd_valid (dram_cmd_valid[2]), .cmd_ready (dram_cmd_ready[2]), .cmd_write (dram_cmd_write[2]),
     .cmd_bank (dram_cmd_bank[2]), .cmd_row (dram_cmd_row[2]), .cmd_col (dram_cmd_col[2]),
     .wdata (dram_wdata[2]), .wstrb (dram_wstrb[2]), .wvalid (dram_wvalid[2]), .wready (dram_wready[2]),
@@ -228,9 +235,10 @@ module fairway_cmc_tb;
 
   cmc_dram_model u_dram3 (
     .clk (clk), .rst_n (rst_n), .port (2'd3),
-    .stall_pct (dram_stall[3]), .latency_extra (dram_latency[3]), .hold_writes (dram_hold[3]),
-    .hold_commands (dram_hold_commands[3]), .slow_low (dram_slow_low[3]), .slow_high (dram_slow_high[3]),
-    .slow_extra (dram_slow_extra[3]),
+    .stall_pct (dram_stall[3]), .read_latency (dram_read_latency[3]), .latency_extra (dram_latency[3]),
+    .hold_writes (dram_hold[3]), .hold_commands (dram_hold_commands[3]), .slow_low (dram_slow_low[3]),
+    .slow_high (dram_slow_high[3]), .slow_extra (dram_slow_extra[3]), .wready_low (dram_wready_low[3]),
+    .wready_high (dram_wready_high[3]), .wready_random (dram_wready_random[3]),
     .cmd_valid (dram_cmd_valid[3]), .cmd_ready (dram_cmd_ready[3]), .cmd_write (dram_cmd_write[3]),
     .cmd_bank (dram_cmd_bank[3]), .cmd_row (dram_cmd_row[3]), .cmd_col (dram_cmd_col[3]),
     .wdata (dram_wdata[3]), .wstrb (dram_wstrb[3]), .wvalid (dram_wvalid[3]), .wready (dram_wready[3]),
@@ -856,46 +864,171 @@ module fairway_cmc_tb;
   // Throughput windows
   // ==========================================================================
 
-  // Share of two-cycle slots that carry a burst on each port, while the host
-  // keeps the given ports backlogged
-  task automatic backlog_window(input logic [32:0] lines [$], input int count, input bit write, input int sectors,
-                                input bit [3:0] ports, inout real lowest, input string name);
-    int          start_beats [4];
-    longint      start_cycle;
-    longint      first;
-    real         pct;
-    int          beats;
-    int          half;
-    int          index;
+  // Shapes 0 to 6 are lines of one sector, then of two, three and four
+  // sectors, each in one burst and straddling two. Shape 7 is the mix of
+  // sizes and offsets of the workload's own blocks.
+  localparam int SHAPES          = 8;
+  localparam int MIXED_SHAPE     = 7;
+  localparam int BACKLOG_WARMUP  = 32;
+  localparam int BACKLOG_CYCLES  = 200;
+  localparam int BACKLOG_LATENCY = 24;
 
-    // The list holds the lines of one slice, then as many of the other.
-    // Requests alternate between the two, so that neither queue runs dry
-    // behind a request that waits at the host port for the other slice.
-    first = accepted_count;
-    half  = lines.size() / 2;
-    for (int n = 0; n < count; n++) begin
-      index = (n % 2) * half + $urandom_range(half - 1);
-      if (write)
-        void'(traffic.write(lines[index], sectors));
-      else
-        void'(traffic.read(lines[index]));
+  logic [32:0] backlog_lines [SHAPES][4][$];
+
+  function automatic int shape_sectors(int shape);
+    return (shape + 3) / 2;
+  endfunction
+
+  function automatic bit shape_straddles(int shape);
+    return shape != 0 && shape % 2 == 0;
+  endfunction
+
+  // Strings are built by assignment, since a conditional of two literals
+  // is a vector and prints padded
+  function automatic string shape_name(int shape);
+    string layout;
+    if (shape == MIXED_SHAPE)
+      return "lines of mixed sizes and offsets";
+    if (shape_straddles(shape))
+      layout = "straddling two bursts";
+    else
+      layout = "in one burst";
+    return $sformatf("%0d-sector lines %s", shape_sectors(shape), layout);
+  endfunction
+
+  function automatic int line_bursts(logic [32:0] addr);
+    cmc_block    stored;
+    logic [31:0] start;
+    int          line;
+    stored = ref_model.find(addr);
+    line   = int'(line_of(addr));
+    start  = stored.slot_start(line);
+    return (int'(start[1:0]) + stored.count(line) > 4) ? 2 : 1;
+  endfunction
+
+  function automatic void add_shape_lines(cmc_block stored);
+    logic [32:0] addr;
+    int          count;
+    for (int i = 0; i < 8; i++) begin
+      addr  = host_address(stored.slice, stored.block, 3'(i));
+      count = stored.count(i);
+      backlog_lines[(count == 1) ? 0 : 2 * count - 4 + line_bursts(addr)][stored.slice].push_back(addr);
     end
-    wait_accepted(first + 64);
-    start_cycle = core_cycle;
+  endfunction
+
+  // Each pass over a list visits every line once, so a line comes back only
+  // after the whole list and never meets an older request to itself
+  function automatic void shuffle_lines(ref logic [32:0] lines [$]);
+    logic [32:0] held;
+    int          other;
+    for (int n = lines.size() - 1; n > 0; n--) begin
+      other        = $urandom_range(n);
+      held         = lines[n];
+      lines[n]     = lines[other];
+      lines[other] = held;
+    end
+  endfunction
+
+  function automatic void set_read_latency(int latency);
     for (int port = 0; port < 4; port++)
-      start_beats[port] = write ? subchannel(port).write_beats : subchannel(port).read_beats;
-    wait_offered();
-    for (int port = 0; port < 4; port++) begin
-      if (!ports[port])
-        continue;
-      beats = (write ? subchannel(port).write_beats : subchannel(port).read_beats) - start_beats[port];
-      pct = 100.0 * real'(beats) / real'(core_cycle - start_cycle);
-      $display("bench: %s port %0d: %0d beats in %0d cycles, %0.1f%% of slots", name, port, beats,
-               core_cycle - start_cycle, pct);
-      if (pct < lowest)
-        lowest = pct;
+      dram_read_latency[port] = 8'(latency);
+  endfunction
+
+  // Share of two-cycle slots that carry a burst on each given port, while
+  // the host offers one request a cycle to those ports in turn. Writes are
+  // in place, with the line's stored size. The window runs from the last
+  // warm-up request taken until the last request is taken, and holds about
+  // BACKLOG_CYCLES cycles at the planned rate.
+  task automatic backlog_window(input int shape, input bit write, input bit [3:0] ports, input real bar,
+                                inout real lowest);
+    int          port_list [$];
+    int          next_line [4];
+    int          bursts [4];
+    int          start_beats [4];
+    longint      first;
+    longint      start_cycle;
+    int          start_meta;
+    int          warmup;
+    int          target;
+    int          port;
+    int          beats;
+    int          worst_port;
+    real         pct;
+    real         worst;
+    bit          enough;
+    logic [32:0] line;
+    string       kind;
+    string       which;
+    string       asked;
+
+    for (int p = 0; p < 4; p++) begin
+      next_line[p] = 0;
+      bursts[p]    = 0;
+      if (ports[p])
+        port_list.push_back(p);
     end
+    kind  = "read";
+    asked = "95%";
+    if (write) begin
+      kind  = "write";
+      asked = (bar >= 100.0) ? "one every two cycles" : "one every four cycles";
+    end
+
+    // A full line of writes passes the write buffer's one port four times
+    target = (write && shape_sectors(shape) >= 3) ? BACKLOG_CYCLES / 4 : BACKLOG_CYCLES / 2;
+    warmup = BACKLOG_WARMUP * port_list.size();
+    first      = accepted_count;
+    start_meta = meta_reads_total();
+    enough     = 1'b0;
+    for (int n = 0; !enough; n++) begin
+      port = port_list[n % port_list.size()];
+      line = backlog_lines[shape][port][next_line[port] % backlog_lines[shape][port].size()];
+      next_line[port]++;
+      if (write)
+        void'(traffic.write(line, ref_model.find(line).count(int'(line_of(line)))));
+      else
+        void'(traffic.read(line));
+      if (n >= warmup)
+        bursts[port] += line_bursts(line);
+      enough = (n + 1) % port_list.size() == 0;
+      foreach (port_list[k])
+        if (bursts[port_list[k]] < target)
+          enough = 1'b0;
+    end
+
+    wait_accepted(first + warmup);
+    start_cycle = core_cycle;
+    for (int p = 0; p < 4; p++)
+      start_beats[p] = write ? subchannel(p).write_beats : subchannel(p).read_beats;
+    wait_offered();
+    worst      = 1000.0;
+    worst_port = 0;
+    foreach (port_list[k]) begin
+      port  = port_list[k];
+      which = "alone";
+      if (port_list.size() > 1)
+        which = $sformatf("beside port %0d", port ^ 1);
+      beats = (write ? subchannel(port).write_beats : subchannel(port).read_beats) - start_beats[port];
+      pct   = 100.0 * real'(beats) / real'(core_cycle - start_cycle);
+      $display("bench: %s backlog of %s, port %0d %s: %0d beats in %0d cycles, %0.1f%% of slots", kind,
+               shape_name(shape), port, which, beats, core_cycle - start_cycle, pct);
+      if (pct < worst) begin
+        worst      = pct;
+        worst_port = port;
+      end
+    end
+    which = "alone";
+    if (port_list.size() > 1)
+      which = $sformatf("beside port %0d", worst_port ^ 1);
+    if (worst < lowest)
+      lowest = worst;
+    if (worst < bar)
+      fail($sformatf("a %s backlog of %s moved a burst in %0.1f%% of slots on port %0d %s, the specification asks %s",
+                     kind, shape_name(shape), worst, worst_port, which, asked));
     wait_until_idle();
+    if (meta_reads_total() != start_meta)
+      fail($sformatf("%0d metadata reads in the %s backlog of %s, where every request must hit",
+                     meta_reads_total() - start_meta, kind, shape_name(shape)));
   endtask
 
   // ==========================================================================
@@ -906,7 +1039,6 @@ module fairway_cmc_tb;
   task automatic test_workload();
     logic [32:0] by_size [4][$];
     logic [32:0] all_lines [$];
-    logic [32:0] straddling [4][$];
     logic [32:0] full [4][$];
     logic [32:0] pair_lines [$];
     cmc_block    stored;
@@ -918,6 +1050,9 @@ module fairway_cmc_tb;
     int          start_meta;
     int          requests;
     real         lowest;
+    real         full_lowest;
+    real         shape_lowest;
+    real         bar;
     real         pct;
 
     bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 0);
@@ -930,6 +1065,7 @@ module fairway_cmc_tb;
         for (int i = 0; i < 8; i++) begin
           by_size[stored.count(i) - 1].push_back(host_address(2'(slice), block, 3'(i)));
           all_lines.push_back(host_address(2'(slice), block, 3'(i)));
+          backlog_lines[MIXED_SHAPE][slice].push_back(host_address(2'(slice), block, 3'(i)));
         end
       end
 
@@ -955,65 +1091,77 @@ module fairway_cmc_tb;
                      pct));
     figure("workload_cycles", real'(core_cycle - start_cycle));
 
-    // Backlog lines: two-sector slots that straddle two bursts
-    for (int slice = 0; slice < 4; slice++)
-      for (int b = 0; b < 32; b++) begin
-        block = {20'(16'h0200 + b), 8'(8 * b + 4)};
-        void'(traffic.make_block(2'(slice), block, 32'h2222_2222, 1));
-        traffic.add_lines(straddling[slice], 2'(slice), block, 8'b1010_1010);
-        block = {20'(16'h0300 + b), 8'(8 * b + 5)};
-        void'(traffic.make_block(2'(slice), block, 32'h4444_4444, 0));
-        traffic.add_lines(full[slice], 2'(slice), block, 8'hFF);
-      end
+    // Backlog lines of every shape, each block alone in its set. Blocks of
+    // full lines also serve the same-block stream and the four-sector reads.
     for (int slice = 0; slice < 4; slice++) begin
       for (int b = 0; b < 32; b++) begin
-        void'(traffic.read(straddling[slice][4*b]));
-        void'(traffic.read(full[slice][8*b]));
+        block = {20'(16'h0200 + b), 8'(8 * b + 4)};
+        add_shape_lines(traffic.make_block(2'(slice), block, 32'h2222_2222, 1));
+        block = {20'(16'h0300 + b), 8'(8 * b + 5)};
+        add_shape_lines(traffic.make_block(2'(slice), block, 32'h4444_4444, 0));
+        traffic.add_lines(full[slice], 2'(slice), block, 8'hFF);
+      end
+      for (int b = 0; b < 8; b++) begin
+        block = {20'(16'h0240 + b), 8'(8 * b + 1)};
+        add_shape_lines(traffic.make_block(2'(slice), block, 32'h1111_1111, b % 4));
+        block = {20'(16'h0250 + b), 8'(8 * b + 2)};
+        add_shape_lines(traffic.make_block(2'(slice), block, 32'h2222_2222, 2 * (b % 2)));
+        block = {20'(16'h0260 + b), 8'(8 * b + 3)};
+        add_shape_lines(traffic.make_block(2'(slice), block, 32'h4444_4444, 1 + b % 3));
+      end
+      for (int b = 0; b < 16; b++) begin
+        block = {20'(16'h0270 + b), 8'(8 * b + 6)};
+        add_shape_lines(traffic.make_block(2'(slice), block, 32'h3333_3333, b % 4));
       end
     end
+    for (int shape = 0; shape < SHAPES; shape++)
+      for (int slice = 0; slice < 4; slice++)
+        shuffle_lines(backlog_lines[shape][slice]);
+
+    // The storage check covers every line, so the read-back after the
+    // windows takes 16 lines of each shape and slice
+    for (int shape = 0; shape < MIXED_SHAPE; shape++)
+      for (int n = 0; n < 16; n++)
+        for (int slice = 0; slice < 4; slice++)
+          all_lines.push_back(backlog_lines[shape][slice][n]);
+
+    // Every block is cached before the windows
+    foreach (ref_model.blocks[key])
+      void'(traffic.read(host_address(ref_model.blocks[key].slice, ref_model.blocks[key].block, 3'd0)));
     wait_until_idle();
 
-    // Read backlog, one pair of ports at a time
+    // Read backlog of every shape, one port alone and then a pair. The
+    // subchannels take every command and return read data 24 cycles later.
+    set_read_latency(BACKLOG_LATENCY);
     lowest = 1000.0;
-    for (int pair = 0; pair < 2; pair++) begin
-      pair_lines.delete();
-      foreach (straddling[2*pair][n]) pair_lines.push_back(straddling[2*pair][n]);
-      foreach (straddling[2*pair+1][n]) pair_lines.push_back(straddling[2*pair+1][n]);
-      backlog_window(pair_lines, 300, 1'b0, 2, 4'b0011 << (2 * pair), lowest, "read backlog");
+    for (int shape = 0; shape < SHAPES; shape++) begin
+      shape_lowest = 1000.0;
+      backlog_window(shape, 1'b0, 4'b0001 << (shape % 4), 95.0, shape_lowest);
+      backlog_window(shape, 1'b0, 4'b0011 << (2 * (shape % 2)), 95.0, shape_lowest);
+      $display("bench: read backlog of %s: lowest %0.1f%% of slots", shape_name(shape), shape_lowest);
+      if (shape_lowest < lowest)
+        lowest = shape_lowest;
     end
     figure("dram_burst_pct", lowest);
-    if (lowest < 95.0)
-      fail($sformatf("a backlogged DRAM port moved a burst in %0.1f%% of slots, the specification asks 95%%",
-                     lowest));
 
-    // Write backlog, two-sector lines over two bursts
-    lowest = 1000.0;
-    for (int pair = 0; pair < 2; pair++) begin
-      pair_lines.delete();
-      foreach (straddling[2*pair][n]) pair_lines.push_back(straddling[2*pair][n]);
-      foreach (straddling[2*pair+1][n]) pair_lines.push_back(straddling[2*pair+1][n]);
-      backlog_window(pair_lines, 160, 1'b1, 2, 4'b0011 << (2 * pair), lowest, "write backlog");
+    // Write backlog of every shape, in place. The write rates are stated
+    // without a margin, so one lost slot in a window fails the run.
+    lowest      = 1000.0;
+    full_lowest = 1000.0;
+    for (int shape = 0; shape < MIXED_SHAPE; shape++) begin
+      shape_lowest = 1000.0;
+      bar          = (shape_sectors(shape) <= 2) ? 100.0 : 50.0;
+      backlog_window(shape, 1'b1, 4'b0001 << ((shape + 2) % 4), bar, shape_lowest);
+      backlog_window(shape, 1'b1, 4'b0011 << (2 * ((shape + 1) % 2)), bar, shape_lowest);
+      $display("bench: write backlog of %s: lowest %0.1f%% of slots", shape_name(shape), shape_lowest);
+      if (shape_sectors(shape) <= 2 && shape_lowest < lowest)
+        lowest = shape_lowest;
+      if (shape_sectors(shape) >= 3 && shape_lowest < full_lowest)
+        full_lowest = shape_lowest;
     end
     figure("write_burst_pct", lowest);
-
-    // The write rates are stated without a margin, so one lost slot in a
-    // window fails the run.
-    if (lowest < 100.0)
-      fail($sformatf("a write backlog of two-sector lines moved a burst in %0.1f%% of slots, the specification asks one every two cycles",
-                     lowest));
-
-    // Write backlog, full lines
-    lowest = 1000.0;
-    for (int pair = 0; pair < 2; pair++) begin
-      pair_lines.delete();
-      foreach (full[2*pair][n]) pair_lines.push_back(full[2*pair][n]);
-      foreach (full[2*pair+1][n]) pair_lines.push_back(full[2*pair+1][n]);
-      backlog_window(pair_lines, 120, 1'b1, 4, 4'b0011 << (2 * pair), lowest, "full-line write backlog");
-    end
-    figure("write_full_burst_pct", lowest);
-    if (lowest < 50.0)
-      fail($sformatf("a write backlog of full lines moved a burst in %0.1f%% of slots, the specification asks one every four cycles",
-                     lowest));
+    figure("write_full_burst_pct", full_lowest);
+    set_read_latency(16);
 
     // Same-block stream of full-line writes
     pair_lines.delete();
@@ -1037,8 +1185,6 @@ module fairway_cmc_tb;
     figure("four_sector_read_rsp_pct",
            100.0 * real'(response_count - start_responses) / real'(core_cycle - start_cycle));
 
-    foreach (straddling[slice]) foreach (straddling[slice][n]) all_lines.push_back(straddling[slice][n]);
-    foreach (full[slice]) foreach (full[slice][n]) all_lines.push_back(full[slice][n]);
     final_checks(all_lines);
   endtask
 
@@ -1962,6 +2108,8 @@ module fairway_cmc_tb;
       dram_hold[port]          = 1'b0;
       dram_hold_commands[port] = 1'b0;
       dram_slow_extra[port]    = '0;
+      dram_wready_low[port]    = '0;
+      dram_wready_random[port] = 1'b0;
     end
   endfunction
 
@@ -3473,6 +3621,10 @@ module fairway_cmc_tb;
       dram_slow_low[port]      = '0;
       dram_slow_high[port]     = '0;
       dram_slow_extra[port]    = '0;
+      dram_read_latency[port]  = 8'd16;
+      dram_wready_low[port]    = '0;
+      dram_wready_high[port]   = '0;
+      dram_wready_random[port] = 1'b0;
     end
 
     rst_n            = 1'b0;

@@ -71,6 +71,7 @@ module cmc_dram_model (
   logic [30:0]  cmd_held_value;
   bit           wdata_held;
   logic [287:0] wdata_held_value;
+  bit           wdata_late;
   longint       last_ready_cycle;
   bit           wready_open;
   int           wready_left;
@@ -142,6 +143,7 @@ module cmc_dram_model (
     cmd_held_value      = '0;
     wdata_held          = 1'b0;
     wdata_held_value    = '0;
+    wdata_late          = 1'b0;
     last_ready_cycle    = 0;
     wready_open         = 1'b1;
     wready_left         = 0;
@@ -170,6 +172,7 @@ module cmc_dram_model (
         rvalid_held      = 1'b0;
         cmd_held         = 1'b0;
         wdata_held       = 1'b0;
+        wdata_late       = 1'b0;
         last_ready_cycle = 0;
         state.queued     = 0;
         state.pair_open  = 1'b0;
@@ -223,8 +226,11 @@ module cmc_dram_model (
       // Write data channel
       if (wdata_held && !(wvalid && {wstrb, wdata} == wdata_held_value))
         report("write data changed or withdrawn before wready");
-      if (!wvalid && owed_beats != 0)
-        report("write data does not follow its command at once");
+      // Once for each gap, so that a stalled port does not use up the
+      // bench's error limit before its watchdog names the stall
+      if (!wvalid && owed_beats != 0 && !wdata_late)
+        report($sformatf("write data does not follow its command at once (%0d beats owed)", owed_beats));
+      wdata_late = !wvalid && owed_beats != 0;
       if (cmd_valid && cmd_ready && cmd_write)
         owed_beats += 2;
 

@@ -1912,6 +1912,7 @@ module fairway_cmc_tb;
       lines.push_back(dense[n]);
     foreach (evicting[n])
       lines.push_back(evicting[n]);
+    write_data_backpressure(lines);
     credit_rounds(lines);
     write_answer_in_read_stream(lines);
     final_checks(lines);
@@ -3381,6 +3382,102 @@ module fairway_cmc_tb;
       end
       wait_until_idle();
     end
+  endtask
+
+  // Write beats under dramK_wready back-pressure. In-place writes of
+  // two-sector slots that straddle two bursts go to every slice, one a
+  // cycle as credits allow, so each write is two write commands and four
+  // beats. The subchannels take every command at once and hold wready low
+  // in a pattern, so a port owes the beats of two lines behind the beat
+  // that waits in its data register. A port that owes beats and takes none
+  // for HANG_LIMIT cycles has hung, and a core reset clears it.
+  task automatic write_data_backpressure(ref logic [32:0] lines [$]);
+    localparam int WRITES     = 64;
+    localparam int HANG_LIMIT = 200;
+    localparam int RUN_LIMIT  = 12000;
+    logic [32:0] straddling [4][$];
+    logic [27:0] block;
+    int          commands [4];
+    int          beats [4];
+    int          owed [4];
+    int          last_beats [4];
+    longint      quiet [4];
+    longint      first;
+    bit          hung;
+    bit          owing;
+
+    for (int slice = 0; slice < 4; slice++)
+      for (int b = 0; b < 8; b++) begin
+        block = {20'(20'h0_0E80 + b), 8'(8'hD0 + b)};
+        void'(traffic.make_block(2'(slice), block, 32'h2222_2222, 1));
+        traffic.add_lines(straddling[slice], 2'(slice), block, 8'hAA);
+        traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+      end
+
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int slice = 0; slice < 4; slice++)
+        for (int b = 0; b < 8; b++)
+          void'(traffic.read(host_address(2'(slice), {20'(20'h0_0E80 + b), 8'(8'hD0 + b)}, 3'd0)));
+      wait_until_idle();
+      if (pattern == 0)
+        phase = "wready low 5, high 1";
+      else
+        phase = "wready low 1 to 8 at random, high 1";
+      for (int port = 0; port < 4; port++) begin
+        dram_wready_low[port]    = (pattern == 0) ? 8'd5 : 8'd8;
+        dram_wready_high[port]   = 8'd1;
+        dram_wready_random[port] = (pattern == 1);
+        commands[port]   = subchannel(port).write_commands;
+        beats[port]      = subchannel(port).write_beats;
+        last_beats[port] = beats[port];
+        quiet[port]      = 0;
+      end
+      first = response_count;
+      for (int n = 0; n < 4 * WRITES; n++)
+        void'(traffic.write(straddling[n % 4][(n / 4) % straddling[n % 4].size()], 2));
+
+      // Until every write is answered and every beat taken
+      hung  = 1'b0;
+      owing = 1'b1;
+      for (int waited = 0; !hung && (owing || traffic.queue.size() != 0 || offer_active || outstanding.size() != 0);
+           waited++) begin
+        @(negedge clk);
+        owing = 1'b0;
+        for (int port = 0; port < 4 && !hung; port++) begin
+          owed[port] = 2 * (subchannel(port).write_commands - commands[port]) -
+                       (subchannel(port).write_beats - beats[port]);
+          quiet[port] = (owed[port] > 0 && subchannel(port).write_beats == last_beats[port]) ? quiet[port] + 1 : 0;
+          last_beats[port] = subchannel(port).write_beats;
+          owing |= (owed[port] != 0);
+          if (quiet[port] >= HANG_LIMIT) begin
+            fail($sformatf("write data hung on port %0d: %0d write commands taken, %0d beats owed and none taken for %0d cycles, %0d of %0d writes answered",
+                           port, subchannel(port).write_commands - commands[port], owed[port], HANG_LIMIT,
+                           response_count - first, 4 * WRITES));
+            hung = 1'b1;
+          end
+        end
+        if (!hung && waited > RUN_LIMIT) begin
+          fail($sformatf("%0d of %0d writes answered after %0d cycles", response_count - first, 4 * WRITES,
+                         RUN_LIMIT));
+          hung = 1'b1;
+        end
+      end
+
+      for (int port = 0; port < 4; port++) begin
+        dram_wready_low[port]    = '0;
+        dram_wready_random[port] = 1'b0;
+      end
+      if (hung) begin
+        traffic.queue.delete();
+        offer_active = 1'b0;
+        core_reset(RST_MIN_CYCLES);
+        wait_status(STATUS_HOST_OPEN, 1'b1, 200, "host port after the hang");
+        continue;
+      end
+      $display("bench: %s: %0d writes answered, every write command with its two beats", phase,
+               response_count - first);
+    end
+    phase = "";
   endtask
 
   // Every write-buffer credit comes back with its write. With the DRAM

@@ -1210,8 +1210,131 @@ module fairway_cmc_tb;
     fail("MBIST never reported done");
   endtask
 
+  // A read whose setup phase starts on the current falling edge of pclk,
+  // so that reads follow one another with no idle cycle between them
+  task automatic apb_read_next(input logic [11:0] addr, output logic [31:0] data);
+    bit slverr;
+    apb_access(1'b0, addr, '0, data, slverr, 1'b1);
+    if (slverr)
+      fail($sformatf("APB read of %h answered with pslverr", addr));
+  endtask
+
+  function automatic string fail_words(logic [9:0] bits [4]);
+    return $sformatf("%h %h %h %h", bits[0], bits[1], bits[2], bits[3]);
+  endfunction
+
+  // In test_mode every wrapper holds its macro idle, so the writes of that
+  // stretch are lost and later reads of those words mismatch. The stretch
+  // starts 40 pclk cycles after the start, in element 2 over the low
+  // addresses that the 64-word macros use too. test_mode changes while
+  // both clocks are low.
+  task automatic mbist_hold_macros();
+    repeat (30) @(negedge pclk);
+    @(negedge clk);
+    test_mode = 1'b1;
+    repeat (5) @(negedge pclk);
+    @(negedge clk);
+    test_mode = 1'b0;
+  endtask
+
+  // One run, polled in every transfer from its start until past its end.
+  // The first STATUS read after the start must show neither mbist_done nor
+  // mbist_fail_any, the fail bits read 0, and every read that shows
+  // mbist_done must carry the run's own mbist_fail_any. With hold the
+  // macros are held idle for a stretch of the run, which must then fail.
+  // The polls sample every second pclk edge, and skew shifts them by
+  // whole pclk cycles, so two runs with skews 0 and 1 sample every edge
+  // around the end between them.
+  task automatic mbist_polled_run(input string name, input bit hold, input int skew,
+                                  output logic [9:0] result [4]);
+    logic [31:0] data;
+    logic [31:0] done_reads [$];
+    logic [9:0]  cleared [4];
+    bit          done;
+    bit          reported;
+    bit          expected;
+    int          after;
+
+    apb_write(REG_CTRL, {30'd0, 1'b1, host_enable_shadow});
+    apb_read_next(REG_STATUS, data);
+    if (data[STATUS_MBIST_DONE] || data[STATUS_MBIST_FAIL])
+      fail($sformatf("%s: STATUS reads %h in the first transfer after the start, where mbist_done and mbist_fail_any must read 0",
+                     name, data));
+    for (int slice = 0; slice < 4; slice++) begin
+      apb_read_next(REG_MBIST_FAIL + 12'(4 * slice), data);
+      cleared[slice] = data[9:0];
+    end
+    if ({cleared[0], cleared[1], cleared[2], cleared[3]} != '0)
+      fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after the start, which clears them", name, fail_words(cleared)));
+    repeat (skew) @(negedge pclk);
+    if (hold)
+      mbist_hold_macros();
+
+    done     = 1'b0;
+    reported = 1'b0;
+    after    = 0;
+    for (int n = 0; n < 600 && after < 8; n++) begin
+      apb_read_next(REG_STATUS, data);
+      if (data[STATUS_MBIST_DONE]) begin
+        done = 1'b1;
+        done_reads.push_back(data);
+        after++;
+      end else if (done && !reported) begin
+        fail($sformatf("%s: STATUS reads %h, mbist_done fell with no new start", name, data));
+        reported = 1'b1;
+      end else if (!hold && data[STATUS_MBIST_FAIL] && !reported) begin
+        fail($sformatf("%s: STATUS reads %h during a run of fault-free macros, mbist_fail_any set", name, data));
+        reported = 1'b1;
+      end
+    end
+    if (!done) begin
+      fail($sformatf("%s: mbist_done never read 1", name));
+      return;
+    end
+
+    for (int slice = 0; slice < 4; slice++) begin
+      apb_read_next(REG_MBIST_FAIL + 12'(4 * slice), data);
+      result[slice] = data[9:0];
+    end
+    expected = ({result[0], result[1], result[2], result[3]} != '0);
+    if (hold && (result[0] == '0 || result[1] == '0 || result[2] == '0 || result[3] == '0))
+      fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after a run with the macros held idle", name,
+                     fail_words(result)));
+    if (!hold && expected)
+      fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after a run of fault-free macros", name, fail_words(result)));
+    foreach (done_reads[k])
+      if (done_reads[k][STATUS_MBIST_FAIL] != expected) begin
+        fail($sformatf("%s: STATUS read %0d with mbist_done (%h) shows mbist_fail_any %0d, the run's fail bits give %0d",
+                       name, k, done_reads[k], done_reads[k][STATUS_MBIST_FAIL], expected));
+        break;
+      end
+    $display("bench: MBIST %s: %0d reads with mbist_done, fail bits %s", name, done_reads.size(),
+             fail_words(result));
+  endtask
+
+  // Results after presetn alone, read at once and again later
+  task automatic mbist_after_presetn();
+    logic [31:0] data;
+    logic [9:0]  bits [4];
+    for (int round = 0; round < 3; round++) begin
+      apb_read(REG_STATUS, data);
+      if (data[STATUS_MBIST_DONE] || data[STATUS_MBIST_FAIL])
+        fail($sformatf("STATUS reads %h in read %0d after presetn, where mbist_done and mbist_fail_any must read 0",
+                       data, round));
+      for (int slice = 0; slice < 4; slice++) begin
+        apb_read(REG_MBIST_FAIL + 12'(4 * slice), data);
+        bits[slice] = data[9:0];
+      end
+      if ({bits[0], bits[1], bits[2], bits[3]} != '0)
+        fail($sformatf("MBIST_FAIL 0 to 3 read %s in round %0d after presetn", fail_words(bits), round));
+      repeat (8) @(negedge pclk);
+    end
+  endtask
+
   task automatic test_mbist();
     logic [32:0] lines [$];
+    logic [9:0]  held [4];
+    logic [9:0]  result [4];
     longint      mbist_cycles;
     longint      first;
     logic [31:0] data;
@@ -1253,6 +1376,36 @@ module fairway_cmc_tb;
     if (data[STATUS_MBIST_FAIL])
       fail("STATUS.mbist_fail_any set");
     mbist_no_stray_start();
+
+    // Starts after finished runs, failing and passing in turn
+    mbist_polled_run("held run after a finished one", 1'b1, 0, held);
+    mbist_polled_run("fault-free run after a held one", 1'b0, 0, result);
+    mbist_polled_run("held run after a fault-free one", 1'b1, 1, held);
+
+    // A core reset clears mbist_done and keeps the results
+    set_mbist_mode(1'b0);
+    core_reset(RST_MIN_CYCLES);
+    apb_read(REG_STATUS, data);
+    if (data[STATUS_MBIST_DONE])
+      fail($sformatf("STATUS reads %h after a core reset, mbist_done set", data));
+    if (!data[STATUS_MBIST_FAIL])
+      fail($sformatf("STATUS reads %h after a core reset, mbist_fail_any of the last run lost", data));
+    for (int slice = 0; slice < 4; slice++) begin
+      apb_read(REG_MBIST_FAIL + 12'(4 * slice), data);
+      result[slice] = data[9:0];
+    end
+    if ({result[0], result[1], result[2], result[3]} != {held[0], held[1], held[2], held[3]})
+      fail($sformatf("MBIST_FAIL 0 to 3 read %s after a core reset, the last run left %s", fail_words(result),
+                     fail_words(held)));
+    set_mbist_mode(1'b1);
+    cycles(CLOSE_GRACE);
+    mbist_polled_run("fault-free run after a core reset", 1'b0, 1, result);
+
+    // presetn alone, 40 ns with rst_n high, after a failed run
+    mbist_polled_run("held run before presetn", 1'b1, 0, held);
+    apb_reset(PRESET_MIN_PCLK);
+    mbist_after_presetn();
+    apb_write(REG_CTRL, 32'd1);
 
     // Leave MBIST through a core reset, then traffic
     set_mbist_mode(1'b0);

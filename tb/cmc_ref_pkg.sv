@@ -582,6 +582,20 @@ package cmc_ref_pkg;
         queue.push_back(idle);
     endfunction
 
+    // Each pass over a shuffled list visits every line once, so a line comes
+    // back only after the whole list and never meets an older request to
+    // itself
+    function void shuffle(ref logic [32:0] lines [$]);
+      logic [32:0] held;
+      int          other;
+      for (int n = lines.size() - 1; n > 0; n--) begin
+        other        = $urandom_range(n);
+        held         = lines[n];
+        lines[n]     = lines[other];
+        lines[other] = held;
+      end
+    endfunction
+
     function void read_back(ref logic [32:0] lines [$]);
       foreach (lines[n])
         void'(read(lines[n]));

@@ -916,19 +916,6 @@ module fairway_cmc_tb;
     end
   endfunction
 
-  // Each pass over a list visits every line once, so a line comes back only
-  // after the whole list and never meets an older request to itself
-  function automatic void shuffle_lines(ref logic [32:0] lines [$]);
-    logic [32:0] held;
-    int          other;
-    for (int n = lines.size() - 1; n > 0; n--) begin
-      other        = $urandom_range(n);
-      held         = lines[n];
-      lines[n]     = lines[other];
-      lines[other] = held;
-    end
-  endfunction
-
   function automatic void set_read_latency(int latency);
     for (int port = 0; port < 4; port++)
       dram_read_latency[port] = 8'(latency);
@@ -1116,7 +1103,7 @@ module fairway_cmc_tb;
     end
     for (int shape = 0; shape < SHAPES; shape++)
       for (int slice = 0; slice < 4; slice++)
-        shuffle_lines(backlog_lines[shape][slice]);
+        traffic.shuffle(backlog_lines[shape][slice]);
 
     // The storage check covers every line, so the read-back after the
     // windows takes 16 lines of each shape and slice

@@ -869,11 +869,13 @@ module fairway_cmc_tb;
   // sizes and offsets of the workload's own blocks.
   localparam int SHAPES          = 8;
   localparam int MIXED_SHAPE     = 7;
-  localparam int BACKLOG_WARMUP  = 32;
+  localparam int BACKLOG_FILL    = 40;
+  localparam int BACKLOG_SETTLE  = 16;
   localparam int BACKLOG_CYCLES  = 200;
   localparam int BACKLOG_LATENCY = 24;
 
   logic [32:0] backlog_lines [SHAPES][4][$];
+  int          backlog_next [4];
 
   function automatic int shape_sectors(int shape);
     return (shape + 3) / 2;
@@ -921,21 +923,39 @@ module fairway_cmc_tb;
       dram_read_latency[port] = 8'(latency);
   endfunction
 
+  // The next line of a port's list, read or written in place
+  function automatic logic [32:0] backlog_request(int shape, bit write, int port);
+    logic [32:0] line;
+    line = backlog_lines[shape][port][backlog_next[port] % backlog_lines[shape][port].size()];
+    backlog_next[port]++;
+    if (write)
+      void'(traffic.write(line, ref_model.find(line).count(int'(line_of(line)))));
+    else
+      void'(traffic.read(line));
+    return line;
+  endfunction
+
   // Share of two-cycle slots that carry a burst on each given port, while
   // the host offers one request a cycle to those ports in turn. Writes are
-  // in place, with the line's stored size. The window runs from the last
-  // warm-up request taken until the last request is taken, and holds about
-  // BACKLOG_CYCLES cycles at the planned rate.
+  // in place, with the line's stored size. Two ports fed lines of one burst
+  // need a request every cycle, which is all the host port takes, so their
+  // queues would never fill. The ports therefore hold their commands until
+  // the host stops taking requests, and the window opens once BACKLOG_SETTLE
+  // requests a port have been taken after the release. It closes when the
+  // last request is taken and holds about BACKLOG_CYCLES cycles at the
+  // planned rate.
   task automatic backlog_window(input int shape, input bit write, input bit [3:0] ports, input real bar,
                                 inout real lowest);
     int          port_list [$];
-    int          next_line [4];
+    logic [32:0] issued [$];
     int          bursts [4];
     int          start_beats [4];
     longint      first;
     longint      start_cycle;
+    longint      last_seen;
+    int          opening;
+    int          quiet;
     int          start_meta;
-    int          warmup;
     int          target;
     int          port;
     int          beats;
@@ -943,14 +963,13 @@ module fairway_cmc_tb;
     real         pct;
     real         worst;
     bit          enough;
-    logic [32:0] line;
     string       kind;
     string       which;
     string       asked;
 
     for (int p = 0; p < 4; p++) begin
-      next_line[p] = 0;
-      bursts[p]    = 0;
+      backlog_next[p] = 0;
+      bursts[p]       = 0;
       if (ports[p])
         port_list.push_back(p);
     end
@@ -960,30 +979,43 @@ module fairway_cmc_tb;
       kind  = "write";
       asked = (bar >= 100.0) ? "one every two cycles" : "one every four cycles";
     end
+    start_meta = meta_reads_total();
+
+    // Full queues. Requests are taken in the order issued, so request n is
+    // the n-th taken since first.
+    first = accepted_count;
+    foreach (port_list[k])
+      dram_hold_commands[port_list[k]] = 1'b1;
+    for (int n = 0; n < BACKLOG_FILL * port_list.size(); n++)
+      issued.push_back(backlog_request(shape, write, port_list[n % port_list.size()]));
+    last_seen = accepted_count;
+    quiet     = 0;
+    while (quiet < 16) begin
+      @(negedge clk);
+      quiet     = (accepted_count == last_seen) ? quiet + 1 : 0;
+      last_seen = accepted_count;
+    end
+    foreach (port_list[k])
+      dram_hold_commands[port_list[k]] = 1'b0;
+    opening = int'(accepted_count - first) + BACKLOG_SETTLE * port_list.size();
 
     // A full line of writes passes the write buffer's one port four times
     target = (write && shape_sectors(shape) >= 3) ? BACKLOG_CYCLES / 4 : BACKLOG_CYCLES / 2;
-    warmup = BACKLOG_WARMUP * port_list.size();
-    first      = accepted_count;
-    start_meta = meta_reads_total();
-    enough     = 1'b0;
-    for (int n = 0; !enough; n++) begin
+    for (int n = opening; n < issued.size(); n++)
+      bursts[port_list[n % port_list.size()]] += line_bursts(issued[n]);
+    enough = 1'b0;
+    for (int n = issued.size(); !enough; n++) begin
       port = port_list[n % port_list.size()];
-      line = backlog_lines[shape][port][next_line[port] % backlog_lines[shape][port].size()];
-      next_line[port]++;
-      if (write)
-        void'(traffic.write(line, ref_model.find(line).count(int'(line_of(line)))));
-      else
-        void'(traffic.read(line));
-      if (n >= warmup)
-        bursts[port] += line_bursts(line);
+      issued.push_back(backlog_request(shape, write, port));
+      if (n >= opening)
+        bursts[port] += line_bursts(issued[n]);
       enough = (n + 1) % port_list.size() == 0;
       foreach (port_list[k])
         if (bursts[port_list[k]] < target)
           enough = 1'b0;
     end
 
-    wait_accepted(first + warmup);
+    wait_accepted(first + opening);
     start_cycle = core_cycle;
     for (int p = 0; p < 4; p++)
       start_beats[p] = write ? subchannel(p).write_beats : subchannel(p).read_beats;

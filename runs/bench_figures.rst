@@ -12,8 +12,8 @@ The top-level bench ``fairway_cmc_tb`` prints each measurement as a line
 mixed workload starts and its last request is offered. A bar is a check in
 the run that computes the figure and fails that run through the bench's
 ``fail()``. Each figure, its run and its window are listed below. Backlog
-figures are the lowest share over the four ports, in beats per cycle, so
-100% is one burst every two cycles. The figures of ``test=workload`` are
+figures are the lowest share over the line shapes and ports of section 7,
+in beats per cycle, so 100% is one burst every two cycles. The figures of ``test=workload`` are
 computed in the task ``test_workload`` (the backlog shares in
 ``backlog_window``), those of the review cases in ``test_review_cases``
 and the tasks it calls, and the others in the task of their run.
@@ -30,13 +30,14 @@ Figure                                  Run                       Window
                                                                   reads on the four ports until idle, as a
                                                                   share of the requests, taken from 100
 ``workload_cycles``                     ``test=workload``         Cycles from the workload's start until idle
-``dram_burst_pct``                      ``test=workload``         300 reads of two-sector lines that straddle
-                                                                  two bursts, to each pair of ports; from the
-                                                                  64th request taken until the last is taken
-``write_burst_pct``                     ``test=workload``         160 writes of the same lines to each pair of
-                                                                  ports, same window
-``write_full_burst_pct``                ``test=workload``         120 four-sector writes to each pair of ports,
-                                                                  same window
+``dram_burst_pct``                      ``test=workload``         Reads of every line shape (section 7), one
+                                                                  port alone and one pair; from the last of
+                                                                  32 warm-up requests a port taken until the
+                                                                  last request is taken
+``write_burst_pct``                     ``test=workload``         In-place writes of lines of one or two
+                                                                  sectors, every layout, same windows
+``write_full_burst_pct``                ``test=workload``         In-place writes of lines of three or four
+                                                                  sectors, every layout, same windows
 ``same_block_write_accept_pct``         ``test=workload``         120 four-sector writes to the eight lines of
                                                                   one block of slice 0; requests taken over
                                                                   cycles offered
@@ -77,7 +78,9 @@ before and after this change, and the figure on the unchanged RTL are
 listed below. The design plan is cited as "plan" and the interface
 specification as "interface". Bars are given as the passing range. The
 values come from the commands of section 5 at commit 5353855 (before) and
-aabc7ae (after), equal at both levels and in both commits.
+aabc7ae (after), equal at both levels and in both commits. The three
+backlog figures were then measured on one line shape each, and section 7
+gives them on every shape.
 
 ======================================  ============================  ============================  ===========  ===========  ========
 Figure                                  Stated bound                  Where stated                  Bar before   Bar after    RTL
@@ -299,3 +302,307 @@ the new one 21.3 to 23.8 s, so the eleven runs stay well under 40 s.
   no bar was set and the difference is not traced here.
 - The fault files were not kept in the repository, and fault F was not
   added as a planted fault of the sign-off configuration.
+
+7 Backlog bars on every line shape
+==================================
+
+The three backlog figures rested on one line shape each: two-sector slots
+that straddle two bursts, and full lines for ``write_full_burst_pct``. Such
+a request moves two bursts and returns one response beat, so one request
+every four cycles filled a port and the response link was never loaded.
+``test=workload`` now measures the figures on every shape listed below,
+under the conditions that the design plan (section 10) states for them.
+The subchannels take every command at once and return read data 24 cycles
+after the command, ``host_rsp_ready`` is held at 1, every block is cached
+before the windows, and the host offers one request a cycle. A window in
+which a metadata burst is read fails the run. Writes are in place, with c
+equal to the stored size, and each write beat follows its command.
+
+The shapes are listed below. The lines of each shape come from blocks that
+are alone in their metadata set, and each list is shuffled once, so that a
+line comes back only after every other line of its list.
+
+=====  ===========================================  =============  ========  =========
+Shape  Lines                                        Lines a slice  Read bar  Write bar
+=====  ===========================================  =============  ========  =========
+0      1 sector                                     64             95%       100%
+1      2 sectors in one burst                       192            95%       100%
+2      2 sectors straddling two bursts              128            95%       100%
+3      3 sectors in one burst                       64             95%       50%
+4      3 sectors straddling two bursts              64             95%       50%
+5      4 sectors in one burst                       256            95%       50%
+6      4 sectors straddling two bursts              64             95%       50%
+7      The mixed workload's blocks, sizes 1 to 4    256            95%       None
+       at random offsets
+=====  ===========================================  =============  ========  =========
+
+Each shape is measured on one port alone and on a pair of ports fed in
+turn. Read shape k uses port k mod 4 and the pair k mod 2 (ports 0 and 1,
+or 2 and 3), and write shape k uses port (k + 2) mod 4 and the pair
+(k + 1) mod 2, so every port and both pairs serve reads and writes. Two
+ports fed lines in one burst need a request every cycle, which is all that
+the host port takes. Their queues would therefore never fill, and one lost
+slot could not be made up. Each window starts from full queues for that
+reason. Its ports hold their commands until the host stops taking
+requests, then release them, and the window opens once 16 more requests a
+port have been taken. It closes when the last request is taken, about 200
+cycles at the planned rate (100 bursts a port, or 50 for writes of three or
+four sectors).
+
+``dram_burst_pct`` is the lowest share over the eight read shapes,
+``write_burst_pct`` over write shapes 0 to 2 and ``write_full_burst_pct``
+over write shapes 3 to 6. Every window under its bar fails the run with a
+line that names the shape and the port. ``four_sector_read_rsp_pct`` is
+kept as it was. It is the response rate of four-sector reads to all four
+slices until idle, with read data 16 cycles after the command, and no
+backlog shape.
+
+7.1 Figures per shape
+---------------------
+
+The figures are listed below as the lowest share over the windows of each
+shape, on release 1.0 and on the repaired RTL (section 10). The bars are
+those of the table above.
+
+=====  ===========================================  ==========  ==========  ==========  ==========
+Shape  Lines                                        Read 1.0    Read now    Write 1.0   Write now
+=====  ===========================================  ==========  ==========  ==========  ==========
+0      1 sector                                     100.0%      100.0%      83.3%       100.0%
+1      2 sectors in one burst                       100.0%      100.0%      83.3%       100.0%
+2      2 sectors straddling two bursts              100.0%      100.0%      100.0%      100.0%
+3      3 sectors in one burst                       66.7%       100.0%      50.0%       33.3%
+4      3 sectors straddling two bursts              100.0%      100.0%      57.4%       57.4%
+5      4 sectors in one burst                       66.7%       100.0%      50.0%       33.3%
+6      4 sectors straddling two bursts              100.0%      100.0%      57.4%       57.4%
+7      Mixed sizes and offsets                      92.4%       100.0%      --          --
+=====  ===========================================  ==========  ==========  ==========  ==========
+
+The figures follow from that table, as listed below.
+
+============================  =========  ===========  ========
+Figure                        Bar        Release 1.0  Now
+============================  =========  ===========  ========
+``dram_burst_pct``            >= 95      66.67        100.00
+``write_burst_pct``           >= 100     83.33        100.00
+``write_full_burst_pct``      >= 50      50.00        33.33
+``four_sector_read_rsp_pct``  None       70.42        85.47
+============================  =========  ===========  ========
+
+On release 1.0 the run fails with the lines below, one for each window
+under its bar.
+
+::
+
+    ERROR t=9979000 cycle=7983: a read backlog of 3-sector lines in one burst moved a burst in
+          66.7% of slots on port 3 alone, the specification asks 95%
+    ERROR t=10634000 cycle=8507: a read backlog of 3-sector lines in one burst moved a burst in
+          66.7% of slots on port 2 beside port 3, the specification asks 95%
+    ERROR t=12375000 cycle=9900: a read backlog of 4-sector lines in one burst moved a burst in
+          66.7% of slots on port 1 alone, the specification asks 95%
+    ERROR t=13030000 cycle=10424: a read backlog of 4-sector lines in one burst moved a burst in
+          66.7% of slots on port 2 beside port 3, the specification asks 95%
+    ERROR t=14673000 cycle=11738: a read backlog of lines of mixed sizes and offsets moved a
+          burst in 93.2% of slots on port 3 alone, the specification asks 95%
+    ERROR t=15229000 cycle=12183: a read backlog of lines of mixed sizes and offsets moved a
+          burst in 92.4% of slots on port 3 beside port 2, the specification asks 95%
+    ERROR t=15729000 cycle=12583: a write backlog of 1-sector lines in one burst moved a burst
+          in 83.3% of slots on port 2 alone, the specification asks one every two cycles
+    ERROR t=16231000 cycle=12985: a write backlog of 1-sector lines in one burst moved a burst
+          in 83.3% of slots on port 2 beside port 3, the specification asks one every two cycles
+    ERROR t=16705000 cycle=13364: a write backlog of 2-sector lines in one burst moved a burst
+          in 83.3% of slots on port 3 alone, the specification asks one every two cycles
+    ERROR t=17208000 cycle=13766: a write backlog of 2-sector lines in one burst moved a burst
+          in 83.3% of slots on port 0 beside port 1, the specification asks one every two cycles
+
+7.2 Full lines in one burst after a command stall
+-------------------------------------------------
+
+On the repaired RTL the write windows of three and four sectors in one
+burst move one burst every six cycles (100 beats in 300 cycles, 33.3%) on
+the port alone and on both ports of the pair, under the bar of 50%. The
+rate holds for the whole window, so it is a steady state, not the end of
+the stall. It is reached only from full queues. The same RTL gives 50.0% in
+those windows when the ports do not hold their commands first, and the
+earlier bench, which did not fill the queues, reads 50.00 for
+``write_full_burst_pct``. The slowdown was bisected by merging this bench
+with the main line at several commits. Merged at commit 5fb04a8 the
+windows read 50.0%, and merged at commit a66947d (``rsp_demand`` keeps a
+beat until the top has written it into its slot) 33.3%. Between the two
+lie that commit and a change of documents only. The cause inside
+the slice was not traced. A backlog after the subchannel controller has
+held its commands is still a backlog, and the plan states one burst every
+four cycles for it, so the bar stands and the run fails.
+
+8 Write data under wready back-pressure
+=======================================
+
+The interface specification (section 7) lets ``dramK_wready`` stay 0 for
+any number of cycles and asks that every write command get its two beats,
+and section 3.2 that every request be answered. ``test=backpressure`` now
+ends with a case of in-place writes of two-sector slots that straddle two
+bursts, 64 to each slice, sent one a cycle as credits allow after the
+blocks are cached. Each write is two write commands and four beats. The
+subchannels take every command at once and drive ``dramK_wready`` in two
+patterns in turn, low 5 cycles and high 1, then low 1 to 8 cycles at random
+and high 1. A port that owes beats and takes none for 200 cycles has hung,
+and the case names the port with its counts and clears it by a core reset,
+so that the rest of the run goes on. Otherwise every write must be answered
+and every write command must have its two beats. The subchannel model
+reports a write-data gap once, not in every cycle, so that the bench's
+error limit is not used up before the case names the hang.
+
+Release 1.0 hangs in both patterns within the first three writes of each
+port, with 8 beats owed, as the lines below show. The four slices get the
+same traffic, so all four ports hang together in the fixed pattern.
+
+::
+
+    ERROR dram0 t=9741000: write data does not follow its command at once (8 beats owed)
+    ERROR t=9990000 cycle=7992 (wready low 5, high 1): write data hung on port 0: 6 write
+          commands taken, 8 beats owed and none taken for 200 cycles, 12 of 256 writes answered
+    ERROR dram2 t=10624000: write data does not follow its command at once (8 beats owed)
+    ERROR t=10873000 cycle=8698 (wready low 1 to 8 at random, high 1): write data hung on port 2:
+          6 write commands taken, 8 beats owed and none taken for 200 cycles, 16 of 256 writes
+          answered
+
+On the repaired RTL (section 10) both patterns run through. A scratch copy
+of release 1.0 with only the count of owed beats in ``cmc_dram_port``
+widened from three bits to four did the same.
+
+::
+
+    bench: wready low 5, high 1: 256 writes answered, every write command with its two beats
+    bench: wready low 1 to 8 at random, high 1: 256 writes answered, every write command with
+           its two beats
+
+9 MBIST status
+==============
+
+The interface specification (section 10.1) says that a start clears the
+fail bits, mbist_done and mbist_fail_any, and that the results hold until
+the next start or ``presetn``. Section 12.3 says that after ``presetn``
+alone every register reads its reset value. ``test=mbist`` now runs five
+more March C- runs after the first one, which still gives ``mbist_cycles``.
+The runs are listed below in order.
+
+=====================================  =======  ========================================
+Run                                    Skew     Checks beyond those of every run
+=====================================  =======  ========================================
+Held run after a finished one          0        Start after a finished run
+Fault-free run after a held one        0        Fail bits of a failed run cleared
+Held run after a fault-free one        1        Pairing at the end, the other edges
+Core reset, then a fault-free run      1        mbist_done 0 and results kept after the
+                                                reset, fail bits cleared by the start
+Held run, then ``presetn`` for 40 ns   0        Every result 0 after ``presetn``, in
+with ``rst_n`` high                             three rounds of reads 8 ``pclk`` cycles
+                                                apart
+=====================================  =======  ========================================
+
+A held run keeps the macros idle in ``test_mode`` for 5 ``pclk`` cycles in
+element 2, over low addresses that the 64-word macros also use. In
+``test_mode`` each wrapper holds its macro idle (interface specification,
+section 11), so the writes of that stretch are lost and later reads
+mismatch (section 8.5). Every slice must then report fail bits, and all
+of them read 3ff. Every run is polled in back-to-back APB transfers from
+its start until 8 reads past its end. In every run the first STATUS read
+after the start must show mbist_done and mbist_fail_any at 0, and MBIST_FAIL
+0 to 3 must read 0 in the next four transfers. Every read that shows
+mbist_done must carry the run's own mbist_fail_any, which is whether any
+fail bit is set after the run. The polls sample every second ``pclk`` edge,
+and the skew shifts them by one cycle, so the two runs of each kind sample
+every edge around the end between them. After a core reset mbist_done must
+read 0 and the fail bits and mbist_fail_any must keep the last run's
+values.
+
+Release 1.0 fails on every check but the core reset, with the lines below
+(the fail-bit lines of the first round after ``presetn`` are left out).
+
+::
+
+    ERROR t=6820000 cycle=5456: held run after a finished one: STATUS reads 00000f0b in the first
+          transfer after the start, where mbist_done and mbist_fail_any must read 0
+    ERROR t=10420000 cycle=8336: fault-free run after a held one: MBIST_FAIL 0 to 3 read 3ff 3ff
+          3ff 3ff after the start, which clears them
+    ERROR t=10440000 cycle=8352: fault-free run after a held one: STATUS reads 00000f13 during a
+          run of fault-free macros, mbist_fail_any set
+    ERROR t=13800000 cycle=11040: fault-free run after a held one: STATUS read 0 with mbist_done
+          (00000f1b) shows mbist_fail_any 1, the run's fail bits give 0
+    ERROR t=17310000 cycle=13848: held run after a fault-free one: STATUS read 0 with mbist_done
+          (00000f0b) shows mbist_fail_any 0, the run's fail bits give 1
+    ERROR t=24750000 cycle=19800: STATUS reads 00000f08 in read 0 after presetn, where mbist_done
+          and mbist_fail_any must read 0
+    ERROR t=24870000 cycle=19896: MBIST_FAIL 0 to 3 read 3ff 3ff 3ff 3ff in round 0 after presetn
+    ERROR t=24980000 cycle=19984: STATUS reads 00000f18 in read 1 after presetn, where mbist_done
+          and mbist_fail_any must read 0
+
+On the repaired RTL (section 10) the run passes, with the lines below.
+
+::
+
+    bench: MBIST held run after a finished one: 8 reads with mbist_done, fail bits 3ff 3ff 3ff 3ff
+    bench: MBIST fault-free run after a held one: 8 reads with mbist_done, fail bits 000 000 000 000
+    bench: MBIST held run after a fault-free one: 8 reads with mbist_done, fail bits 3ff 3ff 3ff 3ff
+    bench: MBIST fault-free run after a core reset: 8 reads with mbist_done, fail bits 000 000 000 000
+    bench: MBIST held run before presetn: 8 reads with mbist_done, fail bits 3ff 3ff 3ff 3ff
+    BENCH PASS
+
+10 Runs of the shape bars
+=========================
+
+The bench was run at both levels with the commands below, on this branch
+at commit 2ffc5b9 (release 1.0 RTL) and on a scratch branch that merges
+that commit with the main line at commit 44a2069, which holds every repair
+of the response link, the response slots, the DRAM port and the APB block
+(called "the repaired RTL" in sections 7 to 9). The scratch branch was not
+kept.
+
+::
+
+    signoff run signoff/fairway_cmc.toml --only lock,design,bench -j 3 --out <folder>
+    signoff run signoff/cmc_slice.toml --only lock,design,bench -j 3 --out <folder>
+
+The results are listed below. The times are the sum of Verilator's
+walltime over the eleven runs, as each run's log reports it. The machine
+was shared with other jobs, and one run (``test=model_cases``, which this
+change leaves alone) took from 5.5 s to 7.4 s in repeats. Before this
+change the top's eleven runs took 20.9 s on the same machine.
+
+=================  ================================  ================================
+Level              Release 1.0                       Repaired RTL
+=================  ================================  ================================
+Top                Bench fails (workload, mbist,     Bench fails (workload, on
+                   backpressure), other eight        ``write_full_burst_pct``), other
+                   runs pass, 21.7 s                 ten runs pass, 25.6 s
+Slice              As the top, 26.6 s                As the top, 24.5 s
+=================  ================================  ================================
+
+``test=workload`` now runs 22,828 cycles on release 1.0 and 22,157 on the
+repaired RTL, against 14,893 before, and took 2.5 s and 3.4 s.
+``test=mbist`` runs 21,772 cycles (6,836 before) and ``test=backpressure``
+16,435 on the repaired RTL (12,454 before), where release 1.0 cuts both
+write-data patterns short at their hang.
+
+11 Not checked in the shape bars
+================================
+
+- Each shape is measured on one port alone and one pair, rotated over the
+  shapes, not on every port and both pairs. The slices are one module, but
+  a port that differed from the others on one shape would be missed.
+- The windows are measured on the bench's one seed. The bars were not run
+  with other seeds, nor at gate level, and coverage and mutants were not
+  run.
+- Each window starts from full queues after the subchannels have held
+  their commands. Backlogs that build up without such a stall are measured
+  only by the earlier bench's windows, which this change replaces.
+- The four slices get the same traffic in the write-data case, so in the
+  fixed wready pattern the four ports are one trial, not four.
+- The held MBIST runs change ``test_mode`` during a run, which the
+  specification keeps static within a mode. The outcome (lost writes and
+  fail bits in every slice) follows from sections 8.5 and 11 of the
+  interface specification, but no mode is stated for it.
+- The slowdown of section 7.2 was bisected to a commit but not traced in
+  the RTL, and no fix was tried.
+- The README's targets table on the main line at commit 44a2069 still
+  gives the backlog figures of the earlier bench (100.0% for reads, 100.0%
+  and 50.0% for writes). It lies outside the bench's files and was not
+  changed here.

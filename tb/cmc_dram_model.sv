@@ -234,8 +234,8 @@ module cmc_dram_model (
       if (cmd_valid && cmd_ready && cmd_write)
         owed_beats += 2;
 
-      // Free-running wready pattern: wready_low cycles low (1 to wready_low
-      // at random), then wready_high cycles high
+      // Free-running wready pattern, wready_low cycles low (1 to wready_low
+      // at random) and then wready_high cycles high
       if (wready_low == 0) begin
         wready_open = 1'b1;
         wready_left = 1;

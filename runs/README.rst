@@ -60,6 +60,9 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``signoff_fresh_machine``          fairway_cmc  final      +6.1      0         +7.8       --     0    --
 ``bench_figures``                  cmc_slice    bench      --        --        --         --     --   --
 ``bench_figures``                  fairway_cmc  bench      --        --        --         --     --   --
+``response_repairs``               cmc_slice    place      +40.7     0         -10.6      --     --   13,931
+``response_repairs``               cmc_slice    cts        +26.9     0         +9.9       --     --   --
+``response_repairs``               cmc_slice    grt        -9.8      -13       +12.8      0      --   --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.

@@ -1,0 +1,127 @@
+==================================================
+Repairs of the DRAM port, response slots and APB
+==================================================
+
+1 Faults
+========
+
+Release 1.0 had the faults listed below. Each was found by reading the RTL
+against the interface specification, or by a bench probe, and each now has
+a check in the design's own bench that fails on release 1.0.
+
+=====================================  =======================================  ==========================================
+Fault                                  Cause                                    Check
+=====================================  =======================================  ==========================================
+Write data stops for good under        ``owed`` in ``cmc_dram_port`` counted    ``test=backpressure``: in-place writes of
+``dramK_wready`` back-pressure         at most seven beats, and eight can be    straddling two-sector slots with
+                                       owed                                     ``dramK_wready`` low 5 / high 1 and low 1
+                                                                                to 8 at random
+STATUS.mbist_done reads 1 after a      The core's ``done`` crossed late, and    ``test=mbist``: five more runs (second
+second start and after ``presetn``     the held fail bits followed it           start, ``presetn`` after a run, core
+                                                                                reset, pairing of done and fail_any)
+Reads of three or four sectors in one  ``rsp_demand`` dropped a beat an edge    ``test=workload``, read backlog on every
+burst at 66.7% of two-cycle slots      before the top's h_k, so one slice       line shape
+                                       could not hold a credit every cycle
+A pair of ports with such reads at     Eight response slots carry 0.89          ``test=workload``, read backlog on a pair
+80%                                    two-beat responses a cycle, and the      of ports
+                                       pair needs one
+Writes of one or two sectors in one    A write line's row read waited for a     ``test=workload``, write backlog on every
+burst at 83.3%                         free line place, and a lost buffer       line shape
+                                       cycle was never made up
+Writes of three or four sectors at     A two-row line held both staging rows    ``test=workload``, write backlog from
+33.3% from full queues                 until its last beat, and arriving        full queues
+                                       beats took the buffer's port ahead of
+                                       the next line's row reads
+CHUNK_COUNT can read 127 at a core     The Gray register cleared two bits in    RTL assertion ``chunk_count_gray_step``
+reset                                  one edge                                 in ``cmc_cfg_bridge``
+``rsp_valid`` budget                   The slice was signed off with 850 ps     ``make budgets`` on the next layout
+                                       behind ``rsp_valid``, the top took
+                                       967.3 ps
+=====================================  =======================================  ==========================================
+
+2 Fixes
+=======
+
+``cmc_dram_port`` counts up to eight owed write beats. The head write line
+gives up its place when its last beat but one is loaded, and the next line
+reads its row in that cycle, so the write buffer's one port is busy in
+every cycle of a backlog of one- or two-sector lines. A line may also read
+into a staging row that the head line's last beat still needs, and the
+capture is kept only if that beat is loaded in the same cycle, so a
+two-row line no longer holds rows that its last beat does not use.
+
+``cmc_response_link`` keeps a beat in ``rsp_demand`` until the edge at
+which the top writes it into its slot, the same edge at which h_k drops it.
+``cmc_read_path`` counts a line in one burst from the cycle of its first
+beat. The top holds ten slots, and a slice holds at most eight of them.
+Each slot takes its load enable from a registered one-hot select of the
+slice's next beat, so ``rsp_valid`` no longer fans out to the 273 flops of
+each slot. The slice's SDC gives ``rsp_valid`` and ``rsp_last`` an output
+delay of 950 ps.
+
+The APB block keeps its own MBIST done bit and fail bits. A start taken
+while the core reports itself ready clears them at once, they are loaded
+once a run when the synchronized done has been seen low and then high, and
+``presetn`` clears them. The Gray register of each CHUNK_COUNT steps down
+one bit a cycle during a core reset.
+
+3 Figures
+=========
+
+The backlog figures of the bench's ``test=workload`` before and after are
+listed below, as the lowest share of two-cycle slots over one port alone
+and one pair of ports. The release 1.0 column comes from the present bench
+on the RTL of release 1.0 (record ``bench_figures``), and the other from
+the sign-off command's bench run at the commit that adds this record.
+
+=====================================  ===========  ========  ====
+Shape                                  Release 1.0  Repaired  Bar
+=====================================  ===========  ========  ====
+Reads, one sector                      100.0        100.0     95
+Reads, two sectors, in one burst       100.0        100.0     95
+Reads, three sectors, in one burst     66.7         100.0     95
+Reads, four sectors, in one burst      66.7         100.0     95
+Reads, straddling two bursts           100.0        100.0     95
+Reads, sizes 1 to 4 mixed              92.4         100.0     95
+Writes, one or two, in one burst       83.3         100.0     100
+Writes, two, straddling                100.0        100.0     100
+Writes, three, in one burst            50.0         48.0      50
+Writes, four, in one burst             50.0         50.0      50
+Writes, three or four, straddling      57.4         83.9      50
+=====================================  ===========  ========  ====
+
+Writes of three sectors in one burst stay under their bar. A line that
+starts at sector 1 uses both staging rows in its last beat, so the next
+line reads its rows only once that beat is loaded, and arriving request
+beats fill the spare cycle of the buffer's port only some of the time. The
+miss is listed in ``signoff/pending``. Because ``test=workload`` fails, the
+sign-off command records none of its figures and cannot run coverage,
+mutants or gate-level simulation, which need every run to pass, so those
+checks are listed too.
+
+Synthesis gave the slice 60,743 cells and 8,384 flip-flops (23.6% SLVT)
+before the last change to the DRAM port, and the top 33,472 cells and 4,725
+flip-flops with ten slots, against the top's chain capacity of 4,800. A
+mutants run of the whole design, on the repaired top with an earlier state
+of the DRAM port and with the backlog bars printed but not enforced,
+caught 26 of 30 and 17 of 20.
+
+4 Slice layout
+==============
+
+The slice of commit 44a2069 was built from synthesis with the flow of
+that commit, in one ``make cmc_slice-views`` in the build folder. Its
+figures at each stage are in the table of runs: setup +40.7 ps after
+placement, +26.9 ps after the clock tree and -9.8 ps (TNS -13 ps) after
+repair at global route, with no overflow, which is in the range that the
+detailed route and the ECO closed on release 1.0.
+
+5 Not done
+==========
+
+The repaired RTL is not yet laid out or signed off. The layouts of release
+1.0 predate every fix above. A layout of the slice at commit 44a2069,
+before the last change to the DRAM port, was started from synthesis (see
+the table of runs). The last change was not synthesized or timed. The proofs of ``make mutant-proofs`` were not
+run on the repaired RTL, and the miters of mutants 5, 92 and 108 copy logic
+that the MBIST repair changed.

@@ -13,6 +13,30 @@ with mirroring, and the top `fairway_cmc`.
 
 ## Status
 
+The RTL at this commit repairs faults found in release 1.0, and it is not
+laid out or signed off yet. Write data could stop for good under
+`dramK_wready` back-pressure, STATUS.mbist_done read 1 after a second start
+and after `presetn`, a CHUNK_COUNT read could return a count that never
+existed at a core reset, reads of three or four sectors in one burst moved
+a burst in only 66.7% of two-cycle slots (80% for a pair of ports), and
+writes of one or two sectors in one burst in 83.3%. The DRAM port, the
+response link, the response slots (now ten) and the APB block were
+repaired, and the bench now measures every backlog figure on every line
+shape, one port alone and a pair, and fails below each bar (record
+`response_repairs`, bench record `bench_figures`). The slice's
+`rsp_valid` and `rsp_last` get the 950 ps that the top takes behind them,
+and scan patterns hold both resets at 1. The figures of the layouts in the
+table below are those of release 1.0, whose RTL predates these repairs.
+
+One bar is still missed: in-place writes of three-sector lines whose slot
+lies in one burst move a burst in 48.0% of two-cycle slots from full
+queues, against the plan's 50%. `test=workload` therefore fails, and
+`signoff/pending` lists it with the checks that need every bench run to
+pass (goals from that run, coverage, mutants and gate-level simulation) at
+both levels. A layout of the slice at commit 44a2069, which holds every
+repair but the last change to the DRAM port, was started from synthesis
+(table of runs). Nothing of the repaired RTL is signed off.
+
 Release 1.0 is commit 1e252df (record `release_1_0`, and the
 release section below). Both levels are signed off with the
 release bars on one build from a clean checkout:
@@ -21,7 +45,7 @@ cmc_slice** (29 passed, commit 57acc8c) and `signoff run
 signoff/fairway_cmc.toml --release` gave **SIGNOFF PASS fairway_cmc** (30
 passed, DRC and mutants included, commit 1529992), and all 15 of the
 project's own checks pass on the same layouts, flat timing across both
-levels at SS and FF in every mode included. `signoff/pending` is empty.
+levels at SS and FF in every mode included.
 
 On the way, the top of record `closure_pass5` had missed flat setup by
 29.7 ps on a slice input that a weak top driver fed over 150 um (737 ps
@@ -71,19 +95,35 @@ power, IR and own-check figures.
 | partition utilization | 53% | 52.7% planned, 51.3% routed | `check-utilization` | met |
 | channels between partitions | 12 um or less | 10.2 um west and east | `check-floorplan` | met |
 | static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.70%; top 1.01% | release sign-off runs | met at each level |
-| host acceptance, mixed workload | 95% | 98.09% | bench `test=workload` | met on RTL |
-| DRAM burst share, read backlog | 95% | 100.0% | bench `test=workload` | met on RTL |
-| write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% and 50.0%; the bench fails below exactly those rates (record `bench_figures`) | bench `test=workload` | met on RTL |
-| metadata hit rate of the mixed workload, on which the host rate is stated | plan: 90% or more | 93.6% | bench `test=workload` (record `bench_figures`) | met on RTL |
+| host acceptance, mixed workload | 95% | 98.23% at commit 4a67911 (98.09% on release 1.0); printed by the run, which fails on another bar, so sign-off records no figure | bench `test=workload` | met on RTL |
+| DRAM burst share, read backlog | 95% | 100.0%, the lowest over reads of one to four sectors in one burst and straddling two, and the mixed sizes, each at one port alone and a pair (66.7% on release 1.0, for three or four sectors in one burst) | bench `test=workload` at commit 4a67911 (record `response_repairs`) | met on RTL |
+| write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% (83.3% on release 1.0) and 48.0%, the lowest over every size and layout, one port alone and a pair, from full queues: three sectors in one burst 48.0%, four 50.0%, straddling 83.9% | bench `test=workload` at commit 4a67911 (record `response_repairs`) | 1-2 met on RTL; 3-4 **missed** (`signoff/pending`) |
+| metadata hit rate of the mixed workload, on which the host rate is stated | plan: 90% or more | 93.6% at commit 4a67911 | bench `test=workload` (record `bench_figures`) | met on RTL |
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
-| coverage, lines and branches | 90% | 99.8% and 99.5% (top run) | release sign-off run of the top | met |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design 26 of 30 and 18 of 20; slice level 28 of 30 and 18 of 20 by the design's own bench (29 of 30 and 19 of 20 with the extra bench) | release sign-off runs; slice from record `signoff_fresh_machine` | met |
+| coverage, lines and branches | 90% | 99.8% and 99.5% (top run) on release 1.0; not measured at commit 4a67911, since `test=workload` fails | release sign-off run of the top | open (`signoff/pending`) |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | release 1.0: whole design 26 of 30 and 18 of 20; slice level 28 of 30 and 18 of 20 by the design's own bench (29 of 30 and 19 of 20 with the extra bench). Not measured at commit 4a67911, since `test=workload` fails; a probe with the backlog bars printed but not enforced caught 26 of 30 and 17 of 20 (record `response_repairs`) | release sign-off runs; slice from record `signoff_fresh_machine` | open (`signoff/pending`) |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses: the mutants checks leave survivors
+Open items and listed weaknesses of the repaired RTL: the write miss
+above; the top's share behind `rsp_valid` and `rsp_last`, now that the
+slots take their enables from registers, is not measured until the top is
+laid out again (`make budgets`); ten slots carry a pair of ports with
+two-beat reads with no margin, and the top's 4,725 flip-flops after
+synthesis sit 75 below its chain capacity; the last change to the DRAM
+port (commit 4a67911) was neither synthesized nor timed; the assertion
+that CHUNK_COUNT's Gray register changes one bit a cycle fires at the first
+edge of some random starts (seeds 9 and 14 of 2 to 20 in `test=reset_both`)
+before any reset has acted, though not at the seed that sign-off uses; and
+the MBIST cases plant fail bits by raising `test_mode` for five `pclk`
+cycles during a run, which the specification keeps static within a mode.
+The mutant numbers below are those of release 1.0's RTL. The repaired RTL
+draws other mutants (a probe's survivors were 5, 18, 19, 20, 92, 102 and
+109), and `make mutant-proofs` was not run on it.
+
+Open items and listed weaknesses of release 1.0: the mutants checks leave survivors
 that no port shows, at the top 5, 17, 19, 20, 92 and 108 (record
 `top_mutants`) and at the slice 3 and 102 (record `slice_survivors`),
 with 10 and 93 too at the release bars, which count the design's own bench

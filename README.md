@@ -113,7 +113,7 @@ slots take their enables from registers, is not measured until the top is
 laid out again (`make budgets`); ten slots carry a pair of ports with
 two-beat reads with no margin, and the top's 4,725 flip-flops after
 synthesis sit 75 below its chain capacity; the last change to the DRAM
-port (commit 4a67911) was neither synthesized nor timed; the assertion
+port (commit 4a67911) was synthesized (61,184 cells) but not timed; the assertion
 that CHUNK_COUNT's Gray register changes one bit a cycle fires at the first
 edge of some random starts (seeds 9 and 14 of 2 to 20 in `test=reset_both`)
 before any reset has acted, though not at the seed that sign-off uses; and

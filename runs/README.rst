@@ -63,6 +63,7 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``response_repairs``               cmc_slice    place      +40.7     0         -10.6      --     --   13,931
 ``response_repairs``               cmc_slice    cts        +26.9     0         +9.9       --     --   --
 ``response_repairs``               cmc_slice    grt        -9.8      -13       +12.8      0      --   --
+``response_repairs``               cmc_slice    routed     -42.7     -89       +10.4      --     0    --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.

@@ -113,8 +113,10 @@ The slice of commit 44a2069 was built from synthesis with the flow of
 that commit, in one ``make cmc_slice-views`` in the build folder. Its
 figures at each stage are in the table of runs: setup +40.7 ps after
 placement, +26.9 ps after the clock tree and -9.8 ps (TNS -13 ps) after
-repair at global route, with no overflow, which is in the range that the
-detailed route and the ECO closed on release 1.0.
+repair at global route, with no overflow. The detailed route ended with no
+DRC violation and no antenna violation, and the first extracted round of
+the ECO stage read -42.7 ps (TNS -89 ps) and hold +10.4 ps. The ECO stage
+was still running when this record was written.
 
 5 Not done
 ==========

@@ -94,7 +94,22 @@ Writes of three sectors in one burst stay under their bar. A line that
 starts at sector 1 uses both staging rows in its last beat, so the next
 line reads its rows only once that beat is loaded, and arriving request
 beats fill the spare cycle of the buffer's port only some of the time. The
-miss is listed in ``signoff/pending``. Because ``test=workload`` fails, the
+miss is listed in ``signoff/pending``.
+
+A trace of slice 1 before the last DRAM port change showed why the figure
+depends on how a window starts. With the queue full, each new write
+arrives only after an answer frees an entry, 7 cycles after the data beat
+that completes the previous write is taken. That loop fits a 4-cycle
+rhythm, in which the arriving beats land in the two cycles that a long
+line leaves the buffer's port free (50%), and also a 6-cycle rhythm, in
+which they land on the next line's row reads and push them back (33.3%).
+Both hold themselves once set. Holding back slice 1's credit for one cycle
+at the start of the window moved that window from 33.3% to 50.0%. The
+answer path already runs at the least that its registers allow, so the
+mend belongs in the DRAM port: the next long line must read its rows while
+the current line's command and last beats go out, so that the buffer's
+port stays busy whatever the timing of arrivals. Until then a pass of this
+bar would rest on the start-up of the window. Because ``test=workload`` fails, the
 sign-off command records none of its figures and cannot run coverage,
 mutants or gate-level simulation, which need every run to pass, so those
 checks are listed too.

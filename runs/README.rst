@@ -64,6 +64,9 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``response_repairs``               cmc_slice    cts        +26.9     0         +9.9       --     --   --
 ``response_repairs``               cmc_slice    grt        -9.8      -13       +12.8      0      --   --
 ``response_repairs``               cmc_slice    routed     -42.7     -89       +10.4      --     0    --
+``response_repairs``               fairway_cmc  place      -76.2     -695      +29.0      --     --   120,168
+``response_repairs``               fairway_cmc  cts        +20.5     0         +5.0       --     --   --
+``response_repairs``               fairway_cmc  grt        -4.0      -7        +9.1       0      --   --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.

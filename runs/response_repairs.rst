@@ -133,7 +133,65 @@ DRC violation and no antenna violation, and the first extracted round of
 the ECO stage read -42.7 ps (TNS -89 ps) and hold +10.4 ps. The ECO stage
 was still running when this record was written.
 
-5 Not done
+5 Top with ten slots
+====================
+
+The top of commit 4a67911 (ten response slots) was placed, given its
+clock tree and routed globally in a build folder of its own, against the
+views of the slice layout of section 4 (its second ECO round, filled and
+written as the slice's final views). The slice of that commit differs from
+the present one only in the DRAM port, whose pins and timing arcs it does
+not change. After repair at global route the top read -12.7 ps (TNS -281
+ps), and every worst path ran from ``host_rsp_ready`` into the response
+arbiter. The first of them, from the global-route database with placement
+parasitics:
+
+::
+
+  560.0 1164.4 v input external delay
+   20.1 1184.5 v host_rsp_ready (in)
+   ...
+   34.7 1476.6 v _59138_/Y (XNOR2x2_ASAP7_75t_SL)
+   ...
+   20.8 1741.3 ^ _35567_/Y (OA21x2_ASAP7_75t_SL)
+        1741.3 ^ u_response.order[25][0]_reg/D
+        -14.6   slack (VIOLATED)
+
+The handshake chose between the two free sets before the lowest and
+highest free slots were compared and the grants enabled, so the compare,
+the grant enables and the decode of the busy set all sat behind the late
+input (order entries, grant pointers and ``slot_busy``). Commit f987910
+makes each of these decisions for both free sets and lets
+``host_rsp_ready`` select the finished results last. A sequential
+equivalence check of the arbiter against its previous version (Yosys
+``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 2``) proved
+all 5,626 equivalence cells, and the same check with one compare altered
+left one unproven. The bench gives the same figures as before.
+
+The same build from synthesis at commit f987910 gave the figures below.
+
+========================  ==================  ==================
+Stage                     Commit 4a67911      Commit f987910
+========================  ==================  ==================
+Synthesis, cells          33,472              33,346
+Synthesis, SLVT           15.2%               13.6%
+Place, WNS / TNS (ps)     -116.7 / -27,392    -76.2 / -695
+Clock tree, WNS / TNS     -17.4 / -375        +20.5 / 0
+Global route, before      -40.2 / -1,411      -47.4 / -3,283
+Global route, repaired    -12.7 / -281        -4.0 / -7
+Global route overflow     0                   0
+========================  ==================  ==================
+
+Hold stayed positive at every stage (+8.8 and +9.1 ps after repair at
+global route), the eight chains hold at most 585 of the top's 4,675 scan
+flip-flops, and the design area after placement is 120,168 um2 (73%). With
+placement parasitics the arbiter's worst path now has +37.4 ps, and the
+worst path of ``clk`` is a ``host_rsp_data`` output at +27.3 ps. This top
+was not routed in detail, because the slice it sits on is not the one to
+be signed off. The top's share behind ``rsp_valid`` and ``rsp_last``
+(``make budgets``) needs final views of both levels and was not measured.
+
+6 Not done
 ==========
 
 The repaired RTL is not yet laid out or signed off. The layouts of release

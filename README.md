@@ -34,8 +34,14 @@ queues, against the plan's 50%. `test=workload` therefore fails, and
 `signoff/pending` lists it with the checks that need every bench run to
 pass (goals from that run, coverage, mutants and gate-level simulation) at
 both levels. A layout of the slice at commit 44a2069, which holds every
-repair but the last change to the DRAM port, was started from synthesis
-(table of runs). Nothing of the repaired RTL is signed off.
+repair but the last change to the DRAM port, was routed (table of runs).
+On its views, the top with ten slots missed setup by 12.7 ps after repair
+at global route, on paths from `host_rsp_ready` into the slot grants. The
+response arbiter now lets that input select finished grant decisions
+(commit f987910, proven equivalent to the previous arbiter), and the same
+top reads -4.0 ps (TNS -7 ps, no overflow) at global route. Neither level
+of the repaired RTL has been routed in detail at its present commit, and
+nothing of it is signed off.
 
 Release 1.0 is commit 1e252df (record `release_1_0`, and the
 release section below). Both levels are signed off with the

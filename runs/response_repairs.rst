@@ -48,7 +48,12 @@ reads its row in that cycle, so the write buffer's one port is busy in
 every cycle of a backlog of one- or two-sector lines. A line may also read
 into a staging row that the head line's last beat still needs, and the
 capture is kept only if that beat is loaded in the same cycle, so a
-two-row line no longer holds rows that its last beat does not use.
+two-row line no longer holds rows that its last beat does not use. A
+two-row line at burst offset 1 ends with a beat of its sectors 1 and 2.
+Its sector 1 is copied into a 128-bit spare register while its beat before
+last is loaded, and the last beat takes that sector from the register, so
+the line's first row is free for the next line one beat earlier (129
+flip-flops).
 
 ``cmc_response_link`` keeps a beat in ``rsp_demand`` until the edge at
 which the top writes it into its slot, the same edge at which h_k drops it.
@@ -85,18 +90,18 @@ Reads, straddling two bursts           100.0        100.0     95
 Reads, sizes 1 to 4 mixed              92.4         100.0     95
 Writes, one or two, in one burst       83.3         100.0     100
 Writes, two, straddling                100.0        100.0     100
-Writes, three, in one burst            50.0         48.0      50
+Writes, three, in one burst            50.0         50.0      50
 Writes, four, in one burst             50.0         50.0      50
 Writes, three or four, straddling      57.4         83.9      50
 =====================================  ===========  ========  ====
 
-Writes of three sectors in one burst stay under their bar. A line that
-starts at sector 1 uses both staging rows in its last beat, so the next
-line reads its rows only once that beat is loaded, and arriving request
-beats fill the spare cycle of the buffer's port only some of the time. The
-miss is listed in ``signoff/pending``.
+Writes of three sectors in one burst read 48.0% before the spare register
+of section 2 was added (commit 0e5920e), and 50.0% in all three windows
+after it. Seeds 2 to 5 of the same bench also gave 50.0% for three- and
+four-sector lines in one burst. Four-sector lines sit exactly at their bar,
+which the single-port write buffer sets.
 
-A trace of slice 1 before the last DRAM port change showed why the figure
+A trace of slice 1 before the spare register showed why the figure
 depends on how a window starts. With the queue full, each new write
 arrives only after an answer frees an entry, 7 cycles after the data beat
 that completes the previous write is taken. That loop fits a 4-cycle
@@ -108,14 +113,15 @@ at the start of the window moved that window from 33.3% to 50.0%. The
 answer path already runs at the least that its registers allow, so the
 mend belongs in the DRAM port: the next long line must read its rows while
 the current line's command and last beats go out, so that the buffer's
-port stays busy whatever the timing of arrivals. Until then a pass of this
-bar would rest on the start-up of the window. Because ``test=workload`` fails, the
-sign-off command records none of its figures and cannot run coverage,
-mutants or gate-level simulation, which need every run to pass, so those
-checks are listed too.
+port stays busy whatever the timing of arrivals. The spare register does
+that for lines at burst offset 1, the one shape that held both rows. No
+bench run with arrivals shifted against the window start was made, so the
+figures rest on seeds 1 to 5 of the bench as it stands.
 
 Synthesis gave the slice 60,743 cells and 8,384 flip-flops (23.6% SLVT)
-before the last change to the DRAM port, and the top 33,472 cells and 4,725
+before the last two changes to the DRAM port, 62,145 cells and 8,513
+flip-flops (16.6% SLVT) with the spare register, against the slice's
+budget of 8,600, and the top 33,472 cells and 4,725
 flip-flops with ten slots, against the top's chain capacity of 4,800. A
 mutants run of the whole design, on the repaired top with an earlier state
 of the DRAM port and with the backlog bars printed but not enforced,
@@ -194,10 +200,13 @@ be signed off. The top's share behind ``rsp_valid`` and ``rsp_last``
 6 Not done
 ==========
 
-The repaired RTL is not yet laid out or signed off. The layouts of release
-1.0 predate every fix above. A layout of the slice at commit 44a2069,
-before the last change to the DRAM port, was started from synthesis (see
-the table of runs). The last change synthesizes to 61,184 cells and 8,384
-flip-flops (15.2% SLVT) and was not timed. The proofs of ``make mutant-proofs`` were not
-run on the repaired RTL, and the miters of mutants 5, 92 and 108 copy logic
-that the MBIST repair changed.
+The repaired RTL is not yet laid out or signed off, and the layouts of
+release 1.0 predate every fix above. The slice was routed at commit
+44a2069 and the top placed and routed globally on its views (sections 4
+and 5). The two later changes to the DRAM port (commits 4a67911 and
+0e5920e) synthesize, 62,145 cells and 8,513 flip-flops at the second, but
+are not timed: the spare register adds a fifth term to lane 0 of the
+write-data register's AND-OR and a gate from ``pop`` to the sector select.
+The proofs of ``make mutant-proofs`` were not run on the repaired RTL, and
+the miters of mutants 5, 92 and 108 copy logic that the MBIST repair
+changed.

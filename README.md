@@ -28,13 +28,19 @@ shape, one port alone and a pair, and fails below each bar (record
 and scan patterns hold both resets at 1. The figures of the layouts in the
 table below are those of release 1.0, whose RTL predates these repairs.
 
-One bar is still missed: in-place writes of three-sector lines whose slot
-lies in one burst move a burst in 48.0% of two-cycle slots from full
-queues, against the plan's 50%. `test=workload` therefore fails, and
-`signoff/pending` lists it with the checks that need every bench run to
-pass (goals from that run, coverage, mutants and gate-level simulation) at
-both levels. A layout of the slice at commit 44a2069, which holds every
-repair but the last change to the DRAM port, was routed (table of runs).
+Every backlog bar is now met on the RTL. In-place writes of three-sector
+lines at burst offset 1 reached only 48.0% of two-cycle slots until the
+DRAM port sent their sector 1 from a spare register (commit 0e5920e,
+129 flip-flops), and now reach 50.0%. At that commit the sign-off command's
+design, bench and coverage checks pass at both levels, and its mutants
+check passes at the slice and misses at the top (25 of 30 caught, at
+least 26 needed; survivors 5, 18, 19, 20 and 30 need better tests). The
+slice's planted fault A2 (response demand counted from the DRAM read
+command) is no longer caught by `test=review_cases`, also at the commit
+before, and is listed in `signoff/pending`.
+
+A layout of the slice at commit 44a2069, which holds every repair but the
+last two changes to the DRAM port, was routed (table of runs).
 On its views, the top with ten slots missed setup by 12.7 ps after repair
 at global route, on paths from `host_rsp_ready` into the slot grants. The
 response arbiter now lets that input select finished grant decisions
@@ -101,25 +107,28 @@ power, IR and own-check figures.
 | partition utilization | 53% | 52.7% planned, 51.3% routed | `check-utilization` | met |
 | channels between partitions | 12 um or less | 10.2 um west and east | `check-floorplan` | met |
 | static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.70%; top 1.01% | release sign-off runs | met at each level |
-| host acceptance, mixed workload | 95% | 98.23% at commit 4a67911 (98.09% on release 1.0); printed by the run, which fails on another bar, so sign-off records no figure | bench `test=workload` | met on RTL |
-| DRAM burst share, read backlog | 95% | 100.0%, the lowest over reads of one to four sectors in one burst and straddling two, and the mixed sizes, each at one port alone and a pair (66.7% on release 1.0, for three or four sectors in one burst) | bench `test=workload` at commit 4a67911 (record `response_repairs`) | met on RTL |
-| write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% (83.3% on release 1.0) and 48.0%, the lowest over every size and layout, one port alone and a pair, from full queues: three sectors in one burst 48.0%, four 50.0%, straddling 83.9% | bench `test=workload` at commit 4a67911 (record `response_repairs`) | 1-2 met on RTL; 3-4 **missed** (`signoff/pending`) |
-| metadata hit rate of the mixed workload, on which the host rate is stated | plan: 90% or more | 93.6% at commit 4a67911 | bench `test=workload` (record `bench_figures`) | met on RTL |
+| host acceptance, mixed workload | 95% | 98.23% at commit 0e5920e (98.09% on release 1.0) | bench `test=workload` | met on RTL |
+| DRAM burst share, read backlog | 95% | 100.0%, the lowest over reads of one to four sectors in one burst and straddling two, and the mixed sizes, each at one port alone and a pair (66.7% on release 1.0, for three or four sectors in one burst) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
+| write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% (83.3% on release 1.0) and 50.0%, the lowest over every size and layout, one port alone and a pair, from full queues: three and four sectors in one burst 50.0%, straddling 83.9% (48.0% for three sectors at commit 4a67911) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
+| metadata hit rate of the mixed workload, on which the host rate is stated | plan: 90% or more | 93.6% at commit 0e5920e | bench `test=workload` (record `bench_figures`) | met on RTL |
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
-| coverage, lines and branches | 90% | 99.8% and 99.5% (top run) on release 1.0; not measured at commit 4a67911, since `test=workload` fails | release sign-off run of the top | open (`signoff/pending`) |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | release 1.0: whole design 26 of 30 and 18 of 20; slice level 28 of 30 and 18 of 20 by the design's own bench (29 of 30 and 19 of 20 with the extra bench). Not measured at commit 4a67911, since `test=workload` fails; a probe with the backlog bars printed but not enforced caught 26 of 30 and 17 of 20 (record `response_repairs`) | release sign-off runs; slice from record `signoff_fresh_machine` | open (`signoff/pending`) |
+| coverage, lines and branches | 90% | slice level 99.6% and 99.4% by the design's own bench at commit 0e5920e; the top's run passes its three items (99.8% and 99.5% on release 1.0) | sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e, both levels | met on RTL |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | at commit 0e5920e: whole design 25 of 30 (83.3%, survivors 5, 18, 19, 20 and 30) and control passes (survivors 92, 102 and 108); slice level 29 of 30 and 19 of 20 (survivors 3 and 103). Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e, both levels | whole design **missed** (`signoff/pending`); slice met |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses of the repaired RTL: the write miss
-above; the top's share behind `rsp_valid` and `rsp_last`, now that the
+Open items and listed weaknesses of the repaired RTL: the top's mutants
+miss and fault A2 above; the top's share behind `rsp_valid` and `rsp_last`, now that the
 slots take their enables from registers, is not measured until the top is
 laid out again (`make budgets`); ten slots carry a pair of ports with
 two-beat reads with no margin, and the top's 4,725 flip-flops after
-synthesis sit 75 below its chain capacity; the last change to the DRAM
-port (commit 4a67911) was synthesized (61,184 cells) but not timed; the assertion
+synthesis sit 75 below its chain capacity; the last two changes to the
+DRAM port (commits 4a67911 and 0e5920e) were synthesized (62,145 cells,
+8,513 flip-flops) but not timed; three-sector writes reach exactly 50.0%
+on seeds 1 to 5 of the bench, and no run shifted arrivals against the
+window start; the assertion
 that CHUNK_COUNT's Gray register changes one bit a cycle fires at the first
 edge of some random starts (seeds 9 and 14 of 2 to 20 in `test=reset_both`)
 before any reset has acted, though not at the seed that sign-off uses; and

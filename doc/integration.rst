@@ -347,7 +347,7 @@ section 9.
 1. With both clocks running, hold ``rst_n`` low for at least 32 ``clk``
    cycles and ``presetn`` for at least 4 ``pclk`` cycles, with
    ``test_mode``, ``scan_en`` and ``mbist_mode`` at 0. Then release both.
-2. Write a valid metadata entry for every block below the planned capacity
+2. Write the metadata entry of every block below the planned capacity
    into the metadata region of each subchannel, through the subchannel
    controllers.
 3. Write RELOC_BASE and CAPACITY, even where the reset values are wanted,

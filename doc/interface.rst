@@ -16,7 +16,8 @@ through a DRAM port of their own.
 All host, DRAM, slice and test ports belong to ``clk`` (1.25 ns). The APB
 ports belong to ``pclk`` (10 ns), which is asynchronous to ``clk``. Every
 transfer takes place on a rising clock edge at which the valid and the
-ready (or ``apb_pready``) of its channel are both 1.
+ready (or ``apb_pready``) of its channel are both 1. Each clock stays within
+1% of its nominal period, at any phase and drift to the other.
 
 2 Ports of fairway_cmc
 ======================
@@ -132,7 +133,7 @@ Port              Dir  Width  Description
 ``host_req_valid`` in the same cycle. It is 1 only while the host port is
 open (section 3.4) and the top's two-entry request buffer has room. A request
 is taken at every edge at which both are 1, so one request can be taken each
-cycle.
+cycle. The host may change or withdraw a request that has not been taken.
 
 Once ``host_rsp_valid`` is 1, it and the response fields hold their values
 until the edge at which ``host_rsp_ready`` is 1. A core reset is the only
@@ -273,10 +274,12 @@ E[32+4i+3]           relocated_i, line i      1 once line i has moved to a
                                               chunk
 ===================  =======================  ================================
 
-The metadata region must hold a valid entry for every block below CAPACITY
-before the host port is opened. The block never writes an entry except to
-set a relocated flag, and it never changes a size code. The region is
-therefore written outside the block, through the subchannel controllers.
+The metadata region must hold an entry for every block below CAPACITY before
+the host port is opened. A line whose size code, or that of an earlier line in
+its block, is outside 1 to 4 gets status 3 (section 3.3). The block never
+writes an entry except to set a relocated flag, and it never changes a size
+code. The region is therefore written outside the block, through the
+subchannel controllers.
 
 The metadata cache holds 1,024 entries a slice (4 ways of 256 sets) and is
 written through, so no cached entry is ever dirty and an evicted entry is
@@ -509,7 +512,8 @@ Port                 Dir  Width  Description
 ===================  ===  =====  =============================================
 ``clk``              in   1      Core clock
 ``rst_n``            in   1      Reset from a top flip-flop, synchronous to
-                                 ``clk``, registered once more on entry
+                                 ``clk``, registered once more on entry.
+                                 Low for at least 32 cycles.
 ``req_valid``        in   1      Request beat present
 ``req_addr``         in   31     Slice line address L
 ``req_tag``          in   12     Tag
@@ -603,9 +607,9 @@ from h_k, so a slice can take a credit in every cycle.
 A slice sends each beat against one credit it holds, and sends its responses
 in its own order. A two-beat response (a read of three or four sectors)
 sends beat 0 (sectors 0 and 1, ``rsp_last`` = 0) and then beat 1 (sectors 2
-and 3, ``rsp_last`` = 1) on the next credits. Every other response is one
-beat with ``rsp_last`` = 1. Write and error beats carry ``rsp_sectors`` = 0
-and zero data.
+and 3, ``rsp_last`` = 1) on the next credits. Both beats carry the same tag,
+status and sectors. Every other response is one beat with ``rsp_last`` = 1.
+Write and error beats carry ``rsp_sectors`` = 0 and zero data.
 
 A response can be offered on the host port from the edge at which its last
 beat is written into its slot, so ``host_rsp_valid`` can rise on that edge.
@@ -693,8 +697,8 @@ without error.
 Outside the APB reset (section 12.3) every access completes without a wait
 state.
 
-"Live" values follow the core side through synchronizers and may lag it by a
-few ``pclk`` cycles.
+"Live" values follow the core side through synchronizers and may lag it by up
+to four ``pclk`` cycles.
 
 9.2 CTRL and STATUS
 -------------------
@@ -797,6 +801,9 @@ follows:
 5. Set ``mbist_mode`` to 0 and apply a core reset (section 12.2), since the
    macros' contents are lost.
 
+A core reset during a run ends it, mbist_done stays 0 and the fail bits are
+not updated.
+
 The run is the six March C- elements below over addresses 0 to 255, one
 operation a cycle, 10 operations for each address.
 
@@ -845,7 +852,8 @@ Scan capture    1              0            0               10 ns
 In ``test_mode`` every flip-flop runs on ``clk``, the ``pclk`` flip-flops
 included, and the reset synchronizers pass ``rst_n`` and ``presetn``
 straight through. Both resets have no hold check in scan, so every pattern
-holds them at 1 in shift and capture. Each SRAM wrapper then holds its macro idle and returns a
+holds them at 1 in shift and capture. In ``test_mode`` only scan patterns are
+applied, and host, DRAM and APB transfers are not defined. Each SRAM wrapper then holds its macro idle and returns a
 registered copy of the macro's inputs as read data, so the flip-flops ahead
 of a macro are observed and those behind it are controlled. The first
 stages of the synchronizers are not on a chain.
@@ -868,8 +876,9 @@ clocks must run while they are low. The minimum lengths are listed below.
 ===========  ==============================  =================================
 Reset        Minimum low time                Clears
 ===========  ==============================  =================================
-``rst_n``    32 ``clk`` cycles (40 ns,       Top core logic, slices, the
-             4 ``pclk`` cycles)              subchannel controllers
+``rst_n``    32 ``clk`` cycles and 4         Top core logic, slices, the
+             ``pclk`` cycles, whichever is   subchannel controllers
+             longer (40 ns)
 ``presetn``  4 ``pclk`` cycles (40 ns)       APB registers, except the chunk
                                              push handshake (section 9.4)
 ===========  ==============================  =================================

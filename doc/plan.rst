@@ -642,7 +642,11 @@ total by 11.1 ps.
 ==========
 
 The plan's budgets are listed below. The project's own scripts measure those
-that the sign-off command does not.
+that the sign-off command does not. The throughput figures hold with the
+subchannel controllers always ready and returning read data 24 cycles after
+each command, the host response port always ready, and lines of every size
+and slot position; a write backlog, like a read backlog, is of one port alone
+or of one pair of ports.
 
 =======================  =====================================================
 Item                     Budget

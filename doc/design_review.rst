@@ -223,13 +223,16 @@ a patch under ``tests/cases/`` and planted by the sign-off's faults check on
 every whole run: a demand counted from the command (A2), a read let in
 between the two reads of a straddling slot (A4), the way lock released
 before the entry write command is taken (B1), a stale entry written back
-(B2) and the push handshake kept through a core reset (E1). B1 now checks
-that every relocating write is answered only after its metadata write
-command is taken, A4 has the DRAM model fail any read between the two
-reads of a straddling slot, and E1 sweeps the core reset over 17 points
-around the push. Case D2 caught a copy that took writes without
-``apb_pready``, and cases A1 and A3 failed on the eight-slot loop of the
-earlier arbiter (93.2 and 92.8 responses in 100 cycles).
+(B2) and the push handshake kept through a core reset (E1). A2 backlogs
+the other ports with reads of full lines while relocated reads wait 600
+cycles for their chunk data, a pair beside two such slices and one port
+beside three, and holds each port to the read backlog rate of 95% that the
+plan states. B1 now checks that every relocating write is answered only
+after its metadata write command is taken, A4 has the DRAM model fail any
+read between the two reads of a straddling slot, and E1 sweeps the core
+reset over 17 points around the push. Case D2 caught a copy that took
+writes without ``apb_pready``, and cases A1 and A3 failed on the eight-slot
+loop of the earlier arbiter (93.2 and 92.8 responses in 100 cycles).
 
 4 Findings of the project's own runs
 ====================================

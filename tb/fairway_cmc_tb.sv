@@ -2410,67 +2410,129 @@ module fairway_cmc_tb;
       fail($sformatf("%0.1f responses in 100 cycles with slice 3 draining between requests, 95 needed", pct));
   endtask
 
-  // A2: relocated reads in two slices whose chunk reads are slow must not
-  // keep the other slices' responses from the slots
+  // A2: relocated reads whose chunk reads are slow have no data in their
+  // slices, so they hold no response slot. The ports beside them must keep
+  // the read backlog rate that they reach alone or as a pair. Full lines in
+  // one burst are the case that sizes the slots, so a pair of them loses
+  // rate to any slot held empty.
   task automatic review_relocated_demand(ref logic [32:0] lines [$]);
-    logic [32:0] relocated [2][$];
-    logic [32:0] plain [$];
+    // Cycles from the release of the held commands to full rate
+    localparam int SETTLE = 40;
+
+    logic [32:0] relocated [$];
+    logic [32:0] full [$];
     logic [27:0] block;
+    bit   [3:0]  slow;
+    int          ports [$];
     int          waiting [$];
-    int          others [$];
-    longint      start_cycle;
-    longint      last_done;
-    int          relocated_open;
+    int          commands_before [4];
+    int          beats_before [4];
+    int          port;
+    int          beats;
+    int          quiet;
+    bit          issued;
+    longint      last_seen;
+    real         pct;
+    real         lowest;
 
     phase = "A2";
-    for (int slice = 0; slice < 2; slice++) begin
-      block = {20'h0_0C70, 8'(8'h70 + slice)};
-      void'(traffic.make_block(2'(slice), block, 32'hAAAA_AAAA, 0));
-      traffic.add_lines(relocated[slice], 2'(slice), block, 8'hFF);
-      traffic.add_lines(lines, 2'(slice), block, 8'hFF);
+
+    // Relocated lines in slices 0 to 2 and full lines in one burst in all
+    // four, 8 and 48 a slice in slice order
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice < 3) begin
+        block = {20'h0_0C70, 8'(8'h70 + slice)};
+        void'(traffic.make_block(2'(slice), block, 32'hAAAA_AAAA, 0));
+        traffic.add_lines(relocated, 2'(slice), block, 8'hFF);
+        void'(traffic.read(host_address(2'(slice), block, 3'd7)));
+      end
+      for (int b = 0; b < 6; b++) begin
+        block = {20'(20'h0_0C71 + b), 8'(8'h74 + b)};
+        void'(traffic.make_block(2'(slice), block, 32'h4444_4444, 0));
+        traffic.add_lines(full, 2'(slice), block, 8'hFF);
+        void'(traffic.read(host_address(2'(slice), block, 3'd0)));
+      end
     end
-    for (int slice = 2; slice < 4; slice++) begin
-      block = {20'h0_0C70, 8'(8'h70 + slice)};
-      void'(traffic.make_block(2'(slice), block, 32'h1111_1111, 0));
-      traffic.add_lines(plain, 2'(slice), block, 8'hFF);
-      traffic.add_lines(lines, 2'(slice), block, 8'hFF);
-    end
-    void'(traffic.read(relocated[0][7]));
-    void'(traffic.read(relocated[1][7]));
-    void'(traffic.read(plain[0]));
-    void'(traffic.read(plain[8]));
+    foreach (relocated[n]) lines.push_back(relocated[n]);
+    foreach (full[n]) lines.push_back(full[n]);
     wait_until_idle();
 
-    // Chunk reads on ports 0 and 1 take 600 cycles more
-    for (int port = 0; port < 2; port++) begin
-      dram_slow_low[port]   = ref_model.reloc_base;
-      dram_slow_high[port]  = ref_model.reloc_base + 30'h0FFF_FFFF;
-      dram_slow_extra[port] = 16'd600;
+    // Two slow ports beside a pair, then three beside one port alone
+    lowest = 1000.0;
+    for (int round = 0; round < 2; round++) begin
+      slow = (round == 0) ? 4'b0011 : 4'b0111;
+      ports.delete();
+      for (int p = 0; p < 4; p++)
+        if (!slow[p])
+          ports.push_back(p);
+
+      // Chunk reads on the slow ports return 600 cycles late
+      for (int p = 0; p < 4; p++) begin
+        dram_slow_low[p]   = ref_model.reloc_base;
+        dram_slow_high[p]  = ref_model.reloc_base + 30'h0FFF_FFFF;
+        dram_slow_extra[p] = slow[p] ? 16'd600 : 16'd0;
+        commands_before[p] = subchannel(p).read_commands;
+      end
+      waiting.delete();
+      for (int i = 0; i < 3; i++)
+        for (int p = 0; p < 3; p++)
+          if (slow[p])
+            waiting.push_back(traffic.read(relocated[8 * p + i]));
+
+      // Each relocated read has sent its pointer read and its chunk read
+      issued = 1'b0;
+      for (int n = 0; n < 300 && !issued; n++) begin
+        @(negedge clk);
+        issued = 1'b1;
+        for (int p = 0; p < 3; p++)
+          if (slow[p] && subchannel(p).read_commands - commands_before[p] < 6)
+            issued = 1'b0;
+      end
+      if (!issued)
+        fail("relocated reads did not send their chunk reads within 300 cycles");
+
+      // The other ports hold their commands until the host stops taking
+      // requests, so that their queues are full when the window opens
+      foreach (ports[k])
+        dram_hold_commands[ports[k]] = 1'b1;
+      for (int n = 0; n < 160 * ports.size(); n++) begin
+        port = ports[n % ports.size()];
+        void'(traffic.read(full[48 * port + (n / ports.size()) % 48]));
+      end
+      last_seen = accepted_count;
+      quiet     = 0;
+      while (quiet < 16) begin
+        @(negedge clk);
+        quiet     = (accepted_count == last_seen) ? quiet + 1 : 0;
+        last_seen = accepted_count;
+      end
+      foreach (ports[k])
+        dram_hold_commands[ports[k]] = 1'b0;
+      cycles(SETTLE);
+
+      // Read beats of each port in the window, every relocated read waiting
+      foreach (ports[k])
+        beats_before[ports[k]] = subchannel(ports[k]).read_beats;
+      cycles(BACKLOG_CYCLES);
+      if (traffic.queue.size() == 0)
+        fail("the host queue ran dry inside the window");
+      if (open_count(waiting) != waiting.size())
+        fail($sformatf("%0d relocated reads were answered inside the window, so they did not wait beside it",
+                       waiting.size() - open_count(waiting)));
+      foreach (ports[k]) begin
+        beats = subchannel(ports[k]).read_beats - beats_before[ports[k]];
+        pct   = 100.0 * real'(beats) / real'(BACKLOG_CYCLES);
+        $display("bench: A2: port %0d beside %0d relocated reads waiting for their chunks: %0d beats in %0d cycles, %0.1f%% of slots",
+                 ports[k], waiting.size(), beats, BACKLOG_CYCLES, pct);
+        if (pct < lowest)
+          lowest = pct;
+        if (pct < 95.0)
+          fail($sformatf("a read backlog of full lines moved a burst in %0.1f%% of slots on port %0d beside relocated reads waiting for their chunks, the specification asks 95%%",
+                         pct, ports[k]));
+      end
+      wait_until_idle();
     end
-    for (int i = 0; i < 3; i++) begin
-      waiting.push_back(traffic.read(relocated[0][i]));
-      waiting.push_back(traffic.read(relocated[1][i]));
-    end
-    traffic.gap(40);
-    start_cycle = core_cycle;
-    for (int n = 0; n < 24; n++)
-      others.push_back(traffic.read(plain[(n % 2) * 8 + (n / 2) % 8]));
-    for (int n = 0; n < 400 && open_count(others) != 0; n++)
-      @(negedge clk);
-    last_done = start_cycle;
-    foreach (others[k])
-      if (!completed.exists(others[k]))
-        last_done = core_cycle;
-      else if (done_cycle[others[k]] > last_done)
-        last_done = done_cycle[others[k]];
-    relocated_open = open_count(waiting);
-    figure("reads_beside_slow_chunks_cycles", real'(last_done - start_cycle));
-    $display("bench: A2: %0d relocated reads still wait for their chunks", relocated_open);
-    if (relocated_open == 0)
-      fail("relocated reads completed before the other slices' reads, so the case did not hold slots");
-    if (last_done - start_cycle > 300)
-      fail($sformatf("reads of slices 2 and 3 took %0d cycles beside relocated reads held by their chunks",
-                     last_done - start_cycle));
+    figure("dram_burst_beside_slow_chunks_pct", lowest);
     settle_case(2500);
     clear_knobs();
   endtask

@@ -61,10 +61,12 @@ Figure                                  Run                       Window
                                                                   ``host_rsp_ready`` low
 ``slot_bound_trickle_response_pct``     ``test=review_cases``     Case A3. The same window with slice 3 given
                                                                   one request in 16
-``reads_beside_slow_chunks_cycles``     ``test=review_cases``     Case A2. Cycles until 24 reads of slices 2
-                                                                  and 3 are answered, while six relocated
-                                                                  reads in slices 0 and 1 wait 600 cycles
-                                                                  more for their chunk data
+``dram_burst_beside_slow_chunks_pct``   ``test=review_cases``     Case A2 (section 12). Reads of full lines
+                                                                  in one burst on ports 2 and 3 while three
+                                                                  relocated reads a slice in slices 0 and 1
+                                                                  wait 600 cycles more for their chunk data,
+                                                                  then on port 3 beside slices 0 to 2; read
+                                                                  beats in 200 cycles from full queues
 ``writes_answered_with_data_held``      ``test=model_cases``      Case C1. Writes answered within 300 cycles
                                                                   (four in place, one outgrowing) while
                                                                   subchannel 1 holds ``dram1_wready`` low
@@ -134,7 +136,8 @@ one, for the reasons below.
 - ``reads_beside_slow_chunks_cycles``. The interface specification
   (section 8.3) gives the rule that case A2 tests (a read line is counted
   from the first burst that carries its data), not a time. The bar of 300
-  cycles is the bench's own and stays.
+  cycles was the bench's own. Section 12 replaces the figure by one with a
+  stated bound.
 - ``writes_answered_with_data_held``. The interface specification
   (sections 6 and 12.2) says when a write is answered and which lines are
   undefined after a core reset, not how many writes a controller that holds
@@ -606,3 +609,119 @@ write-data patterns short at their hang.
   gives the backlog figures of the earlier bench (100.0% for reads, 100.0%
   and 50.0% for writes). It lies outside the bench's files and was not
   changed here.
+
+12 Case A2 beside slow chunk reads
+==================================
+
+The planted fault of ``tests/cases/fault_a2_demand_from_command.patch``
+counts a read line in ``rsp_demand`` from its DRAM read command, where the
+interface specification (section 8.3) counts it from the first beat of the
+burst that carries its data. The sign-off's faults check reported that
+``test=review_cases`` no longer failed with it. The case was traced on
+scratch builds of the RTL with and without the patch, with a probe bound
+in the scratch copy only. The earlier case sent three relocated reads to
+each of slices 0 and 1, with chunk data 600 cycles late, and then 24 reads
+of one-sector lines to slices 2 and 3. Under the fault each of slices 0 and
+1 asks for four slots (the cap of ``rsp_demand``) and holds them empty, so
+eight of the ten slots are held and two are left. The other reads were
+slowed but still answered, as listed below.
+
+=====================================  ============  =============
+Seen at the ports                      RTL           Planted fault
+=====================================  ============  =============
+Host handshakes of the 24 reads        In 26 cycles  In 46 cycles
+Cycles with ``dram2_rvalid`` or        0             21
+``dram3_rvalid`` at 1 and its
+``rready`` at 0
+``reads_beside_slow_chunks_cycles``    103           122
+=====================================  ============  =============
+
+Both figures lie far under the bench's own bar of 300 cycles, which no
+document states. With the earlier eight slots, four for each of the two
+slices were every slot. With ten slots and a slice's demand capped at four
+they are not.
+
+The case now holds the ports beside the slow reads to the read backlog
+rate of the design plan (section 10), a burst in 95% of two-cycle slots
+alone or as one of a pair. The rate applies because a read whose chunk
+data has not arrived holds no slot, so the other ports find the slots as
+they would alone. The ports are backlogged with reads of four-sector lines
+in one burst, the case that sizes the ten slots with no margin (plan,
+section 2.4), so a slot held empty costs them rate. In a first round
+slices 0 and 1 each have three relocated reads waiting and ports 2 and 3
+are backlogged as a pair. In a second round slices 0 to 2 wait and port 3
+is backlogged alone. Each backlog starts from full queues, as in
+``test=workload``, and read beats are counted in 200 cycles. The round
+fails when the host queue runs dry, when a relocated read is answered
+inside the window, or when a port is under 95%. The figure is the lowest
+port. The results are listed below.
+
+======================================  =====================  ==========  =============
+Round                                   Port                   RTL         Planted fault
+======================================  =====================  ==========  =============
+Two slices waiting, pair backlogged     2                      100.0%      0.0%
+Two slices waiting, pair backlogged     3                      100.0%      0.0%
+Three slices waiting, port alone        3                      100.0%      40.0%
+======================================  =====================  ==========  =============
+
+Under the fault every slot is held in the first round. Slices 0 and 1
+hold four each, and slices 2 and 3 each hold the first beat of a two-beat
+response with no slot for the second, so neither can finish and both
+ports stop with ``rready`` at 0 until the chunk data arrives. The fault
+run of the sign-off printed the lines below.
+
+::
+
+    ERROR t=22246000 cycle=17797 (A2): a read backlog of full lines moved a burst in 0.0% of
+          slots on port 2 beside relocated reads waiting for their chunks, the specification asks 95%
+    ERROR t=22246000 cycle=17797 (A2): a read backlog of full lines moved a burst in 0.0% of
+          slots on port 3 beside relocated reads waiting for their chunks, the specification asks 95%
+    ERROR t=23443000 cycle=18754 (A2): a read backlog of full lines moved a burst in 40.0% of
+          slots on port 3 beside relocated reads waiting for their chunks, the specification asks 95%
+
+The patch itself was left as it is, since it still plants the fault. Its
+distance of a descriptor from the head is taken in five bits, so a
+descriptor stored past the wrap of the 16-entry descriptor FIFO is not
+counted. In the second round slices 0 and 1 therefore ask for two slots
+each, not four, and port 3 keeps 40% where a four-bit distance gave 0.0%
+on a scratch copy.
+
+The bench was run with the commands below on this change. The first
+faults run caught the fault and failed only on its pending row, which the
+check asks to remove once nothing fails under it. The row was removed and
+the faults check run again.
+
+::
+
+    signoff run signoff/cmc_slice.toml --only faults -j 3 --out <folder>
+    signoff run signoff/fairway_cmc.toml --only lock,design,bench -j 3 --out <folder>
+    signoff run signoff/cmc_slice.toml --only lock,design,bench -j 3 --out <folder>
+
+The results are listed below. The times are the sum of Verilator's
+walltime over the eleven runs, on a machine shared with other jobs (load
+average about 10).
+
+======  ==================================  ==================================
+Level   Check                               Result
+======  ==================================  ==================================
+Top     Lock, design, bench                 Lock N/A, design 14 of 14, bench
+                                            15 of 15, 11 runs in 26.4 s
+Slice   Lock, design, bench                 Lock N/A, design 14 of 14, bench
+                                            14 of 14, 11 runs in 23.8 s
+Slice   Faults                              4 of 4 faults caught, 436 s
+======  ==================================  ==================================
+
+``test=review_cases`` now runs 41,782 cycles, against 40,633 before.
+
+The following was not checked:
+
+- The case was run on the bench's one seed, and not at gate level. The
+  coverage and mutants checks were not run.
+- The earlier case was not run against the eight-slot arbiter, so that it
+  caught the fault there rests on the design review's record and the
+  arithmetic above.
+- The second round's margin under the patch rests on where the descriptor
+  FIFO wraps. The first round does not, since under the patch a waiting
+  slice asks for at least two slots and the pair needs all ten.
+- The probe and the patch with a four-bit distance were scratch copies and
+  were not kept.

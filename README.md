@@ -36,8 +36,9 @@ design, bench and coverage checks pass at both levels, and its mutants
 check passes at the slice and misses at the top (25 of 30 caught, at
 least 26 needed; survivors 5, 18, 19, 20 and 30 need better tests). The
 slice's planted fault A2 (response demand counted from the DRAM read
-command) is no longer caught by `test=review_cases`, also at the commit
-before, and is listed in `signoff/pending`.
+command) is caught again by `test=review_cases`, whose case A2 now holds
+the ports beside slow relocated reads to the read backlog rate (bench
+record `bench_figures`, section 12).
 
 A layout of the slice at commit 44a2069, which holds every repair but the
 last two changes to the DRAM port, was routed (table of runs).
@@ -120,7 +121,7 @@ power, IR and own-check figures.
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
 Open items and listed weaknesses of the repaired RTL: the top's mutants
-miss and fault A2 above; the top's share behind `rsp_valid` and `rsp_last`, now that the
+miss above; the top's share behind `rsp_valid` and `rsp_last`, now that the
 slots take their enables from registers, is not measured until the top is
 laid out again (`make budgets`); ten slots carry a pair of ports with
 two-beat reads with no margin, and the top's 4,725 flip-flops after

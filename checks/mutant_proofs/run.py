@@ -59,8 +59,8 @@ PROOFS = {
         "copies": {
             "cmc_mbist_mutant.sv": ("rtl/top/cmc_mbist.sv", [
                 ("module cmc_mbist (", "module cmc_mbist_mutant ("),
-                ("        IDLE: begin\n          if (start) begin",
-                 "        IDLE: begin\n          address <= '0;\n          if (start) begin"),
+                ("        IDLE: begin\n          ready <= ~start;",
+                 "        IDLE: begin\n          address <= '0;\n          ready <= ~start;"),
                 ("          phase   <= 1'b0;\n          address <= '0;\n        end",
                  "          phase   <= 1'b0;\n        end"),
             ]),
@@ -98,6 +98,16 @@ PROOFS = {
                 ("module cmc_meta_cache #(", "module cmc_meta_cache_mutant #("),
                 ("tag_ce[w]  = (port_read | tag_we[w]) & ~macro_block;",
                  "tag_ce[w]  = (port_read | tag_we[w]) & 1'b1;"),
+            ]),
+        },
+    },
+    "top30": {
+        "rtl": ["rtl/lib/cmc_sram.sv", "rtl/slice/cmc_meta_cache.sv"],
+        "copies": {
+            "cmc_meta_cache_mutant.sv": ("rtl/slice/cmc_meta_cache.sv", [
+                ("module cmc_meta_cache #(", "module cmc_meta_cache_mutant #("),
+                ("    if (!reset_n) begin\n      read_valid <= 1'b0;\n    end else begin\n      read_valid <= port_read;\n    end",
+                 "    read_valid <= port_read;"),
             ]),
         },
     },

@@ -249,6 +249,10 @@ module slice3 #(
   `SAME(u_dram_port.read_two) && `SAME(u_dram_port.select_q) && \
   `SAME(u_dram_port.staged_full) && `SAME(u_dram_port.staged_index) && \
   `SAME(u_dram_port.staged_valid) && `SAME(u_dram_port.staging)
+`define PORT_4 \
+  `SAME(u_dram_port.spare) && `SAME(u_dram_port.spare_select) && \
+  `SAME(u_dram_port.strobe_q) && `SAME(u_dram_port.tail_beat) && \
+  `SAME(u_dram_port.tail_rows)
 `define WRAPPER \
   `SAME(`SRAM.read_issued) && `SAME(`SRAM.collar_valid) && \
   `SAME(`SRAM.collar_one) && `SAME(`SRAM.collar_zero) && `SAME(`SRAM.bist_fail)
@@ -273,6 +277,7 @@ module slice3 #(
       assume (`PORT_1);
       assume (`PORT_2);
       assume (`PORT_3);
+      assume (`PORT_4);
       assume (`WRAPPER);
       assume (`SAME(`SRAM.bypass_q));
     end
@@ -322,6 +327,7 @@ module slice3 #(
       assert (`PORT_1);
       assert (`PORT_2);
       assert (`PORT_3);
+      assert (`PORT_4);
       assert (`WRAPPER);
       if (gold.u_dram_port.capture)
         assert (`SAME(buffer_data));

@@ -55,6 +55,7 @@ module top5_group #(
   input  logic [31:0]      wdata_256x32,
   input  logic [255:0]     wdata_64x256,
   input  logic [27:0]      wdata_64x28,
+  output logic             ready,
   output logic             done,
   output logic [39:0]      fail,
   output logic             macro_block,
@@ -80,7 +81,7 @@ module top5_group #(
       .bist_enable, .bist_write, .bist_read, .bist_addr, .bist_data,
       .bist_compare, .bist_expect, .bist_clear,
       .bist_fail (bist_fail_in),
-      .done, .fail
+      .ready, .done, .fail
     );
   end else begin : g_sequencer
     cmc_mbist u_mbist (
@@ -88,7 +89,7 @@ module top5_group #(
       .bist_enable, .bist_write, .bist_read, .bist_addr, .bist_data,
       .bist_compare, .bist_expect, .bist_clear,
       .bist_fail (bist_fail_in),
-      .done, .fail
+      .ready, .done, .fail
     );
   end
 
@@ -174,6 +175,7 @@ module top5 (
   input logic [27:0]  wdata_64x28
 );
 
+  logic         gold_ready;
   logic         gold_done;
   logic [39:0]  gold_fail;
   logic         gold_macro_block;
@@ -182,6 +184,7 @@ module top5 (
   logic [255:0] gold_rdata_64x256;
   logic [27:0]  gold_rdata_64x28;
   logic [3:0]   gold_wrapper_fail;
+  logic         gate_ready;
   logic         gate_done;
   logic [39:0]  gate_fail;
   logic         gate_macro_block;
@@ -193,6 +196,7 @@ module top5 (
 
   top5_group #(.MUTANT (1'b0)) gold (
     .*,
+    .ready        (gold_ready),
     .done         (gold_done),
     .fail         (gold_fail),
     .macro_block  (gold_macro_block),
@@ -205,6 +209,7 @@ module top5 (
 
   top5_group #(.MUTANT (1'b1)) gate (
     .*,
+    .ready        (gate_ready),
     .done         (gate_done),
     .fail         (gate_fail),
     .macro_block  (gate_macro_block),
@@ -266,6 +271,7 @@ module top5 (
       assume (`SAME(g_sequencer.u_mbist.state) && `SAME(g_sequencer.u_mbist.element));
       assume (`SAME(g_sequencer.u_mbist.phase) && `SAME(g_sequencer.u_mbist.address));
       assume (`SAME(g_sequencer.u_mbist.drain_count) && `SAME(g_sequencer.u_mbist.done));
+      assume (`SAME(g_sequencer.u_mbist.ready));
       assume (`SAME(g_sequencer.u_mbist.fail));
       assume (`SAME(bist_enable) && `SAME(bist_write) && `SAME(bist_read) && `SAME(bist_addr));
       assume (`SAME(bist_data) && `SAME(bist_compare) && `SAME(bist_expect) && `SAME(bist_clear));
@@ -306,6 +312,7 @@ module top5 (
 
   always_comb begin
     if (start_count == 2'd0) begin
+      assert (gold_ready == gate_ready);
       assert (gold_done == gate_done);
       assert (gold_fail == gate_fail);
       assert (gold_macro_block == gate_macro_block);
@@ -335,6 +342,7 @@ module top5 (
       assert (`SAME(g_sequencer.u_mbist.state) && `SAME(g_sequencer.u_mbist.element));
       assert (`SAME(g_sequencer.u_mbist.phase) && `SAME(g_sequencer.u_mbist.drain_count));
       assert (`SAME(g_sequencer.u_mbist.done) && `SAME(g_sequencer.u_mbist.fail));
+      assert (`SAME(g_sequencer.u_mbist.ready));
       if (gold.g_sequencer.u_mbist.state == RUN || gold.g_sequencer.u_mbist.state == DRAIN)
         assert (`SAME(g_sequencer.u_mbist.address));
       assert (`SAME(bist_enable) && `SAME(bist_write) && `SAME(bist_read));

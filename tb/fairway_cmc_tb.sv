@@ -269,6 +269,8 @@ module fairway_cmc_tb;
   expected_t    outstanding [logic [11:0]];
   bit           completed [int];
   longint       done_cycle [int];
+  longint       done_rank [int];
+  longint       slice_responses [4];
   real          accept_time [int];
   longint       offered_cycles;
   longint       accepted_count;
@@ -423,6 +425,7 @@ module fairway_cmc_tb;
                host_rsp_sectors + 1);
     completed[expected.request.serial]  = 1'b1;
     done_cycle[expected.request.serial] = core_cycle;
+    done_rank[expected.request.serial]  = slice_responses[slice_of(expected.request.addr)]++;
     response_count++;
     last_progress = core_cycle;
 
@@ -3765,15 +3768,12 @@ module fairway_cmc_tb;
   // A write is answered once its DRAM command has been taken, and not later,
   // even while read lines of its slice queue up behind a busy response port.
   // Four-sector reads from every slice keep each slice's read path full, and
-  // one write a slice goes in early in the stream.
+  // one write a slice goes in early in the stream. The stream runs once with
+  // host_rsp_ready always high and once with it high in a quarter of the
+  // cycles, where every read path stays full until the stream ends.
   task automatic write_answer_in_read_stream(ref logic [32:0] lines [$]);
-    localparam int ANSWER_LIMIT = 64;
     logic [27:0] block;
     logic [32:0] full_lines [4][$];
-    int          serial [4];
-    int          writes_before [4];
-    longint      taken [4];
-    int          unanswered;
 
     for (int slice = 0; slice < 4; slice++)
       for (int b = 0; b < 2; b++) begin
@@ -3784,11 +3784,30 @@ module fairway_cmc_tb;
         void'(traffic.read(host_address(2'(slice), block, 3'd0)));
       end
     wait_until_idle();
+    write_answer_round(full_lines, 100);
+    write_answer_round(full_lines, 25);
+  endtask
+
+  // Once the write's command has been taken, the responses of its slice
+  // that the host can still see ahead of its answer are those already in
+  // the slice's eight response slots and the line on the response link.
+  // A slice that sends read lines first while any is ready lets the whole
+  // remaining stream pass.
+  task automatic write_answer_round(ref logic [32:0] full_lines [4][$], input int ready_pct);
+    localparam int ANSWER_LIMIT = 64;
+    localparam int PASS_LIMIT   = 10;
+    int          serial [4];
+    int          writes_before [4];
+    longint      taken [4];
+    longint      rank_at_command [4];
+    longint      passed;
+    int          unanswered;
 
     for (int slice = 0; slice < 4; slice++) begin
       writes_before[slice] = subchannel(slice).write_commands;
       taken[slice]         = -1;
     end
+    rsp_ready_pct = ready_pct;
     for (int n = 0; n < 240; n++) begin
       void'(traffic.read(full_lines[n % 4][(n / 4) % 8]));
       if (n >= 80 && n < 84)
@@ -3800,22 +3819,32 @@ module fairway_cmc_tb;
       @(negedge clk);
       unanswered = 0;
       for (int slice = 0; slice < 4; slice++) begin
-        if (taken[slice] < 0 && subchannel(slice).write_commands != writes_before[slice])
-          taken[slice] = core_cycle;
+        if (taken[slice] < 0 && subchannel(slice).write_commands != writes_before[slice]) begin
+          taken[slice]           = core_cycle;
+          rank_at_command[slice] = slice_responses[slice];
+        end
         if (!completed.exists(serial[slice]))
           unanswered++;
       end
     end
-    for (int slice = 0; slice < 4; slice++)
-      if (!completed.exists(serial[slice]) || taken[slice] < 0)
+    for (int slice = 0; slice < 4; slice++) begin
+      if (!completed.exists(serial[slice]) || taken[slice] < 0) begin
         fail($sformatf("slice %0d: write in the read stream not carried out", slice));
-      else if (done_cycle[serial[slice]] - taken[slice] > ANSWER_LIMIT)
+        continue;
+      end
+      passed = done_rank[serial[slice]] - rank_at_command[slice];
+      if (ready_pct >= 100 && done_cycle[serial[slice]] - taken[slice] > ANSWER_LIMIT)
         fail($sformatf("slice %0d: write answered %0d cycles after its command was taken", slice,
                        done_cycle[serial[slice]] - taken[slice]));
+      else if (passed > PASS_LIMIT)
+        fail($sformatf("slice %0d: %0d responses of the slice passed a write answer, host_rsp_ready at %0d%%",
+                       slice, passed, ready_pct));
       else
-        $display("bench: slice %0d write answered %0d cycles after its command", slice,
-                 done_cycle[serial[slice]] - taken[slice]);
+        $display("bench: slice %0d write answered %0d cycles after its command, %0d responses ahead, host_rsp_ready at %0d%%",
+                 slice, done_cycle[serial[slice]] - taken[slice], passed, ready_pct);
+    end
     wait_until_idle();
+    rsp_ready_pct = 100;
   endtask
 
   // ------------------------------------------------------------------------
@@ -3927,6 +3956,7 @@ module fairway_cmc_tb;
     offered_cycles        = 0;
     accepted_count        = 0;
     response_count        = 0;
+    slice_responses       = '{default: 0};
     last_progress         = 0;
     rsp_ready_pct         = 100;
     rsp_held              = 1'b0;

@@ -725,3 +725,72 @@ The following was not checked:
   slice asks for at least two slots and the pair needs all ten.
 - The probe and the patch with a four-bit distance were scratch copies and
   were not kept.
+13 Write answers behind a stream of read lines
+==============================================
+
+The interface specification (section 6) answers a write when its last DRAM
+command has been taken, and not later. The case at the end of
+``test=backpressure`` sends 240 four-sector reads over the four slices with
+one write a slice early in the stream. It now runs twice, once with
+``host_rsp_ready`` always high as before and once with it high in a
+quarter of the cycles, so that every read path holds finished lines until
+the stream ends. For each write the bench counts the responses of its
+slice that reach the host between the cycle in which the write's command
+is taken and its answer. Those can only be responses already in the
+slice's slots, of which it holds at most eight (section 8.3), or the line
+on the response link, so the bar is 10. The limit of 64 cycles from the
+command to the answer still applies in the first round only, since the
+second depends on the host's rate.
+
+With top mutant 18, where slice 3 sends a finished read line ahead of
+every answer without data, the write of slice 3 waits for the whole
+stream. The scratch copy of the RTL below had the mutation on in slice 3
+alone, and the lines come from ``+test=backpressure +seed=7``.
+
+=====================  =================================  ==================
+Round                  RTL (slices 0 to 3)                Mutant 18, slice 3
+=====================  =================================  ==================
+Ready always           1, 1, 1, 1 responses, 5 to 8       4 responses, 18
+                       cycles                             cycles
+Ready in a quarter     1, 2, 1, 1 responses, 22 to 37     56 responses
+                       cycles
+=====================  =================================  ==================
+
+::
+
+    ERROR t=19234000 cycle=15387: slice 3: 56 responses of the slice passed a write answer,
+          host_rsp_ready at 25%
+    BENCH FAIL
+
+On the RTL the second round gave at most 2 responses ahead with
+``+seed`` 1 to 5, and the mutant gave 56 or 57 with seeds 1, 3 and 7. The
+case adds about 0.4 s to the run. Run one after another from the sign-off
+run's bench build with nothing else on their cores, the eleven runs took
+18.5 s together (``test=backpressure`` 1.4 s). Inside the sign-off run,
+beside the coverage and mutant builds, they took 28.7 s.
+
+The top's sign-off run with ``--only lock,design,bench,coverage,mutants
+-j 3`` at commit fa43c74 passes design, bench and coverage, and its
+mutants check catches mutant 18 in ``test=backpressure +seed=7`` on the
+check's mutated netlist. The bar over all modules is then met with 26 of
+30 (24 caught and 2 hung), and the control bar as before. The survivors are
+listed below.
+
+======  =============================================  =======================================
+Mutant  Change                                         Standing
+======  =============================================  =======================================
+5       MBIST address cleared in IDLE, not CLEAR       Proved equivalent (``mutant_proofs``)
+9       ``position[7]`` of ``u_last_beat`` stuck at 0  Replaced as equivalent by the check
+                                                       in the run before, not tried here
+19      ``~empty`` removed from ``pop_grant``          Proved equivalent
+20      ``total[2]`` taken as 0 in ``send``            Proved equivalent at depth 24
+======  =============================================  =======================================
+
+In the run before this change the check proved mutant 9 equivalent and
+drew mutant 30 in its place (lost reset of ``read_valid``, proved
+equivalent in record ``mutant_proofs``, section 3.8). In this run the
+check's search for differences that no output uses was killed by the
+kernel when the machine ran out of memory (yosys at 8.7 GB), so mutant 9
+stayed a survivor and mutant 30 was not drawn. Either draw gives 26 of 30.
+The run's only failing item was the row of ``signoff/pending`` for this
+bar, which the check asks to remove, and it is removed.

@@ -102,12 +102,16 @@ Mutant  Place                            Copy
                                          ``read_issued``
 92      ``cmc_meta_cache.sv`` line 277   ``~macro_block`` becomes ``1'b1`` in
                                          ``tag_ce``
+30      ``cmc_meta_cache.sv`` lines      ``read_valid`` loses its reset
+        345 to 349
 ======  ===============================  ==============================================
 
-Mutant 5 is written from the description of record ``top_mutants``
+Mutant 5 was first written from the description of record ``top_mutants``
 (cleared in IDLE and held in CLEAR, only while ``mbist_mode`` is high),
 since the check names it by its compare in the address register's case
-decode and its mutated netlist was not at hand. In the group of mutant 3
+decode. The check's mutated netlist of a later run (section 6) confirms
+it: the compare of the state with CLEAR's code 1, which selects the
+address clear under ``mbist_mode``, becomes a compare with IDLE's code 0. In the group of mutant 3
 the original ``cmc_write_buffer`` instantiates ``cmc_sram`` and the copy
 ``cmc_sram_mutant``. The RTL assertion ``slot_for_request`` of
 ``cmc_host_ingress`` is left out of the copy that proof 20 reads, as the
@@ -501,6 +505,42 @@ assumptions therefore allow the mutant's one effect, and the proof is not
 vacuous there. The cover is not part of the check, since it would take the
 run past 12 minutes.
 
+3.8 Top mutant 30, read_valid of slice 0 without its reset
+----------------------------------------------------------
+
+``read_valid`` marks a metadata read whose tag compare is in this cycle,
+and it feeds only ``result_valid``, which keeps its reset. Without its own
+reset it loads ``port_read`` at the first edge of a reset, when a lookup
+may be in flight, but ``port_op`` is reset at that same edge, so the next
+edge loads 0. A result can leak out only when the reset is released after
+one edge. The group is ``cmc_meta_cache`` at queue depth 24 with its
+eight wrappers and every input free, ``reset_n`` included. Both designs
+start from one state at any value, and every output is compared in every
+cycle. The only rule is that a reset lasts at least two cycles. The
+specification asks 32 ``clk`` cycles of ``rst_n`` (section 12.1), and the
+top's slice reset register and the slice's entry register pass it on
+with its length kept. The invariant holds every register equal but
+``read_valid``, which may differ only in the cycle after the first edge of
+a reset, with the original's at 0 and ``port_op`` idle. The proof is by
+k-induction at depth 2 on Yices, since the group holds no sum wider than
+8 bits.
+
+The negative case allows a reset of one cycle and fails at step 2 on
+``result_valid``: a lookup is in flight at the one reset edge, and the
+mutant raises ``result_valid`` at the first edge after the reset.
+
+::
+
+    top30 proof: engine_0 (smtbmc yices) returned pass for basecase
+    top30 proof: engine_0 (smtbmc yices) returned pass for induction
+    top30 negative: engine_0 (smtbmc z3) returned FAIL
+    top30 negative: failed assertion top30._witness_.check_11424 at top30.sv:256.5-256.53 step 2
+
+The bench resets the core for 32 cycles or more in every run, and no run
+can reach the mutant's difference without breaking that rule. A depth of 4
+took its base case past the 300 s limit, so the proof runs at depth 2
+with a limit of 500 s.
+
 4 The check
 ===========
 
@@ -546,8 +586,8 @@ the two read words.
 =================
 
 The survivors and their standing after this record are listed below.
-The mutants check does not read these proofs and still counts all eight
-as survivors.
+The mutants check does not read these proofs and still counts every
+proved mutant as a survivor.
 
 ======  ======================================================================
 Mutant  Standing
@@ -564,7 +604,9 @@ Mutant  Standing
 92      Equivalent at the ports under the MBIST entry and exit rules, with
         the tag contents and the use of the result fields argued as in
         proof 3.7
+30      Equivalent with every core reset two cycles or longer (proof 3.8)
 17      Listed miss, not proved (section 5.1)
+18      Caught by the bench (record ``bench_figures``, section 13)
 ======  ======================================================================
 
 The following failed or went unchecked.
@@ -580,8 +622,6 @@ The following failed or went unchecked.
   ``cmc_slice``, not read from it, and would not follow a change there.
 - Proof 20 models slice 0's request queue as two counters under the rule
   of section 8.2. That the queue RTL keeps the rule was not proved.
-- The mutation of mutant 5 is written from its description, not taken
-  from the check's mutated netlist.
 - Unknown values are taken as 0 in both designs, so a difference that
   rests only on an unknown value would not be seen.
 - Proof 3.6 covers one address of the tag macro, and the step to every
@@ -634,3 +674,65 @@ other proofs. Closing it would take a proof for each kind of macro that
 the slice writes a word before it reads it after a core reset, and a
 proof of the fail bits as in section 3.6 on a group that reads the collar
 enable from ``cmc_slice.sv``.
+
+6 Run on the repaired RTL
+=========================
+
+On the RTL of commit 0e5920e ``make mutant-proofs`` no longer passed. The
+copy of proof 5 stopped the runner, because the sequencer's IDLE state now
+sets ``ready`` before it tests ``start``::
+
+    RuntimeError: rtl/top/cmc_mbist.sv: text to change found 0 times:
+      '        IDLE: begin\n          if (start) begin'
+
+Proof 3 failed its base case at step 2 on the compared outputs, because
+the DRAM port has five registers (``spare``, ``spare_select``,
+``strobe_q``, ``tail_beat`` and ``tail_rows``) that its start state and
+invariant did not hold equal. The mutant draw of that commit also left top
+mutant 30 (section 3.8) without a proof. The changes are listed below.
+
+======  ==============================================================
+Proof   Change
+======  ==============================================================
+5       The copy matches IDLE by its ``ready`` line. The sequencer's
+        new ``ready`` output is compared and held equal like ``done``
+3       The five registers are held equal at the start and in the
+        invariant
+30      New (section 3.8)
+======  ==============================================================
+
+The check's mutated netlist of that run was read for mutant 5. The
+address clear under ``mbist_mode`` is selected by ``state == 1`` in the
+original and by ``state == 0`` in the mutant, which is the mutation that
+proof 5 copies. Proofs 19 and 20 passed unchanged, and their copies are the
+changes that the check now names (``~empty`` stuck at 1 in ``pop_grant``,
+``total[2]`` stuck at 0 in ``send``).
+
+The full run then passed, with the slice's sign-off bench running beside
+it on the same three cores. Every proof passed and every negative case
+failed, as they must.
+
+::
+
+    /usr/bin/time -v make mutant-proofs
+
+    FIGURE mutant_proof_slice102_seconds 0.900
+    FIGURE mutant_proof_slice3_seconds 188.200
+    FIGURE mutant_proof_top5_seconds 35.500
+    FIGURE mutant_proof_top19_seconds 10.600
+    FIGURE mutant_proof_top108_seconds 121.800
+    FIGURE mutant_proof_top92_seconds 199.800
+    FIGURE mutant_proof_top30_seconds 246.400
+    FIGURE mutant_proof_top20_seconds 80.100
+    FIGURE mutant_proofs_peak_mb 524
+    CHECK PASS
+    Elapsed (wall clock) time (h:mm:ss or m:ss): 14:43.68
+
+The negative case of proof 5 now fails on the read data of all four
+wrappers (``top5.sv`` lines 319 to 322, step 10), and that of proof 3 on
+its outputs (``slice3.sv`` line 312, step 5). Top mutant 18 is not
+equivalent and is caught by the bench (record ``bench_figures``, section
+12). Proofs 92 and 108 answer the top's control survivors of the same
+numbers in that draw. Its control survivor 102 (``mbist_start_open`` in
+``cmc_apb_regs``) is another mutant than slice mutant 102 of proof 3.1
+and has no proof, and the control bar is met without it.

@@ -34,7 +34,10 @@ DRAM port sent their sector 1 from a spare register (commit 0e5920e,
 129 flip-flops), and now reach 50.0%. At that commit the sign-off command's
 design, bench and coverage checks pass at both levels, and its mutants
 check passes at the slice and misses at the top (25 of 30 caught, at
-least 26 needed; survivors 5, 18, 19, 20 and 30 need better tests). The
+least 26 needed; survivors 5, 18, 19, 20 and 30). A bench case added
+since then, write answers behind a stream of read lines with a slow host
+response port (record `bench_figures`, section 13), catches mutant 18, and
+at commit fa43c74 the top's mutants check passes with 26 of 30. The
 slice's planted fault A2 (response demand counted from the DRAM read
 command) is caught again by `test=review_cases`, whose case A2 now holds
 the ports beside slow relocated reads to the read backlog rate (bench
@@ -115,13 +118,13 @@ power, IR and own-check figures.
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
 | coverage, lines and branches | 90% | slice level 99.6% and 99.4% by the design's own bench at commit 0e5920e; the top's run passes its three items (99.8% and 99.5% on release 1.0) | sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e, both levels | met on RTL |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | at commit 0e5920e: whole design 25 of 30 (83.3%, survivors 5, 18, 19, 20 and 30) and control passes (survivors 92, 102 and 108); slice level 29 of 30 and 19 of 20 (survivors 3 and 103). Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e, both levels | whole design **missed** (`signoff/pending`); slice met |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | at commit fa43c74: whole design 26 of 30 (survivors 5, 9, 19 and 20; 25 of 30 at commit 0e5920e) and control passes (survivors 92, 102 and 108); slice level 29 of 30 and 19 of 20 (survivors 3 and 103). Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants`, the top at commit fa43c74 and the slice at commit 0e5920e | met on RTL |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses of the repaired RTL: the top's mutants
-miss above; the top's share behind `rsp_valid` and `rsp_last`, now that the
+Open items and listed weaknesses of the repaired RTL: the top's share behind
+`rsp_valid` and `rsp_last`, now that the
 slots take their enables from registers, is not measured until the top is
 laid out again (`make budgets`); ten slots carry a pair of ports with
 two-beat reads with no margin, and the top's 4,725 flip-flops after
@@ -136,8 +139,11 @@ before any reset has acted, though not at the seed that sign-off uses; and
 the MBIST cases plant fail bits by raising `test_mode` for five `pclk`
 cycles during a run, which the specification keeps static within a mode.
 The mutant numbers below are those of release 1.0's RTL. The repaired RTL
-draws other mutants (a probe's survivors were 5, 18, 19, 20, 92, 102 and
-109), and `make mutant-proofs` was not run on it.
+draws other mutants. `make mutant-proofs` passes on it after proofs 5 and
+3 were brought up to the RTL and a proof of top mutant 30 (a lost reset of
+the metadata read flag, equivalent with resets of two cycles or more) was
+added (record `mutant_proofs`, section 6). Top control survivor 102 of
+that draw (`mbist_start_open` in the APB block) has no proof.
 
 Open items and listed weaknesses of release 1.0: the mutants checks leave survivors
 that no port shows, at the top 5, 17, 19, 20, 92 and 108 (record
@@ -208,7 +214,7 @@ installed, under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | the test command: lock, design and bench checks of both levels, the slice through global placement, the early sign-off runs and the floorplan check |
 | `make cmc_slice`, `make fairway_cmc` | one level through global placement |
 | `make model` | the two protocol models (outside CI) |
-| `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each with a negative case that must fail (outside CI; 11 min 39 s on three cores, record `mutant_proofs`) |
+| `make mutant-proofs` | equivalence proofs of the mutant survivors that no port shows, each with a negative case that must fail (outside CI; 14 min 44 s on three cores, record `mutant_proofs`) |
 | `make views` | the hand-off views of the top (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | both levels from the RTL to GDS and their views, the sign-off command on each level, and the project's own checks on the final layouts, with each level's run and checks beside the other level's work where memory allows; 7 h 31 min from an empty build folder on a fresh machine of this size with no swap, peak 44.1 GB of 47.2 GB (record `signoff_fresh_machine`) |
 | `make layout-pictures` | pictures of both routed levels from their GDS |

@@ -89,6 +89,8 @@ $(2)/routed.odb: $(2)/droute.inputs $(2)/grt.odb
 # Repair of the last misses on the routed database, from its own extraction,
 # in rounds: each round after the first repairs the one before it, and the
 # first round that finds nothing to repair ends the ECO (at most ECO_ROUNDS).
+# A round whose route leaves markers is routed again in a session of its
+# own, which stops the ECO if any marker is left.
 # Between a round's extraction and its repair, shift mode is timed from its
 # own constraints at each corner, in three sessions side by side.
 # With ECO=none the routed database is taken as it is, and the report says
@@ -100,11 +102,13 @@ ifeq ($(ECO),none)
 	$$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=keep $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco)
 	@cat $$(@D)/eco_timing.rpt
 else
-	rm -f $(2)/eco/round*.status $(2)/eco/round*_shift_*.txt
+	rm -f $(2)/eco/round*.status $(2)/eco/round*_shift_*.txt $(2)/eco/round*_route_drc*.rpt
 	for round in $$$$(seq 1 $$(ECO_ROUNDS)); do \
 	  $$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=extract ROUND=$$$$round $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_extract_r$$$$round); \
 	  printf '%s\n' slow typical fast | xargs -P 3 -I {} sh -c 'LEVEL=$(1) $$($(1)_views_env) STEP=shift CORNER={} ROUND='$$$$round' $$(OPENROAD) -no_init -exit flow/eco.tcl > $(2)/logs/eco_shift_r'$$$$round'_{}.log 2>&1 || { tail -40 $(2)/logs/eco_shift_r'$$$$round'_{}.log; exit 1; }' || exit 1; \
 	  $$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=repair ROUND=$$$$round $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_r$$$$round); \
+	  [ ! -f $(2)/eco/round$$$${round}_route_drc.rpt ] || ! grep -q '^violation type' $(2)/eco/round$$$${round}_route_drc.rpt || \
+	    $$(call run,LEVEL=$(1) $$($(1)_views_env) STEP=reroute ROUND=$$$$round $$(OPENROAD) -no_init -exit flow/eco.tcl,$(2)/logs/eco_reroute_r$$$$round); \
 	  grep -qx clean $(2)/eco/round$$$$round.status && break; \
 	  [ $$$$round -lt $$(ECO_ROUNDS) ] || echo "ECO: round $$$$round repaired and no round is left to check it" | tee -a $(2)/eco_timing.rpt; \
 	done; true

@@ -25,7 +25,9 @@ suppress_message STA 1111
 suppress_message STA 1140
 file mkdir $eco_dir
 
-if {$round == 1} {
+if {$step eq "reroute"} {
+  set input_db $eco_dir/round$round.odb
+} elseif {$round == 1} {
   set input_db $out_dir/routed.odb
 } else {
   set input_db $eco_dir/round[expr {$round - 1}].odb
@@ -175,6 +177,89 @@ proc route_once {report_path args} {
 }
 
 
+# The ECO's detailed route runs with the clock nets' non-default rule
+# (double spacing from CTS) taken off and puts it back afterwards. Reading
+# the routed database afresh, the router applies that spacing to the clock
+# nets' pin access on M1 and M2 as well, and found 114 spacing markers
+# between clock nets and the rails that its own route had not seen (the
+# same wires of macro clock nets passed sign-off's routing check in record
+# closure_pass2). Its later iterations then rip up the clock nets
+# beside those markers: on the first ECOs of both levels they rerouted the
+# slice's clock root (dropping its clk port connection) and the macro clock
+# chains, so that hold met by the repair was missed once routed. Every
+# clock net that the ECO did not touch must come out of the route with its
+# wiring unchanged, or the ECO fails, but for a local detour: the top's
+# first round in a clean build moved two leaf nets' wires by a few
+# segments beside new cells, within 1 um of length. A held clock net whose
+# wire length changed by at most 5 um passes, and the next round's
+# extraction times it.
+proc route_touched {touched} {
+  global eco_dir round report
+  set block [ord::get_db_block]
+  set clock_held {}
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && [$net getSigType] eq "CLOCK" &&
+        [$net getWire] ne "NULL"} {
+      lappend clock_held [$net getName]
+    }
+  }
+  write_def $eco_dir/preroute.def
+  set held_geometry [def_geometry $eco_dir/preroute.def $clock_held]
+  if {[dict size $held_geometry] != [llength $clock_held]} {
+    error "clock nets missing from $eco_dir/preroute.def"
+  }
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  note $report "non-default rules taken off for the route: [expr {[llength $rules] / 2}] nets"
+
+  # The database before the route, for a route tried again by hand.
+  write_db $eco_dir/preroute.odb
+  set_thread_count 8
+  route_once $eco_dir/round${round}_route_drc.rpt
+  set_thread_count 4
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+  set drc_count [marker_count $eco_dir/round${round}_route_drc.rpt]
+  note $report "detailed route violations $drc_count"
+
+  # Without their rule the clock nets' wires are written back without the
+  # rule's marks, so they are compared by their geometry in DEF.
+  write_def $eco_dir/routed_eco.def
+  set now [def_geometry $eco_dir/routed_eco.def $clock_held]
+  set moved_clock {}
+  set detours 0
+  set detour_limit [expr {5 * [$block getDbUnitsPerMicron]}]
+  dict for {name geometry} $held_geometry {
+    if {![dict exists $now $name]} {
+      lappend moved_clock $name
+    } elseif {[dict get $now $name] ne $geometry} {
+      set wire_before [def_wire_length $geometry]
+      set wire_after  [def_wire_length [dict get $now $name]]
+      if {$wire_after > 0 && abs($wire_after - $wire_before) <= $detour_limit} {
+        incr detours
+        note $report [format "clock net %s rerouted locally: %.2f um of wire, %.2f um before" \
+            $name [expr {double($wire_after) / [$block getDbUnitsPerMicron]}] \
+            [expr {double($wire_before) / [$block getDbUnitsPerMicron]}]]
+      } else {
+        lappend moved_clock $name
+      }
+    }
+  }
+  note $report "clock nets not touched by the ECO [llength $clock_held], changed by its route [expr {[llength $moved_clock] + $detours}], of them local detours $detours"
+  if {[llength $moved_clock]} {
+    write_db $eco_dir/eco_rejected.odb
+    error "the ECO's route changed clock nets that it did not touch: $moved_clock"
+  }
+  return $drc_count
+}
+
 # Nets named after an instance (insert_buffer names the chains of the
 # top's clock tree so, macro_clock_0_1 and the rest) are renamed before
 # anything else. In SPEF, a net's inner node NAME:N reads as pin N of an
@@ -243,6 +328,59 @@ if {$step eq "shift"} {
     puts $handle "[get_full_name [get_property $path endpoint]] [format %.2f [get_property $path slack]]"
   }
   close $handle
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Route again in a fresh session
+# ----------------------------------------------------------------------------
+
+# A route that stops on a pin without access point runs again in the same
+# session, where the router keeps the wires of the stopped attempt. The
+# slice's first round so ended with 444 markers, shorts between its 46
+# rerouted nets and their neighbours, unchanged from the fifth iteration
+# on. This step reads the round's database afresh, frees every signal net
+# that a marker names, and routes them again. Markers left after it stop
+# the ECO.
+if {$step eq "reroute"} {
+  set report $out_dir/eco_timing.rpt
+  set block [ord::get_db_block]
+  set first $eco_dir/round${round}_route_drc_first.rpt
+  file rename -force $eco_dir/round${round}_route_drc.rpt $first
+  set handle [open $first]
+  set text [read $handle]
+  close $handle
+  set touched {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "marker net $name not in the database"
+    }
+    if {![$net isSpecial] && [$net getSigType] ni {CLOCK POWER GROUND}} {
+      dict set touched $name $net
+    }
+  }
+
+  remove_fillers
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+      -clock M4-$max_routing_layer
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
+  global_route -start_incremental
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  note $report "round $round, route again: [marker_count $first] markers, [dict size $touched] signal nets freed"
+  global_route -end_incremental
+  set drc_count [route_touched $touched]
+  note $report "round $round, routed again ([clock format [clock seconds] -format %H:%M -gmt 1] UTC)"
+  write_db $eco_dir/round$round.odb
+  file copy -force $eco_dir/round$round.odb $out_dir/eco.odb
+  if {$drc_count > 0} {
+    error "$drc_count markers after the route again, in $eco_dir/round${round}_route_drc.rpt"
+  }
   exit 0
 }
 
@@ -938,84 +1076,7 @@ note $report "cells added, resized or moved $changed, nets rerouted [dict size $
 
 global_route -end_incremental
 
-# The ECO's detailed route runs with the clock nets' non-default rule
-# (double spacing from CTS) taken off and puts it back afterwards. Reading
-# the routed database afresh, the router applies that spacing to the clock
-# nets' pin access on M1 and M2 as well, and found 114 spacing markers
-# between clock nets and the rails that its own route had not seen (the
-# same wires of macro clock nets passed sign-off's routing check in record
-# closure_pass2). Its later iterations then rip up the clock nets
-# beside those markers: on the first ECOs of both levels they rerouted the
-# slice's clock root (dropping its clk port connection) and the macro clock
-# chains, so that hold met by the repair was missed once routed. Every
-# clock net that the ECO did not touch must come out of the route with its
-# wiring unchanged, or the ECO fails, but for a local detour: the top's
-# first round in a clean build moved two leaf nets' wires by a few
-# segments beside new cells, within 1 um of length. A held clock net whose
-# wire length changed by at most 5 um passes, and the next round's
-# extraction times it.
-set block [ord::get_db_block]
-set clock_held {}
-foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]] && [$net getSigType] eq "CLOCK" &&
-      [$net getWire] ne "NULL"} {
-    lappend clock_held [$net getName]
-  }
-}
-write_def $eco_dir/preroute.def
-set held_geometry [def_geometry $eco_dir/preroute.def $clock_held]
-if {[dict size $held_geometry] != [llength $clock_held]} {
-  error "clock nets missing from $eco_dir/preroute.def"
-}
-set rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend rules $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
-note $report "non-default rules taken off for the route: [expr {[llength $rules] / 2}] nets"
-
-# The database before the route, for a route tried again by hand.
-write_db $eco_dir/preroute.odb
-set_thread_count 8
-route_once $eco_dir/round${round}_route_drc.rpt
-set_thread_count 4
-foreach {net rule} $rules {
-  $net setNonDefaultRule $rule
-}
-set drc_count [marker_count $eco_dir/round${round}_route_drc.rpt]
-note $report "detailed route violations $drc_count"
-
-# Without their rule the clock nets' wires are written back without the
-# rule's marks, so they are compared by their geometry in DEF.
-write_def $eco_dir/routed_eco.def
-set now [def_geometry $eco_dir/routed_eco.def $clock_held]
-set moved_clock {}
-set detours 0
-set detour_limit [expr {5 * [$block getDbUnitsPerMicron]}]
-dict for {name geometry} $held_geometry {
-  if {![dict exists $now $name]} {
-    lappend moved_clock $name
-  } elseif {[dict get $now $name] ne $geometry} {
-    set wire_before [def_wire_length $geometry]
-    set wire_after  [def_wire_length [dict get $now $name]]
-    if {$wire_after > 0 && abs($wire_after - $wire_before) <= $detour_limit} {
-      incr detours
-      note $report [format "clock net %s rerouted locally: %.2f um of wire, %.2f um before" \
-          $name [expr {double($wire_after) / [$block getDbUnitsPerMicron]}] \
-          [expr {double($wire_before) / [$block getDbUnitsPerMicron]}]]
-    } else {
-      lappend moved_clock $name
-    }
-  }
-}
-note $report "clock nets not touched by the ECO [llength $clock_held], changed by its route [expr {[llength $moved_clock] + $detours}], of them local detours $detours"
-if {[llength $moved_clock]} {
-  write_db $eco_dir/eco_rejected.odb
-  error "the ECO's route changed clock nets that it did not touch: $moved_clock"
-}
+set drc_count [route_touched $touched]
 
 set hold_list [open $out_dir/hold_buffers.txt a]
 foreach inst [$block getInsts] {

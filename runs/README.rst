@@ -67,6 +67,15 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``response_repairs``               fairway_cmc  place      -76.2     -695      +29.0      --     --   120,168
 ``response_repairs``               fairway_cmc  cts        +20.5     0         +5.0       --     --   --
 ``response_repairs``               fairway_cmc  grt        -4.0      -7        +9.1       0      --   --
+``repaired_layout``                cmc_slice    place      -39.3     -2,539    -10.6      --     --   14,076
+``repaired_layout``                cmc_slice    cts        +31.2     0         +10.0      --     --   --
+``repaired_layout``                cmc_slice    grt        +13.1     0         +10.1      0      --   --
+``repaired_layout``                cmc_slice    routed     +5.6      0         +5.8       --     0    --
+``repaired_layout``                cmc_slice    final      +6.6      0         +9.9       --     0    14,720
+``repaired_layout``                fairway_cmc  place      -62.3     -1,031    +29.2      --     --   120,164
+``repaired_layout``                fairway_cmc  cts        +20.1     0         +5.2       --     --   --
+``repaired_layout``                fairway_cmc  grt        -13.9     -39       +8.1       0      --   --
+``repaired_layout``                fairway_cmc  routed     -51.0     -2,320    +6.4       --     0    --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -91,7 +100,10 @@ release runs, commits 57acc8c and 1529992; flat timing met), and those of
 ``signoff_from_empty`` (sign-off's figures of one ``make signoff`` from an
 empty build folder at commit 610811d, which rebuilt the release's
 layouts exactly), and those of ``signoff_fresh_machine`` (the same at
-commit 5353855, on a fresh machine with no swap). The rows of ``bench_figures`` are bench runs on the RTL
+commit 5353855, on a fresh machine with no swap). The rows of ``repaired_layout`` are
+both levels at commit 0e5920e with the flow of commit 60c022b; the slice's
+final row is sign-off's, and the top's routed row is the first extraction
+of its ECO stage. The rows of ``bench_figures`` are bench runs on the RTL
 of release 1.0 and reach no layout stage. The final
 rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
@@ -125,7 +137,9 @@ the build, the runs with the release bars and the own checks of release
 empty build folder: its time, memory and verdicts, and the trace of the
 top's final report in ``shift``. ``signoff_fresh_machine`` gives the
 same for one whole run on a fresh machine of the project's size with no
-swap. ``bench_figures`` gives every figure of
+swap. ``repaired_layout`` gives both levels laid out at the repaired RTL,
+the slice's sign-off run and own checks, and the ECO route step that it
+needed. ``bench_figures`` gives every figure of
 the top-level bench with the bound that the documents state for it, and
 the bars that the bench checks before and after the metadata hit rate and
 the write backlogs were held to the stated figures.

@@ -1,34 +1,34 @@
 name,figure,value
 cmc_slice,bench_apb_push_retries,124
 cmc_slice,bench_config_transfer_cycles,72
+cmc_slice,bench_dram_burst_beside_slow_chunks_pct,100
 cmc_slice,bench_dram_burst_pct,100
-cmc_slice,bench_four_sector_read_rsp_pct,70.42
+cmc_slice,bench_four_sector_read_rsp_pct,85.47
 cmc_slice,bench_hit_command_edges,8
-cmc_slice,bench_host_accept_pct,98.09
+cmc_slice,bench_host_accept_pct,98.23
 cmc_slice,bench_mbist_cycles,2616
 cmc_slice,bench_metadata_hit_pct,93.6
-cmc_slice,bench_reads_beside_slow_chunks_cycles,104
-cmc_slice,bench_same_block_write_accept_pct,27.84
-cmc_slice,bench_slot_bound_response_pct,99.4
-cmc_slice,bench_slot_bound_trickle_response_pct,99
-cmc_slice,bench_workload_cycles,2100
-cmc_slice,bench_workload_end_ns,2968.75
+cmc_slice,bench_same_block_write_accept_pct,27.97
+cmc_slice,bench_slot_bound_response_pct,100
+cmc_slice,bench_slot_bound_trickle_response_pct,100
+cmc_slice,bench_workload_cycles,2079
+cmc_slice,bench_workload_end_ns,2965
 cmc_slice,bench_workload_start_ns,420.37
 cmc_slice,bench_write_burst_pct,100
 cmc_slice,bench_write_full_burst_pct,50
-cmc_slice,bench_writes_answered_with_data_held,2
-cmc_slice,cell_area_um2,8620.51
+cmc_slice,bench_writes_answered_with_data_held,3
+cmc_slice,cell_area_um2,8759.21
 cmc_slice,core_area_um2,28442.4
 cmc_slice,die_area_um2,28772.1
 cmc_slice,excepted_endpoints,0
 cmc_slice,exceptions,8
-cmc_slice,hold_slack_ns,0.011317
+cmc_slice,hold_slack_ns,0.009904
 cmc_slice,period_ns,1.25
-cmc_slice,power_mw,64.6099
-cmc_slice,setup_slack_ns,0.007885
-cmc_slice,synth_cells,60868
-cmc_slice,timed_endpoints,62725
-cmc_slice,wire_length_um,626404
+cmc_slice,power_mw,64.6275
+cmc_slice,setup_slack_ns,0.00664
+cmc_slice,synth_cells,62135
+cmc_slice,timed_endpoints,63684
+cmc_slice,wire_length_um,625457
 fairway_cmc,bench_apb_push_retries,124
 fairway_cmc,bench_config_transfer_cycles,72
 fairway_cmc,bench_dram_burst_pct,100

@@ -1,0 +1,145 @@
+==========================================
+Layout of the repaired RTL, both levels
+==========================================
+
+1 Build
+=======
+
+Both levels were laid out from synthesis with the RTL of commit 0e5920e
+(the top's response arbiter of commit f987910 included) in one build
+folder. The slice ran in one ``make cmc_slice-views``. Its ECO stage was
+finished by hand with the step that commit 60c022b adds (section 3), and
+``make signoff SIGNOFF_FLAGS=--record`` at commit 60c022b then ran the
+slice's sign-off and own checks beside the top's flow, which it rebuilt
+from its floorplan on the slice's new views. Times are at SS in ``func``
+unless named, hold at FF.
+
+2 Slice
+=======
+
+The table gives the slice at each stage.
+
+=================================  ====================
+Stage                              Figure
+=================================  ====================
+Synthesis                          62,145 cells, 8,513 flip-flops, 16.6% SLVT
+Place                              -39.3 ps, TNS -2,539 ps
+Clock tree                         +31.2 ps, hold +10.0 ps
+Global route, repaired             +13.1 ps, hold +10.1 ps, no overflow
+Detailed route                     0 markers, 1 h 1 min
+Routed, extracted (ECO round 1)    +5.6 ps, hold +5.8 ps, 78 slew misses
+ECO round 2, after route again     +6.6 ps, hold +9.9 ps, nothing to repair
+Final, sign-off                    +6.6 ps, hold +9.9 ps
+=================================  ====================
+
+The slice's sign-off run gave **SIGNOFF FAIL cmc_slice**: 28 checks pass
+(bench, coverage, mutants, faults 4 of 4, gatesim, equivalence, LVS, DRC,
+routing, slack, electrical and the rest) and ``ir`` fails. The static drop
+on VDD is 1.44% (10.1 mV) against 1.0%, at ``clkbuf_7_3__f_clk`` (26.8,
+49.4 um); VSS reads 0.70%.
+
+::
+
+  FAIL  ir           1 of 2 items passed, 1559 s
+          fail drop/VDD: 1.4431 % (at most 1), 10.1 mV at clkbuf_7_3__f_clk (26.784, 49.41)
+
+The lowest node voltages all lie on the row at y = 49.41 um, which sits in
+the 6 um channel between the write-buffer macro and the chunk-buffer macro.
+The core grid's M5 straps stop below that channel and the macro grid's
+straps cover only the rows above it, so the row's M2 rail reaches M5 only
+at x = 6.3 and 49.5 um, and two clock-tree buffers sit near the middle of
+that 43 um span (read from the final database's special wires). The total
+power is 64.6 mW, as in release 1.0, so the drop comes from where the
+clock tree put its buffers on an existing weak row. The mend belongs in
+the slice's PDN stage, which means a new slice layout, and it was not made
+here. The item is listed in ``signoff/pending``.
+
+All six of the slice's own checks pass on this layout, as listed below.
+
+=========================  ===============================================
+Check                      Figure
+=========================  ===============================================
+``check-scan-flush``       16 chains, longest 533, no unknown capture
+``check-utilization``      51.8% (8,759 um2 of cells)
+``check-floorplan``        macro channels 6.0 um at the narrowest
+``check-vt-share``         SLVT 9.8% of 65,631 cells
+``check-hold-buffers``     3,207 buffers, 2.67% of cell area
+``check-sram-slack``       +241.2 ps into and +324.7 ps out of the SRAMs
+=========================  ===============================================
+
+The picture ``runs/cmc_slice_repaired_final.png`` is drawn from this
+layout's GDS by ``flow/layout_picture.py``.
+
+3 ECO route with markers
+========================
+
+The first ECO round repaired the 78 slew misses (23 cells added, resized
+or moved, 46 nets rerouted). Its detailed route stopped on a pin without
+access point (``entry_tag[235]_reg/SE``) and again on
+``entry_line[132]_reg/SE``, and each time the script freed that net and
+ran the route again in the same session. The third attempt began with the
+second's wires in place and ended with 444 markers, 217 of them shorts,
+all on the rerouted nets and their neighbours, unchanged from the fifth
+iteration to the last. Round 2 found no timing to repair and kept that
+database, and the slice's first sign-off run was stopped once the markers
+were seen.
+
+Commit 60c022b adds a step to the ECO stage. A round whose route leaves
+markers is routed again in a session of its own, which reads the round's
+database, frees every signal net that a marker names and routes them
+again, and the ECO stops if a marker is left. On this slice it freed 261
+nets and ended with no marker, and all 1,268 clock nets that it did not
+touch kept their wiring. The extraction of round 2 then read +6.6 ps and
+hold +9.9 ps with no slew miss. The step ran by hand here, followed by
+round 2, fill and the final views, since ``make`` would have run the whole
+ECO stage again for the changed script. A build from the committed files
+runs it inside the stage.
+
+4 Top
+=====
+
+The top was rebuilt from its floorplan on the slice's final views.
+
+=================================  ===============================
+Stage                              Figure
+=================================  ===============================
+Place                              -62.3 ps, TNS -1,031 ps
+Clock tree                         +20.1 ps, hold +5.2 ps
+Global route, repaired             -13.9 ps, TNS -39 ps, hold +8.1 ps, no overflow
+Detailed route                     0 markers
+Routed, extracted (ECO round 1)    -51.0 ps, TNS -2,320 ps, 263 slew misses
+ECO round 2, extracted             -57.3 ps, TNS -631 ps, hold +6.4 ps
+=================================  ===============================
+
+Every worst path of round 2 ends at a ``host_rsp_data`` output. The worst
+one, from the round's extraction:
+
+::
+
+   573.2  573.2   clock network delay (propagated)
+    77.7  651.0 ^ u_response.second_copy[0][7]_reg/QN (SDFHx1_ASAP7_75t_L)
+    53.2  728.9 v place4077/Y (BUFx10_ASAP7_75t_L)          fanout 15
+    74.0  802.9 v wire9546/Y (BUFx16f_ASAP7_75t_R)          fanout 42
+   138.6  941.5 v place4075/Y (BUFx16f_ASAP7_75t_SL)
+   ...
+    61.0 1290.8 v output8424/Y (BUFx2_ASAP7_75t_SL)
+         1291.3 v host_rsp_data[429] (out)
+   -57.3   slack (VIOLATED)
+
+A copy of a slot select drives the data mux of many output bits through a
+buffer tree that spans the spine, 365 ps from the register to the mux
+gate, and the ECO's sizing and load splitting cannot win back the wire. At
+global route the same outputs read -13.9 ps; routed, the tree's long wires
+cost about 40 ps more. The mend is more copies of the select registers,
+each placed with the output bits it drives, in ``cmc_rsp_arbiter`` or the
+slot mux, and a new top layout. It was not made here.
+
+5 Not done
+==========
+
+The top's ECO stage, final views, sign-off run and own checks were still
+running when this record was written, and nothing of the top here is
+signed off. ``make budgets`` (the top's share behind ``rsp_valid`` and
+``rsp_last``) was not run, because the top has no final views yet. Neither
+level is signed off at this RTL: the slice misses its IR limit and the top
+misses setup on its response data outputs.

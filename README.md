@@ -13,45 +13,45 @@ with mirroring, and the top `fairway_cmc`.
 
 ## Status
 
-The RTL at this commit repairs faults found in release 1.0, and it is not
-laid out or signed off yet. Write data could stop for good under
+The RTL at this commit repairs faults found in release 1.0, and it is laid
+out but not signed off. Write data could stop for good under
 `dramK_wready` back-pressure, STATUS.mbist_done read 1 after a second start
 and after `presetn`, a CHUNK_COUNT read could return a count that never
 existed at a core reset, reads of three or four sectors in one burst moved
 a burst in only 66.7% of two-cycle slots (80% for a pair of ports), and
 writes of one or two sectors in one burst in 83.3%. The DRAM port, the
-response link, the response slots (now ten) and the APB block were
-repaired, and the bench now measures every backlog figure on every line
-shape, one port alone and a pair, and fails below each bar (record
-`response_repairs`, bench record `bench_figures`). The slice's
-`rsp_valid` and `rsp_last` get the 950 ps that the top takes behind them,
-and scan patterns hold both resets at 1. The figures of the layouts in the
-table below are those of release 1.0, whose RTL predates these repairs.
+response link, the response slots (now ten), the response arbiter and the
+APB block were repaired, and the bench measures every backlog figure on
+every line shape, one port alone and a pair, and fails below each bar
+(records `response_repairs` and `bench_figures`). Every backlog bar is met
+on the RTL. The slice's `rsp_valid` and `rsp_last` get the 950 ps that the
+top takes behind them, and scan patterns hold both resets at 1. The
+figures of the layouts in the table below are those of release 1.0 unless
+a row names record `repaired_layout`.
 
-Every backlog bar is now met on the RTL. In-place writes of three-sector
-lines at burst offset 1 reached only 48.0% of two-cycle slots until the
-DRAM port sent their sector 1 from a spare register (commit 0e5920e,
-129 flip-flops), and now reach 50.0%. At that commit the sign-off command's
-design, bench and coverage checks pass at both levels, and its mutants
-check passes at the slice and misses at the top (25 of 30 caught, at
-least 26 needed; survivors 5, 18, 19, 20 and 30). A bench case added
-since then, write answers behind a stream of read lines with a slow host
-response port (record `bench_figures`, section 13), catches mutant 18, and
-at commit fa43c74 the top's mutants check passes with 26 of 30. The
-slice's planted fault A2 (response demand counted from the DRAM read
-command) is caught again by `test=review_cases`, whose case A2 now holds
-the ports beside slow relocated reads to the read backlog rate (bench
-record `bench_figures`, section 12).
+Both levels were laid out from synthesis at this RTL (record
+`repaired_layout`). The slice's sign-off run at commit 60c022b gave
+**SIGNOFF FAIL cmc_slice**: 28 checks pass, the bench, coverage, mutants
+and planted faults among them, and `ir` fails with a static drop of 1.44%
+on VDD against 1.0%. The drop sits on one row in the 6 um channel between
+the write-buffer and chunk-buffer macros, whose M2 rail reaches the M5
+straps only 43 um apart, where the clock tree placed two buffers; the mend
+belongs in the slice's PDN stage and is listed in `signoff/pending`. All
+six of the slice's own checks pass, and setup is +6.6 ps and hold +9.9 ps.
+The top, rebuilt on the slice's final views, read -13.9 ps at global
+route and -57.3 ps after its second ECO round, every worst path ending at
+a `host_rsp_data` output behind the buffer tree of a slot-select copy.
+It is not signed off, and its sign-off run had not ended at this commit.
 
-A layout of the slice at commit 44a2069, which holds every repair but the
-last two changes to the DRAM port, was routed (table of runs).
-On its views, the top with ten slots missed setup by 12.7 ps after repair
-at global route, on paths from `host_rsp_ready` into the slot grants. The
-response arbiter now lets that input select finished grant decisions
-(commit f987910, proven equivalent to the previous arbiter), and the same
-top reads -4.0 ps (TNS -7 ps, no overflow) at global route. Neither level
-of the repaired RTL has been routed in detail at its present commit, and
-nothing of it is signed off.
+The slice's ECO route first ended with 444 markers, after retrying a
+stopped route in the same session. The ECO stage now routes such a round
+again in a fresh session (commit 60c022b), which ended with none.
+A bench case on write answers behind a stream of read lines with a slow
+host response port catches top mutant 18, and the top's mutants check
+passed with 26 of 30 on that bench before case A2 was sharpened (record
+`bench_figures`, section 13). The slice's planted fault A2 is caught
+again by a sharper case A2 (section 12), and the slice's sign-off run
+passes its faults and mutants checks.
 
 Release 1.0 is commit 1e252df (record `release_1_0`, and the
 release section below). Both levels are signed off with the
@@ -101,16 +101,16 @@ power, IR and own-check figures.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | slice +7.9 ps; top +6.1 ps; flat +3.5 ps | release sign-off runs, `make flat-timing` | met |
-| hold at SS and FF, 8 ps uncertainty | slack 0 | slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | release sign-off runs, `make flat-timing` | met |
-| SRAM path setup slack in func | 40 ps | 186.3 ps into and 254.1 ps out of the SRAMs, routed and extracted | `check-sram-slack` | met |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +6.6 ps (sign-off); top -57.3 ps after its second ECO round, on `host_rsp_data` outputs. Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `repaired_layout`, commit 60c022b; release sign-off runs, `make flat-timing` | slice met; top **missed**, flat not run |
+| hold at SS and FF, 8 ps uncertainty | slack 0 | repaired RTL: slice +9.9 ps at FF (sign-off), top +6.4 ps in its ECO. Release 1.0: slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | record `repaired_layout`, commit 60c022b; release sign-off runs, `make flat-timing` | met at the slice; top open |
+| SRAM path setup slack in func | 40 ps | slice of the repaired RTL +241.2 ps into and +324.7 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, record `repaired_layout`, commit 60c022b | met |
 | clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | slices -9.4 to +13.0 ps; top mean 533.8 ps (534.0 ps in shift); SRAMs 65.9 to 84.9 ps ahead | `make clock-skew` | met |
 | DRC, LVS, routing | clean | both levels pass sign-off's DRC (no rule beyond a stock block's), LVS and routing checks; the top's DRC reads 336 of its 1,680 windows | release sign-off runs | met |
-| SLVT share of cells | 28% or less | slice 10.3%; top 3.1% | `check-vt-share` | met |
-| hold buffers | under 10% of cell area | slice 2.79%; top 0.61% | `check-hold-buffers` | met |
-| partition utilization | 53% | 52.7% planned, 51.3% routed | `check-utilization` | met |
+| SLVT share of cells | 28% or less | slice of the repaired RTL 9.8% (release 1.0: 10.3%); top 3.1% (release 1.0) | `check-vt-share` | met |
+| hold buffers | under 10% of cell area | slice of the repaired RTL 2.67% (release 1.0: 2.79%); top 0.61% (release 1.0) | `check-hold-buffers` | met |
+| partition utilization | 53% | 53.1% planned, 51.8% routed for the repaired RTL (release 1.0: 52.7% and 51.3%) | `check-utilization` | met |
 | channels between partitions | 12 um or less | 10.2 um west and east | `check-floorplan` | met |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice 0.70%; top 1.01% | release sign-off runs | met at each level |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice of the repaired RTL 1.44% on VDD and 0.70% on VSS; release 1.0: slice 0.70%, top 1.01% | slice sign-off run, record `repaired_layout`, commit 60c022b; release sign-off runs | slice **missed** (`signoff/pending`); top not measured at the repaired RTL |
 | host acceptance, mixed workload | 95% | 98.23% at commit 0e5920e (98.09% on release 1.0) | bench `test=workload` | met on RTL |
 | DRAM burst share, read backlog | 95% | 100.0%, the lowest over reads of one to four sectors in one burst and straddling two, and the mixed sizes, each at one port alone and a pair (66.7% on release 1.0, for three or four sectors in one burst) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
 | write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% (83.3% on release 1.0) and 50.0%, the lowest over every size and layout, one port alone and a pair, from full queues: three and four sectors in one burst 50.0%, straddling 83.9% (48.0% for three sectors at commit 4a67911) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
@@ -118,19 +118,19 @@ power, IR and own-check figures.
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
 | coverage, lines and branches | 90% | slice level 99.6% and 99.4% by the design's own bench at commit 0e5920e; the top's run passes its three items (99.8% and 99.5% on release 1.0) | sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e, both levels | met on RTL |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | at commit fa43c74: whole design 26 of 30 (survivors 5, 9, 19 and 20; 25 of 30 at commit 0e5920e) and control passes (survivors 92, 102 and 108); slice level 29 of 30 and 19 of 20 (survivors 3 and 103). Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants`, the top at commit fa43c74 and the slice at commit 0e5920e | met on RTL |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice level 29 of 30 and 19 of 20 (survivors 3 and 103) at commit 0e5920e, and passing in the slice sign-off run at commit 60c022b; whole design 26 of 30 (survivors 5, 9, 19 and 20) and control passing (survivors 92, 102 and 108) in a run on the bench with the test for mutant 18 and before the sharper case A2, 25 of 30 at commit 0e5920e. Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off runs as named | slice met; whole design met in that run, not yet at this commit |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses of the repaired RTL: the top's share behind
-`rsp_valid` and `rsp_last`, now that the
-slots take their enables from registers, is not measured until the top is
-laid out again (`make budgets`); ten slots carry a pair of ports with
+Open items and listed weaknesses of the repaired RTL: the slice's IR drop
+and the top's setup on `host_rsp_data` above; the top's share behind
+`rsp_valid` and `rsp_last` is not measured until the top has final views
+(`make budgets`); ten slots carry a pair of ports with
 two-beat reads with no margin, and the top's 4,725 flip-flops after
-synthesis sit 75 below its chain capacity; the last two changes to the
-DRAM port (commits 4a67911 and 0e5920e) were synthesized (62,145 cells,
-8,513 flip-flops) but not timed; three-sector writes reach exactly 50.0%
+synthesis sit 75 below its chain capacity; the ECO's route after a stopped
+attempt still retries in the same session and relies on the fresh-session
+step to clear what that leaves; three-sector writes reach exactly 50.0%
 on seeds 1 to 5 of the bench, and no run shifted arrivals against the
 window start; the assertion
 that CHUNK_COUNT's Gray register changes one bit a cycle fires at the first
@@ -179,6 +179,8 @@ session); commit fb5d0cb times one corner a session, and `make views`
 at commit 4094239 on the build of that record remade both levels' final
 stage with equal layouts and views and the new reports (+4.8 ps), but
 not as part of a whole `make signoff`.
+
+![cmc_slice, routed at the repaired RTL (record repaired_layout, not signed off)](runs/cmc_slice_repaired_final.png)
 
 ![cmc_slice, routed (release 1.0, record release_1_0)](runs/cmc_slice_final.png)
 

@@ -35,7 +35,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # pieces narrower than row_min_width (the pair channels, 2 um once the halos
 # are taken off) are removed: no M5 strap crosses them, and the macro clock
 # buffers placed there saw the slice's worst static drop (18 mV).
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+set block [ord::get_db_block]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double([$block getDbUnitsPerMicron])}]
+cut_rows -halo_width_x $macro_halo -halo_width_y [expr {$macro_halo + $row_height}] -row_min_width $row_min_width
 
 # ----------------------------------------------------------------------------
 # Core grid

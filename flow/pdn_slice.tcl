@@ -73,4 +73,79 @@ add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Rail reach
+# ----------------------------------------------------------------------------
+
+# Every point of a placeable row's M2 rail must lie within two strap
+# pitches of a via up to M3 (row ends beside a macro lie up to one pitch
+# out). A rail beside a macro grid's halo gets no via from the
+# core grid, and such a rail between two macros fed a clock buffer 43 um
+# from its nearest via (1.44% static drop).
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {round(2 * $strap_pitch * $dbu)}]
+set row_edges {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach edge [list [$box yMin] [$box yMax]] {
+    dict lappend row_edges $edge [list [$box xMin] [$box xMax]]
+  }
+}
+set far 0
+foreach supply {VDD VSS} {
+  set rails {}
+  set vias {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach shape [$swire getWires] {
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M2"} {
+          dict lappend vias $y [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+        dict set rails $y 1
+      }
+    }
+  }
+  foreach y [dict keys $rails] {
+    set spans {}
+    dict for {edge pieces} $row_edges {
+      if {abs($edge - $y) <= 20} {
+        set spans [concat $spans $pieces]
+      }
+    }
+    set xs [lsort -integer [expr {[dict exists $vias $y] ? [dict get $vias $y] : {}}]]
+    foreach span $spans {
+      lassign $span left right
+      set points [list $left $right]
+      for {set i 1} {$i < [llength $xs]} {incr i} {
+        set middle [expr {([lindex $xs $i] + [lindex $xs [expr {$i - 1}]]) / 2}]
+        if {$middle > $left && $middle < $right} {
+          lappend points $middle
+        }
+      }
+      foreach x $points {
+        set distance inf
+        foreach via_x $xs {
+          set distance [expr {min($distance, abs($x - $via_x))}]
+        }
+        if {$distance > $reach} {
+          incr far
+          puts [format "rail reach: %s rail at y %.3f um, x %.2f um lies %s from a via to M3" $supply \
+              [expr {double($y) / $dbu}] [expr {double($x) / $dbu}] \
+              [expr {$distance eq "inf" ? "with no via" : [format "%.1f um" [expr {double($distance) / $dbu}]]}]]
+        }
+      }
+    }
+  }
+}
+if {$far} {
+  error "$far rail points lie farther than two strap pitches from a via to M3"
+}
+
 write_db $out_dir/pdn.odb

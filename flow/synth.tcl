@@ -20,6 +20,11 @@ foreach netlist $block_netlists {
 }
 read_slang --top $design -D SYNTHESIS --ignore-assertions {*}$rtl_files
 setattr -unset init
+
+# A flop that drives a kept wire is kept too. The keep on the wire alone
+# leaves the flop to opt_merge, which folded the four copies of the
+# response select into one.
+setattr -set keep 1 {a:keep} {%ci1} {t:$dff} {%i}
 hierarchy -check -top $design
 
 # ----------------------------------------------------------------------------

@@ -126,20 +126,52 @@ one, from the round's extraction:
          1291.3 v host_rsp_data[429] (out)
    -57.3   slack (VIOLATED)
 
-A copy of a slot select drives the data mux of many output bits through a
-buffer tree that spans the spine, 365 ps from the register to the mux
-gate, and the ECO's sizing and load splitting cannot win back the wire. At
-global route the same outputs read -13.9 ps; routed, the tree's long wires
-cost about 40 ps more. The mend is more copies of the select registers,
-each placed with the output bits it drives, in ``cmc_rsp_arbiter`` or the
-slot mux, and a new top layout. It was not made here.
+The path starts at ``second_copy[0]``, and the synthesized netlist holds
+no other copy. The RTL keeps four copies of each select, one for every
+64-bit group of either half, with ``keep`` on their ``always_ff`` block,
+but Yosys's ``opt_merge`` folded the four into one flop, whose buffer tree
+then spans all 512 data gates of ``host_rsp_data``. At global route the
+outputs read -13.9 ps, and routed, the tree's long wires cost about 40 ps
+more. The ECO's sizing and load splitting cannot win that back, and its
+third round read -64.7 ps, so the top's ECO stage was stopped there and
+the top was not signed off.
 
-5 Not done
+5 Mends after this layout
+=========================
+
+Two mends are committed after this layout, and neither level has been
+laid out again with them.
+
+The slice's PDN stage cuts the rows one row height further from the
+macros in y (commit d2f8e10), so that no placeable row's rail lies beside
+a macro grid's halo. The stage now fails when a point of a placeable
+row's M2 rail lies more than two strap pitches (10.8 um) from a via to M3
+(commit e8c89b2). With the new rows the worst point lies 5.4 um from a
+via. With the rows of this layout the stage fails and names the two rails
+of the channel:
+
+::
+
+  rail reach: VDD rail at y 49.410 um, x 27.92 um lies 21.6 um from a via to M3
+  rail reach: VSS rail at y 51.300 um, x 19.63 um lies 13.5 um from a via to M3
+
+The slice was placed with the new rows in a build folder of its own
+(setup +21.3 ps after placement, against -39.3 ps here, with one row
+fewer beside the top and bottom edge of each macro). Its static drop has not been measured.
+
+Synthesis now keeps a flop that drives a kept wire, and each copy of the
+response select drives a kept wire of its own (commit 367fd55). The top
+then has all four copies (4,765 flip-flops, 40 more than here, since
+``out_first`` and ``out_second`` fold into a copy). The bench passes on
+it. The top was rebuilt in a build folder of its own on this slice's final
+views. Its setup after placement was +13.3 ps against -62.3 ps here,
++20.2 ps after the clock tree, and its global and detailed route were
+still running when this record was written.
+
+6 Not done
 ==========
 
-The top's ECO stage, final views, sign-off run and own checks were still
-running when this record was written, and nothing of the top here is
-signed off. ``make budgets`` (the top's share behind ``rsp_valid`` and
-``rsp_last``) was not run, because the top has no final views yet. Neither
-level is signed off at this RTL: the slice misses its IR limit and the top
-misses setup on its response data outputs.
+Neither level is signed off at the repaired RTL. The slice and the top
+are to be laid out again from synthesis with the two mends, then signed
+off with their own checks, flat timing and ``make budgets`` (the top's
+share behind ``rsp_valid`` and ``rsp_last``), which were not run here.

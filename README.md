@@ -40,8 +40,18 @@ belongs in the slice's PDN stage and is listed in `signoff/pending`. All
 six of the slice's own checks pass, and setup is +6.6 ps and hold +9.9 ps.
 The top, rebuilt on the slice's final views, read -13.9 ps at global
 route and -57.3 ps after its second ECO round, every worst path ending at
-a `host_rsp_data` output behind the buffer tree of a slot-select copy.
-It is not signed off, and its sign-off run had not ended at this commit.
+a `host_rsp_data` output. Synthesis had folded the RTL's four copies of
+the response select into one flop, which drove all 512 data gates. The
+top's ECO was stopped, and the top is not signed off.
+
+Two mends are committed since that layout and are not laid out yet
+(record `repaired_layout`, section 5). The slice's PDN stage cuts the
+rows beside the macro grids' halos and fails when a rail point lies more
+than two strap pitches from a via (it names both rails of the channel on
+the old rows). Synthesis keeps a flop that drives a kept wire, so the top
+has its four select copies; a top so built placed at +13.3 ps against
+-62.3 ps. Both levels are to be laid out again from synthesis and signed
+off.
 
 The slice's ECO route first ended with 444 markers, after retrying a
 stopped route in the same session. The ECO stage now routes such a round
@@ -101,7 +111,7 @@ power, IR and own-check figures.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +6.6 ps (sign-off); top -57.3 ps after its second ECO round, on `host_rsp_data` outputs. Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `repaired_layout`, commit 60c022b; release sign-off runs, `make flat-timing` | slice met; top **missed**, flat not run |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +6.6 ps (sign-off); top -57.3 ps after its second ECO round, on `host_rsp_data` outputs, with the select copies folded into one (mended at commit 367fd55, not laid out). Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `repaired_layout`, commit 60c022b; release sign-off runs, `make flat-timing` | slice met; top **missed**, flat not run |
 | hold at SS and FF, 8 ps uncertainty | slack 0 | repaired RTL: slice +9.9 ps at FF (sign-off), top +6.4 ps in its ECO. Release 1.0: slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | record `repaired_layout`, commit 60c022b; release sign-off runs, `make flat-timing` | met at the slice; top open |
 | SRAM path setup slack in func | 40 ps | slice of the repaired RTL +241.2 ps into and +324.7 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, record `repaired_layout`, commit 60c022b | met |
 | clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | slices -9.4 to +13.0 ps; top mean 533.8 ps (534.0 ps in shift); SRAMs 65.9 to 84.9 ps ahead | `make clock-skew` | met |
@@ -110,7 +120,7 @@ power, IR and own-check figures.
 | hold buffers | under 10% of cell area | slice of the repaired RTL 2.67% (release 1.0: 2.79%); top 0.61% (release 1.0) | `check-hold-buffers` | met |
 | partition utilization | 53% | 53.1% planned, 51.8% routed for the repaired RTL (release 1.0: 52.7% and 51.3%) | `check-utilization` | met |
 | channels between partitions | 12 um or less | 10.2 um west and east | `check-floorplan` | met |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice of the repaired RTL 1.44% on VDD and 0.70% on VSS; release 1.0: slice 0.70%, top 1.01% | slice sign-off run, record `repaired_layout`, commit 60c022b; release sign-off runs | slice **missed** (`signoff/pending`); top not measured at the repaired RTL |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice of the repaired RTL at commit 60c022b 1.44% on VDD and 0.70% on VSS, before the PDN mend of commit d2f8e10; release 1.0: slice 0.70%, top 1.01% | slice sign-off run, record `repaired_layout`, commit 60c022b; release sign-off runs | slice **missed** (`signoff/pending`); top not measured at the repaired RTL |
 | host acceptance, mixed workload | 95% | 98.23% at commit 0e5920e (98.09% on release 1.0) | bench `test=workload` | met on RTL |
 | DRAM burst share, read backlog | 95% | 100.0%, the lowest over reads of one to four sectors in one burst and straddling two, and the mixed sizes, each at one port alone and a pair (66.7% on release 1.0, for three or four sectors in one burst) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
 | write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% (83.3% on release 1.0) and 50.0%, the lowest over every size and layout, one port alone and a pair, from full queues: three and four sectors in one burst 50.0%, straddling 83.9% (48.0% for three sectors at commit 4a67911) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |

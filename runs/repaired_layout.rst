@@ -165,8 +165,35 @@ then has all four copies (4,765 flip-flops, 40 more than here, since
 ``out_first`` and ``out_second`` fold into a copy). The bench passes on
 it. The top was rebuilt in a build folder of its own on this slice's final
 views. Its setup after placement was +13.3 ps against -62.3 ps here,
-+20.2 ps after the clock tree, and its global and detailed route were
-still running when this record was written.
++20.2 ps after the clock tree and -4.8 ps (TNS -12 ps) after repair at
+global route, with no overflow. Routed and extracted, before the ECO's
+first repair, it read -45.7 ps with 195 slew misses, again on
+``host_rsp_data`` outputs, and the trial was stopped there to free the
+machine for the slice. The worst path now runs from
+``g_copy[3].first_select[9]`` through one buffer of fanout 46 (62.8 fF),
+whose far load sees 230.5 ps, and then through the OR tree and two
+buffers across the spine to the pin:
+
+::
+
+   72.7  635.8 ^ u_response.g_copy[3].first_select[9]_reg/QN
+   37.3  703.9 v place4188/Y (BUFx6f_ASAP7_75t_L)         fanout 46
+  230.5  934.4 v _38926_/Y (AO22x1_ASAP7_75t_R)
+   92.8 1088.9 v _38932_/Y (OR3x2_ASAP7_75t_R)
+   ...
+   66.2 1253.4 v output8169/Y (BUFx2_ASAP7_75t_L)
+  -45.7   slack (VIOLATED)
+
+The copies help after placement but not yet once routed. Whether the
+ECO's slew repair closes the rest was not seen. The next steps are to
+read this path's placement (the select copies against the data gates and
+the output pins of their group) and the ECO's result on it.
+
+The whole design's function checks ran on commit 367fd55 (``signoff run
+signoff/fairway_cmc.toml --only lock,design,bench,coverage,mutants``):
+all five pass, with 26 of 30 mutants caught over all modules (survivors
+5, 19, 20 and 30, which ``make mutant-proofs`` proves equivalent) and 18
+of 20 in control logic (survivors 92 and 102).
 
 6 Not done
 ==========

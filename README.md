@@ -50,7 +50,11 @@ rows beside the macro grids' halos and fails when a rail point lies more
 than two strap pitches from a via (it names both rails of the channel on
 the old rows). Synthesis keeps a flop that drives a kept wire, so the top
 has its four select copies; a top so built placed at +13.3 ps against
--62.3 ps. Both levels are to be laid out again from synthesis and signed
+-62.3 ps, but read -45.7 ps routed, before its ECO, still on
+`host_rsp_data` (a copy's buffer of fanout 46 and the OR tree across the
+spine). The top's response data timing is therefore still open. At commit
+367fd55 the whole design's function checks pass (mutants 26 of 30 and 18
+of 20). Both levels are to be laid out again from synthesis and signed
 off.
 
 The slice's ECO route first ended with 444 markers, after retrying a
@@ -128,7 +132,7 @@ power, IR and own-check figures.
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
 | coverage, lines and branches | 90% | slice level 99.6% and 99.4% by the design's own bench at commit 0e5920e; the top's run passes its three items (99.8% and 99.5% on release 1.0) | sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e, both levels | met on RTL |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | slice level 29 of 30 and 19 of 20 (survivors 3 and 103) at commit 0e5920e, and passing in the slice sign-off run at commit 60c022b; whole design 26 of 30 (survivors 5, 9, 19 and 20) and control passing (survivors 92, 102 and 108) in a run on the bench with the test for mutant 18 and before the sharper case A2, 25 of 30 at commit 0e5920e. Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off runs as named | slice met; whole design met in that run, not yet at this commit |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design at commit 367fd55: 26 of 30 (survivors 5, 19, 20 and 30, proved equivalent by `make mutant-proofs`) and 18 of 20 (survivors 92 and 102); slice level 29 of 30 and 19 of 20 (survivors 3 and 103) at commit 0e5920e, and passing in the slice sign-off run at commit 60c022b. Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` (record `repaired_layout`, section 5) and the slice sign-off run | met on RTL |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |

@@ -146,12 +146,12 @@ synthesis sit 75 below its chain capacity; the ECO's route after a stopped
 attempt still retries in the same session and relies on the fresh-session
 step to clear what that leaves; three-sector writes reach exactly 50.0%
 on seeds 1 to 5 of the bench, and no run shifted arrivals against the
-window start; the assertion
-that CHUNK_COUNT's Gray register changes one bit a cycle fires at the first
-edge of some random starts (seeds 9 and 14 of 2 to 20 in `test=reset_both`)
-before any reset has acted, though not at the seed that sign-off uses; and
-the MBIST cases plant fail bits by raising `test_mode` for five `pclk`
-cycles during a run, which the specification keeps static within a mode.
+window start; and the MBIST cases plant fail bits by raising `test_mode`
+for five `pclk` cycles during a run, which the specification keeps static
+within a mode. The assertion that CHUNK_COUNT's Gray register changes one
+bit a cycle is checked from the first edge that sees `rst_n` low, because
+the register has no reset, and it holds on random starts 2 to 20 of
+`test=reset_both`.
 The mutant numbers below are those of release 1.0's RTL. The repaired RTL
 draws other mutants. `make mutant-proofs` passes on it after proofs 5 and
 3 were brought up to the RTL and a proof of top mutant 30 (a lost reset of

@@ -1245,29 +1245,16 @@ module fairway_cmc_tb;
     return $sformatf("%h %h %h %h", bits[0], bits[1], bits[2], bits[3]);
   endfunction
 
-  // In test_mode every wrapper holds its macro idle, so the writes of that
-  // stretch are lost and later reads of those words mismatch. The stretch
-  // starts 40 pclk cycles after the start, in element 2 over the low
-  // addresses that the 64-word macros use too. test_mode changes while
-  // both clocks are low.
-  task automatic mbist_hold_macros();
-    repeat (30) @(negedge pclk);
-    @(negedge clk);
-    test_mode = 1'b1;
-    repeat (5) @(negedge pclk);
-    @(negedge clk);
-    test_mode = 1'b0;
-  endtask
-
   // One run, polled in every transfer from its start until past its end.
   // The first STATUS read after the start must show neither mbist_done nor
   // mbist_fail_any, the fail bits read 0, and every read that shows
-  // mbist_done must carry the run's own mbist_fail_any. With hold the
-  // macros are held idle for a stretch of the run, which must then fail.
+  // mbist_done must carry the run's own mbist_fail_any. With faulty, bit 0
+  // of every free-chunk buffer's read data is stuck at 1 while the run is
+  // polled, so every slice must report a fail.
   // The polls sample every second pclk edge, and skew shifts them by
   // whole pclk cycles, so two runs with skews 0 and 1 sample every edge
   // around the end between them.
-  task automatic mbist_polled_run(input string name, input bit hold, input int skew,
+  task automatic mbist_polled_run(input string name, input bit faulty, input int skew,
                                   output logic [9:0] result [4]);
     logic [31:0] data;
     logic [31:0] done_reads [$];
@@ -1289,8 +1276,8 @@ module fairway_cmc_tb;
     if ({cleared[0], cleared[1], cleared[2], cleared[3]} != '0)
       fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after the start, which clears them", name, fail_words(cleared)));
     repeat (skew) @(negedge pclk);
-    if (hold)
-      mbist_hold_macros();
+    if (faulty)
+      fakeram7_64x28_defect::stuck_high = 28'h1;
 
     done     = 1'b0;
     reported = 1'b0;
@@ -1304,11 +1291,12 @@ module fairway_cmc_tb;
       end else if (done && !reported) begin
         fail($sformatf("%s: STATUS reads %h, mbist_done fell with no new start", name, data));
         reported = 1'b1;
-      end else if (!hold && data[STATUS_MBIST_FAIL] && !reported) begin
+      end else if (!faulty && data[STATUS_MBIST_FAIL] && !reported) begin
         fail($sformatf("%s: STATUS reads %h during a run of fault-free macros, mbist_fail_any set", name, data));
         reported = 1'b1;
       end
     end
+    fakeram7_64x28_defect::stuck_high = '0;
     if (!done) begin
       fail($sformatf("%s: mbist_done never read 1", name));
       return;
@@ -1319,10 +1307,10 @@ module fairway_cmc_tb;
       result[slice] = data[9:0];
     end
     expected = ({result[0], result[1], result[2], result[3]} != '0);
-    if (hold && (result[0] == '0 || result[1] == '0 || result[2] == '0 || result[3] == '0))
-      fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after a run with the macros held idle", name,
+    if (faulty && (result[0] == '0 || result[1] == '0 || result[2] == '0 || result[3] == '0))
+      fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after a run with a stuck read bit", name,
                      fail_words(result)));
-    if (!hold && expected)
+    if (!faulty && expected)
       fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after a run of fault-free macros", name, fail_words(result)));
     foreach (done_reads[k])
       if (done_reads[k][STATUS_MBIST_FAIL] != expected) begin
@@ -1355,7 +1343,7 @@ module fairway_cmc_tb;
 
   task automatic test_mbist();
     logic [32:0] lines [$];
-    logic [9:0]  held [4];
+    logic [9:0]  failed [4];
     logic [9:0]  result [4];
     longint      mbist_cycles;
     longint      first;
@@ -1400,9 +1388,9 @@ module fairway_cmc_tb;
     mbist_no_stray_start();
 
     // Starts after finished runs, failing and passing in turn
-    mbist_polled_run("held run after a finished one", 1'b1, 0, held);
-    mbist_polled_run("fault-free run after a held one", 1'b0, 0, result);
-    mbist_polled_run("held run after a fault-free one", 1'b1, 1, held);
+    mbist_polled_run("faulty run after a finished one", 1'b1, 0, failed);
+    mbist_polled_run("fault-free run after a faulty one", 1'b0, 0, result);
+    mbist_polled_run("faulty run after a fault-free one", 1'b1, 1, failed);
 
     // A core reset clears mbist_done and keeps the results
     set_mbist_mode(1'b0);
@@ -1416,15 +1404,15 @@ module fairway_cmc_tb;
       apb_read(REG_MBIST_FAIL + 12'(4 * slice), data);
       result[slice] = data[9:0];
     end
-    if ({result[0], result[1], result[2], result[3]} != {held[0], held[1], held[2], held[3]})
+    if ({result[0], result[1], result[2], result[3]} != {failed[0], failed[1], failed[2], failed[3]})
       fail($sformatf("MBIST_FAIL 0 to 3 read %s after a core reset, the last run left %s", fail_words(result),
-                     fail_words(held)));
+                     fail_words(failed)));
     set_mbist_mode(1'b1);
     cycles(CLOSE_GRACE);
     mbist_polled_run("fault-free run after a core reset", 1'b0, 1, result);
 
     // presetn alone, 40 ns with rst_n high, after a failed run
-    mbist_polled_run("held run before presetn", 1'b1, 0, held);
+    mbist_polled_run("faulty run before presetn", 1'b1, 0, failed);
     apb_reset(PRESET_MIN_PCLK);
     mbist_after_presetn();
     apb_write(REG_CTRL, 32'd1);

@@ -264,6 +264,8 @@ module fairway_cmc_tb;
   // Host request side
   request_t     offer;
   bit           offer_active;
+  bit           offer_hold_room;
+  int           offer_hold;
   logic [11:0]  offer_tag;
   logic [11:0]  next_tag;
   expected_t    outstanding [logic [11:0]];
@@ -515,7 +517,11 @@ module fairway_cmc_tb;
         offer_tag    = allocate_tag();
         offer_active = (offer.serial >= 0);
       end
-      host_req_valid   = rst_n && offer_active;
+      host_req_valid   = rst_n && offer_active && !offer_hold_room && offer_hold == 0;
+      if (offer_hold_room)
+        offer_hold_room = !host_req_ready;
+      else if (offer_hold > 0)
+        offer_hold--;
       host_req_addr    = offer.addr;
       host_req_tag     = offer_tag;
       host_req_op      = offer.op;
@@ -876,6 +882,9 @@ module fairway_cmc_tb;
   localparam int BACKLOG_SETTLE  = 16;
   localparam int BACKLOG_CYCLES  = 200;
   localparam int BACKLOG_LATENCY = 24;
+  localparam int BACKLOG_HOLD    = 8;
+  localparam int BACKLOG_SHIFTS  = 4;
+  localparam int WINDOW_MOVES    = 3;
 
   logic [32:0] backlog_lines [SHAPES][4][$];
   int          backlog_next [4];
@@ -946,15 +955,25 @@ module fairway_cmc_tb;
   // the host stops taking requests, and the window opens once BACKLOG_SETTLE
   // requests a port have been taken after the release. It closes when the
   // last request is taken and holds about BACKLOG_CYCLES cycles at the
-  // planned rate.
+  // planned rate. The same window is also counted one and two cycles later,
+  // each copy as long as the first, because a window cut a cycle shorter
+  // reads half a beat off the share of a port that holds it exactly.
+  //
+  // A shift of 0 or more idles the host from the release until
+  // BACKLOG_HOLD + shift cycles after host_req_ready first returns. The two
+  // requests in the top's buffer have gone by then, so the next arrivals
+  // follow the host and not the returned credits, and the shift moves them
+  // against the write buffer's rhythm.
   task automatic backlog_window(input int shape, input bit write, input bit [3:0] ports, input real bar,
-                                inout real lowest);
+                                inout real lowest, input int shift = -1);
     int          port_list [$];
     logic [32:0] issued [$];
     int          bursts [4];
-    int          start_beats [4];
+    int          start_beats [WINDOW_MOVES][4];
+    int          end_beats [WINDOW_MOVES][4];
     longint      first;
-    longint      start_cycle;
+    longint      start_cycle [WINDOW_MOVES];
+    longint      end_cycle [WINDOW_MOVES];
     longint      last_seen;
     int          opening;
     int          quiet;
@@ -964,11 +983,13 @@ module fairway_cmc_tb;
     int          beats;
     int          worst_port;
     real         pct;
+    real         moved [WINDOW_MOVES];
     real         worst;
     bit          enough;
     string       kind;
     string       which;
     string       asked;
+    string       arrivals;
 
     for (int p = 0; p < 4; p++) begin
       backlog_next[p] = 0;
@@ -982,6 +1003,9 @@ module fairway_cmc_tb;
       kind  = "write";
       asked = (bar >= 100.0) ? "one every two cycles" : "one every four cycles";
     end
+    arrivals = "";
+    if (shift >= 0)
+      arrivals = $sformatf(", shift %0d", shift);
     start_meta = meta_reads_total();
 
     // Full queues. Requests are taken in the order issued, so request n is
@@ -1000,6 +1024,10 @@ module fairway_cmc_tb;
     end
     foreach (port_list[k])
       dram_hold_commands[port_list[k]] = 1'b0;
+    if (shift >= 0) begin
+      offer_hold_room = 1'b1;
+      offer_hold      = BACKLOG_HOLD + shift;
+    end
     opening = int'(accepted_count - first) + BACKLOG_SETTLE * port_list.size();
 
     // A full line of writes passes the write buffer's one port four times
@@ -1018,11 +1046,24 @@ module fairway_cmc_tb;
           enough = 1'b0;
     end
 
+    // Window and its moved copies, the ports still backlogged at both ends
     wait_accepted(first + opening);
-    start_cycle = core_cycle;
-    for (int p = 0; p < 4; p++)
-      start_beats[p] = write ? subchannel(p).write_beats : subchannel(p).read_beats;
+    for (int m = 0; m < WINDOW_MOVES; m++) begin
+      if (m > 0)
+        @(negedge clk);
+      start_cycle[m] = core_cycle;
+      for (int p = 0; p < 4; p++)
+        start_beats[m][p] = write ? subchannel(p).write_beats : subchannel(p).read_beats;
+    end
     wait_offered();
+    for (int m = 0; m < WINDOW_MOVES; m++) begin
+      if (m > 0)
+        @(negedge clk);
+      end_cycle[m] = core_cycle;
+      for (int p = 0; p < 4; p++)
+        end_beats[m][p] = write ? subchannel(p).write_beats : subchannel(p).read_beats;
+    end
+
     worst      = 1000.0;
     worst_port = 0;
     foreach (port_list[k]) begin
@@ -1030,10 +1071,17 @@ module fairway_cmc_tb;
       which = "alone";
       if (port_list.size() > 1)
         which = $sformatf("beside port %0d", port ^ 1);
-      beats = (write ? subchannel(port).write_beats : subchannel(port).read_beats) - start_beats[port];
-      pct   = 100.0 * real'(beats) / real'(core_cycle - start_cycle);
-      $display("bench: %s backlog of %s, port %0d %s: %0d beats in %0d cycles, %0.1f%% of slots", kind,
-               shape_name(shape), port, which, beats, core_cycle - start_cycle, pct);
+      for (int m = 0; m < WINDOW_MOVES; m++)
+        moved[m] = 100.0 * real'(end_beats[m][port] - start_beats[m][port]) /
+                   real'(end_cycle[m] - start_cycle[m]);
+      beats = end_beats[0][port] - start_beats[0][port];
+      $display("bench: %s backlog of %s, port %0d %s%s: %0d beats in %0d cycles, %0.1f%% of slots (1 and 2 cycles later %0.1f%%, %0.1f%%)",
+               kind, shape_name(shape), port, which, arrivals, beats, end_cycle[0] - start_cycle[0], moved[0],
+               moved[1], moved[2]);
+      pct = moved[0];
+      foreach (moved[m])
+        if (moved[m] < pct)
+          pct = moved[m];
       if (pct < worst) begin
         worst      = pct;
         worst_port = port;
@@ -1045,8 +1093,8 @@ module fairway_cmc_tb;
     if (worst < lowest)
       lowest = worst;
     if (worst < bar)
-      fail($sformatf("a %s backlog of %s moved a burst in %0.1f%% of slots on port %0d %s, the specification asks %s",
-                     kind, shape_name(shape), worst, worst_port, which, asked));
+      fail($sformatf("a %s backlog of %s moved a burst in %0.1f%% of slots on port %0d %s%s, the specification asks %s",
+                     kind, shape_name(shape), worst, worst_port, which, arrivals, asked));
     wait_until_idle();
     if (meta_reads_total() != start_meta)
       fail($sformatf("%0d metadata reads in the %s backlog of %s, where every request must hit",
@@ -1076,6 +1124,7 @@ module fairway_cmc_tb;
     real         shape_lowest;
     real         bar;
     real         pct;
+    string       arrivals;
 
     bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 0);
 
@@ -1166,21 +1215,27 @@ module fairway_cmc_tb;
     end
     figure("dram_burst_pct", lowest);
 
-    // Write backlog of every shape, in place. The write rates are stated
-    // without a margin, so one lost slot in a window fails the run.
+    // Write backlog of every shape, in place, first as it builds up and then
+    // with the arrivals shifted. The write rates are stated without a
+    // margin, so one lost slot in a window fails the run.
     lowest      = 1000.0;
     full_lowest = 1000.0;
-    for (int shape = 0; shape < MIXED_SHAPE; shape++) begin
-      shape_lowest = 1000.0;
-      bar          = (shape_sectors(shape) <= 2) ? 100.0 : 50.0;
-      backlog_window(shape, 1'b1, 4'b0001 << ((shape + 2) % 4), bar, shape_lowest);
-      backlog_window(shape, 1'b1, 4'b0011 << (2 * ((shape + 1) % 2)), bar, shape_lowest);
-      $display("bench: write backlog of %s: lowest %0.1f%% of slots", shape_name(shape), shape_lowest);
-      if (shape_sectors(shape) <= 2 && shape_lowest < lowest)
-        lowest = shape_lowest;
-      if (shape_sectors(shape) >= 3 && shape_lowest < full_lowest)
-        full_lowest = shape_lowest;
-    end
+    for (int shift = -1; shift < BACKLOG_SHIFTS; shift++)
+      for (int shape = 0; shape < MIXED_SHAPE; shape++) begin
+        shape_lowest = 1000.0;
+        bar          = (shape_sectors(shape) <= 2) ? 100.0 : 50.0;
+        backlog_window(shape, 1'b1, 4'b0001 << ((shape + 2) % 4), bar, shape_lowest, shift);
+        backlog_window(shape, 1'b1, 4'b0011 << (2 * ((shape + 1) % 2)), bar, shape_lowest, shift);
+        arrivals = "";
+        if (shift >= 0)
+          arrivals = $sformatf(", shift %0d", shift);
+        $display("bench: write backlog of %s%s: lowest %0.1f%% of slots", shape_name(shape), arrivals,
+                 shape_lowest);
+        if (shape_sectors(shape) <= 2 && shape_lowest < lowest)
+          lowest = shape_lowest;
+        if (shape_sectors(shape) >= 3 && shape_lowest < full_lowest)
+          full_lowest = shape_lowest;
+      end
     figure("write_burst_pct", lowest);
     figure("write_full_burst_pct", full_lowest);
     set_read_latency(16);
@@ -3938,6 +3993,8 @@ module fairway_cmc_tb;
     core_cycle            = 0;
     bench_errors          = 0;
     offer_active          = 1'b0;
+    offer_hold_room       = 1'b0;
+    offer_hold            = 0;
     offer_tag             = '0;
     offer                 = '{OP_READ, '0, '0, '0, -1};
     next_tag              = '0;

@@ -144,15 +144,19 @@ and the top's setup on `host_rsp_data` above; the top's share behind
 two-beat reads with no margin, and the top's 4,725 flip-flops after
 synthesis sit 75 below its chain capacity; the ECO's route after a stopped
 attempt still retries in the same session and relies on the fresh-session
-step to clear what that leaves; and three-sector writes reach exactly 50.0%
-on seeds 1 to 5 of the bench, and no run shifted arrivals against the
-window start. The assertion that CHUNK_COUNT's Gray register changes one
-bit a cycle is checked from the first edge that sees `rst_n` low, because
-the register has no reset, and it holds on random starts 2 to 20 of
-`test=reset_both`. The bench's MBIST cases plant their fails with
-`test_mode` held at 0. Read data bit 0 of the free-chunk buffer's model
-is stuck at 1 while a failing run is polled, so each slice reports fail
-bit 9.
+step to clear what that leaves; writes of three or four sectors in one
+burst read exactly 50.0%, which is the bar and the most that the write
+buffer's one port allows, so a single lost slot fails the window, and they
+hold it on seeds 1 to 5 with the arrivals shifted to four phases against
+the write buffer's rhythm and every window also counted one and two cycles
+later (record `bench_figures`, section 14), though not at every phase of
+the longer rhythms that the slice can settle in. The assertion that
+CHUNK_COUNT's Gray register changes one bit a cycle is checked from the
+first edge that sees `rst_n` low, because the register has no reset, and
+it holds on random starts 2 to 20 of `test=reset_both`. The bench's MBIST
+cases plant their fails with `test_mode` held at 0. Read data bit 0 of
+the free-chunk buffer's model is stuck at 1 while a failing run is
+polled, so each slice reports fail bit 9.
 The mutant numbers below are those of release 1.0's RTL. The repaired RTL
 draws other mutants. `make mutant-proofs` passes on it after proofs 5 and
 3 were brought up to the RTL and a proof of top mutant 30 (a lost reset of

@@ -149,8 +149,12 @@ burst read exactly 50.0%, which is the bar and the most that the write
 buffer's one port allows, so a single lost slot fails the window, and they
 hold it on seeds 1 to 5 with the arrivals shifted to four phases against
 the write buffer's rhythm and every window also counted one and two cycles
-later (record `bench_figures`, section 14), though not at every phase of
-the longer rhythms that the slice can settle in. The assertion that
+later, and a scratch run with the host held up to 19 cycles longer kept
+50.0% at all twenty phases (record `bench_figures`, section 14). In that
+run, writes of one or two sectors in one burst on a port alone read 98.6%
+to 96.6% against their bar of 100% once the hold was 10 or more cycles
+longer, with the write buffer's port idle in 4 cycles while writes were
+ready. That miss is not traced and not in the bench. The assertion that
 CHUNK_COUNT's Gray register changes one bit a cycle is checked from the
 first edge that sees `rst_n` low, because the register has no reset, and
 it holds on random starts 2 to 20 of `test=reset_both`. The bench's MBIST

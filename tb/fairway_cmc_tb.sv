@@ -884,6 +884,8 @@ module fairway_cmc_tb;
   localparam int BACKLOG_LATENCY = 24;
   localparam int BACKLOG_HOLD    = 8;
   localparam int BACKLOG_SHIFTS  = 4;
+  localparam int LONG_SHIFT_MIN  = 10;
+  localparam int LONG_SHIFT_MAX  = 19;
   localparam int WINDOW_MOVES    = 3;
 
   logic [32:0] backlog_lines [SHAPES][4][$];
@@ -964,10 +966,19 @@ module fairway_cmc_tb;
   // requests in the top's buffer have gone by then, so the next arrivals
   // follow the host and not the returned credits, and the shift moves them
   // against the write buffer's rhythm.
+  //
+  // After the hold the credits returned during it come back to a port alone
+  // as one request a cycle, and their beats take the write buffer's port
+  // ahead of every row read until the queue is full again. A shifted window
+  // of a port alone therefore counts its BACKLOG_SETTLE requests from the
+  // first request that the host port refuses after the hold. A pair needs no
+  // such wait, since each of its slices gets one request every second cycle
+  // at most.
   task automatic backlog_window(input int shape, input bit write, input bit [3:0] ports, input real bar,
                                 inout real lowest, input int shift = -1);
     int          port_list [$];
     logic [32:0] issued [$];
+    longint      refused;
     int          bursts [4];
     int          start_beats [WINDOW_MOVES][4];
     int          end_beats [WINDOW_MOVES][4];
@@ -1027,6 +1038,18 @@ module fairway_cmc_tb;
     if (shift >= 0) begin
       offer_hold_room = 1'b1;
       offer_hold      = BACKLOG_HOLD + shift;
+    end
+
+    // Refill after the hold
+    if (shift >= 0 && port_list.size() == 1) begin
+      for (int n = issued.size(); n < 2 * BACKLOG_FILL; n++)
+        issued.push_back(backlog_request(shape, write, port_list[0]));
+      do
+        @(negedge clk);
+      while (offer_hold_room || offer_hold > 0);
+      refused = offered_cycles - accepted_count;
+      while (offered_cycles - accepted_count == refused)
+        @(negedge clk);
     end
     opening = int'(accepted_count - first) + BACKLOG_SETTLE * port_list.size();
 
@@ -1235,6 +1258,18 @@ module fairway_cmc_tb;
           lowest = shape_lowest;
         if (shape_sectors(shape) >= 3 && shape_lowest < full_lowest)
           full_lowest = shape_lowest;
+      end
+
+    // Holds of 10 to 19 cycles more on a port alone, at the shapes whose
+    // rate fills the write buffer's port
+    for (int shift = LONG_SHIFT_MIN; shift <= LONG_SHIFT_MAX; shift++)
+      for (int shape = 0; shape < 2; shape++) begin
+        shape_lowest = 1000.0;
+        backlog_window(shape, 1'b1, 4'b0001 << ((shape + 2) % 4), 100.0, shape_lowest, shift);
+        $display("bench: write backlog of %s, shift %0d: lowest %0.1f%% of slots", shape_name(shape), shift,
+                 shape_lowest);
+        if (shape_lowest < lowest)
+          lowest = shape_lowest;
       end
     figure("write_burst_pct", lowest);
     figure("write_full_burst_pct", full_lowest);

@@ -153,8 +153,14 @@ later, and a scratch run with the host held up to 19 cycles longer kept
 50.0% at all twenty phases (record `bench_figures`, section 14). In that
 run, writes of one or two sectors in one burst on a port alone read 98.6%
 to 96.6% against their bar of 100% once the hold was 10 or more cycles
-longer, with the write buffer's port idle in 4 cycles while writes were
-ready. That miss is not traced and not in the bench. The assertion that
+longer. The slots were lost while the queue refilled after the hold,
+because arriving beats take the write buffer's one port ahead of row
+reads, and the window opened before the refill ended (section 15). A
+window of a port alone now opens 16 requests after the first one that
+the host port refuses, and the bench holds those lines for 10 to 19
+cycles longer at 100.0%. The bench does not measure the cycles without
+a beat during such a refill (about one for every two cycles of pause),
+and no document states a rate for them. The assertion that
 CHUNK_COUNT's Gray register changes one bit a cycle is checked from the
 first edge that sees `rst_n` low, because the register has no reset, and
 it holds on random starts 2 to 20 of `test=reset_both`. The bench's MBIST

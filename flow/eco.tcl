@@ -996,7 +996,10 @@ dict for {net_name entry} $slew_nets {
 # until it is routed, and a buffer cloned on the slice's write-data enable
 # tree took 199.8 ps once routed, where the repair had counted on slack.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
+# With no margin, repair_timing reported no setup violation on the slice's
+# second round, which read -3.0 ps from dram_wready to the write strobes
+# behind a BUFx2 of 20 loads, and later rounds changed nothing.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_shift_hold $func_sdc $hold_margin
 

@@ -160,14 +160,15 @@ together, in any order, and the clock of each must run while it is low. The
 chip must provide them as listed below. The minimum lengths are the
 interface specification's, section 12.1, where their terms are derived.
 
-===========  =====  =========================  ============================================
-Pin          Layer  Minimum low time           Clears
-===========  =====  =========================  ============================================
-``rst_n``    M3     32 ``clk`` cycles (40 ns,  Top core logic and slices. The subchannel
-                    4 ``pclk`` cycles)         controllers must be reset by the same signal
-``presetn``  M3     4 ``pclk`` cycles (40 ns)  APB registers, except the chunk push
-                                               handshake
-===========  =====  =========================  ============================================
+===========  =====  ============================  ============================================
+Pin          Layer  Minimum low time              Clears
+===========  =====  ============================  ============================================
+``rst_n``    M3     32 ``clk`` cycles and 4       Top core logic and slices. The subchannel
+                    ``pclk`` cycles, whichever    controllers must be reset by the same signal
+                    is longer (40 ns)
+``presetn``  M3     4 ``pclk`` cycles (40 ns)     APB registers, except the chunk push
+                                                  handshake
+===========  =====  ============================  ============================================
 
 The ``rst_n`` minimum is set by the ``pclk`` side, which must see the core
 reset and withdraw its requests to the core before the core leaves reset.
@@ -331,7 +332,7 @@ the block idle and left through a core reset.
 4. Write CTRL.mbist_start = 1 and wait for STATUS.mbist_done = 1.
 5. Read STATUS.mbist_fail_any and MBIST_FAIL 0 to 3.
 6. Set ``mbist_mode`` = 0 and hold ``rst_n`` low for at least 32 ``clk``
-   cycles.
+   cycles and 4 ``pclk`` cycles.
 7. Continue as after a core reset (section 8.2), then set
    CTRL.host_enable = 1.
 
@@ -345,7 +346,7 @@ section 9.
 ------------
 
 1. With both clocks running, hold ``rst_n`` low for at least 32 ``clk``
-   cycles and ``presetn`` for at least 4 ``pclk`` cycles, with
+   cycles and 4 ``pclk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with
    ``test_mode``, ``scan_en`` and ``mbist_mode`` at 0. Then release both.
 2. Write the metadata entry of every block below the planned capacity
    into the metadata region of each subchannel, through the subchannel

@@ -881,6 +881,58 @@ if {$round > 1 && $clean} {
 
 
 # ----------------------------------------------------------------------------
+# Buffers on the paths under 0 ps, by this round's extraction
+# ----------------------------------------------------------------------------
+
+# The slice's second round read -3.0 ps from dram_wready to the write
+# strobes, behind a BUFx2 of 20 loads (81 ps), but after repair_design the
+# repair timed that path at +4.7 ps and found no setup violation; with a
+# setup margin it stopped on a net whose incremental global route it could
+# not rebuild (RSZ-0074), leaving a database that the route step could not
+# read. So here, while the extracted parasitics still stand, the buffer with
+# the longest stage delay on each path under 0 ps is sized up. The paths
+# are read in full before any cell changes, since a change leaves the paths
+# that find_timing_paths returned dangling.
+set buffer_upsize {
+  BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+  BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+}
+set upsizes {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  set previous ""
+  set longest 0.0
+  set chosen ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output" &&
+        ![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+      set master [get_property $cell ref_name]
+      if {[dict exists $buffer_upsize $master] && $arrival - $previous > $longest} {
+        set longest [expr {$arrival - $previous}]
+        set chosen [list [get_full_name $cell] $master]
+      }
+    }
+    set previous $arrival
+  }
+  if {$chosen ne "" && ![dict exists $upsizes [lindex $chosen 0]]} {
+    dict set upsizes [lindex $chosen 0] [list [lindex $chosen 1] $longest $slack]
+  }
+}
+dict for {name entry} $upsizes {
+  lassign $entry master longest slack
+  set new_master [dict get $buffer_upsize $master]
+  note $report [format "sized up %s from %s to %s (stage %.1f ps, path slack %.1f ps)" \
+      $name $master $new_master $longest $slack]
+  replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $new_master
+}
+
+# ----------------------------------------------------------------------------
 # Slew on routed wires
 # ----------------------------------------------------------------------------
 
@@ -996,10 +1048,7 @@ dict for {net_name entry} $slew_nets {
 # until it is routed, and a buffer cloned on the slice's write-data enable
 # tree took 199.8 ps once routed, where the repair had counted on slack.
 repair_design -slew_margin 10 -cap_margin 10
-# With no margin, repair_timing reported no setup violation on the slice's
-# second round, which read -3.0 ps from dram_wready to the write strobes
-# behind a BUFx2 of 20 loads, and later rounds changed nothing.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_gate_cloning -verbose
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_shift_hold $func_sdc $hold_margin
 

@@ -810,21 +810,16 @@ foreach {name slew} $slow_clock_pins {
 # ----------------------------------------------------------------------------
 
 # What this round finds before it repairs: slack in func (every corner), hold
-# in shift, slew and capacitance. Neither the cells' Liberty nor the SDC
-# sets a fanout limit, and the timer's fanout count crashed on this
-# database (signal 11 in CheckFanouts), so it is not asked. From the second round on, a round
-# that finds none of these and no clock pin to change writes the database
-# as it came and reports it clean.
-proc shift_hold_slack {func_sdc} {
-  set shift_sdc [string map {_func.sdc _shift.sdc} $func_sdc]
-  read_sdc $shift_sdc
-  unset_case_analysis [get_ports scan_en]
-  set_propagated_clock [all_clocks]
-  set slack [sta::worst_slack -min]
-  read_sdc $func_sdc
-  set_propagated_clock [all_clocks]
-  return $slack
-}
+# in shift (the shift step's sessions), slew and capacitance. Neither the
+# cells' Liberty nor the SDC sets a fanout limit, and the timer's fanout
+# count crashed on this database (signal 11 in CheckFanouts), so it is not
+# asked. From the second round on, a round that finds none of these and no
+# clock pin to change writes the database as it came and reports it clean.
+# Shift mode is not timed in this session before the functional repairs: with
+# the shift constraints read and the functional ones read over them again,
+# the slice's worst setup path of round 3 read +4.7 ps against -3.0 ps
+# before, because an input delay with a reference pin can be neither
+# replaced nor unset, so repair_timing found no setup violation there.
 set func_sdc constraints/$::env(LEVEL)_func.sdc
 # The shift step's lists, one a corner: the worst slack, then each endpoint
 # under the margin with its slack.
@@ -856,14 +851,13 @@ foreach corner $eco_corners {
 set misses [dict create \
   setup_ps       [format %.1f [sta::worst_slack -max]] \
   hold_ps        [format %.1f [sta::worst_slack -min]] \
-  shift_hold_ps  [format %.1f [shift_hold_slack $func_sdc]] \
   shift_alone_ps [format %.1f $shift_alone_ps] \
   slew           [sta::max_slew_violation_count] \
   capacitance    [sta::max_capacitance_violation_count]]
 note $report "round $round finds: $misses, clock changes $clock_changes"
 set clean [expr {$clock_changes == 0 &&
                  [dict get $misses setup_ps] >= 0 && [dict get $misses hold_ps] >= 0 &&
-                 [dict get $misses shift_hold_ps] >= 0 && [dict get $misses shift_alone_ps] >= 0 &&
+                 [dict get $misses shift_alone_ps] >= 0 &&
                  [dict get $misses slew] == 0 && [dict get $misses capacitance] == 0}]
 if {$round > 1 && $clean} {
   note $report "round $round: nothing to repair; the database of round [expr {$round - 1}] is kept"
@@ -884,15 +878,14 @@ if {$round > 1 && $clean} {
 # Buffers on the paths under 0 ps, by this round's extraction
 # ----------------------------------------------------------------------------
 
-# The slice's second round read -3.0 ps from dram_wready to the write
-# strobes, behind a BUFx2 of 20 loads (81 ps), but after repair_design the
-# repair timed that path at +4.7 ps and found no setup violation; with a
-# setup margin it stopped on a net whose incremental global route it could
-# not rebuild (RSZ-0074), leaving a database that the route step could not
-# read. So here, while the extracted parasitics still stand, the buffer with
-# the longest stage delay on each path under 0 ps is sized up. The paths
-# are read in full before any cell changes, since a change leaves the paths
-# that find_timing_paths returned dangling.
+# The buffer with the longest stage delay on each path under 0 ps is sized
+# up first, while the round's extracted parasitics still stand. The slice's
+# second round read -3.0 ps from dram_wready to the write strobes behind a
+# BUFx2 of 20 loads (81 ps), and repair_timing with a 5 ps setup margin
+# stopped there on a net whose incremental global route it could not
+# rebuild (RSZ-0074), leaving a database on which the route step crashed.
+# The paths are read in full before any cell changes, since a change leaves
+# the paths that find_timing_paths returned dangling.
 set buffer_upsize {
   BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L
   BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
@@ -1050,7 +1043,6 @@ dict for {net_name entry} $slew_nets {
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-repair_shift_hold $func_sdc $hold_margin
 
 # Shift-mode hold that only the shift constraints alone show (the shift
 # step's lists): each endpoint under the margin gets delay buffers at its
@@ -1080,6 +1072,10 @@ dict for {name corners} $shift_alone_pins {
   note $report [format "shift hold: %s (%s) gets %d delay buffers, functional setup slack %.1f ps" \
       $name $corners $count $room]
 }
+
+# Shift-mode hold repair reads the shift constraints over the functional
+# ones, so it comes after every step that times the functional mode.
+repair_shift_hold $func_sdc $hold_margin
 
 # New and resized cells move; every other cell is held where it is.
 set held {}

@@ -9,8 +9,11 @@
 # hold repaired: sign-off read -28.3 ps on scan_en at the slice. Hold does
 # not depend on the period, so the shift constraints are read over the
 # functional ones, scan_en is freed, hold is repaired, and the functional
-# constraints are read again. Reading an SDC over another replaces the
-# clock, the case values and the port delays that it sets.
+# constraints are read again. That does not restore the functional timing
+# exactly, because an input delay with a reference pin can be neither
+# replaced nor unset (the slice's worst setup path read +4.7 ps after it
+# against -3.0 ps before), so this repair comes after every functional one
+# and later reports of the same session read the port delays so left.
 proc repair_shift_hold {func_sdc hold_margin} {
   set shift_sdc [string map {_func.sdc _shift.sdc} $func_sdc]
   if {$shift_sdc eq $func_sdc || ![file exists $shift_sdc]} {

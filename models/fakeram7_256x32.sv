@@ -3,6 +3,12 @@
 // Behavioural model of the 256x32 kit SRAM
 // ============================================================================
 
+// Bits set in stuck_high read as 1 from every instance. A bench sets them
+// to plant a defect for MBIST, and they stay 0 otherwise.
+package fakeram7_256x32_defect;
+  logic [31:0] stuck_high = '0;
+endpackage
+
 module fakeram7_256x32 (
   output logic [31:0] rd_out,
   input  logic [7:0]  addr_in,
@@ -21,7 +27,7 @@ module fakeram7_256x32 (
     if (ce_in) begin
       if (we_in)
         memory[addr_in] <= wd_in;
-      rd_out <= memory[addr_in];
+      rd_out <= memory[addr_in] | fakeram7_256x32_defect::stuck_high;
     end else begin
       rd_out <= 'x;
     end

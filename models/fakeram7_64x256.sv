@@ -3,6 +3,12 @@
 // Behavioural model of the 64x256 kit SRAM
 // ============================================================================
 
+// Bits set in stuck_high read as 1 from every instance. A bench sets them
+// to plant a defect for MBIST, and they stay 0 otherwise.
+package fakeram7_64x256_defect;
+  logic [255:0] stuck_high = '0;
+endpackage
+
 module fakeram7_64x256 (
   output logic [255:0] rd_out,
   input  logic [5:0]   addr_in,
@@ -21,7 +27,7 @@ module fakeram7_64x256 (
     if (ce_in) begin
       if (we_in)
         memory[addr_in] <= wd_in;
-      rd_out <= memory[addr_in];
+      rd_out <= memory[addr_in] | fakeram7_64x256_defect::stuck_high;
     end else begin
       rd_out <= 'x;
     end

@@ -33,6 +33,7 @@ module fairway_cmc_tb;
   localparam logic [11:0] REG_CHUNK_COUNT = 12'h030;
   localparam logic [11:0] REG_MBIST_FAIL  = 12'h040;
   localparam logic [31:0] ID_VALUE        = 32'h434D_4301;
+  localparam logic [9:0]  MBIST_ALL_FAIL  = 10'h3FF;
 
   localparam int STATUS_RESET_SEEN = 0;
   localparam int STATUS_DELIVERED  = 1;
@@ -1335,12 +1336,21 @@ module fairway_cmc_tb;
     return $sformatf("%h %h %h %h", bits[0], bits[1], bits[2], bits[3]);
   endfunction
 
+  // Read data bit 0 stuck at 1 in every macro type
+  function automatic void plant_stuck_bits(input bit on);
+    fakeram_256x64_defect::stuck_high  = on ? 64'h1 : '0;
+    fakeram7_256x32_defect::stuck_high = on ? 32'h1 : '0;
+    fakeram7_64x256_defect::stuck_high = on ? 256'h1 : '0;
+    fakeram7_64x28_defect::stuck_high  = on ? 28'h1 : '0;
+  endfunction
+
   // One run, polled in every transfer from its start until past its end.
   // The first STATUS read after the start must show neither mbist_done nor
   // mbist_fail_any, the fail bits read 0, and every read that shows
   // mbist_done must carry the run's own mbist_fail_any. With faulty, bit 0
-  // of every free-chunk buffer's read data is stuck at 1 while the run is
-  // polled, so every slice must report a fail.
+  // of every macro's read data is stuck at 1 while the run is polled, so
+  // every slice must report all ten fail bits, and a collar that never
+  // sees a read leaves its bit at 0.
   // The polls sample every second pclk edge, and skew shifts them by
   // whole pclk cycles, so two runs with skews 0 and 1 sample every edge
   // around the end between them.
@@ -1367,7 +1377,7 @@ module fairway_cmc_tb;
       fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after the start, which clears them", name, fail_words(cleared)));
     repeat (skew) @(negedge pclk);
     if (faulty)
-      fakeram7_64x28_defect::stuck_high = 28'h1;
+      plant_stuck_bits(1'b1);
 
     done     = 1'b0;
     reported = 1'b0;
@@ -1386,7 +1396,7 @@ module fairway_cmc_tb;
         reported = 1'b1;
       end
     end
-    fakeram7_64x28_defect::stuck_high = '0;
+    plant_stuck_bits(1'b0);
     if (!done) begin
       fail($sformatf("%s: mbist_done never read 1", name));
       return;
@@ -1397,9 +1407,9 @@ module fairway_cmc_tb;
       result[slice] = data[9:0];
     end
     expected = ({result[0], result[1], result[2], result[3]} != '0);
-    if (faulty && (result[0] == '0 || result[1] == '0 || result[2] == '0 || result[3] == '0))
-      fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after a run with a stuck read bit", name,
-                     fail_words(result)));
+    if (faulty && {result[0], result[1], result[2], result[3]} != {4{MBIST_ALL_FAIL}})
+      fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after a run with a stuck read bit in every macro, where each must read %h",
+                     name, fail_words(result), MBIST_ALL_FAIL));
     if (!faulty && expected)
       fail($sformatf("%s: MBIST_FAIL 0 to 3 read %s after a run of fault-free macros", name, fail_words(result)));
     foreach (done_reads[k])

@@ -165,8 +165,9 @@ CHUNK_COUNT's Gray register changes one bit a cycle is checked from the
 first edge that sees `rst_n` low, because the register has no reset, and
 it holds on random starts 2 to 20 of `test=reset_both`. The bench's MBIST
 cases plant their fails with `test_mode` held at 0. Read data bit 0 of
-the free-chunk buffer's model is stuck at 1 while a failing run is
-polled, so each slice reports fail bit 9.
+every SRAM model is stuck at 1 while a failing run is polled, and every
+slice must then read 3ff in MBIST_FAIL, so a wrapper whose collar misses
+its reads fails `test=mbist` (record `bench_figures`, section 16).
 The mutant numbers below are those of release 1.0's RTL. The repaired RTL
 draws other mutants. `make mutant-proofs` passes on it after proofs 5 and
 3 were brought up to the RTL and a proof of top mutant 30 (a lost reset of

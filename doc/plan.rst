@@ -685,7 +685,8 @@ Write bandwidth          A write backlog moves one burst every two cycles for
 
 The top's flip-flops are estimated as listed below, from the unit counts of
 section 12 with the slots scaled to ten. Synthesis of the ten-slot RTL gave
-4,725 (run record ``response_repairs``).
+4,725 (run record ``response_repairs``), and 4,765 once each copy of the
+response select was kept (run record ``repaired_layout``, section 5).
 
 ==========================================  ===========
 Top flip-flops                              Estimate

@@ -17,18 +17,18 @@ cmc_slice,bench_workload_start_ns,420.37
 cmc_slice,bench_write_burst_pct,100
 cmc_slice,bench_write_full_burst_pct,50
 cmc_slice,bench_writes_answered_with_data_held,3
-cmc_slice,cell_area_um2,8759.21
+cmc_slice,cell_area_um2,8758.03
 cmc_slice,core_area_um2,28442.4
 cmc_slice,die_area_um2,28772.1
 cmc_slice,excepted_endpoints,0
 cmc_slice,exceptions,8
-cmc_slice,hold_slack_ns,0.009904
+cmc_slice,hold_slack_ns,0.011037
 cmc_slice,period_ns,1.25
-cmc_slice,power_mw,64.6275
-cmc_slice,setup_slack_ns,0.00664
+cmc_slice,power_mw,64.1949
+cmc_slice,setup_slack_ns,0.004666
 cmc_slice,synth_cells,62135
 cmc_slice,timed_endpoints,63684
-cmc_slice,wire_length_um,625457
+cmc_slice,wire_length_um,625518
 fairway_cmc,bench_apb_push_retries,124
 fairway_cmc,bench_config_transfer_cycles,72
 fairway_cmc,bench_dram_burst_pct,100

@@ -76,6 +76,15 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``repaired_layout``                fairway_cmc  cts        +20.1     0         +5.2       --     --   --
 ``repaired_layout``                fairway_cmc  grt        -13.9     -39       +8.1       0      --   --
 ``repaired_layout``                fairway_cmc  routed     -51.0     -2,320    +6.4       --     0    --
+``repaired_signoff``               cmc_slice    place      +21.3     0         -10.6      --     --   14,074
+``repaired_signoff``               cmc_slice    cts        +21.1     0         +9.1       --     --   --
+``repaired_signoff``               cmc_slice    grt        -4.8      -12       +12.7      0      --   --
+``repaired_signoff``               cmc_slice    routed     -32.8     -118      +3.2       --     0    --
+``repaired_signoff``               cmc_slice    final      +4.7      0         +11.0      --     0    14,719
+``repaired_signoff``               fairway_cmc  place      +13.8     0         +37.0      --     --   120,151
+``repaired_signoff``               fairway_cmc  cts        +20.1     0         +5.0       --     --   --
+``repaired_signoff``               fairway_cmc  grt        +6.6      0         +8.6       0      --   --
+``repaired_signoff``               fairway_cmc  routed     -38.4     -844      +2.8       --     0    --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -103,7 +112,10 @@ layouts exactly), and those of ``signoff_fresh_machine`` (the same at
 commit 5353855, on a fresh machine with no swap). The rows of ``repaired_layout`` are
 both levels at commit 0e5920e with the flow of commit 60c022b; the slice's
 final row is sign-off's, and the top's routed row is the first extraction
-of its ECO stage. The rows of ``bench_figures`` are bench runs on the RTL
+of its ECO stage. The rows of ``repaired_signoff`` are both levels
+at the RTL of commit 17fe033 with the mended PDN stage; the slice's final
+row is sign-off's (commit 17aa866), and the top's routed row is the first
+extraction of its ECO stage. The rows of ``bench_figures`` are bench runs on the RTL
 of release 1.0 and reach no layout stage. The final
 rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
@@ -120,7 +132,8 @@ final GDS (``make layout-pictures``): both levels of release 1.0 (record
 ``release_1_0``, the slice unchanged from record ``closure_pass5``), from
 the build in a clean checkout. Macros and slices are green,
 flip-flops orange, other cells blue, taps grey, the notch dark grey and
-signal pins red.
+signal pins red. ``cmc_slice_repaired_final.png`` shows the slice of
+record ``repaired_signoff`` the same way, from its signed-off GDS.
 
 3 Records without a layout figure
 ---------------------------------
@@ -139,7 +152,10 @@ top's final report in ``shift``. ``signoff_fresh_machine`` gives the
 same for one whole run on a fresh machine of the project's size with no
 swap. ``repaired_layout`` gives both levels laid out at the repaired RTL,
 the slice's sign-off run and own checks, and the ECO route step that it
-needed. ``bench_figures`` gives every figure of
+needed. ``repaired_signoff`` gives both levels laid out again with those
+mends, the slice's sign-off runs and own checks, the ECO's fault with the
+shift constraints read over the functional ones, and the top up to its
+second ECO round. ``bench_figures`` gives every figure of
 the top-level bench with the bound that the documents state for it, and
 the bars that the bench checks before and after the metadata hit rate and
 the write backlogs were held to the stated figures.

@@ -13,59 +13,42 @@ with mirroring, and the top `fairway_cmc`.
 
 ## Status
 
-The RTL at this commit repairs faults found in release 1.0, and it is laid
-out but not signed off. Write data could stop for good under
-`dramK_wready` back-pressure, STATUS.mbist_done read 1 after a second start
-and after `presetn`, a CHUNK_COUNT read could return a count that never
-existed at a core reset, reads of three or four sectors in one burst moved
-a burst in only 66.7% of two-cycle slots (80% for a pair of ports), and
-writes of one or two sectors in one burst in 83.3%. The DRAM port, the
-response link, the response slots (now ten), the response arbiter and the
-APB block were repaired, and the bench measures every backlog figure on
-every line shape, one port alone and a pair, and fails below each bar
-(records `response_repairs` and `bench_figures`). Every backlog bar is met
-on the RTL. The slice's `rsp_valid` and `rsp_last` get the 950 ps that the
-top takes behind them, and scan patterns hold both resets at 1. The
-figures of the layouts in the table below are those of release 1.0 unless
-a row names record `repaired_layout`.
+The RTL at this commit repairs faults found in release 1.0. Write data
+could stop for good under `dramK_wready` back-pressure, STATUS.mbist_done
+read 1 after a second start and after `presetn`, a CHUNK_COUNT read could
+return a count that never existed at a core reset, reads of three or four
+sectors in one burst moved a burst in only 66.7% of two-cycle slots (80%
+for a pair of ports), and writes of one or two sectors in one burst in
+83.3%. The DRAM port, the response link, the response slots (now ten), the
+response arbiter, the APB block and the CHUNK_COUNT crossing were
+repaired, and the bench measures every backlog figure on every line
+shape, one port alone and a pair, and fails below each bar (records
+`response_repairs` and `bench_figures`). Every backlog bar is met on the
+RTL. The slice's `rsp_valid` and `rsp_last` get the 950 ps that the top
+takes behind them, and scan patterns hold both resets at 1.
 
-Both levels were laid out from synthesis at this RTL (record
-`repaired_layout`). The slice's sign-off run at commit 60c022b gave
-**SIGNOFF FAIL cmc_slice**: 28 checks pass, the bench, coverage, mutants
-and planted faults among them, and `ir` fails with a static drop of 1.44%
-on VDD against 1.0%. The drop sits on one row in the 6 um channel between
-the write-buffer and chunk-buffer macros, whose M2 rail reaches the M5
-straps only 43 um apart, where the clock tree placed two buffers; the mend
-belongs in the slice's PDN stage and is listed in `signoff/pending`. All
-six of the slice's own checks pass, and setup is +6.6 ps and hold +9.9 ps.
-The top, rebuilt on the slice's final views, read -13.9 ps at global
-route and -57.3 ps after its second ECO round, every worst path ending at
-a `host_rsp_data` output. Synthesis had folded the RTL's four copies of
-the response select into one flop, which drove all 512 data gates. The
-top's ECO was stopped, and the top is not signed off.
+Both levels were laid out again from synthesis at this RTL, with the
+slice's mended PDN stage and the top's four response select copies
+(record `repaired_signoff`). The slice is signed off:
+`signoff run signoff/cmc_slice.toml --record` at commit 17aa866 gave
+**SIGNOFF PASS cmc_slice** (29 passed), with setup +4.7 ps, hold
++11.0 ps and a static drop of 0.70% on each rail, and all six of its own
+checks pass on the same layout. The pending list is empty. The top was laid out again on the slice's
+final views and is not signed off at this commit, because its ECO stage
+had not ended: routed with no marker, its first ECO round read -38.4 ps
+with 210 slew misses (worst at `host_rsp_data[296]`), and the second
+round's extraction -5.6 ps (TNS -8 ps), hold +8.5 ps and no slew miss.
+The top's sign-off, flat timing, budgets and own checks have not run on
+this layout.
 
-Two mends are committed since that layout and are not laid out yet
-(record `repaired_layout`, section 5). The slice's PDN stage cuts the
-rows beside the macro grids' halos and fails when a rail point lies more
-than two strap pitches from a via (it names both rails of the channel on
-the old rows). Synthesis keeps a flop that drives a kept wire, so the top
-has its four select copies; a top so built placed at +13.3 ps against
--62.3 ps, but read -45.7 ps routed, before its ECO, still on
-`host_rsp_data` (a copy's buffer of fanout 46 and the OR tree across the
-spine). The top's response data timing is therefore still open. At commit
-367fd55 the whole design's function checks pass (mutants 26 of 30 and 18
-of 20). Both levels are to be laid out again from synthesis and signed
-off.
-
-The slice's ECO route first ended with 444 markers, after retrying a
-stopped route in the same session. The ECO stage now routes such a round
-again in a fresh session (commit 60c022b), which ended with none.
-A bench case on write answers behind a stream of read lines with a slow
-host response port catches top mutant 18, and the top's mutants check
-passed with 26 of 30 on that bench before case A2 was sharpened (record
-`bench_figures`, section 13). The slice's planted fault A2 is caught
-again by a sharper case A2 (section 12), and the slice's sign-off run
-passes its faults and mutants checks.
+The ECO stage had timed shift mode inside its repair session by reading
+the shift constraints and then the functional ones again, which does not
+restore the functional timing (an input delay with a reference pin can be
+neither replaced nor unset), so its timing repair saw the slice's -3.0 ps
+path at +4.7 ps and left it. Each round now times shift mode only in the
+shift step's own sessions, repairs shift-mode hold last, and first sizes
+up the slowest buffer on each path under 0 ps (commits f0aab42 and
+ec53a5a; record `repaired_signoff`, section 3).
 
 Release 1.0 is commit 1e252df (record `release_1_0`, and the
 release section below). Both levels are signed off with the
@@ -115,16 +98,16 @@ power, IR and own-check figures.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +6.6 ps (sign-off); top -57.3 ps after its second ECO round, on `host_rsp_data` outputs, with the select copies folded into one (mended at commit 367fd55, not laid out). Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `repaired_layout`, commit 60c022b; release sign-off runs, `make flat-timing` | slice met; top **missed**, flat not run |
-| hold at SS and FF, 8 ps uncertainty | slack 0 | repaired RTL: slice +9.9 ps at FF (sign-off), top +6.4 ps in its ECO. Release 1.0: slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | record `repaired_layout`, commit 60c022b; release sign-off runs, `make flat-timing` | met at the slice; top open |
-| SRAM path setup slack in func | 40 ps | slice of the repaired RTL +241.2 ps into and +324.7 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, record `repaired_layout`, commit 60c022b | met |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +4.7 ps (sign-off); top -5.6 ps at the second ECO round's extraction, ECO not ended. Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `repaired_signoff`: slice sign-off run at commit 17aa866; release sign-off runs, `make flat-timing` | slice met; top **open** |
+| hold at SS and FF, 8 ps uncertainty | slack 0 | repaired RTL: slice +11.0 ps at FF (sign-off); top +8.5 ps in the same extraction. Release 1.0: slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | record `repaired_signoff`: slice sign-off run at commit 17aa866; release sign-off runs, `make flat-timing` | slice met; top open |
+| SRAM path setup slack in func | 40 ps | slice of the repaired RTL +96.1 ps into and +327.2 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, record `repaired_signoff` | met |
 | clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | slices -9.4 to +13.0 ps; top mean 533.8 ps (534.0 ps in shift); SRAMs 65.9 to 84.9 ps ahead | `make clock-skew` | met |
 | DRC, LVS, routing | clean | both levels pass sign-off's DRC (no rule beyond a stock block's), LVS and routing checks; the top's DRC reads 336 of its 1,680 windows | release sign-off runs | met |
-| SLVT share of cells | 28% or less | slice of the repaired RTL 9.8% (release 1.0: 10.3%); top 3.1% (release 1.0) | `check-vt-share` | met |
-| hold buffers | under 10% of cell area | slice of the repaired RTL 2.67% (release 1.0: 2.79%); top 0.61% (release 1.0) | `check-hold-buffers` | met |
-| partition utilization | 53% | 53.1% planned, 51.8% routed for the repaired RTL (release 1.0: 52.7% and 51.3%) | `check-utilization` | met |
+| SLVT share of cells | 28% or less | slice of the repaired RTL 9.8% of 65,622 cells (release 1.0: 10.3%); top 3.1% (release 1.0) | `check-vt-share`, record `repaired_signoff` | met at the slice; top of the repaired RTL not measured |
+| hold buffers | under 10% of cell area | slice of the repaired RTL 2.70% (release 1.0: 2.79%); top 0.61% (release 1.0) | `check-hold-buffers`, record `repaired_signoff` | met at the slice; top of the repaired RTL not measured |
+| partition utilization | 53% | 53.0% planned, 51.8% routed for the repaired RTL (release 1.0: 52.7% and 51.3%) | `check-utilization`, record `repaired_signoff` | met |
 | channels between partitions | 12 um or less | 10.2 um west and east | `check-floorplan` | met |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice of the repaired RTL at commit 60c022b 1.44% on VDD and 0.70% on VSS, before the PDN mend of commit d2f8e10; release 1.0: slice 0.70%, top 1.01% | slice sign-off run, record `repaired_layout`, commit 60c022b; release sign-off runs | slice **missed** (`signoff/pending`); top not measured at the repaired RTL |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice of the repaired RTL 0.70% on VDD and on VSS (1.44% on VDD at commit 60c022b, before the PDN mend); release 1.0: slice 0.70%, top 1.01% | slice sign-off run at commit 17aa866 (record `repaired_signoff`); release sign-off runs | slice met; top not measured at the repaired RTL |
 | host acceptance, mixed workload | 95% | 98.23% at commit 0e5920e (98.09% on release 1.0) | bench `test=workload` | met on RTL |
 | DRAM burst share, read backlog | 95% | 100.0%, the lowest over reads of one to four sectors in one burst and straddling two, and the mixed sizes, each at one port alone and a pair (66.7% on release 1.0, for three or four sectors in one burst) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
 | write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% (83.3% on release 1.0) and 50.0%, the lowest over every size and layout, one port alone and a pair, from full queues: three and four sectors in one burst 50.0%, straddling 83.9% (48.0% for three sectors at commit 4a67911) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
@@ -132,19 +115,30 @@ power, IR and own-check figures.
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
 | coverage, lines and branches | 90% | slice level 99.6% and 99.4% by the design's own bench at commit 0e5920e; the top's run passes its three items (99.8% and 99.5% on release 1.0) | sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e, both levels | met on RTL |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design at commit 367fd55: 26 of 30 (survivors 5, 19, 20 and 30, proved equivalent by `make mutant-proofs`) and 18 of 20 (survivors 92 and 102); slice level 29 of 30 and 19 of 20 (survivors 3 and 103) at commit 0e5920e, and passing in the slice sign-off run at commit 60c022b. Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` (record `repaired_layout`, section 5) and the slice sign-off run | met on RTL |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design at commit 17fe033: 26 of 30 (survivors 5, 19, 20 and 30, proved equivalent by `make mutant-proofs`) and 17 of 20 (survivors 92, 102 and 109; the bench of commit 343ad4c fails on 109, applied by hand); slice level 29 of 30 and 19 of 20 (survivors 3 and 103) in the slice sign-off run at commit 17aa866. Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at commit 17fe033 (record `repaired_signoff`) and the slice sign-off run | met on RTL; whole design not run again since commit 343ad4c |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses of the repaired RTL: the slice's IR drop
-and the top's setup on `host_rsp_data` above; the top's share behind
-`rsp_valid` and `rsp_last` is not measured until the top has final views
-(`make budgets`); ten slots carry a pair of ports with
-two-beat reads with no margin, and the top's 4,725 flip-flops after
-synthesis sit 75 below its chain capacity; the ECO's route after a stopped
+Open items and listed weaknesses of the repaired RTL: the top's layout, whose ECO had not ended, its sign-off, flat timing and own checks; the
+top's share behind `rsp_valid` and `rsp_last` is not measured until the
+top has final views (`make budgets`); ten slots carry a pair of ports with
+two-beat reads with no margin, and the top's 4,765 flip-flops after
+synthesis sit 35 below its chain capacity; the ECO's route after a stopped
 attempt still retries in the same session and relies on the fresh-session
-step to clear what that leaves; writes of three or four sectors in one
+step to clear what that leaves; the clock-tree and global-route stages
+still repair shift-mode hold by reading the shift constraints over the
+functional ones and report their slack after it, so those stage figures
+are read with the port delays that the two reads leave; the slice's
+detailed route spent ten iterations on one M4 spacing marker between the
+`clk` pin, whose non-default rule doubles its spacing, and the
+`req_wcredit` pin 24 nm from it, since the pin order keeps no clearance
+around `clk`; the slice's ECO ran its first two rounds with the script of
+commit 17fe033, without the sizing step, and the rest with the script of
+commit ec53a5a; the bench takes 38 s of the 40 s that the design
+description allows on a loaded machine; test `reset_apb` raises
+`test_mode` and reads APB registers, where the interface specification
+defines no APB access in `test_mode`; writes of three or four sectors in one
 burst read exactly 50.0%, which is the bar and the most that the write
 buffer's one port allows, so a single lost slot fails the window, and they
 hold it on seeds 1 to 5 with the arrivals shifted to four phases against
@@ -210,7 +204,7 @@ at commit 4094239 on the build of that record remade both levels' final
 stage with equal layouts and views and the new reports (+4.8 ps), but
 not as part of a whole `make signoff`.
 
-![cmc_slice, routed at the repaired RTL (record repaired_layout, not signed off)](runs/cmc_slice_repaired_final.png)
+![cmc_slice, routed at the repaired RTL (record repaired_signoff, signed off)](runs/cmc_slice_repaired_final.png)
 
 ![cmc_slice, routed (release 1.0, record release_1_0)](runs/cmc_slice_final.png)
 

@@ -155,7 +155,8 @@ the slice's sign-off run and own checks, and the ECO route step that it
 needed. ``repaired_signoff`` gives both levels laid out again with those
 mends, the slice's sign-off runs and own checks, the ECO's fault with the
 shift constraints read over the functional ones, and the top up to its
-second ECO round. ``bench_figures`` gives every figure of
+fourth ECO round, whose clock-pin step for slice 0 does not converge.
+``bench_figures`` gives every figure of
 the top-level bench with the bound that the documents state for it, and
 the bars that the bench checks before and after the metadata hit rate and
 the write backlogs were held to the stated figures.

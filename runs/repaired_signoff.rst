@@ -195,6 +195,7 @@ Global route, repaired             +6.6 ps, hold +8.6 ps
 Detailed route                     0 markers, 1 h 23 min
 Routed, extracted (ECO round 1)    -38.4 ps, TNS -844 ps, hold +2.8 ps, 210 slew misses
 ECO round 2, extracted             -5.6 ps, TNS -8 ps, hold +8.5 ps, no slew miss
+ECO rounds 3 and 4, extracted      +1.0 ps, hold +8.5 ps, a clock change each
 =================================  ===============================
 
 Round 1 sized up 52 buffers on the paths under 0 ps, most of them the
@@ -206,17 +207,36 @@ route stopped once on a pin without access point
 so the round was routed again in a session of its own, which freed 159
 signal nets.
 
-Round 2 found the slice 0 registers 20.5 ps ahead of the top's and gave
-its clock pin delay buffers (estimated +14.5 ps after), and it was still
-repairing when this record was written. The worst path of round 1 ended
-at ``host_rsp_data[296]``, behind its BUFx2 output buffer ``output8282``.
-Rounds 1 and 2 together sized up 54 buffers, 35 of them output buffers.
+Round 2 found the slice 0 registers 20.5 ps ahead of the top's, beyond
+the ECO's tolerance of half a delay step (17.5 ps), and gave that slice's
+clock pin one delay buffer, estimated at 35 ps. Routed, it added 45.9 ps,
+so round 3 read the slice 25.4 ps late and took the buffer off, and
+round 4 read it 20.5 ps early again and put one back:
+
+::
+
+  round 2: block registers against the level's, measured (ps): -20.5 -10.9 -14.9 -12.7
+  round 3: block registers against the level's, measured (ps): 25.4 -10.9 -14.9 -12.7
+           delay buffer eco_clock_delay_u_slice0_r2_19854 taken off u_slice0/clk
+  round 4: block registers against the level's, measured (ps): -20.5 -10.9 -14.9 -12.7
+  round 3 finds: setup_ps 1.0 hold_ps 8.5 shift_alone_ps 3.2 slew 0 capacitance 0, clock changes 1
+  round 4 finds: setup_ps 1.0 hold_ps 8.5 shift_alone_ps 3.2 slew 0 capacitance 0, clock changes 1
+
+The clock-pin step never converges when the routed step is more than
+twice the tolerance, so every round counts a clock change and the ECO
+cannot end clean. Its fifth and last round puts the buffer back, which
+leaves slice 0 about 25 ps late, at the design plan's bound of 25 ps
+(section 11). Setup read +1.0 ps and hold +8.5 ps at rounds 3 and 4, with
+and without the buffer. Rounds 1 to 4 together sized up 54 buffers, 35 of
+them output buffers. The mend, not made here, is to change a block's
+clock pin only when the offset lies outside the plan's 25 ps and the
+routed step brings it nearer.
 
 7 Not done
 ==========
 
-The top's ECO stage had not ended when this record was written, so the
-top has no final layout at this build, and its sign-off run, flat timing
+The top's ECO stage was in its fifth round when this record was written,
+so the top has no final layout at this build, and its sign-off run, flat timing
 across both levels, ``make clock-skew``, ``make model-check``,
 ``make budgets`` (the top's share behind ``rsp_valid`` and ``rsp_last``),
 its own checks and its layout picture were not run. The whole design's

@@ -33,13 +33,18 @@ slice's mended PDN stage and the top's four response select copies
 `signoff run signoff/cmc_slice.toml --record` at commit 17aa866 gave
 **SIGNOFF PASS cmc_slice** (29 passed), with setup +4.7 ps, hold
 +11.0 ps and a static drop of 0.70% on each rail, and all six of its own
-checks pass on the same layout. The pending list is empty. The top was laid out again on the slice's
-final views and is not signed off at this commit, because its ECO stage
-had not ended: routed with no marker, its first ECO round read -38.4 ps
-with 210 slew misses (worst at `host_rsp_data[296]`), and the second
-round's extraction -5.6 ps (TNS -8 ps), hold +8.5 ps and no slew miss.
-The top's sign-off, flat timing, budgets and own checks have not run on
-this layout.
+checks pass on the same layout. The pending list is empty.
+
+The top was laid out again on the slice's final views and is not signed
+off at this commit. Routed with no marker, its first ECO round read
+-38.4 ps with 210 slew misses (worst at `host_rsp_data[296]`), and its
+third and fourth rounds +1.0 ps and hold +8.5 ps. Those rounds could not
+end clean: a delay buffer at slice 0's clock pin, estimated at 35 ps,
+added 45.9 ps routed, so the slice swung from 20.5 ps early to 25.4 ps
+late and back, outside the ECO's tolerance of 17.5 ps each time, and the
+fifth and last round puts the buffer back (record `repaired_signoff`,
+section 6). The top's sign-off, flat timing, budgets and own checks have
+not run on this layout.
 
 The ECO stage had timed shift mode inside its repair session by reading
 the shift constraints and then the functional ones again, which does not
@@ -98,7 +103,7 @@ power, IR and own-check figures.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +4.7 ps (sign-off); top -5.6 ps at the second ECO round's extraction, ECO not ended. Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `repaired_signoff`: slice sign-off run at commit 17aa866; release sign-off runs, `make flat-timing` | slice met; top **open** |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +4.7 ps (sign-off); top +1.0 ps at its fourth ECO round's extraction, ECO not ended clean. Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `repaired_signoff`: slice sign-off run at commit 17aa866; release sign-off runs, `make flat-timing` | slice met; top **open** |
 | hold at SS and FF, 8 ps uncertainty | slack 0 | repaired RTL: slice +11.0 ps at FF (sign-off); top +8.5 ps in the same extraction. Release 1.0: slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | record `repaired_signoff`: slice sign-off run at commit 17aa866; release sign-off runs, `make flat-timing` | slice met; top open |
 | SRAM path setup slack in func | 40 ps | slice of the repaired RTL +96.1 ps into and +327.2 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, record `repaired_signoff` | met |
 | clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | slices -9.4 to +13.0 ps; top mean 533.8 ps (534.0 ps in shift); SRAMs 65.9 to 84.9 ps ahead | `make clock-skew` | met |
@@ -120,7 +125,7 @@ power, IR and own-check figures.
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses of the repaired RTL: the top's layout, whose ECO had not ended, its sign-off, flat timing and own checks; the
+Open items and listed weaknesses of the repaired RTL: the top's layout, whose ECO's clock-pin step for the slices does not converge when the routed delay step exceeds twice its tolerance, and the top's sign-off, flat timing and own checks; the
 top's share behind `rsp_valid` and `rsp_last` is not measured until the
 top has final views (`make budgets`); ten slots carry a pair of ports with
 two-beat reads with no margin, and the top's 4,765 flip-flops after

@@ -449,11 +449,18 @@ global_route -start_incremental
 # Against the routed blocks' mean register latency, a block whose registers
 # come early gets delay buffers at its clock pin; a late block first loses
 # the delay buffers that an earlier round gave it, and if every block comes
-# late the level's own tree is delayed at its root. A BUFx4 of such a chain
-# adds 33.5 to 36.5 ps once routed and extracted (flat timing of the four
-# slices after 4 and 5 buffers each, at SS); the step is the routed one, and
-# the offsets after the changes are estimated by it, since the new nets have
-# no wires yet.
+# late the level's own tree is delayed at its root. A block's clock pin is
+# changed only when its offset lies outside the design plan's bound
+# (section 11, -25 to +25 ps at SS) and the change brings it nearer to
+# zero. A buffer taken off gains its routed step, read from the extracted
+# arrivals at its input and at the block's clock pin; a buffer put in is
+# estimated at delay_step, since its net has no wire yet. A BUFx4 of such a
+# chain adds 33.5 to 36.5 ps once routed and extracted (flat timing of the
+# four slices after 4 and 5 buffers each, at SS), and one at slice 0's
+# clock pin of the top added 45.9 ps. With the removal step measured, a
+# block that a buffer put past the bound is brought back inside it by the
+# next round whenever one routed step is under twice the bound, since the
+# removals that leave it nearest zero then leave it within half a step.
 set delay_buffer BUFx4_ASAP7_75t_L
 set delay_step   35.0
 set clock_blocks {}
@@ -551,27 +558,55 @@ proc register_tree_roots {} {
 }
 
 set clock_changes 0
+set clock_bound 25.0
+# The routed delay that taking off the first count buffers of a block's
+# chain gains: the arrival at the block's clock pin less that at the input
+# of the last buffer taken off
+proc removal_gain {inst buffers count} {
+  if {$count == 0} {
+    return 0.0
+  }
+  set pin_arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+  set input [get_pins [[lindex $buffers [expr {$count - 1}]] getName]/A]
+  return [expr {$pin_arrival - [get_property $input arrival_max_rise]}]
+}
 if {[llength $clock_blocks]} {
   set offsets [block_offsets]
   note $report "block registers against the level's, measured (ps): [lmap value $offsets {format %.1f $value}]"
-  set tolerance [expr {$delay_step / 2}]
+  # Every removal is chosen from the arrivals as extracted, before any
+  # buffer is taken off.
   set estimate {}
+  set removals {}
   foreach inst $clock_blocks offset $offsets {
-    if {$offset > $tolerance} {
+    set best 0
+    set best_offset $offset
+    if {$offset > $clock_bound} {
       set buffers [pin_delay_buffers $inst]
-      set count [expr {min([llength $buffers], int(round($offset / $delay_step)))}]
-      foreach buffer [lrange $buffers 0 [expr {$count - 1}]] {
-        note $report "delay buffer [$buffer getName] taken off [$inst getName]/clk"
-        bypass_buffer $buffer
-        incr clock_changes
+      for {set count 1} {$count <= [llength $buffers]} {incr count} {
+        set after [expr {$offset - [removal_gain $inst $buffers $count]}]
+        if {abs($after) < abs($best_offset)} {
+          set best $count
+          set best_offset $after
+        }
       }
-      set offset [expr {$offset - $count * $delay_step}]
+      if {$best} {
+        note $report [format "%s/clk: %.1f ps late, %d buffers taken off, routed step %.1f ps" \
+            [$inst getName] $offset $best [expr {$offset - $best_offset}]]
+        lappend removals $inst [lrange $buffers 0 [expr {$best - 1}]]
+      }
     }
-    lappend estimate $offset
+    lappend estimate $best_offset
+  }
+  foreach {inst buffers} $removals {
+    foreach buffer $buffers {
+      note $report "delay buffer [$buffer getName] taken off [$inst getName]/clk"
+      bypass_buffer $buffer
+      incr clock_changes
+    }
   }
   set late [tcl::mathfunc::min {*}$estimate]
-  if {$late > $tolerance} {
-    set count [expr {int(round($late / $delay_step))}]
+  set count [expr {int(round($late / $delay_step))}]
+  if {$late > $clock_bound && $count > 0} {
     set tree_roots [register_tree_roots]
     set tree 0
     foreach root $tree_roots {
@@ -587,8 +622,8 @@ if {[llength $clock_blocks]} {
   }
   set final {}
   foreach inst $clock_blocks offset $estimate {
-    if {$offset < -$tolerance} {
-      set count [expr {int(round(-$offset / $delay_step))}]
+    set count [expr {int(round(-$offset / $delay_step))}]
+    if {$offset < -$clock_bound && $count > 0} {
       for {set index 1} {$index <= $count} {incr index} {
         insert_buffer -buffer_cell $delay_buffer -load_pins [$inst getName]/clk \
             -buffer_name eco_clock_delay_[$inst getName]_r${round}_$index \
@@ -600,6 +635,12 @@ if {[llength $clock_blocks]} {
     lappend final $offset
   }
   note $report "block registers against the level's, estimated after (ps): [lmap value $final {format %.1f $value}]"
+  foreach inst $clock_blocks offset $final {
+    if {abs($offset) > $clock_bound} {
+      note $report [format "%s/clk: %.1f ps, outside the bound of %.0f ps, and no change brings it nearer" \
+          [$inst getName] $offset $clock_bound]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------

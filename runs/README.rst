@@ -85,6 +85,16 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``repaired_signoff``               fairway_cmc  cts        +20.1     0         +5.0       --     --   --
 ``repaired_signoff``               fairway_cmc  grt        +6.6      0         +8.6       0      --   --
 ``repaired_signoff``               fairway_cmc  routed     -38.4     -844      +2.8       --     0    --
+``rebuilt_signoff``                cmc_slice    place      +21.3     0         -10.6      --     --   14,074
+``rebuilt_signoff``                cmc_slice    cts        +21.1     0         +9.1       --     --   --
+``rebuilt_signoff``                cmc_slice    grt        -4.8      -12       +12.7      0      --   --
+``rebuilt_signoff``                cmc_slice    routed     -32.8     -118      +3.2       --     0    --
+``rebuilt_signoff``                cmc_slice    final      +6.1      0         +10.9      --     0    --
+``rebuilt_signoff``                fairway_cmc  place      +13.7     0         +36.9      --     --   120,151
+``rebuilt_signoff``                fairway_cmc  cts        +20.4     0         +5.0       --     --   --
+``rebuilt_signoff``                fairway_cmc  grt        +9.3      0         +8.7       0      --   --
+``rebuilt_signoff``                fairway_cmc  routed     -55.0     -903      +5.8       --     0    --
+``rebuilt_signoff``                fairway_cmc  final      +0.1      0         +3.9       --     0    --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -115,7 +125,10 @@ final row is sign-off's, and the top's routed row is the first extraction
 of its ECO stage. The rows of ``repaired_signoff`` are both levels
 at the RTL of commit 17fe033 with the mended PDN stage; the slice's final
 row is sign-off's (commit 17aa866), and the top's routed row is the first
-extraction of its ECO stage. The rows of ``bench_figures`` are bench runs on the RTL
+extraction of its ECO stage. The rows of ``rebuilt_signoff`` are both
+levels at commit 79a46a2 from an empty build folder; the slice's final
+row is sign-off's, and the top's final row is its final timing report,
+since its sign-off run fails on crossings. The rows of ``bench_figures`` are bench runs on the RTL
 of release 1.0 and reach no layout stage. The final
 rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
@@ -132,8 +145,10 @@ final GDS (``make layout-pictures``): both levels of release 1.0 (record
 ``release_1_0``, the slice unchanged from record ``closure_pass5``), from
 the build in a clean checkout. Macros and slices are green,
 flip-flops orange, other cells blue, taps grey, the notch dark grey and
-signal pins red. ``cmc_slice_repaired_final.png`` shows the slice of
-record ``repaired_signoff`` the same way, from its signed-off GDS.
+signal pins red. ``cmc_slice_repaired_final.png`` and
+``fairway_cmc_repaired_final.png`` show both levels of record
+``rebuilt_signoff`` the same way, from their final GDS (the slice signed
+off, the top not).
 
 3 Records without a layout figure
 ---------------------------------
@@ -156,6 +171,10 @@ needed. ``repaired_signoff`` gives both levels laid out again with those
 mends, the slice's sign-off runs and own checks, the ECO's fault with the
 shift constraints read over the functional ones, and the top up to its
 fourth ECO round, whose clock-pin step for slice 0 does not converge.
+``rebuilt_signoff`` gives both levels rebuilt from an empty build folder
+at commit 79a46a2, the slice signed off, the top's ECO ended clean, the
+whole design's mutants check with the current bench, and the top's
+sign-off failing on a scan output driven from a ``pclk`` register.
 ``bench_figures`` gives every figure of
 the top-level bench with the bound that the documents state for it, and
 the bars that the bench checks before and after the metadata hit rate and

@@ -22,13 +22,13 @@ cmc_slice,core_area_um2,28442.4
 cmc_slice,die_area_um2,28772.1
 cmc_slice,excepted_endpoints,0
 cmc_slice,exceptions,8
-cmc_slice,hold_slack_ns,0.011037
+cmc_slice,hold_slack_ns,0.010887
 cmc_slice,period_ns,1.25
 cmc_slice,power_mw,64.1949
-cmc_slice,setup_slack_ns,0.004666
+cmc_slice,setup_slack_ns,0.006059
 cmc_slice,synth_cells,62135
 cmc_slice,timed_endpoints,63684
-cmc_slice,wire_length_um,625518
+cmc_slice,wire_length_um,625490
 fairway_cmc,bench_apb_push_retries,124
 fairway_cmc,bench_config_transfer_cycles,72
 fairway_cmc,bench_dram_burst_pct,100

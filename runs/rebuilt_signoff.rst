@@ -1,0 +1,166 @@
+=====================================================
+Both levels rebuilt from an empty build folder
+=====================================================
+
+1 Build
+=======
+
+One ``make signoff SIGNOFF_FLAGS=--record`` at commit 79a46a2, with an
+empty build folder on a machine of this size that had just been set up,
+laid out both levels from synthesis to GDS and views. The slice's stages
+through global route and the top's synthesis had run first, at the same
+commit, in one ``make cmc_slice-grt fairway_cmc-synth``, whose results the
+``make signoff`` took as they were. Commit 79a46a2 differs from 44a4ff1
+only in the ECO's clock-pin step (section 5), so the RTL, constraints
+and bench are those of record ``repaired_signoff``. Times are at SS in
+``func`` unless named, hold at FF.
+
+==============================================  ===============
+Part                                            End (UTC)
+==============================================  ===============
+Slice synthesis to global route, top synthesis  14:09
+Slice detailed route (8 threads, 1 h 0 min)     15:11
+Slice ECO, two rounds                           15:33
+Slice fill, final layout, GDS and views         15:38
+Top floorplan to global route                   15:49
+Slice sign-off run and own checks               about 17:00
+Top detailed route (8 threads, 43 min)          16:34
+Top ECO, three rounds                           17:26
+Top fill, final layout, GDS and views           17:32
+==============================================  ===============
+
+The top's sign-off run started at 17:32. Section 7 gives what it had
+reached when this record was written.
+
+2 Whole design's mutants check
+==============================
+
+``signoff run signoff/fairway_cmc.toml --only
+lock,design,bench,coverage,mutants -j 4`` ran in a clone at commit
+44a4ff1, beside the slice's first stages, and passed its design, bench,
+coverage and mutants items (the lock item was not applicable in that
+clone, which holds no lock to compare). It caught 26 of 30 mutants
+(survivors 5, 19, 20 and 30) and 18 of 20 control mutants (survivors 92
+and 102); survivor 109 of the run at commit 17fe033 is caught by the
+bench of commit 343ad4c. Lines 99.7%, branches 99.6%. The run took
+1,586 s in its mutants item.
+
+3 Slice
+=======
+
+=================================  ====================================
+Stage                              Figure
+=================================  ====================================
+Synthesis                          62,145 cells, 8,513 flip-flops
+Place                              +21.3 ps
+Clock tree                         +21.1 ps, hold +9.1 ps
+Global route, before repair        -77.9 ps, TNS -11,314 ps, no overflow
+Global route, repaired             -4.8 ps, TNS -12 ps, hold +12.7 ps
+Detailed route                     0 markers, 1 h 0 min
+Routed, extracted (ECO round 1)    -32.8 ps, TNS -118 ps, 48 slew misses
+ECO round 2, extracted             +0.9 ps, hold +12.7 ps, nothing to repair
+=================================  ====================================
+
+Every stage through global route gave the figures of record
+``repaired_signoff``. The detailed route took 1 h 0 min against 2 h 5 min
+there, and ended with no marker. ECO round 1 ran the script of commit
+ec53a5a from the start: it sized up five buffers on the paths under 0 ps,
+among them ``place3402`` and ``hold9886`` of record ``repaired_signoff``,
+repaired the 48 slew misses and took one head delay buffer off each of
+two SRAM chains (20 cells added, resized or moved, 42 nets rerouted).
+Round 2 found nothing to repair, so the ECO ended clean after two rounds.
+
+4 Slice sign-off
+================
+
+``signoff run signoff/cmc_slice.toml -j 4 --record`` inside the
+``make signoff`` gave **SIGNOFF PASS cmc_slice** with 29 checks passing.
+Its figures are in ``runs/signoff.csv``.
+
+==========================  ==========================================
+Figure                      Value
+==========================  ==========================================
+Setup, worst                +6.1 ps
+Hold, worst                 +10.9 ps
+Static drop                 0.70% (4.87 mV)
+Power                       64.2 mW
+Mutants                     29 of 30 and 19 of 20 (survivors 3 and 103)
+Timed endpoints             63,684
+==========================  ==========================================
+
+The slice's six own checks ran on the same layout, and all six pass:
+16 chains, longest 533, flush and capture with no unknown bit;
+utilization 51.75%; narrowest macro channel 6.0 um; SLVT 9.78% of 65,621
+cells; 3,247 hold buffers, 2.70% of cell area; SRAM paths +98.7 ps in and
++327.2 ps out.
+
+5 ECO clock-pin step
+====================
+
+Commit 79a46a2 changes a block's clock pin only when its registers' offset
+from the level's lies outside the design plan's bound of 25 ps (section
+11) and the change brings it nearer to zero, and it takes the gain of a
+buffer taken off from the extracted arrivals at its input and at the
+block's clock pin. Here the top's slices read within the bound in every
+round, so the step made no change:
+
+::
+
+  round 1: block registers against the level's, measured (ps): -12.6 -2.7 -1.9 -3.8
+  round 2: block registers against the level's, measured (ps): -15.3 -5.4 -4.3 -6.5
+  round 3: block registers against the level's, measured (ps): -15.4 -5.4 -4.4 -6.5
+
+The branches that take a buffer off or put one in did not run on this
+layout.
+
+6 Top
+=====
+
+=================================  ====================================
+Stage                              Figure
+=================================  ====================================
+Synthesis                          33,459 cells, 4,765 flip-flops
+Place                              +13.7 ps, area 120,151 um2
+Clock tree                         +20.4 ps, hold +5.0 ps
+Global route, before repair        -50.8 ps, TNS -1,338 ps, no overflow
+Global route, repaired             +9.3 ps, hold +8.7 ps
+Detailed route                     0 markers, 43 min
+Routed, extracted (ECO round 1)    -55.0 ps, TNS -903 ps, hold +5.8 ps, 367 slew misses
+ECO round 2, extracted             -1.7 ps, hold +5.9 ps, no slew miss
+ECO round 3, extracted             +0.1 ps, hold +5.9 ps, nothing to repair
+Final timing report                +0.1 ps; hold +3.9 ps at FF, +3.2 ps at FF in shift
+=================================  ====================================
+
+Round 1 sized up 38 buffers on the paths under 0 ps, most of them the
+BUFx2 output buffers of ``host_rsp_data``, and split the slew misses (181
+cells added, resized or moved, 376 nets rerouted). Round 2 gave seven
+shift-mode endpoints a delay buffer each (12 cells, 25 nets). Round 3
+found nothing to repair.
+
+7 Top sign-off
+==============
+
+The top's sign-off run (``signoff run signoff/fairway_cmc.toml -j 4
+--record``) had passed 25 checks and failed one when this record was
+written, with drc, faults, levels and goals still running:
+
+::
+
+  FAIL  crossings    13 of 14 items passed, 339 s
+          fail qualified/push_slice[*]_reg: scan_out[7] takes push_chunk[*]_reg with no select, enable or clock gate that follows from a listed synchroniser out of pclk (data that is only flagged valid is of the scheme other)
+
+In the final netlist, ``scan_out[7]`` is driven through its output buffer
+by a ``push_chunk`` register of the APB block, clocked by ``pclk``: the
+scan stitch ended chain 7 on it. The crossing entry for the chunk-push
+fields lets them reach only the ``clk`` registers that the synchronized
+push request qualifies, and the scan output is an unqualified
+destination. Slack, corners, LVS, routing, power, IR, bench, coverage,
+gate-level simulation and mutants passed.
+
+8 Not done
+==========
+
+The top's scan stitch was not changed and the top was not laid out again
+after the crossings failure. Flat timing across both levels,
+``make clock-skew``, ``make model-check``, ``make budgets`` and the top's
+own checks had not run when this record was written.

@@ -27,33 +27,54 @@ shape, one port alone and a pair, and fails below each bar (records
 RTL. The slice's `rsp_valid` and `rsp_last` get the 950 ps that the top
 takes behind them, and scan patterns hold both resets at 1.
 
-Both levels were laid out again from synthesis at this RTL, with the
-slice's mended PDN stage and the top's four response select copies
-(record `repaired_signoff`). The slice is signed off:
-`signoff run signoff/cmc_slice.toml --record` at commit 17aa866 gave
-**SIGNOFF PASS cmc_slice** (29 passed), with setup +4.7 ps, hold
-+11.0 ps and a static drop of 0.70% on each rail, and all six of its own
-checks pass on the same layout. The pending list is empty.
+One `make signoff SIGNOFF_FLAGS=--record` at commit 79a46a2, from an
+empty build folder on a machine just set up, laid out both levels again
+from synthesis at this RTL (record `rebuilt_signoff`). The slice is
+signed off: its run gave **SIGNOFF PASS cmc_slice** (29 passed), with
+setup +6.1 ps, hold +10.9 ps, a static drop of 0.70% and 64.2 mW, and
+all six of its own checks pass on the same layout. The slice's ECO ran
+every round with the current script and ended clean after two rounds.
 
-The top was laid out again on the slice's final views and is not signed
-off at this commit. Routed with no marker, its first ECO round read
--38.4 ps with 210 slew misses (worst at `host_rsp_data[296]`), and its
-third and fourth rounds +1.0 ps and hold +8.5 ps. Those rounds could not
-end clean: a delay buffer at slice 0's clock pin, estimated at 35 ps,
-added 45.9 ps routed, so the slice swung from 20.5 ps early to 25.4 ps
-late and back, outside the ECO's tolerance of 17.5 ps each time, and the
-fifth and last round puts the buffer back (record `repaired_signoff`,
-section 6). The top's sign-off, flat timing, budgets and own checks have
-not run on this layout.
+The top is not signed off at this RTL. Its layout finished: routed with
+no marker in 43 min, its ECO ended clean after three rounds at +0.1 ps,
+hold +5.9 ps, with every slice's registers within 15.4 ps of the top's,
+so the mended clock-pin step (commit 79a46a2: a block's clock pin is
+changed only outside the design plan's 25 ps bound and only when the
+routed step brings it nearer) changed nothing, and its branches that
+take a buffer off or put one in have not run on a layout. The top's
+sign-off run on that layout fails `crossings` (13 of 14 items):
+`scan_out[7]` is driven through its output buffer by a `push_chunk`
+register of the APB block, clocked by `pclk`, because the scan stitch
+ended chain 7 on it, and the crossing entry of the chunk-push fields
+allows only qualified `clk` destinations. This miss stands in the
+pending list. The stitch has not been mended, and the top has not been
+laid out again. Flat timing across both levels, `make clock-skew`,
+`make model-check`, `make budgets` (the top's share behind `rsp_valid`
+and `rsp_last` against the slice's 950 ps) and the top's own checks have
+not run on this layout, so no `make signoff` from a clean checkout has
+passed at this RTL.
 
-The ECO stage had timed shift mode inside its repair session by reading
-the shift constraints and then the functional ones again, which does not
-restore the functional timing (an input delay with a reference pin can be
-neither replaced nor unset), so its timing repair saw the slice's -3.0 ps
-path at +4.7 ps and left it. Each round now times shift mode only in the
-shift step's own sessions, repairs shift-mode hold last, and first sizes
-up the slowest buffer on each path under 0 ps (commits f0aab42 and
-ec53a5a; record `repaired_signoff`, section 3).
+The last finished top layout signed off is release 1.0 (commit 1e252df);
+it lacks the top's part of every repair above: the response arbiter, the
+ten response slots with load enables from registers and the four select
+copies (the read backlog rate), the MBIST status after a second start
+and after `presetn`, the CHUNK_COUNT Gray register's reset one bit an
+edge, and the slot load enables off `rsp_valid`. The slice is signed
+off at this RTL at commits 17aa866 (record `repaired_signoff`) and
+79a46a2 (record `rebuilt_signoff`), and in release 1.0 without the slice
+side of the read backlog mend and the 950 ps budget of `rsp_valid` and
+`rsp_last`.
+
+The whole design's mutants check with the current bench (sign-off
+`--only lock,design,bench,coverage,mutants`, at commit 44a4ff1, RTL and
+bench equal to this commit's) caught 26 of 30 mutants (survivors 5, 19,
+20 and 30) and 18 of 20 control mutants (survivors 92 and 102), with
+lines at 99.7% and branches at 99.6%. The ECO stage times shift mode only
+in the shift step's own sessions, repairs shift-mode hold last and first
+sizes up the slowest buffer on each path under 0 ps (commits f0aab42 and
+ec53a5a). No script or patch of a hand ECO or metal change is kept: every
+ECO is the scripted stage `flow/eco.tcl`. CI (`.ci/run`) was not run at
+this commit.
 
 Release 1.0 is commit 1e252df (record `release_1_0`, and the
 release section below). Both levels are signed off with the
@@ -103,16 +124,16 @@ power, IR and own-check figures.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +4.7 ps (sign-off); top +1.0 ps at its fourth ECO round's extraction, ECO not ended clean. Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `repaired_signoff`: slice sign-off run at commit 17aa866; release sign-off runs, `make flat-timing` | slice met; top **open** |
-| hold at SS and FF, 8 ps uncertainty | slack 0 | repaired RTL: slice +11.0 ps at FF (sign-off); top +8.5 ps in the same extraction. Release 1.0: slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | record `repaired_signoff`: slice sign-off run at commit 17aa866; release sign-off runs, `make flat-timing` | slice met; top open |
-| SRAM path setup slack in func | 40 ps | slice of the repaired RTL +96.1 ps into and +327.2 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, record `repaired_signoff` | met |
-| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | slices -9.4 to +13.0 ps; top mean 533.8 ps (534.0 ps in shift); SRAMs 65.9 to 84.9 ps ahead | `make clock-skew` | met |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +6.1 ps (sign-off); top +0.1 ps (final timing report; its sign-off's slack item passes), flat not run. Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `rebuilt_signoff`: `make signoff` at commit 79a46a2; release sign-off runs, `make flat-timing` | slice met; top **open** (sign-off fails on crossings) |
+| hold at SS and FF, 8 ps uncertainty | slack 0 | repaired RTL: slice +10.9 ps at FF (sign-off); top +3.9 ps at FF and +3.2 ps at FF in shift (final timing report), flat not run. Release 1.0: slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | record `rebuilt_signoff`: `make signoff` at commit 79a46a2; release sign-off runs, `make flat-timing` | slice met; top open |
+| SRAM path setup slack in func | 40 ps | slice of the repaired RTL +98.7 ps into and +327.2 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, record `rebuilt_signoff` | met |
+| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | release 1.0: slices -9.4 to +13.0 ps; top mean 533.8 ps (534.0 ps in shift); SRAMs 65.9 to 84.9 ps ahead. Repaired RTL: the top's ECO reads the slices -15.4 to -4.4 ps against the top's registers at SS; `make clock-skew` not run | `make clock-skew` (release 1.0); record `rebuilt_signoff` | met at release 1.0; open at the repaired RTL |
 | DRC, LVS, routing | clean | both levels pass sign-off's DRC (no rule beyond a stock block's), LVS and routing checks; the top's DRC reads 336 of its 1,680 windows | release sign-off runs | met |
-| SLVT share of cells | 28% or less | slice of the repaired RTL 9.8% of 65,622 cells (release 1.0: 10.3%); top 3.1% (release 1.0) | `check-vt-share`, record `repaired_signoff` | met at the slice; top of the repaired RTL not measured |
-| hold buffers | under 10% of cell area | slice of the repaired RTL 2.70% (release 1.0: 2.79%); top 0.61% (release 1.0) | `check-hold-buffers`, record `repaired_signoff` | met at the slice; top of the repaired RTL not measured |
-| partition utilization | 53% | 53.0% planned, 51.8% routed for the repaired RTL (release 1.0: 52.7% and 51.3%) | `check-utilization`, record `repaired_signoff` | met |
+| SLVT share of cells | 28% or less | slice of the repaired RTL 9.8% of 65,621 cells (release 1.0: 10.3%); top 3.1% (release 1.0) | `check-vt-share`, record `rebuilt_signoff` | met at the slice; top of the repaired RTL not measured |
+| hold buffers | under 10% of cell area | slice of the repaired RTL 2.70% (release 1.0: 2.79%); top 0.61% (release 1.0) | `check-hold-buffers`, record `rebuilt_signoff` | met at the slice; top of the repaired RTL not measured |
+| partition utilization | 53% | 53.0% planned, 51.8% routed for the repaired RTL (release 1.0: 52.7% and 51.3%) | `check-utilization`, record `rebuilt_signoff` | met |
 | channels between partitions | 12 um or less | 10.2 um west and east | `check-floorplan` | met |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice of the repaired RTL 0.70% on VDD and on VSS (1.44% on VDD at commit 60c022b, before the PDN mend); release 1.0: slice 0.70%, top 1.01% | slice sign-off run at commit 17aa866 (record `repaired_signoff`); release sign-off runs | slice met; top not measured at the repaired RTL |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice of the repaired RTL 0.70% (4.87 mV); top of the repaired RTL: its sign-off's `ir` item passes; release 1.0: slice 0.70%, top 1.01% | record `rebuilt_signoff`; release sign-off runs | slice met; top's item passes, level not signed off |
 | host acceptance, mixed workload | 95% | 98.23% at commit 0e5920e (98.09% on release 1.0) | bench `test=workload` | met on RTL |
 | DRAM burst share, read backlog | 95% | 100.0%, the lowest over reads of one to four sectors in one burst and straddling two, and the mixed sizes, each at one port alone and a pair (66.7% on release 1.0, for three or four sectors in one burst) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
 | write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% (83.3% on release 1.0) and 50.0%, the lowest over every size and layout, one port alone and a pair, from full queues: three and four sectors in one burst 50.0%, straddling 83.9% (48.0% for three sectors at commit 4a67911) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
@@ -120,12 +141,12 @@ power, IR and own-check figures.
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
 | coverage, lines and branches | 90% | slice level 99.6% and 99.4% by the design's own bench at commit 0e5920e; the top's run passes its three items (99.8% and 99.5% on release 1.0) | sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e, both levels | met on RTL |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design at commit 17fe033: 26 of 30 (survivors 5, 19, 20 and 30, proved equivalent by `make mutant-proofs`) and 17 of 20 (survivors 92, 102 and 109; the bench of commit 343ad4c fails on 109, applied by hand); slice level 29 of 30 and 19 of 20 (survivors 3 and 103) in the slice sign-off run at commit 17aa866. Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at commit 17fe033 (record `repaired_signoff`) and the slice sign-off run | met on RTL; whole design not run again since commit 343ad4c |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design at commit 44a4ff1: 26 of 30 (survivors 5, 19, 20 and 30, proved equivalent by `make mutant-proofs`) and 18 of 20 (survivors 92 and 102); slice level 29 of 30 and 19 of 20 (survivors 3 and 103) in the slice sign-off run at commit 79a46a2. Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at commit 44a4ff1 and the slice sign-off run (record `rebuilt_signoff`) | met on RTL |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses of the repaired RTL: the top's layout, whose ECO's clock-pin step for the slices does not converge when the routed delay step exceeds twice its tolerance, and the top's sign-off, flat timing and own checks; the
+Open items and listed weaknesses of the repaired RTL: the top's sign-off fails `crossings` on `scan_out[7]`, which the scan stitch drives from a `pclk` register, and the top's flat timing, clock balance, timing model check, budgets and own checks have not run at this RTL; the ECO's clock-pin step has not yet taken a buffer off or put one in on a layout; the
 top's share behind `rsp_valid` and `rsp_last` is not measured until the
 top has final views (`make budgets`); ten slots carry a pair of ports with
 two-beat reads with no margin, and the top's 4,765 flip-flops after
@@ -209,7 +230,9 @@ at commit 4094239 on the build of that record remade both levels' final
 stage with equal layouts and views and the new reports (+4.8 ps), but
 not as part of a whole `make signoff`.
 
-![cmc_slice, routed at the repaired RTL (record repaired_signoff, signed off)](runs/cmc_slice_repaired_final.png)
+![fairway_cmc, routed at the repaired RTL (record rebuilt_signoff, not signed off)](runs/fairway_cmc_repaired_final.png)
+
+![cmc_slice, routed at the repaired RTL (record rebuilt_signoff, signed off)](runs/cmc_slice_repaired_final.png)
 
 ![cmc_slice, routed (release 1.0, record release_1_0)](runs/cmc_slice_final.png)
 

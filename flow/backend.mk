@@ -22,14 +22,14 @@ MODES          := func mbist shift
 # Inputs by stage
 # ----------------------------------------------------------------------------
 
-cmc_slice_stitch := flow/scan_stitch.py
+cmc_slice_stitch := flow/scan_stitch.py signoff/cmc_slice.toml
 cmc_slice_cts    := flow/cts.tcl flow/shift_hold.tcl $(SLICE_SDC)
 cmc_slice_route  := flow/route.tcl flow/shift_hold.tcl $(SLICE_SDC)
 cmc_slice_droute := flow/droute.tcl
 cmc_slice_eco    := flow/eco.tcl flow/shift_hold.tcl flow/fill.py $(SLICE_SDC)
 cmc_slice_final  := flow/final.tcl flow/clock_latency.tcl $(SLICE_SDC)
 
-fairway_cmc_stitch := flow/scan_stitch.py
+fairway_cmc_stitch := flow/scan_stitch.py signoff/fairway_cmc.toml
 fairway_cmc_cts    := flow/cts.tcl flow/shift_hold.tcl flow/hold_shift.tcl flow/tree_balance.tcl flow/test_clock.tcl flow/clock_latency.tcl $(TOP_SDC)
 fairway_cmc_route  := flow/route.tcl flow/shift_hold.tcl $(TOP_SDC)
 fairway_cmc_droute := flow/droute.tcl

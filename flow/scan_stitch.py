@@ -7,6 +7,7 @@ import json
 import math
 import os
 import re
+import tomllib
 
 import odb
 from openroad import Design, Tech
@@ -141,12 +142,35 @@ def on_main_clock(inst):
     return net is not None and net.getId() == main_clock
 
 
+# A chain's last flop drives scan_out. A flop clocked from another net than
+# the clock port's may drive it only where the level's sign-off
+# configuration lists that crossing to scan_out (a [[crossing]] entry whose
+# destination is scan_out, such as the APB block's flops under u_apb); the
+# others of its clock group, such as the chunk-push fields, go before them.
+with open(os.path.join("signoff", f"{level}.toml"), "rb") as handle:
+    tail_sources = [pattern for entry in tomllib.load(handle).get("crossing", [])
+                    if "scan_out" in entry.get("to", [])
+                    for pattern in entry.get("from", [])]
+tail_source = re.compile("|".join(
+    re.escape(pattern).replace(r"\*", ".*") for pattern in tail_sources) or "(?!)")
+
+
+def may_end_chain(inst):
+    return on_main_clock(inst) or tail_source.fullmatch(inst.getName().replace("\\", "")) is not None
+
+
 def chain_order(members):
     half = len(members) // 2
     ordered = serpentine(members[:half], True) + serpentine(members[half:], False)
     own = [inst for inst in ordered if on_main_clock(inst)]
     other = [inst for inst in ordered if not on_main_clock(inst)]
-    return own + other
+    other = ([inst for inst in other if not may_end_chain(inst)] +
+             [inst for inst in other if may_end_chain(inst)])
+    ordered = own + other
+    if ordered and not may_end_chain(ordered[-1]):
+        raise RuntimeError(f"chain would end on {ordered[-1].getName()}, a flop of another clock "
+                           "that the sign-off configuration does not let drive scan_out")
+    return ordered
 
 
 # ----------------------------------------------------------------------------

@@ -94,7 +94,7 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``rebuilt_signoff``                fairway_cmc  cts        +20.4     0         +5.0       --     --   --
 ``rebuilt_signoff``                fairway_cmc  grt        +9.3      0         +8.7       0      --   --
 ``rebuilt_signoff``                fairway_cmc  routed     -55.0     -903      +5.8       --     0    --
-``rebuilt_signoff``                fairway_cmc  final      +0.1      0         +3.9       --     0    --
+``rebuilt_signoff``                fairway_cmc  final      +1.1      0         +3.2       --     0    --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -127,8 +127,7 @@ at the RTL of commit 17fe033 with the mended PDN stage; the slice's final
 row is sign-off's (commit 17aa866), and the top's routed row is the first
 extraction of its ECO stage. The rows of ``rebuilt_signoff`` are both
 levels at commit 79a46a2 from an empty build folder; the slice's final
-row is sign-off's, and the top's final row is its final timing report,
-since its sign-off run fails on crossings. The rows of ``bench_figures`` are bench runs on the RTL
+and top final rows are sign-off's (the top's run fails on crossings). The rows of ``bench_figures`` are bench runs on the RTL
 of release 1.0 and reach no layout stage. The final
 rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
@@ -174,7 +173,8 @@ fourth ECO round, whose clock-pin step for slice 0 does not converge.
 ``rebuilt_signoff`` gives both levels rebuilt from an empty build folder
 at commit 79a46a2, the slice signed off, the top's ECO ended clean, the
 whole design's mutants check with the current bench, and the top's
-sign-off failing on a scan output driven from a ``pclk`` register.
+sign-off failing on a scan output driven from a ``pclk`` register, its
+flat timing, budgets and own checks, and the scan stitch's mend.
 ``bench_figures`` gives every figure of
 the top-level bench with the bound that the documents state for it, and
 the bars that the bench checks before and after the metadata hit rate and

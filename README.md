@@ -35,26 +35,41 @@ setup +6.1 ps, hold +10.9 ps, a static drop of 0.70% and 64.2 mW, and
 all six of its own checks pass on the same layout. The slice's ECO ran
 every round with the current script and ended clean after two rounds.
 
-The top is not signed off at this RTL. Its layout finished: routed with
-no marker in 43 min, its ECO ended clean after three rounds at +0.1 ps,
-hold +5.9 ps, with every slice's registers within 15.4 ps of the top's,
-so the mended clock-pin step (commit 79a46a2: a block's clock pin is
-changed only outside the design plan's 25 ps bound and only when the
-routed step brings it nearer) changed nothing, and its branches that
-take a buffer off or put one in have not run on a layout. The top's
-sign-off run on that layout fails `crossings` (13 of 14 items):
-`scan_out[7]` is driven through its output buffer by a `push_chunk`
-register of the APB block, clocked by `pclk`, because the scan stitch
-ended chain 7 on it, and the crossing entry of the chunk-push fields
-allows only qualified `clk` destinations. This miss stands in the
-pending list. The stitch has not been mended, and the top has not been
-laid out again. Flat timing across both levels, `make clock-skew`,
-`make model-check`, `make budgets` (the top's share behind `rsp_valid`
-and `rsp_last` against the slice's 950 ps) and the top's own checks have
-not run on this layout, so no `make signoff` from a clean checkout has
-passed at this RTL.
+The top is not signed off at this RTL. Its layout of that run finished:
+routed with no marker in 43 min, its ECO ended clean after three rounds
+at +0.1 ps, hold +5.9 ps, with every slice's registers within 15.4 ps of
+the top's, so the mended clock-pin step (commit 79a46a2: a block's clock
+pin is changed only outside the design plan's 25 ps bound and only when
+the routed step brings it nearer) changed nothing, and its branches that
+take a buffer off or put one in have not run on a layout. On that layout:
 
-The last finished top layout signed off is release 1.0 (commit 1e252df);
+- `signoff run signoff/fairway_cmc.toml --record` gave **SIGNOFF FAIL
+  fairway_cmc**, 29 passed and `crossings` failed (13 of 14 items):
+  `scan_out[7]` is driven by `push_chunk[20]_reg`, clocked by `pclk`,
+  because the scan stitch ended chain 7 on it, and the crossing entry of
+  the chunk-push fields allows only qualified destinations. This miss
+  stands in the pending list. Setup +1.1 ps, hold +3.2 ps, drop 1.01%,
+  269.5 mW.
+- Flat timing across both levels misses setup by **5.2 ps** at SS in
+  `func` and `mbist` (`u_response` select copy to `host_rsp_data[486]`,
+  where the top alone reads +0.1 ps); hold and `shift` pass.
+- `make budgets`: the top's share behind `rsp_valid` and `rsp_last` is
+  719.8 ps of the 950 ps that the slice is signed off against. The top's
+  share behind the other response outputs is 931.7 ps against 850 ps, a
+  **miss of 116.7 ps** (from `rsp_demand` through 12 stages of the
+  response arbiter); the slice's side has +116.2 ps and the path +34.5 ps.
+- The top's six own checks pass. `make clock-skew` and `make
+  model-check` were run by hand on the layout (record `rebuilt_signoff`,
+  section 9).
+
+Commit 01c814f mends the scan stitch (a chain ends only on a flop of the
+clock port or one that the sign-off configuration lets drive `scan_out`;
+chain 7 now ends on `u_apb.write_ok_reg`). The top has not been laid out
+to the end and signed off with it, so no `make signoff` from a clean
+checkout has passed at this RTL. The flat-timing and budget misses are
+not mended.
+
+The last top layout signed off is release 1.0 (commit 1e252df);
 it lacks the top's part of every repair above: the response arbiter, the
 ten response slots with load enables from registers and the four select
 copies (the read backlog rate), the MBIST status after a second start
@@ -124,16 +139,17 @@ power, IR and own-check figures.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +6.1 ps (sign-off); top +0.1 ps (final timing report; its sign-off's slack item passes), flat not run. Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `rebuilt_signoff`: `make signoff` at commit 79a46a2; release sign-off runs, `make flat-timing` | slice met; top **open** (sign-off fails on crossings) |
-| hold at SS and FF, 8 ps uncertainty | slack 0 | repaired RTL: slice +10.9 ps at FF (sign-off); top +3.9 ps at FF and +3.2 ps at FF in shift (final timing report), flat not run. Release 1.0: slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | record `rebuilt_signoff`: `make signoff` at commit 79a46a2; release sign-off runs, `make flat-timing` | slice met; top open |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +6.1 ps (sign-off); top +1.1 ps (sign-off, which fails on crossings); flat **-5.2 ps** in func and mbist. Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `rebuilt_signoff`: `make signoff` at commit 79a46a2; release sign-off runs, `make flat-timing` | slice met; top **open** (sign-off fails on crossings) |
+| hold at SS and FF, 8 ps uncertainty | slack 0 | repaired RTL: slice +10.9 ps at FF (sign-off); top +3.2 ps (sign-off); flat +6.9 ps at FF, +3.2 ps at FF in shift. Release 1.0: slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | record `rebuilt_signoff`: `make signoff` at commit 79a46a2; release sign-off runs, `make flat-timing` | slice met; top open |
 | SRAM path setup slack in func | 40 ps | slice of the repaired RTL +98.7 ps into and +327.2 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, record `rebuilt_signoff` | met |
 | clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | release 1.0: slices -9.4 to +13.0 ps; top mean 533.8 ps (534.0 ps in shift); SRAMs 65.9 to 84.9 ps ahead. Repaired RTL: the top's ECO reads the slices -15.4 to -4.4 ps against the top's registers at SS; `make clock-skew` not run | `make clock-skew` (release 1.0); record `rebuilt_signoff` | met at release 1.0; open at the repaired RTL |
+| partition timing budgets (design plan, section 9) | top 0.95 ns behind `rsp_valid` and `rsp_last`, 0.85 ns behind every other slice port | repaired RTL: top 719.8 ps behind `rsp_valid` and `rsp_last`; **931.7 ps** behind the other response outputs (miss of 116.7 ps in func and mbist); every other share within its budget | `make budgets` (`doc/partition_budgets.rst`), record `rebuilt_signoff` | **open** |
 | DRC, LVS, routing | clean | both levels pass sign-off's DRC (no rule beyond a stock block's), LVS and routing checks; the top's DRC reads 336 of its 1,680 windows | release sign-off runs | met |
-| SLVT share of cells | 28% or less | slice of the repaired RTL 9.8% of 65,621 cells (release 1.0: 10.3%); top 3.1% (release 1.0) | `check-vt-share`, record `rebuilt_signoff` | met at the slice; top of the repaired RTL not measured |
-| hold buffers | under 10% of cell area | slice of the repaired RTL 2.70% (release 1.0: 2.79%); top 0.61% (release 1.0) | `check-hold-buffers`, record `rebuilt_signoff` | met at the slice; top of the repaired RTL not measured |
+| SLVT share of cells | 28% or less | slice of the repaired RTL 9.8% of 65,621 cells (release 1.0: 10.3%); top 9.6% of 38,694 (release 1.0: 3.1%) | `check-vt-share`, record `rebuilt_signoff` | met |
+| hold buffers | under 10% of cell area | slice of the repaired RTL 2.70% (release 1.0: 2.79%); top 0.94% (release 1.0: 0.61%) | `check-hold-buffers`, record `rebuilt_signoff` | met |
 | partition utilization | 53% | 53.0% planned, 51.8% routed for the repaired RTL (release 1.0: 52.7% and 51.3%) | `check-utilization`, record `rebuilt_signoff` | met |
 | channels between partitions | 12 um or less | 10.2 um west and east | `check-floorplan` | met |
-| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice of the repaired RTL 0.70% (4.87 mV); top of the repaired RTL: its sign-off's `ir` item passes; release 1.0: slice 0.70%, top 1.01% | record `rebuilt_signoff`; release sign-off runs | slice met; top's item passes, level not signed off |
+| static IR drop | 3% per rail (1.0% slice, 2.0% top) | slice of the repaired RTL 0.70% (4.87 mV); top of the repaired RTL 1.01% (7.04 mV); release 1.0: slice 0.70%, top 1.01% | record `rebuilt_signoff`; release sign-off runs | met; top not signed off |
 | host acceptance, mixed workload | 95% | 98.23% at commit 0e5920e (98.09% on release 1.0) | bench `test=workload` | met on RTL |
 | DRAM burst share, read backlog | 95% | 100.0%, the lowest over reads of one to four sectors in one burst and straddling two, and the mixed sizes, each at one port alone and a pair (66.7% on release 1.0, for three or four sectors in one burst) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
 | write backlog, 1-2 and 3-4 sector lines | plan: 100% and 50% of two-cycle slots | 100.0% (83.3% on release 1.0) and 50.0%, the lowest over every size and layout, one port alone and a pair, from full queues: three and four sectors in one burst 50.0%, straddling 83.9% (48.0% for three sectors at commit 4a67911) | bench `test=workload` at commit 0e5920e (record `response_repairs`) | met on RTL |
@@ -142,13 +158,11 @@ power, IR and own-check figures.
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
 | coverage, lines and branches | 90% | slice level 99.6% and 99.4% by the design's own bench at commit 0e5920e; the top's run passes its three items (99.8% and 99.5% on release 1.0) | sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e, both levels | met on RTL |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design at commit 44a4ff1: 26 of 30 (survivors 5, 19, 20 and 30, proved equivalent by `make mutant-proofs`) and 18 of 20 (survivors 92 and 102); slice level 29 of 30 and 19 of 20 (survivors 3 and 103) in the slice sign-off run at commit 79a46a2. Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at commit 44a4ff1 and the slice sign-off run (record `rebuilt_signoff`) | met on RTL |
-| scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains of at most 524, flush and capture with no unknown bit on the final netlists of both levels | `check-scan-flush` | met |
+| scan chains | 16 a slice and 8 at the top, 600 flops at most | repaired RTL: 72 chains, longest 590 at the top and 533 in the slice, flush and capture with no unknown bit on the final netlists of both levels (release 1.0: at most 524) | `check-scan-flush`, record `rebuilt_signoff` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses of the repaired RTL: the top's sign-off fails `crossings` on `scan_out[7]`, which the scan stitch drives from a `pclk` register, and the top's flat timing, clock balance, timing model check, budgets and own checks have not run at this RTL; the ECO's clock-pin step has not yet taken a buffer off or put one in on a layout; the
-top's share behind `rsp_valid` and `rsp_last` is not measured until the
-top has final views (`make budgets`); ten slots carry a pair of ports with
+Open items and listed weaknesses of the repaired RTL: the top's sign-off fails `crossings` on `scan_out[7]`, which the scan stitch drove from a `pclk` register (stitch mended at commit 01c814f, top not laid out to the end with it); flat setup misses by 5.2 ps at SS; the top's share behind the response outputs other than `rsp_valid` and `rsp_last` is 931.7 ps against 850 ps; the ECO's clock-pin step has not yet taken a buffer off or put one in on a layout; ten slots carry a pair of ports with
 two-beat reads with no margin, and the top's 4,765 flip-flops after
 synthesis sit 35 below its chain capacity; the ECO's route after a stopped
 attempt still retries in the same session and relies on the fresh-session

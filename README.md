@@ -170,12 +170,10 @@ step to clear what that leaves; the clock-tree and global-route stages
 still repair shift-mode hold by reading the shift constraints over the
 functional ones and report their slack after it, so those stage figures
 are read with the port delays that the two reads leave; the slice's
-detailed route spent ten iterations on one M4 spacing marker between the
-`clk` pin, whose non-default rule doubles its spacing, and the
-`req_wcredit` pin 24 nm from it, since the pin order keeps no clearance
-around `clk`; the slice's ECO ran its first two rounds with the script of
-commit 17fe033, without the sizing step, and the rest with the script of
-commit ec53a5a; the bench takes 38 s of the 40 s that the design
+detailed route holds one M4 spacing marker between the `clk` pin, whose non-default rule doubles its spacing, and the
+`req_wcredit` pin 24 nm from it (cleared only in the last
+iteration, in records `repaired_signoff` and `rebuilt_signoff` alike), since the pin order keeps no clearance
+around `clk`; the bench takes 38 s of the 40 s that the design
 description allows on a loaded machine; test `reset_apb` raises
 `test_mode` and reads APB registers, where the interface specification
 defines no APB access in `test_mode`; writes of three or four sectors in one

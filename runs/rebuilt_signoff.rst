@@ -247,11 +247,33 @@ databases were rewritten by the same scripts and their dates set back,
 ``make clock-skew`` and ``make model-check`` were then run by hand (the
 commands of their recipes, without make) on the final layout of this
 build. The top is being laid out again with the mended stitch in a
-second build folder whose slice views are links to this build's.
+second build folder whose slice folder holds links to this build's files
+and a ``views.sum`` of its own.
+
+The clock balance check, run so, failed at SS in all three modes on the
+top's mean register arrival, and passed at FF:
+
+======================================  =========================  ========
+Target                                  Figure                     Limit
+======================================  =========================  ========
+Top mean register arrival, SS           561.0 ps (559.2 in shift)  550 ps
+Slices less the top, SS                 -14.2 to -3.0 ps           +-25 ps
+Slices less the top, FF                 +1.9 to +13.5 ps           +-25 ps
+SRAMs ahead of their slice, SS          64.6 to 85.7 ps            50-100 ps
+======================================  =========================  ========
+
+The slices' own mean arrival at SS reads 546.8 to 558.0 ps, and the
+top's tree is balanced to them, so the top's mean follows the slice's
+register latency; release 1.0 read 533.8 ps.
 
 10 Not done
 ===========
 
 The top laid out with the mended stitch has not been signed off. The
-flat-timing miss of 5.2 ps and the top's response-link budget miss of
-116.7 ps are not mended.
+flat-timing miss of 5.2 ps, the top's response-link budget miss of
+116.7 ps and the top's mean clock arrival of 561.0 ps are not mended.
+The flat miss sits on an output whose delay counts from a register near
+the mean of both levels: with the slices up to 14.2 ps ahead of the
+top's registers, that reference comes earlier in flat timing than in the
+top's own, where the ECO reads +0.1 ps. CI (``.ci/run``) was not run at
+these commits.

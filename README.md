@@ -58,16 +58,20 @@ take a buffer off or put one in have not run on a layout. On that layout:
   share behind the other response outputs is 931.7 ps against 850 ps, a
   **miss of 116.7 ps** (from `rsp_demand` through 12 stages of the
   response arbiter); the slice's side has +116.2 ps and the path +34.5 ps.
-- The top's six own checks pass. `make clock-skew` and `make
-  model-check` were run by hand on the layout (record `rebuilt_signoff`,
-  section 9).
+- The clock balance check (the recipe of `make clock-skew`, run by hand,
+  record `rebuilt_signoff`, section 9) finds the top's mean register
+  arrival at **561.0 ps** at SS against the design plan's 550 ps (559.2 ps
+  in `shift`); the slices lie 3.0 to 14.2 ps ahead of the top's
+  registers and the SRAMs 64.6 to 85.7 ps ahead of their slices', within
+  their targets.
+- The top's six own checks pass.
 
 Commit 01c814f mends the scan stitch (a chain ends only on a flop of the
 clock port or one that the sign-off configuration lets drive `scan_out`;
 chain 7 now ends on `u_apb.write_ok_reg`). The top has not been laid out
 to the end and signed off with it, so no `make signoff` from a clean
 checkout has passed at this RTL. The flat-timing and budget misses are
-not mended.
+not mended, nor is the top's clock arrival.
 
 The last top layout signed off is release 1.0 (commit 1e252df);
 it lacks the top's part of every repair above: the response arbiter, the
@@ -142,7 +146,7 @@ power, IR and own-check figures.
 | core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | repaired RTL: slice +6.1 ps (sign-off); top +1.1 ps (sign-off, which fails on crossings); flat **-5.2 ps** in func and mbist. Release 1.0: slice +7.9 ps; top +6.1 ps; flat +3.5 ps | record `rebuilt_signoff`: `make signoff` at commit 79a46a2; release sign-off runs, `make flat-timing` | slice met; top **open** (sign-off fails on crossings) |
 | hold at SS and FF, 8 ps uncertainty | slack 0 | repaired RTL: slice +10.9 ps at FF (sign-off); top +3.2 ps (sign-off); flat +6.9 ps at FF, +3.2 ps at FF in shift. Release 1.0: slice +11.3 ps at FF; top +7.8 ps at FF, +5.8 ps at SS and +5.1 ps at FF in shift; flat +8.7 ps at FF, +2.4 ps at SS and +5.1 ps at FF in shift | record `rebuilt_signoff`: `make signoff` at commit 79a46a2; release sign-off runs, `make flat-timing` | slice met; top open |
 | SRAM path setup slack in func | 40 ps | slice of the repaired RTL +98.7 ps into and +327.2 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, record `rebuilt_signoff` | met |
-| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | release 1.0: slices -9.4 to +13.0 ps; top mean 533.8 ps (534.0 ps in shift); SRAMs 65.9 to 84.9 ps ahead. Repaired RTL: the top's ECO reads the slices -15.4 to -4.4 ps against the top's registers at SS; `make clock-skew` not run | `make clock-skew` (release 1.0); record `rebuilt_signoff` | met at release 1.0; open at the repaired RTL |
+| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | repaired RTL: slices -14.2 to -3.0 ps at SS and +1.9 to +13.5 ps at FF; top mean **561.0 ps** at SS in func and mbist and 559.2 ps in shift (miss of 11.0 ps); SRAMs 64.6 to 85.7 ps ahead. Release 1.0: slices -9.4 to +13.0 ps, top mean 533.8 ps, SRAMs 65.9 to 84.9 ps ahead | `make clock-skew` recipe run by hand on the layout of record `rebuilt_signoff` (section 9 there); release 1.0 | **open** (top mean) |
 | partition timing budgets (design plan, section 9) | top 0.95 ns behind `rsp_valid` and `rsp_last`, 0.85 ns behind every other slice port | repaired RTL: top 719.8 ps behind `rsp_valid` and `rsp_last`; **931.7 ps** behind the other response outputs (miss of 116.7 ps in func and mbist); every other share within its budget | `make budgets` (`doc/partition_budgets.rst`), record `rebuilt_signoff` | **open** |
 | DRC, LVS, routing | clean | both levels pass sign-off's DRC (no rule beyond a stock block's), LVS and routing checks; the top's DRC reads 336 of its 1,680 windows | release sign-off runs | met |
 | SLVT share of cells | 28% or less | slice of the repaired RTL 9.8% of 65,621 cells (release 1.0: 10.3%); top 9.6% of 38,694 (release 1.0: 3.1%) | `check-vt-share`, record `rebuilt_signoff` | met |
@@ -162,7 +166,7 @@ power, IR and own-check figures.
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses of the repaired RTL: the top's sign-off fails `crossings` on `scan_out[7]`, which the scan stitch drove from a `pclk` register (stitch mended at commit 01c814f, top not laid out to the end with it); flat setup misses by 5.2 ps at SS; the top's share behind the response outputs other than `rsp_valid` and `rsp_last` is 931.7 ps against 850 ps; the ECO's clock-pin step has not yet taken a buffer off or put one in on a layout; ten slots carry a pair of ports with
+Open items and listed weaknesses of the repaired RTL: the top's sign-off fails `crossings` on `scan_out[7]`, which the scan stitch drove from a `pclk` register (stitch mended at commit 01c814f, top not laid out to the end with it); flat setup misses by 5.2 ps at SS; the top's mean register arrival is 561.0 ps against 550 ps at SS; the top's share behind the response outputs other than `rsp_valid` and `rsp_last` is 931.7 ps against 850 ps; the ECO's clock-pin step has not yet taken a buffer off or put one in on a layout; ten slots carry a pair of ports with
 two-beat reads with no margin, and the top's 4,765 flip-flops after
 synthesis sit 35 below its chain capacity; the ECO's route after a stopped
 attempt still retries in the same session and relies on the fresh-session

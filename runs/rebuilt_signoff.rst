@@ -266,6 +266,12 @@ The slices' own mean arrival at SS reads 546.8 to 558.0 ps, and the
 top's tree is balanced to them, so the top's mean follows the slice's
 register latency; release 1.0 read 533.8 ps.
 
+The timing model check, run the same way (its four sta sessions and then
+``flow/model_check.py``), passed and rewrote
+``doc/timing_model_check.rst``; the date that file gives for the slice's
+``final.def`` is that of the touch above, and its checksum is the file's
+of this build.
+
 10 Not done
 ===========
 

@@ -64,6 +64,9 @@ take a buffer off or put one in have not run on a layout. On that layout:
   in `shift`); the slices lie 3.0 to 14.2 ps ahead of the top's
   registers and the SRAMs 64.6 to 85.7 ps ahead of their slices', within
   their targets.
+- The timing model check (the recipe of `make model-check`, run by hand)
+  passes: the top's Liberty views agree with flat timing
+  (`doc/timing_model_check.rst`).
 - The top's six own checks pass.
 
 Commit 01c814f mends the scan stitch (a chain ends only on a flop of the

@@ -264,7 +264,11 @@ SRAMs ahead of their slice, SS          64.6 to 85.7 ps            50-100 ps
 
 The slices' own mean arrival at SS reads 546.8 to 558.0 ps, and the
 top's tree is balanced to them, so the top's mean follows the slice's
-register latency; release 1.0 read 533.8 ps.
+register latency; release 1.0 read 533.8 ps. The slice's own mean
+register latency in its slow view is 342.0 ps (346.4 ps in record
+``closure_pass5``), so the growth lies in the top's part of the tree, the
+register tree of the spine and the chains to the slices' clock pins, and
+not in the slice.
 
 The timing model check, run the same way (its four sta sessions and then
 ``flow/model_check.py``), passed and rewrote

@@ -83,9 +83,9 @@ copies (the read backlog rate), the MBIST status after a second start
 and after `presetn`, the CHUNK_COUNT Gray register's reset one bit an
 edge, and the slot load enables off `rsp_valid`. The slice is signed
 off at this RTL at commits 17aa866 (record `repaired_signoff`) and
-79a46a2 (record `rebuilt_signoff`), and in release 1.0 without the slice
-side of the read backlog mend and the 950 ps budget of `rsp_valid` and
-`rsp_last`.
+79a46a2 (record `rebuilt_signoff`); the slice of release 1.0 lacks the
+slice side of the read backlog mend and the 950 ps budget of `rsp_valid`
+and `rsp_last`.
 
 The whole design's mutants check with the current bench (sign-off
 `--only lock,design,bench,coverage,mutants`, at commit 44a4ff1, RTL and

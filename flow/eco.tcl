@@ -980,8 +980,15 @@ dict for {name entry} $upsizes {
 # buffer beside it otherwise; a load over it gets the far half of its
 # net's loads (or, alone, the far half of its wire) behind a new buffer.
 set split_buffer BUFx6f_ASAP7_75t_L
+# A report names a pin of a flattened register with the brackets of its
+# instance name, which the lookup must escape, and a pin of a hardened
+# block's bus port (u_slice3/req_data[105]) with the bus's own brackets,
+# which it must not escape.
 proc pin_named {name} {
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet $name]
+  }
   if {[llength $pin] != 1} {
     error "no single pin named $name"
   }

@@ -276,7 +276,37 @@ The timing model check, run the same way (its four sta sessions and then
 ``final.def`` is that of the touch above, and its checksum is the file's
 of this build.
 
-10 Not done
+10 The top with the mended stitch
+================================
+
+In the second build folder the top was laid out again from its floorplan
+(the folder's own ``views.sum`` made its floorplan stage run again; the
+floorplan and placement read the same as in section 6). Chain 7 ends on
+``u_apb.write_ok_reg``; the other chains are unchanged.
+
+=================================  ====================================
+Stage                              Figure
+=================================  ====================================
+Place                              +13.7 ps
+Clock tree                         +20.4 ps, hold +5.0 ps
+Global route, before repair        -49.9 ps, TNS -1,111 ps, no overflow
+Global route, repaired             -2.8 ps, TNS -3 ps, hold +9.4 ps
+Detailed route                     0 markers, 38 min
+Routed, extracted (ECO round 1)    -39.6 ps, TNS -812 ps, hold +4.9 ps, 187 slew misses
+=================================  ====================================
+
+ECO round 1 stopped in its slew repair: the report named
+``u_slice3/req_data[105]``, a pin of the slice's bus port, and the ECO
+escaped its brackets as it does for a flattened register's name, so no
+pin was found. Commit a618712 looks such a name up as it stands when the
+escaped name finds no pin. Its only other change is to the slice's ECO
+input list, which the slice's ECO had never reached with an escaped name
+that failed, so the slice's input list in the build folder was brought up
+to it and the slice's later files touched in stage order, as in section
+9; the slice's ECO was not run again. The top's ECO was started again
+from round 1 in the second folder.
+
+11 Not done
 ===========
 
 The top laid out with the mended stitch has not been signed off. The

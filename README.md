@@ -71,8 +71,11 @@ take a buffer off or put one in have not run on a layout. On that layout:
 
 Commit 01c814f mends the scan stitch (a chain ends only on a flop of the
 clock port or one that the sign-off configuration lets drive `scan_out`;
-chain 7 now ends on `u_apb.write_ok_reg`). The top has not been laid out
-to the end and signed off with it, so no `make signoff` from a clean
+chain 7 now ends on `u_apb.write_ok_reg`). The top laid out again with
+it routed with no marker, and its ECO stopped in the first round on a
+slew miss at a slice bus pin whose name the ECO escaped wrongly (mended
+at commit a618712; record `rebuilt_signoff`, section 10). That top has
+no final layout and no sign-off run, so no `make signoff` from a clean
 checkout has passed at this RTL. The flat-timing and budget misses are
 not mended, nor is the top's clock arrival.
 

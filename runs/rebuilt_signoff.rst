@@ -304,7 +304,11 @@ input list, which the slice's ECO had never reached with an escaped name
 that failed, so the slice's input list in the build folder was brought up
 to it and the slice's later files touched in stage order, as in section
 9; the slice's ECO was not run again. The top's ECO was started again
-from round 1 in the second folder.
+from round 1 in the second folder. Its round 1 then passed the slew
+repair, buffering that pin's net (``slew: u_slice3/req_data[105] on
+net3324 (1 loads)``) with 23 slew splits and 43 buffers sized up, gave
+seven shift-mode endpoints a delay buffer each, and was in its detailed
+route when this record was written.
 
 11 Not done
 ===========

@@ -307,7 +307,7 @@ to it and the slice's later files touched in stage order, as in section
 from round 1 in the second folder. Its round 1 then passed the slew
 repair, buffering that pin's net (``slew: u_slice3/req_data[105] on
 net3324 (1 loads)``) with 23 slew splits and 43 buffers sized up, gave
-seven shift-mode endpoints a delay buffer each, and was in its detailed
+32 shift-mode endpoints a delay buffer each, and was in its detailed
 route when this record was written.
 
 11 Not done

@@ -143,8 +143,12 @@ modes  = ["func", "mbist"]
 reason = "scan_out carries chain data only in shift mode, where clk clocks every chain; in func and mbist the system does not sample it"
 
 # ---------------------------------------------------------------- planted faults
-# A faulty copy of the APB block that a design review case of the bench must
-# catch. The case is named in the patch's first lines.
+# Faulty copies of the APB block that a case of the bench must catch. The
+# case is named in each patch's first lines.
 [[fault]]
 patch = "tests/cases/fault_e1_push_kept_in_reset.patch"
 fails = "bench:run/test=review_cases"
+
+[[fault]]
+patch = "tests/cases/fault_access_phase_or.patch"
+fails = "bench:run/test=errors"

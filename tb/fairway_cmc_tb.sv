@@ -2015,6 +2015,14 @@ module fairway_cmc_tb;
     logic [27:0] block;
     logic [31:0] codes;
     logic [3:0]  bad_codes [8] = '{4'h0, 4'h5, 4'h6, 4'h0, 4'h7, 4'h8, 4'h0, 4'hD};
+    int          count0_before;
+    int          count1_before;
+    int          count0_after;
+    int          count1_after;
+    bit          idle;
+    bit          first_refused;
+    bit          second_refused;
+    int          refused_rounds;
 
     bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 2);
     apb_expect(REG_ID, ID_VALUE, '1, "ID");
@@ -2097,6 +2105,49 @@ module fairway_cmc_tb;
       void'(traffic.write(host_address(2'd3, 28'h00A_003, 3'(i)), 4));
     wait_until_idle();
     wait_chunk_count(3, 61);
+
+    // A push refused with pslverr adds no chunk, wherever it falls in the
+    // crossing of the completed push before it. Each round writes a push to
+    // slice 0, then a push to slice 1 after 0, 1, 2 ... idle pclk cycles,
+    // until one is taken; the setup phase of the second push still finds
+    // the first write's write_ok. CHUNK_COUNT 0 must grow by one, and
+    // CHUNK_COUNT 1 by one only if the second push was answered without
+    // pslverr.
+    refused_rounds = 0;
+    for (int gap = 0; gap < 40; gap++) begin
+      wait_push_idle("ahead of the push pair", idle);
+      if (!idle)
+        break;
+      read_chunk_count(0, count0_before);
+      read_chunk_count(1, count1_before);
+      apb_access(1'b1, REG_CHUNK_PUSH, 32'(traffic.next_chunk[0]), rdata, first_refused);
+      if (first_refused) begin
+        fail("chunk push to slice 0 refused with push_busy clear");
+        break;
+      end
+      note_push(0, traffic.next_chunk[0]);
+      traffic.next_chunk[0]++;
+      repeat (gap) @(negedge pclk);
+      apb_access(1'b1, REG_CHUNK_PUSH + 12'h4, 32'(traffic.next_chunk[1]), rdata, second_refused, 1'b1);
+      if (!second_refused)
+        note_push(1, traffic.next_chunk[1]);
+      traffic.next_chunk[1]++;
+      wait_push_idle($sformatf("push pair %0d idle cycles apart", gap), idle);
+      if (!idle)
+        break;
+      read_chunk_count(0, count0_after);
+      read_chunk_count(1, count1_after);
+      if (count0_after != count0_before + 1 || count1_after != count1_before + (second_refused ? 0 : 1))
+        fail($sformatf("push pair %0d idle cycles apart, second pslverr %0d: CHUNK_COUNT 0 went from %0d to %0d, %s",
+                       gap, second_refused, count0_before, count0_after,
+                       $sformatf("CHUNK_COUNT 1 from %0d to %0d", count1_before, count1_after)));
+      if (!second_refused)
+        break;
+      refused_rounds++;
+    end
+    if (refused_rounds == 0)
+      fail("no push pair had its second push refused");
+    $display("bench: push pairs: the second push refused at %0d gaps", refused_rounds);
 
     // Unmapped APB addresses
     apb_access(1'b0, 12'h0F0, '0, rdata, slverr);

@@ -183,8 +183,9 @@ are read with the port delays that the two reads leave; the slice's
 detailed route holds one M4 spacing marker between the `clk` pin, whose non-default rule doubles its spacing, and the
 `req_wcredit` pin 24 nm from it (cleared only in the last
 iteration, in records `repaired_signoff` and `rebuilt_signoff` alike), since the pin order keeps no clearance
-around `clk`; the bench takes 38 s of the 40 s that the design
-description allows on a loaded machine; test `reset_apb` raises
+around `clk`; the bench took 38 s of the 40 s that the design
+description allows on a loaded machine (27.7 s at the top and 31.7 s at
+the slice in record `bench_figures`, section 17); test `reset_apb` raises
 `test_mode` and reads APB registers, where the interface specification
 defines no APB access in `test_mode`; writes of three or four sectors in one
 burst read exactly 50.0%, which is the bar and the most that the write
@@ -210,6 +211,13 @@ cases plant their fails with `test_mode` held at 0. Read data bit 0 of
 every SRAM model is stuck at 1 while a failing run is polled, and every
 slice must then read 3ff in MBIST_FAIL, so a wrapper whose collar misses
 its reads fails `test=mbist` (record `bench_figures`, section 16).
+`test=errors` writes pairs of chunk pushes, the second after 0, 1, 2
+and more idle `pclk` cycles until one is taken, and fails when a push refused with `apb_pslverr`
+changes CHUNK_COUNT; an APB access phase decoded as `apb_psel |
+apb_penable`, which every earlier run passed, fails it, and the fault
+is planted for the sign-off's faults check (record `bench_figures`,
+section 17). The bench does not check the host port against the
+completion edge of a CTRL write.
 The mutant numbers below are those of release 1.0's RTL. The repaired RTL
 draws other mutants. `make mutant-proofs` passes on it after proofs 5 and
 3 were brought up to the RTL and a proof of top mutant 30 (a lost reset of

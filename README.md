@@ -91,10 +91,11 @@ slice side of the read backlog mend and the 950 ps budget of `rsp_valid`
 and `rsp_last`.
 
 The whole design's mutants check with the current bench (sign-off
-`--only lock,design,bench,coverage,mutants`, at commit 44a4ff1, RTL and
-bench equal to this commit's) caught 26 of 30 mutants (survivors 5, 19,
-20 and 30) and 18 of 20 control mutants (survivors 92 and 102), with
-lines at 99.7% and branches at 99.6%. The ECO stage times shift mode only
+`--only lock,design,bench,coverage,mutants`, at commit 0023e28, RTL and
+bench equal to this commit's; record `bench_figures`, section 17) caught
+26 of 30 mutants (survivors 5, 19, 20 and 30) and 18 of 20 control
+mutants (survivors 92 and 102), with lines at 99.7% and branches at
+99.6%, as at commit 44a4ff1 before the push-pair case. The ECO stage times shift mode only
 in the shift step's own sessions, repairs shift-mode hold last and first
 sizes up the slowest buffer on each path under 0 ps (commits f0aab42 and
 ec53a5a). No script or patch of a hand ECO or metal change is kept: every
@@ -167,7 +168,7 @@ power, IR and own-check figures.
 | host request to DRAM command on a hit | 10 edges | 8 | bench `test=review_cases` | met on RTL |
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
 | coverage, lines and branches | 90% | slice level 99.6% and 99.4% by the design's own bench at commit 0e5920e; the top's run passes its three items (99.8% and 99.5% on release 1.0) | sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e, both levels | met on RTL |
-| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design at commit 44a4ff1: 26 of 30 (survivors 5, 19, 20 and 30, proved equivalent by `make mutant-proofs`) and 18 of 20 (survivors 92 and 102); slice level 29 of 30 and 19 of 20 (survivors 3 and 103) in the slice sign-off run at commit 79a46a2. Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at commit 44a4ff1 and the slice sign-off run (record `rebuilt_signoff`) | met on RTL |
+| mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design at commit 0023e28: 26 of 30 (survivors 5, 19, 20 and 30, proved equivalent by `make mutant-proofs`) and 18 of 20 (survivors 92 and 102); slice level 29 of 30 and 19 of 20 (survivors 3 and 103) in the slice sign-off run at commit 79a46a2. Release 1.0: whole design 26 of 30 and 18 of 20 | sign-off `--only lock,design,bench,coverage,mutants` at commit 0023e28 (record `bench_figures`, section 17) and the slice sign-off run (record `rebuilt_signoff`) | met on RTL |
 | scan chains | 16 a slice and 8 at the top, 600 flops at most | repaired RTL: 72 chains, longest 590 at the top and 533 in the slice, flush and capture with no unknown bit on the final netlists of both levels (release 1.0: at most 524) | `check-scan-flush`, record `rebuilt_signoff` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |

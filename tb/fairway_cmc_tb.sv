@@ -2023,6 +2023,7 @@ module fairway_cmc_tb;
     bit          first_refused;
     bit          second_refused;
     int          refused_rounds;
+    bit          second_taken;
 
     bring_up(CAPACITY_RESET, RELOC_BASE_RESET, 2);
     apb_expect(REG_ID, ID_VALUE, '1, "ID");
@@ -2112,8 +2113,10 @@ module fairway_cmc_tb;
     // until one is taken; the setup phase of the second push still finds
     // the first write's write_ok. CHUNK_COUNT 0 must grow by one, and
     // CHUNK_COUNT 1 by one only if the second push was answered without
-    // pslverr.
+    // pslverr. The case fails if no second push is refused, or none is
+    // taken in 40 rounds.
     refused_rounds = 0;
+    second_taken   = 1'b0;
     for (int gap = 0; gap < 40; gap++) begin
       wait_push_idle("ahead of the push pair", idle);
       if (!idle)
@@ -2141,12 +2144,16 @@ module fairway_cmc_tb;
         fail($sformatf("push pair %0d idle cycles apart, second pslverr %0d: CHUNK_COUNT 0 went from %0d to %0d, %s",
                        gap, second_refused, count0_before, count0_after,
                        $sformatf("CHUNK_COUNT 1 from %0d to %0d", count1_before, count1_after)));
-      if (!second_refused)
+      if (!second_refused) begin
+        second_taken = 1'b1;
         break;
+      end
       refused_rounds++;
     end
     if (refused_rounds == 0)
       fail("no push pair had its second push refused");
+    if (!second_taken)
+      fail($sformatf("no push pair had its second push taken, %0d refused", refused_rounds));
     $display("bench: push pairs: the second push refused at %0d gaps", refused_rounds);
 
     // Unmapped APB addresses

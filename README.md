@@ -91,16 +91,19 @@ slice side of the read backlog mend and the 950 ps budget of `rsp_valid`
 and `rsp_last`.
 
 The whole design's mutants check with the current bench (sign-off
-`--only lock,design,bench,coverage,mutants`, at commit 0023e28, RTL and
-bench equal to this commit's; record `bench_figures`, section 17) caught
+`--only lock,design,bench,coverage,mutants`, at commit 0023e28, RTL equal
+to this commit's and the bench without only the push-pair case's check
+that a second push is taken; record `bench_figures`, section 17) caught
 26 of 30 mutants (survivors 5, 19, 20 and 30) and 18 of 20 control
 mutants (survivors 92 and 102), with lines at 99.7% and branches at
 99.6%, as at commit 44a4ff1 before the push-pair case. The ECO stage times shift mode only
 in the shift step's own sessions, repairs shift-mode hold last and first
 sizes up the slowest buffer on each path under 0 ps (commits f0aab42 and
 ec53a5a). No script or patch of a hand ECO or metal change is kept: every
-ECO is the scripted stage `flow/eco.tcl`. CI (`.ci/run`) was not run at
-this commit.
+ECO is the scripted stage `flow/eco.tcl`. CI (`.ci/run`) passed at
+commit 6ccbc82, whose RTL and bench equal this commit's, in a fresh clone
+with an empty `HOME`: `make ci` 7 of 7 steps in 46 min 51 s, with the same
+mutant survivors.
 
 Release 1.0 is commit 1e252df (record `release_1_0`, and the
 release section below). Both levels are signed off with the

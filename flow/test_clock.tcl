@@ -76,6 +76,10 @@ set block     [ord::get_db_block]
 set apb_net   [$block findNet apb_clk]
 set clk_net   [[$block findBTerm clk] getNet]
 set pclk_net  [[$block findBTerm pclk] getNet]
+
+# The tap joins the register tree behind the clock port buffer
+# (flow/tree_balance.tcl), so that the port net keeps only the chain heads.
+set tap_net [[$port_buffer findITerm Y] getNet]
 if {$apb_net eq "NULL"} {
   error "no net apb_clk: the test clock mux's output is not found"
 }
@@ -108,7 +112,7 @@ foreach gate $mux_gates {
     if {![$iterm isInputSignal] || $net eq "NULL" || $net eq $pclk_net} {
       continue
     }
-    set on_tree [expr {$net eq $clk_net}]
+    set on_tree [expr {$net eq $clk_net || $net eq $tap_net}]
     foreach other [$net getITerms] {
       if {[$other isOutputSignal] && [regexp {^clkbuf_} [[$other getInst] getName]]} {
         set on_tree 1
@@ -150,14 +154,14 @@ set behind [expr {$apb_before - $tap_before}]
 puts [format "test clock: %d APB flip-flops at %.1f ps, %d other registers at %.1f ps; mux input %s at %.1f ps, %.1f ps ahead of the APB flip-flops" \
     [llength $apb_pins] $apb_before [llength $register_pins] $registers $tap_name $tap_before $behind]
 
-# The mux input moves to the clock port's net, and delay buffers are put
+# The mux input moves to the clock port buffer's net, and delay buffers are put
 # ahead of it until the APB flip-flops' mean meets the registers' mean. A
 # first buffer gives the delay of one (28.7 ps, where 25 ps had been
 # counted on, so that nine buffers came 45 ps late); the second pass falls
 # short by up to a buffer, and the third rounds to the nearest.
 set old_net [$tap getNet]
 $tap disconnect
-$tap connect $clk_net
+$tap connect $tap_net
 # The tree builder gave the mux input a branch of its own (13 buffers from
 # delaybuf_0_clk), which now drives nothing: its buffers are taken out,
 # from the mux's end back to the first net with other loads.

@@ -15,11 +15,56 @@
 # against the top's registers, by the tree's estimate, in a clean build).
 # In shift every flip-flop is on clk; here the slices are measured against
 # the mean of the top's registers other than the APB flip-flops (which the
-# test clock tap places next), and if every slice is early, the root loses
-# delay buffers: as many as bring the latest slice nearest to the
-# registers, by the delay that each buffer gives.
+# test clock tap places next). If the slices are early on average, the root
+# loses delay buffers, as many as bring the slices' mean nearest to the
+# registers by the delay that each buffer gives, and the last one left is
+# sized to come nearer still. The mean counts, not the latest slice, because
+# the port delays count from a register near the mean arrival, and across
+# both levels the slices' registers make most of that mean: with the
+# slices' mean 8 ps ahead of the top's registers, the top's outputs read
+# 5 ps worse in flat timing than in the top's own.
 
 set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Clock port buffer
+# ----------------------------------------------------------------------------
+
+# The port's driving cell (a BUFx2) drove the wires to the register tree's
+# root and to the test clock branch, about 140 um, so the chain heads beside
+# the port saw 130 ps of slew and the slices' clock pins came 50 ps late.
+# Every load of the port net other than the chain heads moves behind one
+# buffer beside the port.
+set port_term [$block findBTerm clk]
+set port_net  [$port_term getNet]
+set port_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match macro_clock_* [[$iterm getInst] getName]]} {
+    lappend port_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if {![llength $port_loads]} {
+  error "no register tree on the clock port's net"
+}
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $port_loads \
+    -buffer_name clock_port_buffer -net_name clock_port_net
+set port_buffer ""
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [string match clock_port_buffer* [[$iterm getInst] getName]]} {
+    set port_buffer [$iterm getInst]
+  }
+}
+if {$port_buffer eq ""} {
+  error "the clock port buffer is not on the port's net"
+}
+[[$port_buffer findITerm Y] getNet] setSigType CLOCK
+set port_box [[lindex [$port_term getBPins] 0] getBBox]
+$port_buffer setLocation [$port_box xMin] [$port_box yMin]
+$port_buffer setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock port buffer %s: %d loads, port net slew %.1f ps" [$port_buffer getName] \
+    [llength $port_loads] [get_property [get_ports clk] slew_max_rise]]
 
 # Mean arrival of the top's own registers on clk, with the APB flip-flops
 # (those behind net apb_clk) left out
@@ -85,6 +130,14 @@ proc balance_offsets {insertion} {
   return $offsets
 }
 
+proc offset_mean {offsets} {
+  return [expr {[tcl::mathop::+ {*}$offsets] / double([llength $offsets])}]
+}
+
+# The design plan's bound on each slice against the registers (section 11)
+set balance_bound 25.0
+set balance_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
 if {[llength $balance_blocks]} {
   source flow/clock_latency.tcl
   set balance_insertion [block_register_latency [lindex $block_libs(slow) 0]]
@@ -96,7 +149,7 @@ if {[llength $balance_blocks]} {
   # its removal would hand that edge to the next one and gain only a
   # buffer's usual 26 ps.
   set chain {}
-  set net [[$block findBTerm clk] getNet]
+  set net [[$port_buffer findITerm Y] getNet]
   while {1} {
     set next ""
     foreach iterm [$net getITerms] {
@@ -110,17 +163,17 @@ if {[llength $balance_blocks]} {
     lappend chain $next
     set net [[$next findITerm Y] getNet]
   }
-  set latest [tcl::mathfunc::max {*}$offsets]
+  set mean [offset_mean $offsets]
   set removed 0
   foreach buffer [lreverse $chain] {
-    if {$latest >= 0} {
+    if {$mean >= 0} {
       break
     }
     set name  [$buffer getName]
     set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] -
                      [get_property [get_pins $name/A] arrival_max_rise]}]
-    # Taken off only if that brings the latest slice nearer to the registers
-    if {abs($latest + $delay) >= abs($latest)} {
+    # Taken off only if that brings the slices' mean nearer to the registers
+    if {abs($mean + $delay) >= abs($mean) || [tcl::mathfunc::max {*}$offsets] + $delay > $balance_bound} {
       break
     }
     # The timer's own netlist commands make the change, so that its graph
@@ -144,9 +197,37 @@ if {[llength $balance_blocks]} {
     incr removed
     estimate_parasitics -placement
     set offsets [balance_offsets $balance_insertion]
-    set latest [tcl::mathfunc::max {*}$offsets]
+    set mean [offset_mean $offsets]
     puts [format "tree balance: root delay buffer %s taken off (%.1f ps); slices now %s" \
         $name $delay [lmap value $offsets {format %.1f $value}]]
   }
   puts "tree balance: $removed of [llength $chain] root delay buffers taken off"
+
+  # Root delay buffers come in steps of about 25 ps, so the last one left is
+  # sized for the slices' mean nearest the registers, within the bound.
+  set left [lrange $chain 0 end-$removed]
+  if {[llength $left]} {
+    set name [[lindex $left end] getName]
+    set best_master [[[lindex $left end] getMaster] getName]
+    set best_mean $mean
+    foreach master $balance_sizes {
+      replace_cell [get_cells $name] $master
+      estimate_parasitics -placement
+      set trial [balance_offsets $balance_insertion]
+      set trial_mean [offset_mean $trial]
+      puts [format "tree balance: %s as %s, slices %s, mean %.1f" $name $master \
+          [lmap value $trial {format %.1f $value}] $trial_mean]
+      if {abs($trial_mean) < abs($best_mean) && [tcl::mathfunc::max {*}$trial] <= $balance_bound &&
+          [tcl::mathfunc::min {*}$trial] >= -$balance_bound} {
+        set best_master $master
+        set best_mean $trial_mean
+      }
+    }
+    replace_cell [get_cells $name] $best_master
+    detailed_placement
+    estimate_parasitics -placement
+    set offsets [balance_offsets $balance_insertion]
+    puts [format "tree balance: %s kept as %s; slices %s, mean %.1f" $name $best_master \
+        [lmap value $offsets {format %.1f $value}] [offset_mean $offsets]]
+  }
 }

@@ -111,9 +111,12 @@ flip-flops then line up with the top's. That advance is the mean clock
 arrival at the slice's registers, which the slice's final views write
 beside each timing view (``cmc_slice_<corner>.clock``), and the top's
 tree, routing and final views are built against the routed slice's own
-views. After the tree, the top's root delay is trimmed against the slices
-on the top's own ``clk`` registers, and the ECO evens the slices out
-against them from its own extraction in every round. Inside a slice the
+views. The chains hang on the port net, and the register tree and the
+test clock mux's input sit behind one buffer beside the port, so that the
+port's driver sees only the chain heads. After the tree, the top's root
+delay is trimmed until the slices' mean register arrival meets the top's
+own ``clk`` registers, and the ECO evens the slices out against them from
+its own extraction in every round. Inside a slice the
 SRAMs are clocked a planned 75 ps ahead of the register tree in the same
 way, and the slice's ECO takes delay buffers off the head of an SRAM's
 chain that routing left less than 50 ps ahead.
@@ -123,7 +126,7 @@ hands the ``pclk`` flip-flops to ``clk``, so every flip-flop of the block
 shifts on ``clk``. The mux is plain logic, because ASAP7 has no clock mux
 cell. ``test_mode`` is static in every mode, and the constraints disable
 the arc from the unselected clock. The mux's ``clk`` input is driven from
-the ``clk`` port through a chain of delay buffers that puts the APB
+the port's buffer through a chain of delay buffers that puts the APB
 flip-flops at the mean of the top's other registers in ``shift``.
 
 The insertion delays and offsets below are those of the clock arrival

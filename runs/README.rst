@@ -95,6 +95,11 @@ Record                             Level        Stage      WNS (ps)  TNS (ps)  H
 ``rebuilt_signoff``                fairway_cmc  grt        +9.3      0         +8.7       0      --   --
 ``rebuilt_signoff``                fairway_cmc  routed     -55.0     -903      +5.8       --     0    --
 ``rebuilt_signoff``                fairway_cmc  final      +1.1      0         +3.2       --     0    --
+``top_clock_port``                 cmc_slice    final      +6.1      0         +10.9      --     0    --
+``top_clock_port``                 fairway_cmc  cts        +20.4     0         +5.0       --     --   --
+``top_clock_port``                 fairway_cmc  grt        -48.2     -731      +9.3       0      --   --
+``top_clock_port``                 fairway_cmc  routed     -112.8    -3,488    +3.5       --     0    --
+``top_clock_port``                 fairway_cmc  final      +5.5      0         +3.0       --     0    --
 =================================  ===========  =========  ========  ========  =========  =====  ===  ==========
 
 Hold after the clock tree is read after hold repair, at the fast corner.
@@ -127,7 +132,10 @@ at the RTL of commit 17fe033 with the mended PDN stage; the slice's final
 row is sign-off's (commit 17aa866), and the top's routed row is the first
 extraction of its ECO stage. The rows of ``rebuilt_signoff`` are both
 levels at commit 79a46a2 from an empty build folder; the slice's final
-and top final rows are sign-off's (the top's run fails on crossings). The rows of ``bench_figures`` are bench runs on the RTL
+and top final rows are sign-off's (the top's run fails on crossings). The rows of
+``top_clock_port`` are both levels laid out again in a fresh checkout with
+the top's clock port buffer; its final rows are sign-off's (the top's run
+fails only on a stale pending row). The rows of ``bench_figures`` are bench runs on the RTL
 of release 1.0 and reach no layout stage. The final
 rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
@@ -146,8 +154,8 @@ the build in a clean checkout. Macros and slices are green,
 flip-flops orange, other cells blue, taps grey, the notch dark grey and
 signal pins red. ``cmc_slice_repaired_final.png`` and
 ``fairway_cmc_repaired_final.png`` show both levels of record
-``rebuilt_signoff`` the same way, from their final GDS (the slice signed
-off, the top not).
+``top_clock_port`` the same way, from their final GDS (the slice's
+picture is byte for byte that of record ``rebuilt_signoff``).
 
 3 Records without a layout figure
 ---------------------------------
@@ -175,6 +183,8 @@ at commit 79a46a2, the slice signed off, the top's ECO ended clean, the
 whole design's mutants check with the current bench, and the top's
 sign-off failing on a scan output driven from a ``pclk`` register, its
 flat timing, budgets and own checks, and the scan stitch's mend.
+``top_clock_port`` gives both levels laid out again with the top's clock
+port buffer, both sign-off runs and the checks run after them.
 ``bench_figures`` gives every figure of
 the top-level bench with the bound that the documents state for it, and
 the bars that the bench checks before and after the metadata hit rate and

@@ -47,17 +47,17 @@ fairway_cmc,bench_workload_start_ns,420.37
 fairway_cmc,bench_write_burst_pct,100
 fairway_cmc,bench_write_full_burst_pct,50
 fairway_cmc,bench_writes_answered_with_data_held,3
-fairway_cmc,cell_area_um2,5359.4
+fairway_cmc,cell_area_um2,5359.7
 fairway_cmc,core_area_um2,163670
 fairway_cmc,die_area_um2,164483
 fairway_cmc,die_aspect,1.3989
 fairway_cmc,excepted_endpoints,1862
 fairway_cmc,exceptions,17
-fairway_cmc,hold_slack_ns,0.003179
+fairway_cmc,hold_slack_ns,0.003008
 fairway_cmc,max_delays_ns,11.25
 fairway_cmc,period_ns,1.25
-fairway_cmc,power_mw,269.521
-fairway_cmc,setup_slack_ns,0.001057
+fairway_cmc,power_mw,269.519
+fairway_cmc,setup_slack_ns,0.005535
 fairway_cmc,synth_cells,33455
 fairway_cmc,timed_endpoints,46491
-fairway_cmc,wire_length_um,636673
+fairway_cmc,wire_length_um,636797

@@ -155,7 +155,9 @@ layout of commit 79a46a2. On this layout chain 7 ends on
 stale row. The row was taken off the pending list, and ``signoff run
 signoff/fairway_cmc.toml --only crossings -j 2`` on the same build then
 gave ``PASS crossings 14 of 14 items passed`` (verdict SIGNOFF PARTIAL,
-which signs nothing off). The full run was not repeated.
+which signs nothing off). A second full run on the same build, with the
+row taken off, was started at 19:22 UTC; its result is not in this
+record.
 
 ==========================  ==========================================
 Figure                      Value
@@ -172,3 +174,70 @@ Timed endpoints             46,491
 
 The slice's rows of ``runs/signoff.csv`` are unchanged; the top's rows
 carry these figures.
+
+6 Checks after the sign-off runs
+================================
+
+The ``make signoff`` ended with 16 of its 17 steps passed, the top's
+sign-off run failed (section 5), in 275 min. Flat timing across both
+levels passed all six runs:
+
+::
+
+  FIGURE flat_setup_slack_func_slow_ps      3.5   top alone      0.8
+  FIGURE flat_hold_slack_func_fast_ps       6.9   top alone      4.3
+  FIGURE flat_setup_slack_mbist_slow_ps     3.5   top alone      0.8
+  FIGURE flat_hold_slack_shift_slow_ps     28.0   top alone     15.8
+  FIGURE flat_hold_slack_shift_fast_ps      3.0   top alone      3.0
+
+The clock balance check (``make clock-skew``) passed in every mode. The
+table compares it with the layout of commit 79a46a2 (record
+``rebuilt_signoff``, section 9):
+
+======================================  ==================  ==================  ========
+Target                                  Commit 79a46a2      This layout         Limit
+======================================  ==================  ==================  ========
+Top mean register arrival, SS           561.0 ps            508.0 ps            550 ps
+Top mean register arrival, SS, shift    559.2 ps            505.3 ps            550 ps
+Slices less the top, SS                 -14.2 to -3.0 ps    +4.4 to +15.7 ps    +-25 ps
+Slices less the top, FF                 +1.9 to +13.5 ps    +11.9 to +22.3 ps   +-25 ps
+SRAMs ahead of their slice, SS          64.6 to 85.7 ps     64.7 to 85.8 ps     50-100 ps
+Slice clock pins, SS                    --                  165.2 to 173.8 ps   --
+======================================  ==================  ==================  ========
+
+The slices now come after the top's registers at both corners, and at FF
+slice 2 in ``shift`` lies 2.7 ps inside the bound.
+
+``make model-check`` passed and rewrote ``doc/timing_model_check.rst``.
+``make budgets``, run beside the end of the ``make signoff``, rewrote
+``doc/partition_budgets.rst``. The top's share behind the slices'
+response outputs other than ``rsp_valid`` and ``rsp_last`` is 936.0 ps
+against 850 ps, a miss of 121.0 ps in ``func`` and ``mbist``, on the
+path from ``u_slice0/rsp_demand[0]`` to ``u_response.order[6][0]_reg/D``
+through 12 stages of the response arbiter; the slice's share has
++118.7 ps of margin and the path +32.7 ps. Every other share is within
+its budget.
+
+The top's six own checks pass:
+
+=========================  ===============================================
+Check                      Figure
+=========================  ===============================================
+``check-scan-flush``       72 chains (8 at the top, longest 590), no unknown capture
+``check-reset-x``          passed
+``check-mbist-gate``       2,616 cycles
+``check-floorplan``        channels 10.2 um west and east
+``check-vt-share``         SLVT 9.82% of 38,654 cells
+``check-hold-buffers``     637 buffers, 0.87% of cell area
+=========================  ===============================================
+
+The layout pictures drawn from the final GDS by ``flow/layout_picture.py``
+are ``runs/cmc_slice_repaired_final.png`` (byte for byte the picture of
+record ``rebuilt_signoff``) and ``runs/fairway_cmc_repaired_final.png``.
+
+7 Not done
+==========
+
+The response-link budget of the top stays a miss. CI (``.ci/run``) was not
+run at these commits; they change no step of ``make ci``. The release bars
+were not applied to this layout.

@@ -33,7 +33,8 @@ cmc_slice-views fairway_cmc-synth` at commit 98d4d16 built the slice to its
 hand-off views, and one `make signoff SIGNOFF_FLAGS=--record` at commit
 497a6c0, whose slice inputs equal those of 98d4d16, took the slice as it
 was and built the top from its floorplan, ran both sign-off runs and the
-project's own checks. The slice is signed off. The top's full sign-off run passed every check but `crossings`, which failed only because the pending list still held its row for `scan_out[7]`, a miss that this layout no longer has; the row is now taken off, and the top has no full SIGNOFF PASS at this RTL.
+project's own checks, in 275 min with 16 of its 17 steps passing. The
+slice is signed off. The top's full sign-off run passed every check but `crossings`, which failed only because the pending list still held its row for `scan_out[7]`, a miss that this layout no longer has; the row is now taken off, and the top has no full SIGNOFF PASS at this RTL.
 
 - The slice: **SIGNOFF PASS cmc_slice** (29 passed), setup +6.1 ps, hold
   +10.9 ps, static drop 0.70%, 64.2 mW, byte for byte the figures of the
@@ -46,17 +47,28 @@ project's own checks. The slice is signed off. The top's full sign-off run passe
   1.01% (7.04 mV), 269.5 mW, DRC on 336 of 1,680 windows clean. With the
   row taken off, `signoff run signoff/fairway_cmc.toml --only crossings`
   on the same build passed `crossings` (14 of 14 items); that run is
-  partial and signs nothing off, and the full run was not repeated.
+  partial and signs nothing off. A second full run on the same build with
+  the row taken off was started, and its result is not recorded here.
 - The top's layout: routed with no marker in 42 min, ECO clean after four
   rounds at +0.8 ps, hold +4.3 ps at FF and +3.0 ps at FF in `shift`. By
   the top's own extraction its registers on `clk` have a mean arrival of
   508.0 ps at SS, and the slices lie +3.0 to +12.5 ps from them at SS and
   +12.9 to +19.4 ps at FF.
-- Flat timing across both levels, `make clock-skew`, `make model-check`,
-  `make budgets` and the top's six own checks had not finished on this
-  layout at this commit, so the flat-timing, clock-arrival and budget
-  figures of the table below are still those of the layout of commit
-  79a46a2 (record `rebuilt_signoff`).
+- On the same build, flat timing across both levels passes in every mode
+  at SS and FF: setup +3.5 ps at SS in `func` and `mbist` (the top alone
+  +0.8 ps), hold +6.9 ps at FF, and +3.0 ps at FF in `shift`.
+- `make clock-skew` passes: the top's registers have a mean arrival of
+  **508.0 ps** at SS (505.3 ps in `shift`) against the design plan's
+  550 ps, the slices lie +4.4 to +15.7 ps from them at SS and +11.9 to
+  +22.3 ps at FF, and the SRAMs 64.7 to 85.8 ps ahead of their slice.
+- `make model-check` passes (`doc/timing_model_check.rst`), and the top's
+  six own checks pass.
+- `make budgets` (`doc/partition_budgets.rst`): the top's share behind the
+  slices' response outputs other than `rsp_valid` and `rsp_last` is
+  936.0 ps against 850 ps, a **miss of 121.0 ps** in `func` and `mbist`,
+  from `rsp_demand` through 12 stages of the response arbiter; the slice's
+  share of that path has +118.7 ps of margin and the path itself +32.7 ps.
+  Every other share is within its budget.
 
 The top's clock port drives only the chains to the slices' clock pins;
 the register tree and the test clock tap sit behind one buffer beside the
@@ -88,15 +100,15 @@ release 1.0 figures come from record `release_1_0`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | this layout: slice +6.1 ps, top +5.5 ps (sign-off runs). Layout of commit 79a46a2: flat **-5.2 ps** in func and mbist. Release 1.0: slice +7.9 ps, top +6.1 ps, flat +3.5 ps | record `top_clock_port`; record `rebuilt_signoff` (`make flat-timing`); release 1.0 | slice met; top met in its own run, flat **open** until run on this layout |
-| hold at SS and FF, 8 ps uncertainty | slack 0 | this layout: slice +10.9 ps, top +3.0 ps (sign-off runs). Layout of commit 79a46a2: flat +6.9 ps at FF, +3.2 ps at FF in shift. Release 1.0: slice +11.3 ps, top +7.8 ps, flat +8.7 ps at FF and +2.4 ps at SS in shift | record `top_clock_port`; record `rebuilt_signoff`; release 1.0 | met |
-| SRAM path setup slack in func | 40 ps | slice of the repaired RTL +98.7 ps into and +327.2 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, record `rebuilt_signoff` | met |
-| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | repaired RTL: slices -14.2 to -3.0 ps at SS and +1.9 to +13.5 ps at FF; top mean **561.0 ps** at SS in func and mbist and 559.2 ps in shift (miss of 11.0 ps); SRAMs 64.6 to 85.7 ps ahead. Release 1.0: slices -9.4 to +13.0 ps, top mean 533.8 ps, SRAMs 65.9 to 84.9 ps ahead | `make clock-skew` recipe run by hand on the layout of record `rebuilt_signoff` (section 9 there); release 1.0 | **open** (top mean) |
-| partition timing budgets (design plan, section 9) | top 0.95 ns behind `rsp_valid` and `rsp_last`, 0.85 ns behind every other slice port | repaired RTL: top 719.8 ps behind `rsp_valid` and `rsp_last`; **931.7 ps** behind the other response outputs (miss of 116.7 ps in func and mbist); every other share within its budget | `make budgets` (`doc/partition_budgets.rst`), record `rebuilt_signoff` | **open** |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | this layout: slice +6.1 ps, top +5.5 ps (sign-off runs); flat +3.5 ps in func and mbist. Release 1.0: slice +7.9 ps, top +6.1 ps, flat +3.5 ps | record `top_clock_port` (sign-off runs, `make flat-timing`); release 1.0 | met; the top's sign-off run fails on its stale pending row |
+| hold at SS and FF, 8 ps uncertainty | slack 0 | this layout: slice +10.9 ps, top +3.0 ps (sign-off runs); flat +6.9 ps at FF, +3.0 ps at FF in shift. Release 1.0: slice +11.3 ps, top +7.8 ps, flat +8.7 ps at FF and +2.4 ps at SS in shift | record `top_clock_port`; release 1.0 | met |
+| SRAM path setup slack in func | 40 ps | slice +98.7 ps into and +327.2 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, records `rebuilt_signoff` and `top_clock_port` | met |
+| clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | this layout: slices +4.4 to +15.7 ps at SS and +11.9 to +22.3 ps at FF over all modes; top mean 508.0 ps at SS (505.3 ps in shift); SRAMs 64.7 to 85.8 ps ahead. Layout of commit 79a46a2: top mean 561.0 ps. Release 1.0: top mean 533.8 ps | `make clock-skew`, record `top_clock_port` | met |
+| partition timing budgets (design plan, section 9) | top 0.95 ns behind `rsp_valid` and `rsp_last`, 0.85 ns behind every other slice port | this layout: top **936.0 ps** behind the response outputs other than `rsp_valid` and `rsp_last` (miss of 121.0 ps in func and mbist; the path has +32.7 ps); every other share within its budget | `make budgets` (`doc/partition_budgets.rst`), record `top_clock_port` | **open** |
 | DRC, LVS, routing | clean | both levels pass sign-off's DRC (no rule beyond a stock block's), LVS and routing checks on this layout; the top's DRC reads 336 of its 1,680 windows | sign-off runs, record `top_clock_port` | met |
-| SLVT share of cells | 28% or less | slice of the repaired RTL 9.8% of 65,621 cells (release 1.0: 10.3%); top 9.6% of 38,694 (release 1.0: 3.1%) | `check-vt-share`, record `rebuilt_signoff` | met |
-| hold buffers | under 10% of cell area | slice of the repaired RTL 2.70% (release 1.0: 2.79%); top 0.94% (release 1.0: 0.61%) | `check-hold-buffers`, record `rebuilt_signoff` | met |
-| partition utilization | 53% | 53.0% planned, 51.8% routed for the repaired RTL (release 1.0: 52.7% and 51.3%) | `check-utilization`, record `rebuilt_signoff` | met |
+| SLVT share of cells | 28% or less | slice 9.8% of 65,621 cells; top 9.8% of 38,654 (release 1.0: 10.3% and 3.1%) | `check-vt-share`, record `top_clock_port` | met |
+| hold buffers | under 10% of cell area | slice 2.70%; top 0.87%, 637 buffers (release 1.0: 2.79% and 0.61%) | `check-hold-buffers`, record `top_clock_port` | met |
+| partition utilization | 53% | 53.0% planned, 51.8% routed (release 1.0: 52.7% and 51.3%) | `check-utilization`, record `top_clock_port` | met |
 | channels between partitions | 12 um or less | 10.2 um west and east | `check-floorplan` | met |
 | static IR drop | 3% per rail (1.0% slice, 2.0% top) | this layout: slice 0.70% (4.87 mV), top 1.01% (7.04 mV); release 1.0 the same | sign-off runs, record `top_clock_port` | met |
 | host acceptance, mixed workload | 95% | 98.23% at commit 0e5920e (98.09% on release 1.0) | bench `test=workload` | met on RTL |
@@ -107,15 +119,14 @@ release 1.0 figures come from record `release_1_0`.
 | MBIST, March C- on 40 macros | 4,000 cycles | 2,616, no failure, and each of 8 planted SRAM defects sets exactly its macro's fail bit, on the final netlists of both levels | `check-mbist-gate` | met |
 | coverage, lines and branches | 90% | whole design 99.7% and 99.6% with this commit's bench; slice level 99.6% and 99.4% at commit 0e5920e | the top's sign-off run, record `top_clock_port`; sign-off `--only lock,design,bench,coverage,mutants` at commit 0e5920e | met on RTL |
 | mutants caught, all modules and control logic | 26 of 30 and 14 of 20 | whole design with this commit's bench: 26 of 30 (survivors 5, 19, 20 and 30, proved equivalent by `make mutant-proofs`) and 18 of 20 (survivors 92 and 102); slice level 29 of 30 and 19 of 20 (survivors 3 and 103). Release 1.0: whole design 26 of 30 and 18 of 20 | the top's and the slice's sign-off runs, record `top_clock_port` | met on RTL |
-| scan chains | 16 a slice and 8 at the top, 600 flops at most | repaired RTL: 72 chains, longest 590 at the top and 533 in the slice, flush and capture with no unknown bit on the final netlists of both levels (release 1.0: at most 524) | `check-scan-flush`, record `rebuilt_signoff` | met |
+| scan chains | 16 a slice and 8 at the top, 600 flops at most | 72 chains, longest 590 at the top and 533 in the slice, flush and capture with no unknown bit on the final netlists of both levels (release 1.0: at most 524) | `check-scan-flush`, record `top_clock_port` | met |
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
 Open items and listed weaknesses of the repaired RTL: the top has no
 full SIGNOFF PASS at this RTL (its run failed only on the pending row,
 now taken off); the top's share behind the response outputs other than
-`rsp_valid` and `rsp_last` read 931.7 ps against 850 ps on the layout of
-commit 79a46a2; the ECO's clock-pin step has not yet taken a buffer off
+`rsp_valid` and `rsp_last` is 936.0 ps against 850 ps on this layout; the ECO's clock-pin step has not yet taken a buffer off
 or put one in on a layout; the clock port buffer and the balance on the
 slices' mean have been through one layout only; ten slots carry a pair of ports with
 two-beat reads with no margin, and the top's 4,765 flip-flops after

@@ -70,12 +70,11 @@ slice is signed off. The top's full sign-off run passed every check but `crossin
   share of that path has +118.7 ps of margin and the path itself +32.7 ps.
   Every other share is within its budget.
 
-The top's clock port drives only the chains to the slices' clock pins;
-the register tree and the test clock tap sit behind one buffer beside the
-port (commit 497a6c0). Before it, the port's BUFx2 driving cell also drove
-the wires to the register tree, which made the chains 50 ps slower, and
-the top's registers, delayed to meet the latest slice, had a mean arrival
-of 561.0 ps at SS on the layout of commit 79a46a2.
+The top's clock port drives only the chains to the slices' clock pins.
+The register tree and the test clock tap sit behind one buffer beside the
+port, and the register tree's root delay is trimmed until the slices' mean
+register arrival meets the top's registers (commit 497a6c0, record
+`top_clock_port`).
 
 `test=errors` writes pairs of chunk pushes, the second after 0, 1, 2
 and more idle `pclk` cycles until one is taken, and fails when a push

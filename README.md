@@ -33,8 +33,11 @@ cmc_slice-views fairway_cmc-synth` at commit 98d4d16 built the slice to its
 hand-off views, and one `make signoff SIGNOFF_FLAGS=--record` at commit
 497a6c0, whose slice inputs equal those of 98d4d16, took the slice as it
 was and built the top from its floorplan, ran both sign-off runs and the
-project's own checks, in 275 min with 16 of its 17 steps passing. The
-slice is signed off. The top's full sign-off run passed every check but `crossings`, which failed only because the pending list still held its row for `scan_out[7]`, a miss that this layout no longer has; the row is now taken off, and the top has no full SIGNOFF PASS at this RTL.
+project's own checks, in 275 min with 16 of its 17 steps passing. Both
+levels are signed off on this build: the slice by that run, the top by a
+second full sign-off run at commit c94cde9, after the first had failed
+only because the pending list still held its row for `scan_out[7]`, a
+miss that this layout no longer has.
 
 - The slice: **SIGNOFF PASS cmc_slice** (29 passed), setup +6.1 ps, hold
   +10.9 ps, static drop 0.70%, 64.2 mW, byte for byte the figures of the
@@ -48,7 +51,8 @@ slice is signed off. The top's full sign-off run passed every check but `crossin
   row taken off, `signoff run signoff/fairway_cmc.toml --only crossings`
   on the same build passed `crossings` (14 of 14 items); that run is
   partial and signs nothing off. A second full run on the same build with
-  the row taken off was started, and its result is not recorded here.
+  the row taken off, `signoff run signoff/fairway_cmc.toml -j 4 --record`
+  at commit c94cde9, gave **SIGNOFF PASS fairway_cmc** (30 passed, the same setup +5.5 ps, hold +3.0 ps, drop and power).
 - The top's layout: routed with no marker in 42 min, ECO clean after four
   rounds at +0.8 ps, hold +4.3 ps at FF and +3.0 ps at FF in `shift`. By
   the top's own extraction its registers on `clk` have a mean arrival of
@@ -99,7 +103,7 @@ release 1.0 figures come from record `release_1_0`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | this layout: slice +6.1 ps, top +5.5 ps (sign-off runs); flat +3.5 ps in func and mbist. Release 1.0: slice +7.9 ps, top +6.1 ps, flat +3.5 ps | record `top_clock_port` (sign-off runs, `make flat-timing`); release 1.0 | met; the top's sign-off run fails on its stale pending row |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 1.25 ns, slack 0 | this layout: slice +6.1 ps, top +5.5 ps (sign-off runs); flat +3.5 ps in func and mbist. Release 1.0: slice +7.9 ps, top +6.1 ps, flat +3.5 ps | record `top_clock_port` (sign-off runs, `make flat-timing`); release 1.0 | met |
 | hold at SS and FF, 8 ps uncertainty | slack 0 | this layout: slice +10.9 ps, top +3.0 ps (sign-off runs); flat +6.9 ps at FF, +3.0 ps at FF in shift. Release 1.0: slice +11.3 ps, top +7.8 ps, flat +8.7 ps at FF and +2.4 ps at SS in shift | record `top_clock_port`; release 1.0 | met |
 | SRAM path setup slack in func | 40 ps | slice +98.7 ps into and +327.2 ps out of the SRAMs (release 1.0: 186.3 and 254.1 ps), routed and extracted | `check-sram-slack`, records `rebuilt_signoff` and `top_clock_port` | met |
 | clock balance (design plan, section 11) | slices within 25 ps of the top's registers; top mean 550 ps at SS; SRAMs 50 to 100 ps ahead | this layout: slices +4.4 to +15.7 ps at SS and +11.9 to +22.3 ps at FF over all modes; top mean 508.0 ps at SS (505.3 ps in shift); SRAMs 64.7 to 85.8 ps ahead. Layout of commit 79a46a2: top mean 561.0 ps. Release 1.0: top mean 533.8 ps | `make clock-skew`, record `top_clock_port` | met |
@@ -122,9 +126,7 @@ release 1.0 figures come from record `release_1_0`.
 | cells (estimates) | slice about 25,000, top about 16,000 | slice 60,868 at QUEUE_DEPTH 24, top 28,507 (synthesis) | `closure_pass2` | plan corrected |
 | die outline | W = 1.4 H with the notch | 479.7 x 342.9 um (W/H 1.399) | release sign-off run of the top (`die_aspect` goal) | met |
 
-Open items and listed weaknesses of the repaired RTL: the top has no
-full SIGNOFF PASS at this RTL (its run failed only on the pending row,
-now taken off); the top's share behind the response outputs other than
+Open items and listed weaknesses of the repaired RTL: the top's share behind the response outputs other than
 `rsp_valid` and `rsp_last` is 936.0 ps against 850 ps on this layout; the ECO's clock-pin step has not yet taken a buffer off
 or put one in on a layout; the clock port buffer and the balance on the
 slices' mean have been through one layout only; ten slots carry a pair of ports with

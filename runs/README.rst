@@ -134,8 +134,8 @@ extraction of its ECO stage. The rows of ``rebuilt_signoff`` are both
 levels at commit 79a46a2 from an empty build folder; the slice's final
 and top final rows are sign-off's (the top's run fails on crossings). The rows of
 ``top_clock_port`` are both levels laid out again in a fresh checkout with
-the top's clock port buffer; its final rows are sign-off's (the top's run
-fails only on a stale pending row). The rows of ``bench_figures`` are bench runs on the RTL
+the top's clock port buffer; its final rows are sign-off's (the top's second
+run, SIGNOFF PASS). The rows of ``bench_figures`` are bench runs on the RTL
 of release 1.0 and reach no layout stage. The final
 rows are read like the routed row, with
 hold at FF; DRC there is the router's count. The routed row is
